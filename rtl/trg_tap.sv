@@ -1,0 +1,167 @@
+// IEEE 1149.1 test access port with IDCODE, BYPASS and the MBIST register.
+module trg_tap (
+  input  logic        tck,
+  input  logic        rst_n,             // trst_n after its synchronizer
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+
+  output logic        mbist_request,
+  input  logic        mbist_busy,        // core clock
+  input  logic        mbist_done,        // core clock
+  input  logic [22:0] mbist_result       // core clock, stable while done: {address, macro, flags, pass}
+);
+
+  import trg_pkg::*;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET = 4'hF,
+    RUN_TEST_IDLE    = 4'hC,
+    SELECT_DR_SCAN   = 4'h7,
+    CAPTURE_DR       = 4'h6,
+    SHIFT_DR         = 4'h2,
+    EXIT1_DR         = 4'h1,
+    PAUSE_DR         = 4'h3,
+    EXIT2_DR         = 4'h0,
+    UPDATE_DR        = 4'h5,
+    SELECT_IR_SCAN   = 4'h4,
+    CAPTURE_IR       = 4'hE,
+    SHIFT_IR         = 4'hA,
+    EXIT1_IR         = 4'h9,
+    PAUSE_IR         = 4'hB,
+    EXIT2_IR         = 4'h8,
+    UPDATE_IR        = 4'hD
+  } tap_state_t;
+
+  localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
+  localparam logic [3:0] INSTRUCTION_MBIST = 4'b1000;
+
+  tap_state_t state;
+  tap_state_t state_next;
+
+  // STATE MACHINE
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // INSTRUCTION REGISTER
+  logic [3:0] instruction;
+  logic [3:0] instruction_shift;
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+      instruction_shift <= 4'd0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= INSTRUCTION_IDCODE;
+        CAPTURE_IR: instruction_shift <= 4'b0001;
+        SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
+        UPDATE_IR: instruction <= instruction_shift;
+        default: ;
+      endcase
+    end
+  end
+
+  // STATUS CROSSING
+  // Busy and done pass synchronizers. The result bits are stable before done rises and are
+  // taken only while the synchronized done is 1.
+  logic busy_sync;
+  logic done_sync;
+
+  trg_sync #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_status_sync (
+    .clk      (tck),
+    .rst_n    (rst_n),
+    .async_in ({mbist_busy, mbist_done}),
+    .sync_out ({busy_sync, done_sync})
+  );
+
+  // DATA REGISTERS
+  logic        bypass_shift;
+  logic [31:0] idcode_shift;
+  logic [25:0] mbist_shift;
+  logic [25:0] mbist_status;
+
+  assign mbist_status = {done_sync ? mbist_result : 23'd0, done_sync, busy_sync, mbist_request};
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass_shift <= 1'b0;
+      idcode_shift <= 32'd0;
+      mbist_shift <= 26'd0;
+      mbist_request <= 1'b0;
+    end else begin
+      case (state)
+        CAPTURE_DR: begin
+          bypass_shift <= 1'b0;
+          idcode_shift <= IDCODE;
+          mbist_shift <= mbist_status;
+        end
+        SHIFT_DR: begin
+          bypass_shift <= tdi;
+          idcode_shift <= {tdi, idcode_shift[31:1]};
+          mbist_shift <= {tdi, mbist_shift[25:1]};
+        end
+        UPDATE_DR: begin
+          if (instruction == INSTRUCTION_MBIST) begin
+            mbist_request <= mbist_shift[0];
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // TEST DATA OUT
+  logic data_out;
+
+  always_comb begin
+    case (instruction)
+      INSTRUCTION_IDCODE: data_out = idcode_shift[0];
+      INSTRUCTION_MBIST: data_out = mbist_shift[0];
+      default: data_out = bypass_shift;
+    endcase
+  end
+
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= data_out;
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+endmodule
