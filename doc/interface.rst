@@ -154,7 +154,9 @@ infinity).
 Baseline. Each of the six channels keeps a running baseline ``B`` with 12 integer and 12 fraction bits. Sample 0 sets
 ``B = raw << 12``. Each later sample updates it to ``B + (((raw << 12) - B) >> k)``, with ``k = min(BASE_SHIFT, 12)``,
 unless the PMT's baseline is frozen for that sample. A PMT is frozen for sample n when it is over threshold at sample n
-and has been frozen for fewer than ``FREEZE_LIMIT`` consecutive samples before it. The baseline subtracted from sample n
+and fewer than ``FREEZE_LIMIT`` of the samples directly before n were over threshold without a break. So a pulse
+longer than the limit lets the baseline follow for the rest of the pulse, and a pedestal step larger than the
+threshold is taken up after ``FREEZE_LIMIT`` samples. The baseline subtracted from sample n
 is the value after the update with sample n - 2 (the pipeline needs that lag). Its integer part ``B >> 12`` is
 subtracted.
 
@@ -261,8 +263,9 @@ SPI
 The slave works in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck`` and ``spi_miso`` changes after the
 falling edge, most significant bit first. ``spi_sck`` runs at 10 MHz at most, with high and low phases of at least 45 ns,
 and ``spi_cs_n`` falls at least 100 ns before the first rising edge and rises at least 100 ns after the last falling
-edge. The inputs pass through two-flop synchronizers, so ``spi_miso`` changes within four core cycles (34 ns) after a
-falling edge reaches the pin.
+edge. The inputs pass through two-flop synchronizers, so ``spi_miso`` changes on the third core clock edge after a
+falling edge reaches the pin, at most 25.5 ns plus the 12 ns output delay later. With a 45 ns low phase the master
+keeps at least 7 ns of setup.
 
 A frame starts when ``spi_cs_n`` falls and holds an 8-bit command, a 16-bit word address and then any number of 32-bit
 data words. The address increments by one after each data word.
@@ -412,8 +415,8 @@ All registers are 32 bits wide. Bits not listed read 0.
 
 The ``EVENT_*`` registers of a segment hold the record of the last event that filled it and are meaningful while it is
 full. A register write and an event in the same cycle are both carried out: a write to ``CONTROL``, a threshold or a
-bound takes effect for the samples that reach the stage using it after the write, so a window or sample in flight may be
-evaluated with either value (the order is free).
+bound takes effect for the samples that reach the stage using it after the write, so a sample in flight may be evaluated with
+either value, and a window in flight with any mix of old and new bounds (the order is free).
 
 JTAG
 ----

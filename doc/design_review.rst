@@ -1,0 +1,137 @@
+Design review
+=============
+
+Before design work the plan went through a design review against the requirements. Concrete cases were worked
+through it step by step, covering area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans and the design's own hazards. Every fault below was shown by its failing case, and
+the specification now carries the fix. A second round on the corrected plan found R12 to R15.
+
+The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
+Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A trigger level lasts many samples. With 2-of-3 over threshold for six samples, each trigger cycle latched the
+       time stamps again or restarted the delay, and a trigger during a running delay overwrote the pending event's
+       stamps and type. A 120-sample time-over-threshold trigger with a delay of 450 closed its segment 570 samples
+       after the event began. With two segments full, one pulse counted six lost events, and two overlapping delays
+       could leave three segments full and none to write.
+     - serious
+     - An event starts only with no delay running and fewer than two segments full, and latches its stamps and type
+       then. Later triggers only OR their type into the record. A lost event is counted once, on the trigger's rising
+       edge.
+     - ``+test=events`` (long pulses, a trigger during the delay, back-to-back events, triggers with two segments
+       full), ``+test=workload``
+   * - R2
+     - Event A closes at address W and writing moves to a segment that still holds an old event or power-up contents.
+       Event B, triggered at W + 100 with a delay of 100, closes at W + 200, so 312 of its 512 words are stale and
+       nothing marks them.
+     - serious
+     - Each segment counts the words written since it became the write target, up to 512. The record holds that count
+       with the end address.
+     - ``+test=events`` (back-to-back events, the first event after reset, an event over stale words)
+   * - R3
+     - A register bit held the ADC domain in reset alone. Its toggle cleared from 1 to 0 while the core ran, so the
+       core saw a change and loaded a stale or cleared bank into S0, a transfer accepted while the logic behind it was
+       in reset. In one phase S0 loaded in two consecutive cycles, against the two-cycle spacing that the merge and
+       STEP rely on.
+     - serious
+     - No reset of the ADC domain alone. ``rst_n`` resets both domains, the toggle and its synchronizer reset to the
+       same value, and the core accepts vectors only after it has seen the ADC release through a synchronizer.
+     - ``+test=resets`` (``rst_n`` in each phase of a transfer, alone and with ``trst_n``, from a random start, no
+       vector accepted during or just after reset, first vector checked), the four-state reset simulation
+   * - R4
+     - The baseline started at zero. With a pedestal of 250 and a threshold of 100 the first sample is over threshold,
+       so the baseline freezes at zero for good, 3-of-3 fires on every sample, two segments fill and every later
+       trigger is lost. A pedestal step larger than the threshold does the same later.
+     - serious
+     - The baseline starts from sample 0, and a freeze lasts ``FREEZE_LIMIT`` samples at most.
+     - ``+test=baseline`` (pedestal from reset, a pedestal step, a pulse longer than the freeze limit)
+   * - R5
+     - STEP was written with the clock ratio inverted, ``ceil((144 / LANES) x 117.5 / 40)``, which gives 36, 53 and 27
+       samples at 12, 8 and 16 lanes instead of 5, 7 and 4. A parameter or model derived from it skips most windows.
+     - serious
+     - ``STEP = ceil((144 / LANES) x 40 / 117.5)``, with the cycle check of the specification (14, 20 and 11 cycles
+       of samples against 13, 19 and 10 of evaluation).
+     - elaboration check of STEP in rtl for 8, 12 and 16 lanes, the bench at LANES 8 and 16 outside sign-off
+   * - R6
+     - The shape bounds were fractions of X(1). X(1) is negative when the pulse sits in the later half of the window,
+       and bounds of 0.2 and 0.8 of X(1) = -1000 give the empty range from -200 to -800, so a pulse triggers in only
+       some of its windows.
+     - minor
+     - The bounds compare the sign-corrected X(k) with fractions of ``|X(1)|``.
+     - ``+test=shape`` (pulses in both halves of the window), ``model/test_model.py``
+   * - R7
+     - The baseline difference was 18 bits signed (up to 131,071) while the merged value reaches 262,143. With a ratio
+       of 48 and L = 4000 the value 192,000 was clipped by 32%.
+     - minor
+     - x is 19 bits signed, and the lane widths follow.
+     - ``+test=threshold`` (full-scale low gain at the largest ratio)
+   * - R8
+     - A post-trigger delay that counts samples stops while the ADC clock is stopped, and the event then closes over a
+       gap that nothing marks.
+     - minor
+     - The specification states that the delay counts samples and waits. The gap flag marks the first word after the
+       stop.
+     - ``+test=gap`` (ADC clock stopped during a delay)
+   * - R9
+     - The plan called every SRAM setup negative and the hold 0.85 ns. The Liberty gives up to 0.97 ns of setup on
+       ``A_MEN`` and ``A_WEN``, and an address hold of 1.02 ns at 0.19 ns clock slew, 1.38 ns at 0.6 ns. A 0.5 ns
+       clock lead plus 0.39 ns of clock-to-Q misses it by about 0.18 ns at the slow corner, with the 50 ps hold
+       uncertainty, and by less at the fast one, so up to 792 SRAM inputs would need delay cells.
+     - minor
+     - Memory table corrected. The SRAM clock pins sit on an early branch about 1 ns ahead, with bounded slew, the bit
+       masks are tied off, and up to 2.5% of cell area goes to the remaining SRAM hold cells, within the 8%.
+     - sign-off timing (setup/hold, func and mbist, both corners), ``checks/hold_share.py``
+   * - R10
+     - Once the SRAMs are turned, 32 of their 36 VDD! stripes lie in a 38.8 um band beside the pin edge. TopMetal1
+       straps at the stock 75.6 um pitch can miss that band, and the periphery is then fed through four stripes.
+       Sign-off's grid check does not see it.
+     - minor
+     - A macro grid finds each macro's supply pins by query and puts a VDD strap across the band of short stripes, and
+       straps for each net over the array.
+     - ``checks/macro_grid.py`` (every VDD!, VDDARRAY! and VSS! stripe of every macro has a via to the grid), sign-off
+       IR drop
+   * - R11
+     - The stage budget read 8.51 - 0.255 - 0.1 - 0.18 = 7.3 ns, which is 7.975 ns, and left out the 5% derate on the
+       data path. A path sized to it needs 8.73 ns.
+     - minor
+     - The budget is (period - uncertainty - clock OCV - setup) / 1.05 less the clock-to-Q, about 7.0 ns of logic and
+       wire.
+     - sign-off timing (setup, func, slow corner, 5% OCV, routed and extracted)
+   * - R12
+     - With a pedestal of 50 on both gains and a ratio of 32, a saturated sample was merged as L x 32 with the
+       low-gain pedestal still in it, an error of 32 x 50 - 50 = 1,550 counts.
+     - serious
+     - Six baselines, one per gain channel, are subtracted before the merge. The ratio multiplies the baseline-free low
+       gain, and saturation is tested on raw H.
+     - ``+test=threshold`` (per-gain pedestals with H saturating), ``+test=baseline``
+   * - R13
+     - One long trigger started a second event when its delay ended. Time over threshold with an occupancy of 13
+       stays high for about 114 samples, so with a delay of 100 one shower made two events and filled both free
+       segments.
+     - serious
+     - An event starts only on a rising edge of the combined enabled trigger. A trigger that is still high when a
+       delay ends or a segment is released must fall first.
+     - ``+test=events`` (a trigger still high when its delay ends, delay 0), ``+test=tot``
+   * - R14
+     - A flat window gives X(k) = 0 for every k. With both bounds at 0, their reset value, the inclusive bounds passed
+       and the shape trigger fired with no pulse.
+     - serious
+     - A PMT passes only if ``|X(1)| > 256 x SHAPE_MIN``. The test is strict, so zero never passes.
+     - ``+test=shape`` (flat input), ``model/test_model.py`` (a flat window gives X = 0)
+   * - R15
+     - MBIST overwrote trace segments that were still marked full, so the controller could read March patterns as an
+       event with a valid record.
+     - serious
+     - MBIST entry clears the full flags, records, word counts and running delay. Triggers, trace writes and SPI trace
+       reads are blocked until the SRAMs are back in functional mode.
+     - ``+test=jtag`` (a segment full before MBIST reads as not full after it, trigger pins at 0 during the test)

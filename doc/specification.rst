@@ -1,0 +1,672 @@
+Peel-TRG specification
+======================
+
+Peel-TRG is the trigger and trace-buffer chip of a surface-detector station. It takes the six 12-bit ADC streams of the
+station's three photomultipliers (PMTs) at 40 MSa/s, merges high and low gain, removes the baseline and drives two
+trigger pins, one for the threshold and time-over-threshold triggers and one for the shape trigger. The last 512 samples
+of every channel stay in SRAM, so that the station controller can read an event over SPI after a trigger. Production
+test is built in, with four scan chains, a JTAG TAP and a March C- memory BIST.
+
+We build it as one flat level, ``trg_chip``, in IHP SG13G2 with the kit's I/O pads. It has about 32,000 cells (an
+estimate that the lane parameter sets), nine 512 x 32 single-port SRAMs and 72 pads, and the core runs at 117.5 MHz.
+At this size a hardened partition would add abstract views, a split IR budget and flat-timing scripts without saving
+run time that matters, so there is none.
+
+What is seen at the pins and in the registers, and the exact arithmetic of every result, is specified in Peel-TRG
+interface. This document does not repeat it. It describes how the chip is built and derives its sizes and margins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pad
+     - serves
+   * - ``core_clk``
+     - 8.51 ns (117.5 MHz)
+     - north, middle of the side
+     - the pipeline, the SRAMs, the trace buffer, the SPI slave (oversampled), the registers and the MBIST
+   * - ``adc_clk``
+     - 25 ns (40 MHz)
+     - west, middle of the side
+     - the DDR capture flops and the two holding banks of the crossing
+   * - ``tck``
+     - 100 ns (10 MHz)
+     - east
+     - the TAP
+
+The three clocks are asynchronous to each other. Every signal that crosses between them, and every asynchronous input
+(``rst_n``, ``trst_n``, ``pps``, ``spi_*``), goes through a two-flop synchronizer behind the ``trg_sync`` or
+``trg_reset_sync`` wrapper. There are two exceptions. The ADC vector crosses through holding banks (see Data flow), and
+the MBIST status bits cross beside a synchronized done flag that qualifies them. Timing uses 255 ps of setup and 50 ps of hold uncertainty and a 5% derate on cells and wires, early and
+late.
+
+The ADC clock enters on the west side but clocks capture flops beside the west, north and south pads. It is built as
+one balanced tree from its pad to the three capture strips. The core clock tree puts the SRAM clock pins on an early
+branch, about 1 ns ahead of their interface registers at the slow corner, with the slew at those pins bounded (see
+Memories).
+
+Register banks with a common enable are clocked through ``trg_clock_gate`` (``sg13g2_slgcp_1``). These are the holding
+banks, the sample register S0, the 16-sample windows, the window and pair registers, the time-over-threshold
+histories, the lane accumulators, the trace write registers and the configuration registers. The test enable of every gate is ``test_mode & scan_enable``.
+
+Resets
+------
+
+Both resets are active low and assert asynchronously, so every register with a reset clears at once. Each is released
+through a two-flop reset synchronizer of the domain it clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - release
+     - minimum length
+   * - ``rst_n``
+     - the core and ADC domains
+     - one synchronizer per domain. The core leaves reset on its second ``core_clk`` edge, the ADC domain on its second
+       ``adc_clk`` edge, so the core can leave up to two ADC cycles earlier. The core accepts vectors only after it has
+       seen the ADC domain's release through a further synchronizer.
+     - 100 ns, with ``core_clk`` and ``adc_clk`` running
+   * - ``trst_n``
+     - the TAP and its MBIST request
+     - synchronizer on ``tck``. The TAP leaves Test-Logic-Reset on the second rising ``tck`` edge.
+     - 200 ns, with ``core_clk`` running
+
+The minimum length of each reset is set by the slowest clock that it must clear.
+
+- ``rst_n`` clears the ADC domain, whose clock is the slowest at 25 ns. The capture flops and the holding banks have no
+  reset and are cleaned only by ``adc_clk`` edges, and a vector may be in flight across the crossing. 100 ns is four
+  ADC cycles and about twelve core cycles, twice the two ADC cycles that a sample takes from the pins into a holding
+  bank. When the ADC domain leaves reset its capture flops therefore hold only bits driven during the reset, and the
+  core, which was held as long, has dropped the vector in flight. The core loads no bank before it has seen the ADC
+  release and a new toggle, so every bank is written again before its first use.
+- ``trst_n`` clears the TAP, whose clock has a period of 100 ns. Assertion clears the TAP and the MBIST request at once. Within two
+  TCK periods (200 ns, 23 core cycles) the core sees the cleared request through its synchronizer, returns the SRAMs to
+  functional mode with the idle cycles around the switch and clears busy and done. The TAP's status synchronizer then
+  samples the cleared status on its first edges after the release.
+
+Each reset acts alone as follows.
+
+- ``rst_n`` alone returns every core and ADC register to its reset value (Peel-TRG interface, Registers). The trace
+  buffer is empty, with no segment full and all word counts at 0, so SRAM contents from before the reset are never
+  taken for an event. A SPI frame in progress is dropped, and a frame whose ``spi_cs_n`` is already low when the core
+  leaves reset is ignored until ``spi_cs_n`` rises. The TAP keeps its state, its instruction and the MBIST request. A
+  request that is still 1 when the core leaves reset puts the core into MBIST mode again, and a new test runs.
+- ``trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected and clears the MBIST request. A core in MBIST
+  mode leaves it, and the trace buffer starts empty. Otherwise the core is not disturbed.
+- No port accepts a transfer while the logic behind it is in reset. The core takes no vector before it has seen the ADC
+  release, the SPI slave takes no frame that began before its release, and the TAP stays in Test-Logic-Reset until its
+  synchronizer releases it.
+
+While ``test_mode`` is 1, ``rst_n`` drives every core and ADC reset pin directly and ``trst_n`` every TAP reset pin, so
+that scan patterns control the resets from the pins.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_enable``
+     - clocks
+     - timed paths
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 8.51 ns, ``adc_clk`` 25 ns, ``tck`` 100 ns
+     - every functional path, crossings by max delay
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` and ``adc_clk`` at 40 ns from one tester source, in phase, ``tck`` 100 ns
+     - shift paths, lockup latches and the ``scan_enable`` tree
+   * - ``capture``
+     - 1
+     - 0
+     - as in ``func``
+     - capture at speed, with resets taken straight from ``rst_n``
+   * - ``mbist``
+     - 0
+     - 0
+     - as in ``func``, with ``sram_bist_en`` held at 1
+     - BIST paths into the SRAMs' BIST ports
+
+Data flow
+---------
+
+Every ADC cycle brings one vector of six samples. The capture flops sit beside their pads. Bits 11..6 of each sample are
+caught on the falling edge of ``adc_clk`` and bits 5..0 on the rising edge, where the 12-bit samples are assembled into
+the ADC sample register. From there the vector crosses into the core.
+
+The crossing has two 72-bit holding banks, written on alternate rising edges, and a toggle flop that flips with each
+write and names the bank written last. The core synchronizes the toggle with two flops and loads the named bank into
+the sample register S0 in the cycle after it sees the toggle change. Vectors reach S0 two or three core cycles apart,
+2.94 on average, and nothing downstream of S0 stalls. The gap flag of a sample is set when more than three core cycles
+have passed since the previous vector reached S0. It marks the first sample after the ADC clock stopped, and is 0 for
+sample 0.
+
+The pipeline advances every cycle and carries a valid bit with each sample. Stage n is the register loaded n core
+cycles after S0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - content
+   * - S0
+     - raw H and L of the three PMTs, and the gap flag
+   * - S1
+     - H and L less the integer parts of their own baselines, and saturation of raw H
+   * - S2
+     - the low-gain product ``dl x GAIN_RATIO`` and the merge select
+   * - S3
+     - the merged value x (19 bits signed). The baseline update and the over-threshold compare are computed from this
+       register, and x enters its PMT's 16-sample window.
+   * - S4
+     - the over-threshold flags, the time-over-threshold histories and the occupancy compare
+   * - S5
+     - the threshold and time-over-threshold coincidences and the shape decision for this sample. The event logic acts
+       on the sample here.
+   * - S6
+     - ``trigger_threshold`` and ``trigger_shape``, the event state and the trace word. The SRAM writes the word at
+       the next edge.
+
+``trigger_threshold`` changes exactly six core cycles after its sample was loaded into S0, and ``trigger_shape`` in the
+same cycle. The raw H and L and the gap flag are delayed to S5 beside the datapath, so that the trace word holds a
+sample's raw values with its own flags. The split of work between S1 and S4 belongs to the datapath. The binding figures
+are five cycles from S0 to S5 and six to the pins.
+
+Merge and baseline
+~~~~~~~~~~~~~~~~~~
+
+Each of the six channels keeps its own baseline, in 12.12 fixed point. The rules are these.
+
+- The baselines are subtracted before the merge. The ratio multiplies the baseline-free low gain, and saturation is
+  tested on raw H. One baseline subtracted after the merge would carry the low-gain pedestal multiplied by the ratio
+  into every saturated sample.
+- A baseline starts from sample 0 and is frozen while its PMT is over threshold, for at most ``FREEZE_LIMIT`` samples
+  in a row.
+- The baseline subtracted from sample n is the one after the update with sample n - 2. The update with sample n needs
+  that sample's over-threshold flag, which is known only in S3, and the next sample can reach S1 two cycles after
+  sample n did. Samples 0 and 1 therefore have x = 0.
+
+Threshold and time over threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each PMT is compared with its own threshold in S3, and the 2-of-3 or 3-of-3 coincidence is formed in S5. Each PMT keeps
+a 120-sample history of its over-threshold flags and a running count, which adds the new flag and drops the one that
+leaves the window. The time-over-threshold trigger shares ``trigger_threshold`` under its own enable.
+
+Shape trigger
+~~~~~~~~~~~~~
+
+Each PMT keeps its last 16 merged values in a shift register. After every sample n with ``(n + 1) mod STEP = 0`` the
+three windows are copied into the 48 window registers. The next cycle forms the registered pair sums and differences,
+and each pair value feeds only the lanes that use it. The MAC lanes then compute ``X(1)`` to ``X(6)`` of the three
+PMTs with the 10-bit coefficients. The bounds compare and the coincidence take one cycle, while the products of the
+bounds with ``|X(1)|`` are formed in the cycles before it. The accumulate loop is one cycle.
+
+``LANES = G x P``, with G coefficient groups (G divides 6) and P pair groups (P divides 8). One evaluation needs
+3 x 6 x 8 = 144 products, so it takes ``144 / LANES`` lane cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - G x P
+     - per lane and PMT
+     - lane cycles
+     - with pre-add
+     - STEP
+     - fewest cycles in STEP samples
+   * - 8
+     - 2 x 4
+     - 3 coefficients, 2 pairs
+     - 18
+     - 19
+     - 7
+     - 20
+   * - 12 (planned)
+     - 6 x 2
+     - 1 coefficient, 4 pairs
+     - 12
+     - 13
+     - 5
+     - 14
+   * - 16
+     - 2 x 8
+     - 3 coefficients, 1 pair
+     - 9
+     - 10
+     - 4
+     - 11
+
+At 12 lanes each lane accumulates four pairs in four cycles and the two lanes of a coefficient are added, so one PMT
+takes 4 cycles and three take 12. At 8 lanes, 1 x 8 would also serve. STEP is the smallest number of samples that
+spans the evaluation. A sample lasts 117.5 / 40 = 2.9375 core cycles on average, so
+
+``STEP = ceil((144 / LANES) x 40 / 117.5)``
+
+which gives 5 at 12 lanes (4.09 rounded up), 7 at 8 (6.13) and 4 at 16 (3.06). The window registers must hold until the
+lanes have read them, so the check is that STEP samples never take fewer cycles than the pre-add and the lanes. Two
+vector loads STEP samples apart are at least ``floor(STEP x 2.9375)`` cycles apart, 14, 20 and 11, against 13, 19 and 10
+cycles of evaluation. A late resolution in the toggle synchronizer delays a load by one cycle only when the toggle
+changes at a clock edge. The fractional parts (0.69, 0.56 and 0.75) then keep the load STEP samples later away from an
+edge, so the bound holds. Each LANES value keeps one cycle in hand. By the same formula the check holds for an ADC clock
+below about 45 MHz at 12 lanes, 43 MHz at 8 and 47 MHz at 16. An elaboration check refuses LANES other than 8, 12 and
+16 and checks STEP for each.
+
+These rules apply to the decision.
+
+- A PMT passes only if ``|X(1)| > 256 x SHAPE_MIN``. The test is strict, so a flat window, whose coefficients are all
+  0, never passes, whatever the bounds.
+- The bounds compare the sign-corrected ``X(k)`` with fractions of ``|X(1)|`` (Peel-TRG interface, Processing).
+- The decision of the window evaluated after sample n is applied from sample n + 2 STEP on. The sample at which the
+  evaluation ends depends on the phase between the clocks. A fixed offset in samples keeps the decision exact per
+  sample whatever that phase is, and the datapath must have it ready within that offset.
+
+Events and trace buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace buffer holds nine SRAM wrappers. SRAM (p, s) holds segment s of PMT p, and the three PMTs always write the
+same segment at the same address, once per sample. The write address steps by one per sample, modulo 512, whatever
+segment is the write target. The segment control keeps three full flags, the write target, the post-trigger delay, a
+word count per segment and the event records. Its rules are in Peel-TRG interface, Trace buffer. Two of them come
+from the design review.
+
+- An event starts only on a rising edge of the combined enabled trigger, with no delay running and fewer than two
+  segments full. A trigger that is still high when a delay ends or a segment is released must fall before it can start
+  another event. A long time-over-threshold trigger would otherwise start a second event from the same shower.
+- The delay counts samples, so it waits while ``adc_clk`` is stopped, and the gap flag marks the first word after the
+  stop.
+
+SPI reads only full segments, and the write target is never full. No SRAM is therefore read and written in the same
+cycle.
+
+MBIST entry clears the trace state. In the cycle the core sees the request, the full flags, event records, word
+counts, running delay and write address are cleared and the write target returns to segment 0. Triggers, trace
+writes and SPI reads of the trace window stay blocked until the SRAMs are back in functional mode. MBIST overwrites
+every segment, so no old record may point at the patterns it leaves behind.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - modules
+     - function
+   * - capture
+     - ``adc_clk``
+     - ``trg_capture`` (x3)
+     - DDR capture of 12 pins per PMT, beside the pads
+   * - crossing
+     - both
+     - ``trg_crossing``
+     - holding banks, toggle, S0 and the gap flag
+   * - datapath
+     - ``core_clk``
+     - ``trg_datapath``, ``trg_merge``, ``trg_baseline``, ``trg_threshold``, ``trg_tot``
+     - S1 to S5
+   * - shape
+     - ``core_clk``
+     - ``trg_window``, ``trg_dct``, ``trg_mac_lane``, ``trg_shape``
+     - windows, pre-add, lanes, bounds and coincidence
+   * - trace buffer
+     - ``core_clk``
+     - ``trg_trace``, ``trg_sram`` (x9)
+     - segment control, event records, SRAM write and read
+   * - time stamps
+     - ``core_clk``
+     - ``trg_timestamp``
+     - 27-bit cycle counter, 1PPS count and the last second's length
+   * - SPI and registers
+     - ``core_clk``
+     - ``trg_spi``, ``trg_regs``
+     - mode 0 slave, sampled through synchronizers, and the register map
+   * - TAP
+     - ``tck``
+     - ``trg_tap``
+     - IEEE 1149.1 state machine, IDCODE, BYPASS and MBIST registers
+   * - MBIST
+     - ``core_clk``
+     - ``trg_mbist``
+     - March C- on all nine SRAMs through their BIST ports
+   * - pads and scan outputs
+     - none
+     - ``trg_chip``
+     - 72 pad instances and the four scan-out muxes
+
+The cycle counter holds 27 bits, up to 134,217,727 cycles or 1.142 s at 117.5 MHz, so a second of 117,500,000 cycles
+fits with 14% to spare. The counter stops at its maximum when a 1PPS edge is missing.
+
+Memories
+--------
+
+The nine SRAMs are ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um each (79,719.9 um2, 717,479 um2 for all
+nine). Every signal pin lies on one long edge, on Metal2. The macro blocks Metal1 to Metal4, so Metal5 can cross it.
+Its supplies are Metal4 stripes that start at the pin edge and run across the macro's 191.34 um height. All 36 VSS!
+stripes run the full height. Of the 36 VDD!
+stripes, 4 run the full height and 32 only the first 38.83 um from the pin edge, and the 32 VDDARRAY! stripes cover the
+remaining 145.88 um. ``A_DLY`` is tied to 1 and both bit masks to all ones, as the datasheet advises.
+
+We read the figures below from the kit's Liberty of this macro, at the slow (1.08 V, 125 C) and fast (1.32 V, -55 C)
+corners, over its table of clock and data slews. Clock slews of 0.01, 0.19 and 0.6 ns are given where a figure depends
+on them. The BIST port has the same figures. The kit has no SRAM view at -40 C, so the fast corner uses the -55 C view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - clock to ``A_DOUT`` (datasheet, rise and fall)
+     - 6.45 and 6.33 ns
+     - 2.36 and 2.33 ns
+   * - clock to ``A_DOUT``, whole table
+     - 6.27 to 6.69 ns
+     - 2.30 to 2.46 ns
+   * - setup, ``A_ADDR``
+     - negative (-0.07 ns at most)
+     - up to 0.12 ns
+   * - setup, ``A_DIN``
+     - negative (-0.22 ns at most)
+     - up to 0.06 ns
+   * - setup, ``A_MEN`` and ``A_WEN``
+     - up to 0.97 ns
+     - up to 0.51 ns
+   * - setup, ``A_REN``
+     - up to 0.65 ns
+     - up to 0.38 ns
+   * - hold, ``A_ADDR``, at 0.01, 0.19 and 0.6 ns clock slew
+     - 0.85, 1.02 and 1.38 ns
+     - 0.34, 0.43 and 0.64 ns
+   * - hold, ``A_DIN``, at the same slews
+     - 0.91, 0.96 and 1.08 ns
+     - 0.36, 0.38 and 0.43 ns
+   * - hold, ``A_MEN``, ``A_WEN`` and ``A_REN``
+     - up to 0.94 ns
+     - up to 0.49 ns
+   * - minimum clock pulse width
+     - 0.4 ns
+     - 0.12 ns
+
+The read is the tightest path of the chip, so ``A_DOUT`` goes straight into a read register in the wrapper, placed at
+the pins. The SRAM clock pins lead their interface registers by about 1 ns at the slow corner. The lead adds to the
+read budget and covers most of the input hold, which is about 1 ns at the slow corner, and hold cells mend the rest
+within their own budget (see Sizes and margins). In ``test_mode`` the read register captures the SRAM input bus
+instead of ``A_DOUT``, so that the logic around each macro is observable by scan. The wrapper keeps the datasheet's
+rule of one idle cycle, with both enables low, before and after ``A_BIST_EN`` changes.
+
+Pads
+----
+
+Every signal has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. The supply pads are
+five VDD and five VSS for the core, and four IOVDD and four IOVSS for the pad ring, with at least one of each on every
+side. The pinout is kept from the previous station chip, so the board stays unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal pads
+     - supply pads
+     - pads
+   * - west
+     - ``pmt1_high[5:0]``, ``pmt1_low[5:0]``, ``adc_clk`` (middle)
+     - VDD, VSS, IOVDD, IOVSS
+     - 17
+   * - north
+     - ``pmt2_high[5:0]``, ``pmt2_low[5:0]``, ``core_clk`` (middle)
+     - VDD, VSS, IOVDD, IOVSS
+     - 17
+   * - south
+     - ``pmt3_high[5:0]``, ``pmt3_low[5:0]``
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - 18
+   * - east
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
+       ``trigger_threshold``, ``trigger_shape``, ``interrupt``, ``pps``, ``rst_n``, ``test_mode``, ``scan_enable``
+     - VDD, VSS, IOVDD, IOVSS
+     - 20
+
+That makes 54 signal pads and 18 supply pads. Data pads follow the order of the ADC bit lanes along their side. An I/O
+filler stands between a supply pad and its neighbour wherever the kit's rules need it.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop on ``core_clk`` and ``adc_clk`` becomes a scan flop after the floorplan. The chains are stitched by
+placement after a first global placement, four of them, with lengths within 2% of each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan-in
+     - scan-out
+   * - 0
+     - ``pmt1_high[0]`` (west)
+     - ``trigger_threshold``
+   * - 1
+     - ``pmt2_high[0]`` (north)
+     - ``trigger_shape``
+   * - 2
+     - ``pmt3_high[0]`` (south)
+     - ``interrupt``
+   * - 3
+     - ``pmt1_low[0]`` (west)
+     - ``spi_miso``
+
+- A chain starts at its scan-in side with ADC-domain flops, falling-edge ones first. One lockup latch
+  (``sg13g2_dllrq_1``, ``RESET_B`` tied high) follows at the change to ``core_clk``, and the core flops come after it
+  in place order towards the east.
+- No chain ends on the first stage of a synchronizer.
+- The scan-out muxes (``u_scan_mux_0`` to ``_3``, ``sg13g2_mux2_1``) are in the RTL with their scan input on a tie
+  cell, and the flow connects the chain ends to them. ``test_mode`` selects the scan output at the pin.
+- ``test_mode`` also routes the resets around their synchronizers, lets ``scan_enable`` drive the clock gates' test
+  enable, and switches the SRAM read registers to capture the SRAM inputs.
+- The TAP flops stay off the chains. ``trst_n`` holds the TAP in Test-Logic-Reset during scan, and JTAG patterns test
+  it.
+
+The flow writes the chain map (chain, position, instance, clock and edge) with the placed design.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE after reset, BYPASS and a 26-bit MBIST register.
+``tdo`` changes on the falling edge of ``tck``. There is no boundary-scan register, so the chip is not fully compliant
+with the standard. EXTEST and SAMPLE/PRELOAD are not implemented, and their codes select BYPASS. The codes and the
+MBIST register are in Peel-TRG interface, JTAG.
+
+MBIST
+~~~~~
+
+The controller runs March C- on all nine SRAMs in parallel through their BIST ports at the core clock, with six data
+backgrounds. Read data is compared in the cycle after its read register. Each macro has a sticky fail flag, and the
+first failing macro and address are kept. The request comes from the TAP and the status goes back through
+``trg_sync`` synchronizers, with every status bit qualified by the synchronized done. The flop whose output drives
+every ``A_BIST_EN`` is ``sram_bist_en`` in ``u_core/u_mbist``, which the ``mbist`` mode holds at 1.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                       north pads: pmt2 data, core_clk in the middle
+      +-- pad ring -------------------------------------------------------------+
+      |  core ring (TopMetal1, TopMetal2)                                       |
+      |  +-------------------------------------------------------------------+  |
+      |  | PMT2 capture strip                 |     +--+     +--+     +--+    |  |
+      |  |                                    | ch  |00|  ch |10|  ch |20| c  |  |
+      |  | P   merge, baselines,              |     +--+     +--+     +--+ o  |  |
+      |  | M   thresholds, TOT                | ch  |01|  ch |11|  ch |21| n  |  |
+  west|  | T                                  |     +--+     +--+     +--+ t  |  | east
+  pads|  | 1   windows, pre-add,              | ch  |02|  ch |12|  ch |22| r  |  | pads
+      |  |     MAC lanes, shape               |     +--+     +--+     +--+ o  |  |
+      |  | capture                            |                            l  |  |
+      |  |-------+                            |  SRAM (p, s), pin edge west   |  |
+      |  | keep- |  PMT3 capture strip        |  ch: logic channel, >= 60 um  |  |
+      |  | out   |                            |                               |  |
+      |  +-------------------------------------------------------------------+  |
+      +-------------------------------------------------------------------------+
+                       south pads: pmt3 data
+
+- The die is square, and the core is square inside the pad ring.
+- The keep-out of 300 x 300 um at the core's southwest corner holds the foundry's process monitor, which is added at
+  mask assembly. It has placement and routing blockages on every layer, and no power strap or fill. The PMT1 pads sit
+  on the west side above it and the PMT3 pads on the south side east of it.
+- The SRAM farm fills the east part of the core in three columns, one per PMT, each of three macros (segments 0, 1
+  and 2). The macros are turned a quarter turn clockwise (R270, DEF orientation E), so that their pin edges face
+  west. Each column has a logic channel of at least 60 um on its pin side for the read registers and the
+  write and BIST registers. Rows are at least 40 um apart, with soft blockages that keep the gaps for routing.
+- A control strip of at least 100 um along the east edge holds the SPI slave, the registers, the TAP, the time stamps
+  and the output registers, next to their pads.
+- The window registers, pre-adders and lanes form one block in the middle of the free area, with the lanes around the
+  window registers, so that the fan-out wires of the 48 window registers stay short. Merge and thresholds sit between
+  the capture strips and that block.
+- The ADC clock pad is in the middle of the west side and the core clock pad in the middle of the north side.
+
+The power grid has Metal1 rails, sparse Metal5 straps (Metal5 also carries signals), TopMetal1 and TopMetal2 straps and
+a core ring on both top metals, joined to the supply pads. The turned macros' Metal4 stripes run east-west, so
+TopMetal1 straps cross them with via stacks. A macro grid finds each macro's supply pins by query. It puts at least one
+VDD strap across the 38.83 um band of short VDD! stripes beside the pin edge, and straps for each net over the array.
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um (the kit's rule
+TM2.bR), in the ring and straps too. Signals are routed on Metal1 to Metal5 only.
+
+Sizes and margins
+-----------------
+
+The figures in this section come from the kit's LEF and Liberty and from the targets. None of them comes from a run of
+this design. Runs that measure them are recorded in runs/.
+
+Die and core
+~~~~~~~~~~~~
+
+The pads are 80 um wide and 180 um deep, the corner cells 180 x 180 um, and we keep 140 um between the pad ring and
+the die edge for the bond pads and the seal ring. The east side holds the most pads (20), so the pad-limited side is
+
+``D_pad = 20 x 80 + 2 x 180 + 2 x 140 = 2,240 um``
+
+The core-limited side follows from the starting utilization of 53%, with the keep-out taken out of the core area.
+
+``C = sqrt((A_cells + A_macros) / 0.53 + 300 x 300)``, with ``A_macros = 717,479 um2``
+
+``D = max(D_pad, C + 2 x (140 + 180 + g))``
+
+Here g is the room between the core edge and the pads that holds the core supply ring, 45 um in the floorplan
+script. The core is centred in the die.
+
+``A_cells`` is the standard-cell area of the synthesized netlist with every flop at its scan flop's area, plus the four
+lockup latches. Until the
+first synthesis of the full chip it is an estimate, about 700,000 um2 for about 32,000 cells. With that estimate the
+core is 1,663 um square and the die about 2,393 um, so the die is core-limited. It would be pad-limited only below about
+443,000 um2 of cells, since a 2,240 um die leaves a 1,510 um core. The first full synthesis at the chosen LANES replaces
+the estimate. The floorplan script derives the outline from that netlist and prints the derivation, and its run record
+gives the figures. The outline is then fixed at RTL freeze.
+
+The SRAM farm needs 3 x (191.34 + 60) + 100 = 854 um of the core's width, and 3 x 416.64 + 2 x 40 = 1,330 um of its
+height.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area of the synthesized netlist with scan flops, plus the macro area, over the core
+area less the keep-out. It counts no clock tree, repair, tap or fill cell, and no pad. The floorplan starts at 53%, and
+``checks/floorplan_check.py`` holds the placed design to 53% within one point.
+
+Budgets
+~~~~~~~
+
+T is the core period (8.51 ns), u the setup uncertainty (0.255 ns) and c the clock OCV left after common-path removal
+(about 0.1 ns). The scan flop ``sg13g2_sdfrbp_1`` at the slow corner has a setup of 0.2 to 0.35 ns for sharp data
+edges at clock slews up to 0.5 ns, and a clock-to-Q of about 0.45 ns at a typical load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - result
+   * - stage budget
+     - ``(T - u - c - setup) / 1.05 - clock-to-Q``. With a setup of 0.35 ns this is
+       (8.51 - 0.255 - 0.1 - 0.35) / 1.05 - 0.45 = 6.98 ns, and with 0.2 ns it is 7.13 ns.
+     - about 7.0 ns of logic and wire in every stage
+   * - SRAM read
+     - clock to ``A_DOUT`` with the 5% derate is 6.45 x 1.05 = 6.77 ns, and T - u - c - setup is about 7.95 ns
+     - about 1.2 ns for the wire to the read register, plus the clock lead of about 1 ns
+   * - SRAM write
+     - the register clock lags the SRAM clock by the 1 ns lead, and the enables need up to 0.97 ns of setup.
+       (8.51 - 1.0 - 0.255 - 0.1 - 0.97) / 1.05 - 0.45
+     - 5.4 ns for the write and BIST paths into the SRAM
+   * - SRAM hold
+     - lead + clock-to-Q + wire against the hold (1.02 ns for the address at 0.19 ns clock slew, slow) and 50 ps
+     - 0.2 to 0.3 ns before derates at the slow corner with a 1 ns lead and 0.29 to 0.39 ns of clock-to-Q. Hold
+       cells mend what is left.
+   * - ADC capture
+     - data change 1.5 to 4.5 ns after each edge, and each edge is caught half a period (12.5 ns) later
+     - setup room 12.5 - 4.5 = 8 ns. Hold room 1.5 ns less the ADC tree latency, so hold is mended with delay on the
+       data side, which the setup room pays for.
+   * - crossing
+     - a bank holds for two ADC periods (50 ns). S0 loads it 2 to 3 core cycles after the write, or one more when the
+       first synchronizer flop resolves late, which is 17.0 to 34.0 ns. The bank-to-S0 paths have 8 ns of max delay.
+     - 9 ns between the data's settling and the earliest load, and 16 ns between the latest load and the next write.
+       These paths need no hold check.
+   * - trigger latency
+     - 6 x 8.51 ns from S0 to the output register, and 12 ns from the clock pad to the pin
+     - 63.1 ns against 8 cycles (68.1 ns), 5.0 ns to spare
+   * - core-clocked outputs
+     - 12 ns from the ``core_clk`` pad edge into 10 pF. Against the pin this is an output delay of 8.51 - 12 =
+       -3.49 ns. The output pad alone takes 4.1 to 4.2 ns into 10 pF at the slow corner.
+     - about 7.8 ns for the clock pad, the tree, the register and the wire to the pad
+   * - JTAG
+     - 40% of the TCK period on each side. ``tms`` and ``tdi`` change up to 40 ns after TCK rises. ``tdo`` leaves
+       on the falling edge (50 ns) and is needed 40 ns before the next rising edge.
+     - 60 ns of setup room at the TAP. 10 ns for ``tdo``, of which the output pad takes about 4.2 ns. The minimum
+       input delay is 0, so hold on ``tms`` and ``tdi`` is mended on the data side.
+   * - shift I/O
+     - 40 ns shift period. Scan inputs change 0 to 10 ns after the shift edge, and the first flop of a chain
+       catches on the falling edge at 20 ns. Scan outputs must be valid within 12 ns.
+     - 10 ns of setup room at the first flop. The outputs get an output delay of 40 - 12 = 28 ns.
+   * - throughput
+     - 25 / 8.51
+     - 2.938 core cycles per vector, at most 2.94 measured by the workload run
+   * - MBIST time
+     - 6 backgrounds x 10 operations x 512 addresses
+     - 30,720 cycles plus a few for switching, under 50,000. It takes 261 us at 117.5 MHz.
+
+Power and area
+~~~~~~~~~~~~~~
+
+- IR drop. The target is 2% per rail at 1.25 times the functional peak. Static drop scales with current, so that is
+  2% / 1.25 = 1.6% at the peak itself, which is 19 mV of the 1.2 V supply (17 mV at 1.08 V). We take the workload run
+  (all channels noisy, every lane busy, buffers writing) as the peak, and sign-off measures the drop at its power. The
+  design is flat, so this level owns the whole budget. The same 1.6% holds at shift power. Sign-off takes the
+  workload's activity only, so the shift case needs a power run of its own on the chain shift simulation.
+- Hold cells stay under 8% of the standard-cell area, of which up to 2.5% may sit at the SRAM inputs. Each macro has
+  88 timed inputs (address, data and three enables on each port, with the bit masks tied off), 792 for all nine. One
+  ``sg13g2_dlygate4sd3_1`` (16.33 um2) on each of them would be 12,933 um2, 1.8% of the estimated cell area.
+  ``checks/hold_share.py`` measures both shares on the routed design.
+
+Verification
+------------
+
+The Python reference model (``model/trg_model.py``) computes every result of Peel-TRG interface per sample and
+writes the expected values for the testbench into tests/cases/. The testbench drives only the pins. Its runs are
+workload, threshold, tot, shape, events, baseline, gap, spi, pps, jtag and resets, selected with ``+test=NAME``. The
+workload run prints ``FIGURE cycles_per_vector``, which must not exceed 2.94. The threshold run checks the six-cycle
+pin latency, and the jtag run checks that MBIST ends within 50,000 core cycles. The resets run applies ``rst_n`` for
+100 ns and ``trst_n`` for 200 ns, alone and together, in mid-traffic, from a random start and in each phase of a
+transfer between the clocks. The table in Design review names the run that covers each fault found in the plan.
