@@ -1,0 +1,122 @@
+include = "signoff/trg_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/trg_chip.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+# VIEWS
+# The layout is written with the kit's technology LEF, whose generated via rules the DEF names.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# CORNERS
+# The pads' Liberty comes beside the kit's cells at each corner.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# RESETS
+# The test modes take every reset pin straight from its pad, so there the raw resets reach ordinary flops.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the reset synchronizers are bypassed and the pads drive every reset pin, as scan needs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+reason = "each domain releases its reset through its own two-flop synchronizer"
+
+# ASYNCHRONOUS INPUTS
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+reason = "the 1PPS pin from the GPS receiver"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_cs_n", "spi_mosi"]
+reason = "the SPI slave oversamples its pins with the core clock"
+
+# ADC TO CORE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_crossing.toggle"]
+reason = "the toggle names the holding bank written last"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_crossing.sample_valid"]
+reason = "the core accepts vectors only after it has seen the ADC domain leave reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_crossing.bank0", "u_core.u_crossing.bank1"]
+reason = "a holding bank is selected and loaded into S0 only under the synchronized toggle, one ADC cycle after its write"
+
+# TAP AND MEMORY TEST
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.mbist_request"]
+reason = "the MBIST request from the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.busy", "u_core.u_mbist.done"]
+to = ["u_core.u_tap.u_status_sync.*"]
+reason = "busy and done of the memory test, read by the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.failed", "u_core.u_mbist.first_address", "u_core.u_mbist.first_macro", "u_core.u_mbist.fail_flags"]
+reason = "the result is stable before done rises and the TAP captures it only while the synchronized done is high"
+
+# PADS
+[[timing.macro_pin]]
+name = ["u_pad_e_trigger_threshold/pad", "u_pad_e_trigger_shape/pad", "u_pad_e_interrupt/pad", "u_pad_e_spi_miso/pad", "u_pad_e_tdo/pad"]
+reason = "the output pads drive the 10 pF board load, which lies above their Liberty limit but within their delay tables"
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+reason = "the scan flops, lockup latches and chain wiring are added after synthesis, and the scan-out multiplexers pass the functional outputs while test_mode is low"
+
+[[allow]]
+what = "latch"
+names = ["u_lockup*"]
+reason = "lockup latches between the ADC and core clock segments of each scan chain"
+
+# POWER
+[power]
+workload = "test=workload"
