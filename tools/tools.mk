@@ -1,0 +1,28 @@
+# TOOL COMMANDS
+# Only this folder names the tools. The top Makefile and the layout rules use these variables.
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+STA_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Versions go into every stage's content hash, so that a new tool redoes the stage.
+TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1 | tr '\n' ' ')
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+
+$(SYNTH_NETLIST): $(call stamp,synth,$(RTL_FILES) $(SYNTH_SDC_SOURCES) tools/synth.tcl,LANES=$(LANES))
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	sed -e '/^source constraints\/trg_chip.sdc/{r constraints/trg_chip.sdc' -e 'd}' $(SYNTH_SDC_SOURCE) > $(SYNTH_SDC)
+	$(PYTHON) checks/cell_count.py $@ --lib $(LIB_SLOW) --label LANES=$(LANES) | tee $(SYNTH_DIR)/cells.txt
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/pass: $(call stamp,eqcheck,$(RTL_FILES) $(PLACED_NETLIST) tools/eqcheck.sh tools/eqcheck_pads.v tools/eqcheck_supply_pads.v,LANES=$(LANES))
+	@rm -f $@
+	bash tools/eqcheck.sh $(PLACED_NETLIST) $(EQUIV_DIR)
+	touch $@
