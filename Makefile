@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := check
+
+# DESIGN
+export DESIGN := trg_chip
+export LANES ?= 8
+export THREADS ?= 8
+export BUILD := build
+export PYTHON ?= python3
+
+# design.json lists the RTL once, for synthesis and sign-off alike.
+export RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+	$(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# CONSTRAINTS
+export FLOW_SDC := constraints/flow.sdc
+export MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
+export SYNTH_SDC_SOURCE := $(FLOW_SDC)
+SDC_FILES := $(FLOW_SDC) $(MODE_SDCS) constraints/trg_chip.sdc
+SYNTH_SDC_SOURCES := $(FLOW_SDC) constraints/trg_chip.sdc
+
+# STAGE FILES
+export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+export SYNTH_SDC := $(BUILD)/synth/$(DESIGN).sdc
+LAYOUT := $(BUILD)/layout
+PLACED_DEF := $(LAYOUT)/4_place.def
+PLACED_NETLIST := $(LAYOUT)/4_place.v
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# CONTENT STAMPS
+# $(call stamp,NAME,FILES,SETTINGS) names build/stamps/NAME.sum and defines its rule. The files are made first, and
+# the sum is rewritten only when a hash, a setting or a tool version changes, so a stage that depends on it is redone
+# on a change of content and never on a date alone.
+STAMPS := $(BUILD)/stamps
+define stamp_rule
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; echo '$$(TOOL_VERSIONS)'; sha256sum $(2) /dev/null; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+stamp = $(eval $(call stamp_rule,$(1),$(2),$(3)))$(STAMPS)/$(1).sum
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# STAGES
+.PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff clean lanes flow-check flow-check-bad
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(BUILD)/equiv/pass
+
+early: $(BUILD)/signoff-early/done
+
+$(BUILD)/signoff-early/done: $(call stamp,early,$(PLACED_DEF) $(SDC_FILES) $(SIGNOFF_CONFIG) design.json)
+	@rm -f $@
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	touch $@
+
+bench:
+	bash tb/run.sh
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/
+
+# Cell counts of the three accepted lane counts, for the record in runs/.
+lanes:
+	for lanes in 8 12 16; do $(MAKE) --no-print-directory synth LANES=$$lanes BUILD=$(BUILD)/lanes-$$lanes; done
+
+# OWN CHECKS
+flow-check: $(PLACED_DEF)
+	$(PYTHON) checks/flow_log_check.py $(LAYOUT)
+
+# The flow report check must pass a clean case and report each kind of fault in the bad one.
+flow-check-bad:
+	@mkdir -p $(BUILD)
+	$(PYTHON) checks/flow_log_check.py tests/cases/flow_log_good
+	! $(PYTHON) checks/flow_log_check.py tests/cases/flow_log_bad > $(BUILD)/flow_check_bad.txt
+	for finding in "constraint matches nothing" "placement:" "supply:" "unconstrained endpoint" "set_input_delay: tdi"; do \
+		grep -q "$$finding" $(BUILD)/flow_check_bad.txt || { echo "bad case not reported: $$finding"; exit 1; }; \
+	done
+
+# CONTINUOUS INTEGRATION
+check:
+	bash checks/ci.sh
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* \
+		$(BUILD)/ci $(BUILD)/flow_check_bad.txt

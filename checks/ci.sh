@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+rm -f build/ci/summary.txt
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name}.log"
+    echo "=== ${name}: $*"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS ${name} ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
+        tail -n 25 "$log"
+    fi
+}
+
+# STEPS
+step model make model-tests
+step signoff-bench make signoff-bench
+step synthesis make synth
+step layout make place
+step flow-reports make flow-check
+step flow-reports-cases make flow-check-bad
+step equivalence make equiv
+step signoff-early make early
+step floorplan make floorplan-check
+step floorplan-cases make floorplan-check-bad
+
+# SUMMARY
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed" | tee build/ci/summary.txt
+[ "$failed" -eq 0 ]

@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# TARGETS
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.01
+KEEPOUT = 300.0
+CHANNEL = 60.0
+ROW_GAP = 40.0
+CONTROL_STRIP = 100.0
+CHAIN_COUNT = 4
+CHAIN_SPREAD = 0.02
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+ALL_LAYERS = SIGNAL_LAYERS + ["TopMetal1", "TopMetal2"]
+TM2_WIDE = 5.0
+TM2_SPACING = 5.0
+TM2_RUN = 50.0
+SCAN_IN = {0: "pmt1_high_0", 1: "pmt2_high_0", 2: "pmt3_high_0", 3: "pmt1_low_0"}
+SUPPLY_MASTERS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD",
+                  "sg13g2_IOPadIOVss": "IOVSS"}
+SUPPLY_TOTALS = {"VDD": 5, "VSS": 5, "IOVDD": 4, "IOVSS": 4}
+MIDDLE_PADS = {"adc_clk": "w", "core_clk": "n"}
+
+
+def port_side(port):
+    """The side of each port, from the pin list of the specification."""
+    if port.startswith(("pmt1_", "adc_clk")):
+        return "w"
+    if port.startswith(("pmt2_", "core_clk")):
+        return "n"
+    if port.startswith("pmt3_"):
+        return "s"
+    return "e"
+
+
+class Findings:
+    def __init__(self):
+        self.failures = 0
+
+    def fail(self, message):
+        self.failures += 1
+        print(f"FAIL {message}")
+
+    def note(self, message):
+        print(f"     {message}")
+
+    def require(self, condition, message):
+        if condition:
+            self.note(message)
+        else:
+            self.fail(message)
+
+
+# LEF
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        name = pin = None
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macros[name]["pins"].setdefault(pin, {"use": "SIGNAL", "direction": "INPUT", "rects": []})
+                elif words[0] == "USE" and pin is not None:
+                    macros[name]["pins"][pin]["use"] = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    macros[name]["pins"][pin]["direction"] = words[1]
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    macros[name]["pins"][pin]["rects"].append((layer, *map(float, words[1:5])))
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return macros
+
+
+# DEF
+def def_statements(text, section):
+    match = re.search(rf"^{section}\b.*?;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def read_def(path):
+    with open(path) as file:
+        text = file.read()
+    design = {"path": path}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise ValueError(f"{path}: no UNITS line")
+    scale = float(units.group(1))
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not area:
+        raise ValueError(f"{path}: no DIEAREA")
+    design["die"] = [int(value) / scale for value in area.groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count, _, step, _ = match.groups()
+        rows.append((int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale))
+    if not rows:
+        raise ValueError(f"{path}: no ROW lines")
+    design["rows"] = rows
+
+    components = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(?:.*?\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", statement, re.S)
+        if not match:
+            raise ValueError(f"{path}: unreadable component: {statement[:80]}")
+        name, master, status, x, y, orient = match.groups()
+        placed = status is not None
+        components[name] = {"master": master, "placed": placed,
+                            "x": int(x) / scale if placed else None, "y": int(y) / scale if placed else None,
+                            "orient": orient}
+    design["components"] = components
+
+    pins = {}
+    for statement in def_statements(text, "PINS"):
+        match = re.match(r"- (\S+) \+ NET (\S+)", statement)
+        if not match:
+            raise ValueError(f"{path}: unreadable pin: {statement[:80]}")
+        use = re.search(r"\+ USE (\S+)", statement)
+        ports = []
+        for port in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?"
+                                r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", statement, re.S):
+            layer, x1, y1, x2, y2, x, y = port.groups()
+            ports.append((layer, (int(x) + int(x1)) / scale, (int(y) + int(y1)) / scale,
+                          (int(x) + int(x2)) / scale, (int(y) + int(y2)) / scale))
+        pins[match.group(1)] = {"net": match.group(2), "use": use.group(1) if use else "SIGNAL", "ports": ports}
+    design["pins"] = pins
+
+    blockages = []
+    for statement in def_statements(text, "BLOCKAGES"):
+        match = re.match(r"- (LAYER (\S+)|PLACEMENT)(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement, re.S)
+        if not match:
+            raise ValueError(f"{path}: unreadable blockage: {statement[:80]}")
+        kind, layer, options, *box = match.groups()
+        blockages.append({"layer": layer if layer else "PLACEMENT", "soft": "SOFT" in options,
+                          "box": [int(value) / scale for value in box]})
+    design["blockages"] = blockages
+
+    design["special"] = wires(def_statements(text, "SPECIALNETS"), scale, special=True)
+    design["nets"] = {}
+    design["routes"] = {}
+    for statement in def_statements(text, "NETS"):
+        match = re.match(r"- (\S+)", statement)
+        if not match:
+            raise ValueError(f"{path}: unreadable net: {statement[:80]}")
+        name = match.group(1)
+        head = statement.split("+", 1)[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", head)
+    design["routes"] = wires(def_statements(text, "NETS"), scale, special=False)
+    return design
+
+
+def wires(statements, scale, special):
+    """Rectangles of the routed wiring as (net, layer, x1, y1, x2, y2) in microns; vias are left out."""
+    shapes = []
+    for statement in statements:
+        name = statement.split()[1]
+        for match in re.finditer(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            layer, *box = match.groups()
+            shapes.append((name, layer, *[int(value) / scale for value in box]))
+        for match in re.finditer(r"(?:\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)|\bNEW) (\S+)((?: \d+)?)(.*?)(?=\bNEW\b|\+ ROUTED|\+ FIXED|\+ COVER|\+ USE|\+ SHIELD|$)",
+                                 statement, re.S):
+            layer, width, body = match.groups()
+            half = int(width) / 2 if special and width.strip() else 0
+            points = []
+            for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", body):
+                x, y = point.groups()
+                x = points[-1][0] if x == "*" else int(x)
+                y = points[-1][1] if y == "*" else int(y)
+                points.append((x, y))
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                if x1 == x2:
+                    box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                else:
+                    box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                shapes.append((name, layer, *[value / scale for value in box]))
+    return shapes
+
+
+# GEOMETRY
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(outer, inner, tolerance=0.005):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
+            and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
+
+
+def placed_box(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def transform(point, size, orient):
+    """A point of a macro's view in the placed macro, relative to its lower-left corner (DEF orientations)."""
+    x, y = point
+    width, height = size
+    return {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+    }[orient]
+
+
+def core_box(design):
+    rows = design["rows"]
+    top = max(row[1] for row in rows)
+    height = 3.78
+    return (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), top + height)
+
+
+# CHECKS
+def check_utilization(findings, floorplan, macros):
+    core = core_box(floorplan)
+    area = 0.0
+    for component in floorplan["components"].values():
+        view = macros.get(component["master"])
+        if view is None:
+            findings.fail(f"no LEF view of {component['master']}")
+            continue
+        if view["class"].startswith(("CORE", "BLOCK")):
+            area += view["size"][0] * view["size"][1]
+    free = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT * KEEPOUT
+    utilization = area / free
+    findings.require(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * utilization:.2f}% of the core less the keep-out "
+                     f"(target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f})")
+
+
+def check_keepout(findings, design, macros):
+    core = core_box(design)
+    keepout = (core[0], core[1], core[0] + KEEPOUT, core[1] + KEEPOUT)
+    for layer in ["PLACEMENT"] + ALL_LAYERS:
+        covered = any(b["layer"] == layer and not b["soft"] and covers(b["box"], keepout) for b in design["blockages"])
+        findings.require(covered, f"{layer.lower() if layer == 'PLACEMENT' else layer} blockage over the keep-out "
+                                  f"({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f})")
+    inside = [name for name, component in design["components"].items()
+              if component["placed"] and overlaps(placed_box(component, macros), keepout)]
+    findings.require(not inside, f"cells in the keep-out: {len(inside)} {inside[:5]}")
+    straps = [shape for shape in design["special"] if overlaps(shape[2:], keepout)]
+    findings.require(not straps, f"supply wires in the keep-out: {len(straps)} of {len(design['special'])} "
+                                 f"{straps[:3]}")
+    routes = [shape for shape in design["routes"] if overlaps(shape[2:], keepout)]
+    findings.require(not routes, f"signal wires in the keep-out: {len(routes)} {routes[:3]}")
+
+
+def check_pads(findings, design, macros):
+    core = core_box(design)
+    die = design["die"]
+    supplies = defaultdict(set)
+    totals = defaultdict(int)
+    wrong = []
+    for name, component in design["components"].items():
+        match = re.match(r"u_pad_([nsew])[a-z]*_(.+)", name)
+        if not match or not component["master"].startswith("sg13g2_IOPad"):
+            continue
+        side, function = match.groups()
+        box = placed_box(component, macros)
+        on_side = {"w": box[2] <= core[0], "e": box[0] >= core[2], "s": box[3] <= core[1], "n": box[1] >= core[3]}
+        if not on_side[side]:
+            wrong.append(name)
+        supply = SUPPLY_MASTERS.get(component["master"])
+        if supply:
+            supplies[side].add(supply)
+            totals[supply] += 1
+        if function in MIDDLE_PADS:
+            center = (box[1] + box[3]) / 2 if side in "we" else (box[0] + box[2]) / 2
+            middle = (die[1] + die[3]) / 2 if side in "we" else (die[0] + die[2]) / 2
+            findings.require(MIDDLE_PADS[function] == side and abs(center - middle) <= 0.05 * (die[2] - die[0]),
+                             f"{function} pad {center - middle:+.0f} um from the middle of side {side}")
+    findings.require(not wrong, f"pads off the side that their name gives: {wrong}")
+    for side in "nesw":
+        findings.require(supplies[side] == set(SUPPLY_TOTALS), f"supply pads on side {side}: {sorted(supplies[side])}")
+    findings.require(dict(totals) == SUPPLY_TOTALS, f"supply pads in all: {dict(totals)}")
+
+    misplaced = []
+    for name, pin in design["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        port = re.sub(r"\[(\d+)\]", r"_\1", name.replace("\\", ""))
+        side = port_side(port)
+        for layer, x1, y1, x2, y2 in pin["ports"]:
+            position = {"w": x2 <= core[0], "e": x1 >= core[2], "s": y2 <= core[1], "n": y1 >= core[3]}
+            if not position[side]:
+                misplaced.append(name)
+    findings.require(not misplaced, f"ports off their side: {sorted(set(misplaced))}")
+
+
+def check_macros(findings, design, macros):
+    core = core_box(design)
+    srams = {name: component for name, component in design["components"].items()
+             if component["master"].startswith("RM_IHPSG13")}
+    findings.require(len(srams) == 9, f"{len(srams)} SRAM macros")
+    boxes = {}
+    for name, component in sorted(srams.items()):
+        view = macros[component["master"]]
+        box = placed_box(component, macros)
+        boxes[name] = box
+        signal = [(x1 + x2) / 2 for pin in view["pins"].values() if pin["use"] == "SIGNAL"
+                  for _, x1, y1, x2, y2 in pin["rects"]]
+        ys = [(y1 + y2) / 2 for pin in view["pins"].values() if pin["use"] == "SIGNAL"
+              for _, x1, y1, x2, y2 in pin["rects"]]
+        placed = [transform(point, view["size"], component["orient"]) for point in zip(signal, ys)]
+        west = all(x < 1.0 for x, _ in placed)
+        inside = box[0] >= core[0] and box[1] >= core[1] and box[3] <= core[3]
+        strip = core[2] - box[2]
+        findings.require(west and inside and strip >= CONTROL_STRIP,
+                         f"{name} {component['orient']}: pin edge {'west' if west else 'not west'}, "
+                         f"{'inside' if inside else 'outside'} the core, {strip:.1f} um from its east edge")
+    for name, box in boxes.items():
+        channel = (box[0] - CHANNEL, box[1], box[0], box[3])
+        blocked = [other for other, other_box in boxes.items() if other != name and overlaps(channel, other_box)]
+        findings.require(not blocked, f"{name}: {CHANNEL:.0f} um channel on the pin side free of macros")
+        for other, other_box in boxes.items():
+            if other != name and box[0] < other_box[2] and other_box[0] < box[2] and other_box[1] >= box[3]:
+                gap = other_box[1] - box[3]
+                if gap < ROW_GAP:
+                    findings.fail(f"{name} and {other} are {gap:.1f} um apart, under {ROW_GAP:.0f} um")
+
+
+def check_chains(findings, design, macros, chains_path):
+    chains = defaultdict(list)
+    with open(chains_path) as tsv:
+        lines = [line for line in tsv if not line.startswith("#")]
+        header = lines[0].split() if lines else []
+        if header != ["chain", "order", "instance", "clock", "edge"]:
+            raise ValueError(f"{chains_path}: unexpected header {header}")
+        for line in lines[1:]:
+            chain, order, instance, clock, edge = line.rstrip("\n").split("\t")
+            chains[int(chain)].append((int(order), instance, clock, edge))
+    findings.require(sorted(chains) == list(range(CHAIN_COUNT)), f"chains {sorted(chains)}")
+
+    pin_net = {}
+    drivers = {}
+    components = design["components"]
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+            master = components.get(instance, {}).get("master")
+            if master in macros and macros[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (instance, master)
+
+    def source(net):
+        """The net behind the buffers that repair put on a scan path."""
+        inversions = 0
+        while net in drivers and re.match(r"sg13g2_(buf|inv|dlygate)", drivers[net][1]):
+            instance, master = drivers[net]
+            inversions += master.startswith("sg13g2_inv")
+            net = pin_net.get((instance, "A"))
+        return net if inversions % 2 == 0 else None
+
+    lengths = []
+    for chain, cells in sorted(chains.items()):
+        cells.sort()
+        flops = [cell for cell in cells if cell[3] != "latch"]
+        lengths.append(len(flops))
+        if not flops:
+            findings.fail(f"chain {chain} holds no flop")
+            continue
+        findings.require(flops[0][2] == "adc_clk", f"chain {chain} starts on {flops[0][2]}")
+        edges = [cell[3] for cell in flops if cell[2] == "adc_clk"]
+        findings.require(edges == sorted(edges), f"chain {chain}: falling-edge ADC flops first")
+        scan_in = pin_net.get((next((name for name in components if name.endswith("_" + SCAN_IN[chain])
+                                      and name.startswith("u_pad_")), ""), "p2c"))
+        previous_net = scan_in
+        previous_clock = None
+        latch_pending = False
+        for order, instance, clock, edge in cells:
+            component = components.get(instance)
+            if component is None:
+                findings.fail(f"chain {chain} order {order}: {instance} is not in the layout")
+                previous_net = None
+                continue
+            if edge == "latch":
+                if not component["master"].startswith("sg13g2_dllrq"):
+                    findings.fail(f"chain {chain}: lockup {instance} is a {component['master']}")
+                data_pin = "D"
+                latch_pending = True
+            else:
+                if not component["master"].startswith("sg13g2_sdf"):
+                    findings.fail(f"chain {chain}: {instance} is a {component['master']}, no scan flop")
+                data_pin = "SCD"
+                if previous_clock is not None and clock != previous_clock and not latch_pending:
+                    findings.fail(f"chain {chain} order {order}: {previous_clock} to {clock} without a lockup latch")
+                if latch_pending and clock == previous_clock:
+                    findings.fail(f"chain {chain} order {order}: lockup latch without a change of clock")
+                previous_clock = clock
+                latch_pending = False
+            if previous_net is None or source(pin_net.get((instance, data_pin))) != previous_net:
+                findings.fail(f"chain {chain} order {order}: {instance}/{data_pin} is not on the previous Q "
+                              f"({pin_net.get((instance, data_pin))} against {previous_net})")
+            previous_net = pin_net.get((instance, "Q"))
+        last = flops[-1][1]
+        feeder = drivers.get(source(pin_net.get((last, "D"))))
+        clocks = {cell[1]: cell[2] for cell in flops}
+        first_stage = feeder is not None and (feeder[1].startswith("sg13g2_IOPad")
+                                              or clocks.get(feeder[0], flops[-1][2]) != flops[-1][2])
+        findings.require(not first_stage, f"chain {chain} ends on {last}, fed by {feeder[0] if feeder else None}")
+        scan_out = source(pin_net.get((f"u_scan_mux_{chain}", "A1")))
+        findings.require(scan_out is not None and scan_out == previous_net,
+                         f"chain {chain} ends on u_scan_mux_{chain}/A1")
+
+    if lengths and min(lengths) > 0:
+        spread = max(lengths) / min(lengths) - 1
+        findings.require(spread <= CHAIN_SPREAD, f"chain lengths {lengths}, spread {100 * spread:.2f}%")
+    listed = {cell[1] for cells in chains.values() for cell in cells}
+    left_out = [name for name, component in components.items()
+                if component["master"].startswith("sg13g2_sdf") and name not in listed]
+    findings.require(not left_out, f"scan flops on no chain: {len(left_out)} {left_out[:5]}")
+
+
+def check_layers(findings, design, flow_paths):
+    above = sorted({shape[1] for shape in design["routes"] if shape[1] not in SIGNAL_LAYERS})
+    findings.require(not above, f"signal wires only on Metal1 to Metal5 (found also {above})")
+    pins = sorted({name for name, pin in design["pins"].items() if pin["use"] == "SIGNAL"
+                   for port in pin["ports"] if port[0] not in SIGNAL_LAYERS})
+    findings.require(not pins, f"signal ports only on Metal1 to Metal5 (not {pins[:5]})")
+    settings = 0
+    for path in flow_paths:
+        with open(path) as script:
+            for match in re.finditer(r"set_routing_layers(.*)", script.read()):
+                for kind, low, high in re.findall(r"-(signal|clock) (\w+)-(\w+)", match.group(1)):
+                    settings += 1
+                    findings.require(high in SIGNAL_LAYERS and low in SIGNAL_LAYERS,
+                                     f"{path}: {kind} routing {low} to {high}")
+    if settings == 0:
+        findings.fail("no set_routing_layers in the flow scripts")
+
+
+def check_topmetal2(findings, design):
+    """The kit's TM2.bR: lines wider than 5 um keep 5 um from lines that run beside them for over 50 um."""
+    shapes = [shape for shape in design["special"] if shape[1] == "TopMetal2"]
+    misses = []
+    for index, a in enumerate(shapes):
+        for b in shapes[index + 1:]:
+            width_a = min(a[4] - a[2], a[5] - a[3])
+            width_b = min(b[4] - b[2], b[5] - b[3])
+            if max(width_a, width_b) <= TM2_WIDE:
+                continue
+            run_x = min(a[4], b[4]) - max(a[2], b[2])
+            run_y = min(a[5], b[5]) - max(a[3], b[3])
+            if run_x > TM2_RUN and 0 < -run_y < TM2_SPACING:
+                misses.append((a, b))
+            elif run_y > TM2_RUN and 0 < -run_x < TM2_SPACING:
+                misses.append((a, b))
+    if not shapes:
+        findings.fail("no TopMetal2 supply wires to check")
+    findings.require(not misses, f"TopMetal2 lines side by side under {TM2_SPACING:.0f} um: {len(misses)} of "
+                                 f"{len(shapes)} shapes {misses[:2]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--flow", nargs="+", required=True)
+    options = parser.parse_args()
+
+    findings = Findings()
+    try:
+        macros = read_lefs(options.lef)
+        placed = read_def(options.placed)
+        floorplan = read_def(options.floorplan_def)
+        check_utilization(findings, floorplan, macros)
+        check_keepout(findings, placed, macros)
+        check_pads(findings, placed, macros)
+        check_macros(findings, placed, macros)
+        check_chains(findings, placed, macros, options.chains)
+        check_layers(findings, placed, options.flow)
+        check_topmetal2(findings, placed)
+    except (OSError, ValueError, KeyError) as error:
+        findings.fail(f"cannot check: {error!r}")
+    print(f"floorplan check: {findings.failures} failed")
+    return 1 if findings.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
