@@ -115,11 +115,14 @@ is no reset of one of these domains alone. ``rst_n`` must stay low for at least 
 cycles) with both clocks running, which clears every synchronizer and lets the vector in flight drain.
 
 ``trst_n`` resets the TAP alone. It asserts asynchronously and is released through a two-flop synchronizer on ``tck``, so
-the TAP stays in Test-Logic-Reset until the second rising ``tck`` edge after ``trst_n`` rises. Its minimum length is 200 ns
+the TAP stays in Test-Logic-Reset through the second rising ``tck`` edge after ``trst_n`` rises and follows ``tms`` from
+the third. Its minimum length is 200 ns
 (two TCK periods). A ``trst_n`` pulse clears the MBIST request, so a running or finished MBIST ends as described under
 MBIST.
 
 While ``test_mode`` is 1, ``rst_n`` reaches every core and ADC reset pin directly and ``trst_n`` every TAP reset pin.
+The SRAMs are then neither read nor written, and their read registers capture the SRAM inputs, so that the chains
+observe the logic in front of the macros. A memory test that runs while ``test_mode`` is 1 therefore fails.
 
 A reset in mid-traffic has these effects:
 
