@@ -1,0 +1,50 @@
+Runs
+====
+
+One line per run that decided something. Slack is in ns at the slow corner in the functional mode, area is the
+standard-cell area in um2 without the nine SRAMs and the pads, and the commit is the one whose files made the run.
+Records of the runs are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis at 8, 12, 16 lanes
+     - ``b65eaf5``
+     - synthesis
+     - -0.01 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 612,375 (8 lanes)
+     - synthesis.rst
+   * - first placement with scan
+     - ``999895b``
+     - detailed placement, ideal clocks
+     - +0.31
+     - 0
+     - -0.50 (before the tree)
+     - 0.095 (placer)
+     - 
+     - 752,524
+     - placement.rst
+   * - crossings on the placed design
+     - ``999895b``
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - crossings.rst
