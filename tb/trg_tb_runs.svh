@@ -239,6 +239,83 @@
     end
     irq_expect_build();
     irq_check_finish(name);
+    if (name == "shape") begin
+      shape_decision_hold();
+    end
+  endtask
+
+  // SHAPE DECISION ACROSS A STOP
+  // A decision, once evaluated, must not follow later writes of CONTROL. The shape case is replayed up
+  // to the first window that exactly two PMTs pass, the ADC clock is held before the next window ends,
+  // and shape_3of3 is set. The pins must still apply that window's decision 2 STEP samples on. The
+  // next window is evaluated after the write and applied 3 STEP samples on, after the last sample
+  // compared.
+  task automatic shape_decision_hold();
+    int descriptor;
+    int line_number;
+    int count;
+    string text;
+    bit more;
+    int fields [9];
+    int passes [int];
+    int windows [$];
+    int step;
+    int chosen;
+    logic [31:0] control;
+    descriptor = case_open("dct.txt", 1'b0);
+    if (descriptor == 0) return;
+    line_number = 0;
+    forever begin
+      case_line(descriptor, "dct.txt", line_number, text, more);
+      if (!more) break;
+      count = $sscanf(text, "%h %h %d %d %d %d %d %d %h", fields[0], fields[1], fields[2], fields[3], fields[4],
+                      fields[5], fields[6], fields[7], fields[8]);
+      if (count != 9) begin
+        case_bad_line("dct.txt", line_number, text);
+        break;
+      end
+      if (!passes.exists(fields[0])) begin
+        passes[fields[0]] = 0;
+        windows.push_back(fields[0]);
+      end
+      passes[fields[0]] += fields[8] != 0;
+    end
+    $fclose(descriptor);
+    if (windows.size() < 2) begin
+      report_error("shape: dct.txt holds fewer than two windows");
+      return;
+    end
+    step = windows[1] - windows[0];
+    chosen = -1;
+    foreach (windows[index]) begin
+      if (passes[windows[index]] == 2 && windows[index] + 3 * step < sample_flags.size() &&
+          sample_flags[windows[index] + 2 * step][10]) begin
+        chosen = windows[index];
+        break;
+      end
+    end
+    if (chosen < 0 || (write_sample.size() > 0 && write_sample[0] <= chosen + 3 * step)) begin
+      report_error("shape: no window passed by exactly two PMTs before the first write of the case");
+      return;
+    end
+    control = 0;
+    foreach (config_address[index]) begin
+      if (config_address[index] == REG_CONTROL) control = config_data[index];
+    end
+    $display("shape: window after sample %0d passed by two PMTs, STEP %0d, shape_3of3 set before the next window",
+             chosen, step);
+
+    reset_and_hold(200.0);
+    apply_config();
+    pin_level.delete();
+    for (int sample = 0; sample < chosen + 3 * step; sample++) begin
+      pin_level.push_back(sample_flags[sample][10:9]);
+    end
+    pin_check_start();
+    run_until(chosen + step - 1);
+    reg_write(REG_CONTROL, control | 32'h10);
+    run_until(chosen + 3 * step - 1);
+    pin_check_finish("shape: decision across a stop");
   endtask
 
   // PATTERN RUNS
@@ -662,12 +739,7 @@
     mbist_scan(1'b1, status);
     mbist_status_check(status, 26'h0, "jtag: MBIST status captured with the request");
     request_time = tap_update_time;
-    full_change_add(core_edges, 0, 7, 2, 20);
-    pattern_full = 0;
-    pattern_target = 0;
-    pattern_count = '{0, 0, 0};
-    pattern_delay = -1;
-    pattern_address_known = 1'b0;
+    pattern_mbist_entry();
     idle_capture = request_time;
     done_capture = 0;
     busy_seen = 1'b0;
@@ -679,8 +751,9 @@
     busy_seen = status[1];
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS in MBIST mode");
     reg_check(trace_address(0, 0, 3), 32'h0, 32'hFFFFFFFF, "jtag: trace window in MBIST mode");
-    // triggers are blocked while the SRAMs are tested
-    for (int sample = 41; sample <= 80; sample++) begin
+    // Triggers are blocked while the SRAMs are tested. Sample 80 waits in the sample register for
+    // the clock and is processed after the exit.
+    for (int sample = 41; sample < 80; sample++) begin
       pattern_blocked[sample] = 1'b1;
     end
     pattern_add_pulse(50, 3'b111);
@@ -726,6 +799,7 @@
     mbist_scan(1'b0, status);
     mbist_status_check(status, 26'h0, "jtag: MBIST status after the request is cleared");
     #2000.0;
+    pattern_mbist_exit();
     expect_status("jtag: STATUS after MBIST");
     reg_check(trace_address(0, 0, 3), 32'h0, 32'hFFFFFFFF, "jtag: trace window of segment 0 after MBIST");
     pattern_add_pulse(100, 3'b011);
@@ -736,11 +810,7 @@
     // trst_n ends a running MBIST
     jtag_instruction(4'b1000);
     mbist_scan(1'b1, status);
-    full_change_add(core_edges, 0, 7, 2, 20);
-    pattern_full = 0;
-    pattern_target = 0;
-    pattern_count = '{0, 0, 0};
-    pattern_delay = -1;
+    pattern_mbist_entry();
     mbist_scan(1'b1, status);
     mbist_status_check(status, 26'h3, "jtag: second MBIST running");
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS in the second MBIST");
@@ -754,12 +824,56 @@
     end while (status[1] && polls < 10);
     mbist_status_check(status, 26'h0, "jtag: MBIST status after trst_n");
     #2000.0;
+    pattern_mbist_exit();
     expect_status("jtag: STATUS after MBIST ended by trst_n");
     pattern_add_pulse(140, 3'b101);
     pattern_run(160);
     expect_status("jtag: STATUS with an event after the ended MBIST");
     pattern_check_segment(0, 3'b001, "jtag: segment 0 after the ended MBIST");
     pattern_finish("jtag");
+    mbist_in_test_mode();
+  endtask
+
+  // TEST MODE DURING MBIST
+  // With test_mode high the read registers take the folded SRAM inputs, so every SRAM fails at the
+  // first read compared. test_mode rises 1000 core cycles after the last TCK edge of the request
+  // scan, in up(r0, w1), where address a is read in cycle 512 + 2a of the run. The run starts up to
+  // 20 core cycles after that edge (Update-DR, synchronizer, idle cycles), and the compare follows
+  // the read by two, so the first failing address lies up to ten below (1000 - 512) / 2.
+  localparam int FOLD_CYCLE = 1000;
+
+  task automatic mbist_in_test_mode();
+    logic [25:0] status;
+    realtime request_time;
+    int polls;
+    int highest;
+    jtag_instruction(4'b1000);
+    mbist_scan(1'b1, status);
+    request_time = tap_update_time;
+    wait_until(request_time + FOLD_CYCLE * core_period);
+    @(posedge core_clk);
+    #2.0;
+    highest = (cycles_between(request_time, $realtime) - 512) / 2;
+    test_mode = 1'b1;
+    #(5 * core_period);
+    test_mode = 1'b0;
+    polls = 0;
+    do begin
+      mbist_scan(1'b1, status);
+      polls++;
+    end while (!status[2] && polls < 200);
+    $display("jtag: MBIST with test_mode high: status %07h, first failing SRAM %0d at address %0d (at most %0d)",
+             status, status[16:13], status[25:17], highest);
+    // request, not busy, done, no pass, nine fail flags, first failing SRAM 0
+    check_equal("jtag: MBIST with test_mode high fails on every SRAM", {6'h0, status},
+                {6'h0, 9'h0, 4'h0, 9'h1FF, 4'b0101}, 32'h1FFFF);
+    if (status[25:17] > highest || status[25:17] + 10 < highest) begin
+      report_error($sformatf("jtag: MBIST with test_mode high reports first failing address %0d, expected %0d to %0d",
+                             status[25:17], highest - 10, highest));
+    end
+    mbist_scan(1'b0, status);
+    mbist_scan(1'b0, status);
+    mbist_status_check(status, 26'h0, "jtag: MBIST status after the failed test is cleared");
   endtask
 
   // RESETS
@@ -998,6 +1112,42 @@
     reg_check(REG_THRESHOLD, 32'd262143, 32'hFFFFFFFF, "resets: THRESHOLD_1 after a reset in test mode");
   endtask
 
+  // CYCLE_COUNT read a fixed time after rst_n rises, at the same core clock phase each time. The
+  // frame is started after test_mode has fallen, so only the release differs between the two.
+  task automatic release_count(input bit bypass, output logic [31:0] count);
+    longint release_edge;
+    test_mode = bypass;
+    #100.0;
+    rst_n = 1'b0;
+    #200.0;
+    @(posedge core_clk);
+    #2.0;
+    rst_n = 1'b1;
+    release_edge = core_edges;
+    #50.0;
+    test_mode = 1'b0;
+    #100.0;
+    reg_read(REG_CYCLE_COUNT, count);
+    if (count + 6 < spi_address_edge - release_edge || count > spi_data_edge - release_edge) begin
+      report_error($sformatf("resets: CYCLE_COUNT %0d, expected %0d to %0d core cycles after the release", count,
+                             spi_address_edge - release_edge - 6, spi_data_edge - release_edge));
+    end
+  endtask
+
+  // The core leaves reset on the second core edge after rst_n rises, and at once in test mode.
+  task automatic release_timing();
+    logic [31:0] bypassed;
+    logic [31:0] synchronized;
+    release_count(1'b1, bypassed);
+    release_count(1'b0, synchronized);
+    $display("resets: CYCLE_COUNT %0d after a release in test mode, %0d after a synchronized release", bypassed,
+             synchronized);
+    if (int'(bypassed) - int'(synchronized) != 2) begin
+      report_error($sformatf("resets: the synchronized release counts %0d core cycles fewer than the bypassed one, expected 2",
+                             int'(bypassed) - int'(synchronized)));
+    end
+  endtask
+
   task automatic run_reset_test();
     real phase;
     realtime length;
@@ -1032,4 +1182,5 @@
     end
     trst_in_traffic();
     test_mode_reset();
+    release_timing();
   endtask

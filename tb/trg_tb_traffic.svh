@@ -93,7 +93,7 @@
   bit          pattern_started [PATTERN_SAMPLES];
   int          pattern_record_end [3];
   int          pattern_record_words [3];
-  bit          pattern_address_known;        // false after MBIST, when the write address is not modelled
+  int          pattern_address_base;         // sample written at address 0
 
   function automatic logic [11:0] pattern_high(input int pmt, input int sample);
     return 12'(pattern_pedestal[pmt] + ((pattern_pulse[sample] >> pmt) & 1) * PATTERN_AMPLITUDE);
@@ -145,7 +145,7 @@
     pattern_delay = -1;
     pattern_previous = 1'b0;
     pattern_lost = 0;
-    pattern_address_known = 1'b1;
+    pattern_address_base = 0;
     pattern_restimulate();
   endtask
 
@@ -217,6 +217,24 @@
     reg_write(REG_RELEASE, 32'(mask));
     full_change_add(spi_last_rise_edge, 0, mask, -1, 8);
     pattern_full &= ~mask;
+  endtask
+
+  // MBIST clears the trace state and holds the write address at 0. The ADC clock is held across
+  // the exit, so the vector waiting in the sample register is the first written after it.
+  task automatic pattern_mbist_entry();
+    full_change_add(core_edges, 0, 7, 2, 20);
+    pattern_full = 0;
+    pattern_target = 0;
+    pattern_count = '{0, 0, 0};
+    pattern_delay = -1;
+  endtask
+
+  task automatic pattern_mbist_exit();
+    pattern_address_base = samples_assembled() - 1;
+    // modelled before the entry when the test ended while the clock was held
+    if (pattern_address_base < pattern_done) begin
+      pattern_count[pattern_target] = pattern_done - pattern_address_base;
+    end
   endtask
 
   // Pin edges of closes are known once the alignment is chosen.
@@ -306,22 +324,10 @@
     int flagged;
     int last_sample;
     reg_read(REG_EVENT + 16'(4 * segment + 2), info);
-    end_address = pattern_record_end[segment] % 512;
+    end_address = (pattern_record_end[segment] - pattern_address_base) % 512;
     words = pattern_record_words[segment];
-    if (pattern_address_known) begin
-      check_equal($sformatf("%s: EVENT_INFO_%0d", what, segment), info,
-                  {10'h0, 3'b001, 10'(words), 9'(end_address)}, 32'hFFFFFFFF);
-    end else begin
-      // After MBIST the write address restarts at a point the pins do not show.
-      check_equal($sformatf("%s: EVENT_INFO_%0d types", what, segment), info, {10'h0, 3'b001, 19'h0},
-                  32'hFFF80000);
-      if (info[18:9] > words + 1 || info[18:9] + 1 < words) begin
-        report_error($sformatf("%s: EVENT_INFO_%0d counts %0d words, %0d samples were written", what, segment,
-                               info[18:9], words));
-      end
-      end_address = info[8:0];
-      words = info[18:9];
-    end
+    check_equal($sformatf("%s: EVENT_INFO_%0d", what, segment), info,
+                {10'h0, 3'b001, 10'(words), 9'(end_address)}, 32'hFFFFFFFF);
     last_sample = pattern_record_end[segment];
     first = (end_address - words + 1 + 512) % 512;
     for (int pmt = 0; pmt < 3; pmt++) begin
