@@ -61,7 +61,7 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - serious
      - ``STEP = ceil((144 / LANES) x 40 / 117.5)``, with the cycle check of the specification (14, 20 and 11 cycles
        of samples against 13, 19 and 10 of evaluation).
-     - elaboration check of STEP in rtl for 8, 12 and 16 lanes, the bench at LANES 8 and 16 outside sign-off
+     - elaboration check of STEP in rtl for 8, 12 and 16 lanes, ``tb/lanes.sh`` (model against RTL at 12 and 16 lanes, outside sign-off)
    * - R6
      - The shape bounds were fractions of X(1). X(1) is negative when the pulse sits in the later half of the window,
        and bounds of 0.2 and 0.8 of X(1) = -1000 give the empty range from -200 to -800, so a pulse triggers in only

@@ -56,7 +56,9 @@ Testbench
 ``tb/trg_tb.sv`` instantiates ``trg_chip`` as ``dut`` and picks its run by ``+test=NAME``. It drives the ADC pins in
 double data rate with data changing 1.5 to 4.5 ns after each ``adc_clk`` edge, an SPI master in mode 0 at 10 MHz and a
 JTAG master at 10 MHz, and takes the core clock's period from ``+period_ns``. Every run has a watchdog and ends with
-``BENCH PASS`` or ``BENCH FAIL``. ``tb/run.sh`` builds the bench in the simulator and runs all twelve runs.
+``BENCH PASS`` or ``BENCH FAIL``. ``tb/run.sh`` builds the bench in the simulator and runs all twelve runs. ``tb/lanes.sh`` regenerates the cases
+at 12 and 16 lanes, builds a copy of the RTL with that lane count and runs the seven case runs against it, since the
+bench itself may not override a parameter.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +116,12 @@ Results
      - 3 of 3 items passed (90% of lines and branches)
      - ``signoff run --only mutants,coverage``, same RTL
    * - sign-off mutants
-     - 2 of 2 items passed, with seven survivors listed below
-     - same run
+     - 28 of 30 over all modules and 19 of 20 in control logic caught (one more proved equal), three survivors
+       listed below
+     - ``signoff run --only mutants``, bench of commit ``051b119``
+   * - model against RTL at 12 and 16 lanes
+     - the seven case runs pass at both lane counts
+     - ``tb/lanes.sh``, commit ``051b119``
    * - model unit tests
      - 22 passed
      - ``make model-tests``
@@ -124,9 +130,14 @@ Known weaknesses
 ----------------
 
 - ``CYCLE_COUNT`` stopping at its maximum and ``LOST`` stopping at 65,535 are not simulated, since they take too long.
-- The fail flags and the first failing SRAM and address of the memory test need a faulty SRAM, which the pins cannot
-  make. A run with test mode raised during the test makes every SRAM fail at once, which checks the flags but not the
-  priority between SRAMs. The final-netlist memory test with a faulty SRAM model is the project script that covers it.
+- The priority between failing SRAMs in the memory test needs a fault in one SRAM, which the pins cannot make. A run
+  with test mode raised during the test makes every SRAM fail at once, which checks the flags, the first address and
+  SRAM 0 as the first failing one, but not a first failure on SRAM 4 to 7. Two mutants there survive (a stuck
+  mismatch bit of SRAM 6 in the priority logic, and bit 2 of the first failing SRAM stuck at 0). The final-netlist
+  memory test with a faulty SRAM model is the project script that covers them.
+- A third survivor changes the idle flag of the SRAM wrappers only in the two cycles in which the memory test hands
+  the SRAMs back. All enables are low in both versions then, and the only trace is one bit of the test-mode read
+  register, which the next cycle overwrites. No pin shows it in a short run.
 - The ordering of a register write or a release against the event logic in the same cycle is free in the interface,
   so the bench allows 1 to 8 cycles from a release to the fall of ``interrupt``.
 - The 1PPS flag may sit on the expected sample or its neighbour, and ``EVENT_CYCLES`` and ``LAST_SECOND`` are checked
