@@ -7,6 +7,10 @@ EQUIV_TOOL := eqcheck
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 STA_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# The simulator takes a file list, a top module and plusargs. The own checks read SIM_RUN from the environment.
+SIM_TOOL := poppy
+export SIM_RUN := bash $(CURDIR)/tools/sim.sh
+
 # Versions go into every stage's content hash, so that a new tool redoes the stage.
 TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1 | tr '\n' ' ')
 
