@@ -60,6 +60,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+include checks/checks.mk
 
 # STAGES
 .PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff clean lanes flow-check flow-check-bad
@@ -112,5 +113,5 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* \
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* $(BUILD)/checks \
 		$(BUILD)/ci $(BUILD)/flow_check_bad.txt

@@ -35,6 +35,8 @@ step equivalence make equiv
 step signoff-early make early
 step floorplan make floorplan-check
 step floorplan-cases make floorplan-check-bad
+step own-checks make own-checks
+step own-checks-cases make own-checks-bad
 
 # SUMMARY
 if [ "$failed" -gt 0 ]; then

@@ -1,0 +1,96 @@
+# OWN CHECKS ON THE NETLIST AND LAYOUT
+# They read the placed design until the final one exists. The sign-off target runs them on the final netlist and DEF.
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_CHAINS ?= $(LAYOUT)/chains.tsv
+CHECKS := $(BUILD)/checks
+FINAL_NETLIST := $(LAYOUT)/6_final.v
+FINAL_DEF := $(LAYOUT)/6_final.def
+MACRO_LEFS := $(TECH_LEF) $(CELL_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+HOLD_CASES := tests/cases/hold_share
+
+# Stuck bits for the MBIST runs, as macro (3p + s), address, bit and value.
+MBIST_FAULTS := 5:291:17:1 0:511:0:0
+
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad mbist-sim mbist-sim-bad macro-grid macro-grid-bad \
+	hold-share hold-share-bad own-checks own-checks-bad own-checks-final
+
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(PYTHON) checks/scan_shift/run.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECKS)/scan_shift
+
+reset-xcheck: $(CHECK_NETLIST)
+	$(PYTHON) checks/reset_xcheck/run.py $(CHECK_NETLIST) --out $(CHECKS)/reset_xcheck
+
+# The clean run must pass, and each faulty SRAM model must give exactly its macro's flag and address.
+mbist-sim: $(CHECK_NETLIST)
+	$(PYTHON) checks/mbist_sim/run.py $(CHECK_NETLIST) --out $(CHECKS)/mbist_sim/clean
+	for fault in $(MBIST_FAULTS); do \
+		$(PYTHON) checks/mbist_sim/run.py $(CHECK_NETLIST) --out $(CHECKS)/mbist_sim/fault_$${fault//:/_} \
+			--fault $$fault --expect fault || exit 1; \
+	done
+
+macro-grid: $(CHECK_DEF)
+	$(PYTHON) checks/macro_grid.py $(CHECK_DEF) --lef $(MACRO_LEFS)
+
+# Hold repair first appears in the routed design, so this check has no placed default.
+hold-share: $(FINAL_DEF)
+	$(PYTHON) checks/hold_share.py $(FINAL_DEF) --lef $(MACRO_LEFS)
+
+own-checks: scan-shift reset-xcheck mbist-sim macro-grid
+
+own-checks-final:
+	$(MAKE) --no-print-directory own-checks hold-share CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+
+signoff: own-checks-final
+
+# BAD CASES
+# Each check must fail on a copy of its input with one fault put in by the script beside it.
+scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@mkdir -p $(CHECKS)/bad
+	for kind in swap cut; do \
+		$(PYTHON) checks/scan_shift/make_bad.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --kind $$kind \
+			--out $(CHECKS)/bad/scan_$$kind.v || exit 1; \
+		! $(PYTHON) checks/scan_shift/run.py $(CHECKS)/bad/scan_$$kind.v --chains $(CHECK_CHAINS) \
+			--out $(CHECKS)/bad/scan_$$kind > $(CHECKS)/bad/scan_$$kind.txt || exit 1; \
+		grep -q "^SCAN MISMATCH chain 2 " $(CHECKS)/bad/scan_$$kind.txt || { echo "scan $$kind not simulated"; exit 1; }; \
+		grep -q "^SCAN TRACE chain 2 " $(CHECKS)/bad/scan_$$kind.txt || { echo "scan $$kind not traced"; exit 1; }; \
+		grep -v "^SCAN MISMATCH chain 2 " $(CHECKS)/bad/scan_$$kind.txt | grep -q "^SCAN MISMATCH" && \
+			{ echo "scan $$kind reported on another chain"; exit 1; }; \
+		tail -n 1 $(CHECKS)/bad/scan_$$kind.txt; \
+	done
+
+reset-xcheck-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) checks/reset_xcheck/make_bad.py $(CHECK_NETLIST) --out $(CHECKS)/bad/reset.v
+	! $(PYTHON) checks/reset_xcheck/run.py $(CHECKS)/bad/reset.v --out $(CHECKS)/bad/reset > $(CHECKS)/bad/reset.txt
+	grep -q "^RESET X: trigger_threshold" $(CHECKS)/bad/reset.txt
+	tail -n 1 $(CHECKS)/bad/reset.txt
+
+mbist-sim-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	! $(PYTHON) checks/mbist_sim/run.py $(CHECK_NETLIST) --out $(CHECKS)/bad/mbist --fault $(firstword $(MBIST_FAULTS)) \
+		--expect pass > $(CHECKS)/bad/mbist.txt
+	grep -q "^MBIST FAIL: expected pass" $(CHECKS)/bad/mbist.txt
+	tail -n 1 $(CHECKS)/bad/mbist.txt
+
+macro-grid-bad: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) checks/macro_grid_bad.py $(CHECK_DEF) --lef $(MACRO_LEFS) --out $(CHECKS)/bad/macro_grid.def
+	! $(PYTHON) checks/macro_grid.py $(CHECKS)/bad/macro_grid.def --lef $(MACRO_LEFS) > $(CHECKS)/bad/macro_grid.txt
+	grep -q '^FAIL u_core.u_trace.g_pmt\\\[1\\\].g_segment\\\[1\\\].u_sram.u_macro VDD! stripe' $(CHECKS)/bad/macro_grid.txt
+	tail -n 1 $(CHECKS)/bad/macro_grid.txt
+
+# Small constructed DEFs stand in for a routed design: one within both limits, one over each, one from before hold
+# repair, and a missing file.
+hold-share-bad:
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) $(HOLD_CASES)/make_case.py --out $(HOLD_CASES)
+	$(PYTHON) checks/hold_share.py $(HOLD_CASES)/good.def --lef $(MACRO_LEFS)
+	for case in total_over:"of the standard-cell area" sram_over:"at SRAM inputs take" before_repair:"no instance named" missing:"missing DEF"; do \
+		name=$${case%%:*}; \
+		! $(PYTHON) checks/hold_share.py $(HOLD_CASES)/$$name.def --lef $(MACRO_LEFS) > $(CHECKS)/bad/hold_$$name.txt || exit 1; \
+		grep -q "^FAIL hold share: .*$${case#*:}" $(CHECKS)/bad/hold_$$name.txt || { echo "hold case $$name not reported"; exit 1; }; \
+		tail -n 1 $(CHECKS)/bad/hold_$$name.txt; \
+	done
+
+own-checks-bad: scan-shift-bad reset-xcheck-bad mbist-sim-bad macro-grid-bad hold-share-bad

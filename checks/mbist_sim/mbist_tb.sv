@@ -1,0 +1,200 @@
+`timescale 1ns/1ps
+
+module mbist_tb;
+
+  // PINS
+  logic       adc_clk = 1'b0;
+  logic       core_clk = 1'b0;
+  logic       tck = 1'b0;
+  logic       tms = 1'b1;
+  logic       tdi = 1'b0;
+  logic       rst_n = 1'b1;
+  logic       trst_n = 1'b1;
+  wire        spi_miso;
+  wire        trigger_threshold;
+  wire        trigger_shape;
+  wire        interrupt;
+  wire        tdo;
+
+  trg_chip dut (
+    .pmt1_high         (6'd0),
+    .pmt1_low          (6'd0),
+    .pmt2_high         (6'd0),
+    .pmt2_low          (6'd0),
+    .pmt3_high         (6'd0),
+    .pmt3_low          (6'd0),
+    .adc_clk           (adc_clk),
+    .core_clk          (core_clk),
+    .rst_n             (rst_n),
+    .spi_sck           (1'b0),
+    .spi_cs_n          (1'b1),
+    .spi_mosi          (1'b0),
+    .spi_miso          (spi_miso),
+    .trigger_threshold (trigger_threshold),
+    .trigger_shape     (trigger_shape),
+    .interrupt         (interrupt),
+    .pps               (1'b0),
+    .tck               (tck),
+    .tms               (tms),
+    .tdi               (tdi),
+    .trst_n            (trst_n),
+    .tdo               (tdo),
+    .test_mode         (1'b0),
+    .scan_enable       (1'b0)
+  );
+
+  // CLOCKS
+  // Offsets keep the edges of the three clocks apart.
+  longint core_cycles = 0;
+
+  initial begin
+    #1.003;
+    forever #4.255 core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  initial begin
+    #5.3;
+    forever #12.5 adc_clk = ~adc_clk;
+  end
+
+  initial begin
+    #13.7;
+    forever #50 tck = ~tck;
+  end
+
+  // JTAG
+  // TMS and TDI change 10 ns after TCK rises, and TDO is taken on the rising edge.
+  localparam logic [3:0] MBIST_CODE = 4'b1000;
+  localparam int STATUS_BITS = 26;
+
+  longint capture_cycle;
+  longint update_cycle;
+
+  task automatic step(input logic mode, input logic data_in, output logic data_out);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+    #10;
+  endtask
+
+  task automatic scan(input bit instruction, input int length, input logic [63:0] data_in,
+                      output logic [63:0] data_out);
+    logic out_bit;
+    step(1'b1, 1'b0, out_bit);
+    if (instruction)
+      step(1'b1, 1'b0, out_bit);
+    step(1'b0, 1'b0, out_bit);
+    step(1'b0, 1'b0, out_bit);
+    capture_cycle = core_cycles;
+    data_out = '0;
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1, data_in[index], out_bit);
+      data_out[index] = out_bit;
+    end
+    step(1'b1, 1'b0, out_bit);
+    update_cycle = core_cycles;
+    step(1'b0, 1'b0, out_bit);
+  endtask
+
+  // RUN
+  string fault = "none";
+  int    expect_macro = -1;
+  int    expect_address = -1;
+  int    limit = 50000;
+
+  longint done_cycle = -1;
+  longint last_busy_cycle = 0;
+  int     polls = 0;
+  int     errors = 0;
+
+  initial begin
+    logic [63:0] ignored;
+    logic [63:0] status;
+    longint request_cycle;
+    logic [8:0] expected_flags;
+
+    void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("expect_macro=%d", expect_macro));
+    void'($value$plusargs("expect_address=%d", expect_address));
+    void'($value$plusargs("limit=%d", limit));
+
+    // RESET
+    #40;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #100 rst_n = 1'b1;
+    #100 trst_n = 1'b1;
+    repeat (4) @(posedge tck);
+    #10;
+    for (int index = 0; index < 5; index++)
+      step(1'b1, 1'b0, ignored[0]);
+    step(1'b0, 1'b0, ignored[0]);
+
+    // REQUEST
+    scan(1'b1, 4, 64'(MBIST_CODE), ignored);
+    if (ignored[3:0] !== 4'b0001) begin
+      $display("MBIST FAIL: Capture-IR gave %b, expected 0001", ignored[3:0]);
+      errors++;
+    end
+    scan(1'b0, STATUS_BITS, 64'd1, ignored);
+    request_cycle = update_cycle;
+
+    // POLL
+    // Every poll writes the request again and reads the status captured at its Capture-DR.
+    while (done_cycle < 0 && core_cycles - request_cycle < 2 * limit) begin
+      scan(1'b0, STATUS_BITS, 64'd1, status);
+      polls++;
+      if ($isunknown(status[STATUS_BITS - 1:0])) begin
+        $display("MBIST FAIL: status %b has unknown bits", status[STATUS_BITS - 1:0]);
+        errors++;
+        break;
+      end
+      if (status[2])
+        done_cycle = capture_cycle;
+      else
+        last_busy_cycle = capture_cycle;
+    end
+
+    // VERDICT
+    if (done_cycle < 0) begin
+      $display("MBIST FAIL: no done within %0d core cycles (%0d polls)", 2 * limit, polls);
+      $finish;
+    end
+    $display("MBIST status %07h: request %b busy %b done %b pass %b flags %09b first macro %0d first address %0d",
+             status[STATUS_BITS - 1:0], status[0], status[1], status[2], status[3], status[12:4], status[16:13],
+             status[25:17]);
+    $display("MBIST done after %0d to %0d core cycles from the request (polls %0d, fault %s)",
+             last_busy_cycle - request_cycle, done_cycle - request_cycle, polls, fault);
+    if (done_cycle - request_cycle >= limit) begin
+      $display("MBIST FAIL: done seen %0d core cycles after the request, the limit is %0d", done_cycle - request_cycle,
+               limit);
+      errors++;
+    end
+    if (status[1:0] !== 2'b01) begin
+      $display("MBIST FAIL: request %b busy %b at done, expected 1 and 0", status[0], status[1]);
+      errors++;
+    end
+    if (expect_macro < 0) begin
+      if (status[25:3] !== 23'h1) begin
+        $display("MBIST FAIL: expected pass with no fail flag");
+        errors++;
+      end
+    end else begin
+      expected_flags = 9'b1 << expect_macro;
+      if (status[3] !== 1'b0 || status[12:4] !== expected_flags || status[16:13] !== 4'(expect_macro) ||
+          status[25:17] !== 9'(expect_address)) begin
+        $display("MBIST FAIL: expected fail with flags %09b, first macro %0d, first address %0d", expected_flags,
+                 expect_macro, expect_address);
+        errors++;
+      end
+    end
+    if (errors == 0)
+      $display("MBIST PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,99 @@
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import simrun
+
+NAME = "MBIST simulation"
+HERE = os.path.dirname(os.path.abspath(__file__))
+CORE_MODEL = "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+
+WRITE = "memory[ADDR_MUX] <= (memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX);"
+WRITE_THROUGH = "dr_r<= (memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX);"
+DECLARATION = "reg [P_DATA_WIDTH-1:0]    dr_r;"
+
+
+def faulty_model(source, out_folder, macro, address, bit, value):
+    """Writes a copy of the kit's SRAM core model in which one instance has a stuck bit."""
+    with open(source) as model:
+        text = model.read()
+    for pattern in (WRITE, WRITE_THROUGH, DECLARATION):
+        if text.count(pattern) != 1:
+            simrun.fail(NAME, f"the kit's SRAM model no longer has the line the fault goes into: {pattern}")
+    pmt, segment = divmod(macro, 3)
+    scope = f"g_pmt[{pmt}].g_segment[{segment}].u_sram.u_macro"
+
+    # The stuck bit is applied to every word written at the address, so reads and the write-through path both see it.
+    fault = f"""{DECLARATION}
+bit fault_here;
+
+initial begin
+  automatic string path = $sformatf("%m");
+  automatic string scope = "{scope}";
+  fault_here = 1'b0;
+  for (int index = 0; index + scope.len() <= path.len(); index++)
+    if (path.substr(index, index + scope.len() - 1) == scope)
+      fault_here = 1'b1;
+  if (fault_here)
+    $display("SRAM FAULT %m: address {address} bit {bit} stuck at {value}");
+end
+
+function automatic [P_DATA_WIDTH-1:0] stuck(input [P_ADDR_WIDTH-1:0] address, input [P_DATA_WIDTH-1:0] word);
+  stuck = word;
+  if (fault_here && address == {address})
+    stuck[{bit}] = 1'b{value};
+endfunction
+"""
+    text = text.replace(DECLARATION, fault)
+    text = text.replace(WRITE, "memory[ADDR_MUX] <= stuck(ADDR_MUX, (memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX));")
+    text = text.replace(WRITE_THROUGH, "dr_r<= stuck(ADDR_MUX, (memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX));")
+    os.makedirs(out_folder, exist_ok=True)
+    path = os.path.join(out_folder, os.path.basename(source))
+    with open(path, "w") as model:
+        model.write(text)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--fault", help="MACRO:ADDRESS:BIT:VALUE, macro 3p + s")
+    parser.add_argument("--expect", choices=["pass", "fault"], default="pass")
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+
+    simrun.need_files(NAME, [args.netlist])
+    os.makedirs(args.out, exist_ok=True)
+    wrapper, core = (simrun.kit_file(NAME, model) for model in simrun.SRAM_MODELS)
+    plusargs = []
+    if args.fault:
+        try:
+            macro, address, bit, value = (int(field, 0) for field in args.fault.split(":"))
+        except ValueError:
+            simrun.fail(NAME, f"fault {args.fault} is not MACRO:ADDRESS:BIT:VALUE")
+        if not (0 <= macro < 9 and 0 <= address < 512 and 0 <= bit < 32 and value in (0, 1)):
+            simrun.fail(NAME, f"fault {args.fault} is out of range")
+        core = faulty_model(core, os.path.join(args.out, "model"), macro, address, bit, value)
+        plusargs.append(f"+fault={args.fault}")
+    if args.expect == "fault":
+        if not args.fault:
+            simrun.fail(NAME, "a fault is expected but none is given")
+        plusargs += [f"+expect_macro={macro}", f"+expect_address={address}"]
+
+    files = [simrun.kit_file(NAME, model) for model in simrun.KIT_MODELS]
+    files += [wrapper, core, args.netlist, os.path.join(HERE, "mbist_tb.sv")]
+    file_list = os.path.join(args.out, "files.f")
+    simrun.write_list(file_list, files)
+    log = os.path.join(args.out, "sim.log")
+    code, lines, seconds = simrun.simulate(NAME, file_list, "mbist_tb", plusargs, log, args.timeout)
+    for line in lines:
+        if line.startswith("SRAM FAULT"):
+            print(line)
+    label = NAME if not args.fault else f"{NAME}, fault {args.fault}, expecting {args.expect}"
+    sys.exit(simrun.verdict(label, code, lines, seconds, log, "MBIST"))
+
+
+if __name__ == "__main__":
+    main()
