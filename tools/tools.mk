@@ -11,6 +11,11 @@ STA_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 SIM_TOOL := poppy
 export SIM_RUN := bash $(CURDIR)/tools/sim.sh
 
+# The GDS is merged by a Python script on the layout viewer's module, and the kit's seal ring and fill scripts run in
+# the viewer itself, in batch with the kit's technology.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_RUN = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
 # Versions go into every stage's content hash, so that a new tool redoes the stage.
 TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1 | tr '\n' ' ')
 
