@@ -70,3 +70,99 @@ floorplan-check-bad:
 		"chain lengths" "signal ports only" "signal routing Metal2 to TopMetal1" "TopMetal2 lines side by side"; do \
 		grep -q "^FAIL.*$$miss" $(LAYOUT)/floorplan_check_bad.txt || { echo "bad case not reported: $$miss"; exit 1; }; \
 	done
+
+# CLOCK TREES, ROUTING AND GDS
+# From the tree on every stage times the slow and the fast corner together, so it also reads the fast Liberty.
+# Their logs stand apart from those of placement, which the flow check reads.
+ROUTED_LOGS := $(LAYOUT)/logs/routed
+CTS_DEF := $(LAYOUT)/5_cts.def
+ROUTE_DEF := $(LAYOUT)/6_route.def
+FINAL_DEF := $(LAYOUT)/6_final.def
+FINAL_NETLIST := $(LAYOUT)/6_final.v
+FINAL_GDS := $(LAYOUT)/6_final.gds
+ECO_DEF := $(LAYOUT)/7_eco.def
+TREE_INPUTS := $(MODE_SDCS) $(FLOW_SDC) constraints/trg_chip.sdc flow/setup.tcl
+CTS_INPUTS := $(PLACED_DEF) $(TREE_INPUTS) flow/cts.tcl
+ROUTE_INPUTS := $(CTS_DEF) $(TREE_INPUTS) flow/route.tcl
+FINAL_INPUTS := $(ROUTE_DEF) $(TREE_INPUTS) flow/final.tcl flow/fill_rules.json
+ECO_INPUTS := $(FINAL_DEF) $(TREE_INPUTS) flow/eco.tcl flow/fill_rules.json
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM)/lef/bondpad_70x70.lef
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	$(KIT)/sg13g2_sram/gds/$(SRAM).gds $(PLATFORM)/gds/bondpad_70x70.gds
+
+.PHONY: cts route final gds layout stage-reports layout-eco
+
+cts: $(CTS_DEF)
+
+route: $(ROUTE_DEF)
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+gds: $(FINAL_GDS)
+
+layout: final stage-reports $(LAYOUT)/reports/6_final.png
+
+$(CTS_DEF): $(call stamp,cts,$(CTS_INPUTS))
+	@mkdir -p $(ROUTED_LOGS)
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(ROUTED_LOGS)/5_cts.log
+
+$(ROUTE_DEF): $(call stamp,route,$(ROUTE_INPUTS))
+	@mkdir -p $(ROUTED_LOGS)
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(ROUTED_LOGS)/6_route.log
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(call stamp,final,$(FINAL_INPUTS))
+	@mkdir -p $(ROUTED_LOGS)
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(ROUTED_LOGS)/6_final.log
+
+# Timing of each stage in each mode at both corners, one session a stage and mode.
+STAGE_REPORT_INPUTS := $(MODE_SDCS) constraints/trg_chip.sdc flow/setup.tcl flow/report_stage.tcl
+stage_report = mkdir -p $(ROUTED_LOGS); \
+	for mode in $(MODES); do \
+		STAGE=$(1) MODE=$$mode PARASITICS=$(2) $(PNR_RUN) flow/report_stage.tcl 2>&1 | tee $(ROUTED_LOGS)/$(1)_$$mode.log; \
+	done; \
+	cat $(foreach mode,$(MODES),$(LAYOUT)/reports/$(1)_$(mode).txt) > $@
+
+stage-reports: $(LAYOUT)/reports/5_cts_modes.txt $(LAYOUT)/reports/6_route_modes.txt \
+	$(LAYOUT)/reports/6_final_modes.txt $(LAYOUT)/reports/6_final_clock_slew.rpt
+
+$(LAYOUT)/reports/5_cts_modes.txt: $(call stamp,report_cts,$(CTS_DEF) $(STAGE_REPORT_INPUTS))
+	$(call stage_report,5_cts,placement)
+
+$(LAYOUT)/reports/6_route_modes.txt: $(call stamp,report_route,$(ROUTE_DEF) $(STAGE_REPORT_INPUTS))
+	$(call stage_report,6_route,extracted)
+
+$(LAYOUT)/reports/6_final_modes.txt: $(call stamp,report_final,$(FINAL_DEF) $(STAGE_REPORT_INPUTS))
+	$(call stage_report,6_final,extracted)
+
+$(LAYOUT)/reports/6_final_clock_slew.rpt: $(call stamp,clock_slew,$(FINAL_DEF) flow/setup.tcl flow/clock_slew.tcl)
+	@mkdir -p $(ROUTED_LOGS)
+	STAGE=6_final $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(ROUTED_LOGS)/6_final_clock_slew.log
+
+# GDS
+# The DEF, with the core's metal fill, is merged with the kit's cells, pads and SRAM. The kit's seal ring and its
+# metal fill for the rest of the die go into the top cell. Activ and GatPoly fill come from our own script, because
+# the kit's flattens the whole die for them and had not finished after ten minutes and 17 GB.
+$(FINAL_GDS): $(call stamp,gds,$(FINAL_DEF) flow/gds.py flow/fill.py)
+	@mkdir -p $(ROUTED_LOGS)
+	$(LAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+		--map $(PLATFORM)/sg13g2.map --out $(LAYOUT)/6_final_merged.gds 2>&1 | tee $(ROUTED_LOGS)/6_final_gds.log
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FINAL_DEF)); \
+	$(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+		-rd input=$(LAYOUT)/6_final_merged.gds -rd output=$(LAYOUT)/6_final_sealed.gds 2>&1 \
+		| tee -a $(ROUTED_LOGS)/6_final_gds.log
+	$(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(LAYOUT)/6_final_metal_fill.gds -rd no_activ \
+		$(LAYOUT)/6_final_sealed.gds 2>&1 | tee -a $(ROUTED_LOGS)/6_final_gds.log
+	$(LAYOUT_PYTHON) flow/fill.py --def $(FINAL_DEF) $(LAYOUT)/6_final_metal_fill.gds $@ 2>&1 | tee -a $(ROUTED_LOGS)/6_final_gds.log
+
+$(LAYOUT)/reports/6_final.png: $(call stamp,final_picture,$(FINAL_DEF) flow/picture.tcl)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(STA_RUN) flow/picture.tcl
+
+# ECO
+# A round on the routed database for the violations that are left, written as its own stage.
+layout-eco: $(ECO_DEF)
+
+$(ECO_DEF): $(call stamp,eco,$(ECO_INPUTS))
+	@mkdir -p $(ROUTED_LOGS)
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ROUTED_LOGS)/7_eco.log

@@ -1,0 +1,56 @@
+set corners {slow fast}
+source flow/setup.tcl
+load_stage 5_cts
+load_constraints 1
+
+set reports $layout_dir/reports
+
+# GLOBAL ROUTE
+# Signals and clocks stay on Metal2 to Metal5, Metal1 only reaches pins. Metal2 and Metal3 are derated less than in
+# placement, because at 0.65 and 0.5 the SRAM channels ran 2,577 tracks over the derated capacity, most on Metal2.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Without -allow_congestion the route stops on overflow, and so does the stage.
+global_route -congestion_report_file $reports/6_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+slack_summary "6_route global route"
+
+# REPAIR ON GLOBAL ROUTES
+# The SRAM outputs allow 0.06 pF, which their read registers' wires reach once routed, so limits keep a margin.
+repair_design -cap_margin 20 -slew_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_hold 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+slack_summary "6_route global route, repaired"
+
+# Setup that still misses by more than 1% of the period will not close in detailed routing.
+if {[worst_slack -max -corner slow] < -0.085} {
+  error "setup misses by [worst_slack -max -corner slow] ns on global routes, detailed routing not started"
+}
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_antennas -report_file $reports/6_route_antennas_global.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Detours in the SRAM channels load a few A_DOUT pins past their 64 fF, which only the routed wires show (80 fF at
+# sign-off). One round on extracted wires buffers them and routes the changed nets again.
+# Each signal port's net joins the pad and its bond pad by abutment, with no wire, which the extraction takes for an
+# open (RCX-0570 on the 54 signal ports). Those faults are let through, and every other net still gets its wires.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults]
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.1 -extract_args $extraction \
+  -route_args [list -output_drc $reports/6_route_drc.rpt]
+tee -file $reports/6_route_checks.rpt [list check_antennas -report_file $reports/6_route_antennas.rpt]
+tee -append -file $reports/6_route_checks.rpt {check_placement -verbose}
+
+save_stage 6_route
