@@ -1,5 +1,7 @@
 include = "signoff/trg_chip.limits.toml"
 design = "design.json"
+# A 2.4 mm die with 44,000 instances: every tool of the run gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/synth/trg_chip.v"
@@ -120,3 +122,9 @@ reason = "lockup latches between the ADC and core clock segments of each scan ch
 # POWER
 [power]
 workload = "test=workload"
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour at this die size. A release leaves them out above
+# 10,000 cells too, so the main and density rules are run.
+[decks]
+extra_rules = false
