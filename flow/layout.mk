@@ -43,11 +43,12 @@ $(LAYOUT)/reports/modes.done: $(call stamp,modes,$(MODE_INPUTS))
 	touch $@
 
 # PICTURE
-# The router draws no picture, so the placed DEF is drawn by OpenROAD's own viewer without a display.
+# The router draws no picture, so the routed DEF is drawn by OpenROAD's own viewer without a display. The committed
+# doc/layout.png is a copy of the final picture.
 layout-picture: doc/layout.png
 
-doc/layout.png: $(call stamp,picture,$(PLACED_DEF) flow/picture.tcl)
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(STA_RUN) flow/picture.tcl
+doc/layout.png: $(LAYOUT)/reports/6_final.png
+	cp $< $@
 
 # FLOORPLAN AND SCAN CHECK
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --lef $(TECH_LEF) $(CELL_LEFS) \

@@ -48,3 +48,13 @@ Records of the runs are in this folder.
      - 
      - 
      - crossings.rst
+   * - clock trees, routing, GDS
+     - ``7b30889``
+     - GDS with seal ring and fill, ECO round
+     - +0.638 (flow, extracted); sign-off +0.992
+     - 0
+     - +0.111 (fast)
+     - 0 edges short of real tracks
+     - 0 (router)
+     - 785,227
+     - routing.rst
