@@ -64,6 +64,22 @@ set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
 set core_area_net [expr {$core_width * $core_height - $keepout * $keepout}]
 
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from the derivation above on the 8-lane netlist: 441 rows, a core of
+# 1,667.04 x 1,666.98 um and a die of 2,398 um. A later netlist keeps it, and the report shows the utilization it gets.
+set frozen_rows 441
+set frozen_die 2398
+if {$rows != $frozen_rows || $die != $frozen_die} {
+  puts "note: the netlist would give $rows rows and a die of $die um; the frozen outline is kept"
+}
+set rows $frozen_rows
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {round($core_height / $site_width) * $site_width}]
+set die $frozen_die
+set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
+set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
+set core_area_net [expr {$core_width * $core_height - $keepout * $keepout}]
+
 set derivation [list \
   "standard cells in the netlist     [format %10.1f $cell_area] um2" \
   "scan swap of [llength $scan_flops] flops             [format %10.1f $scan_growth] um2" \

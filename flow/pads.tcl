@@ -58,20 +58,24 @@ place_io_terminals [lmap inst [insts_matching u_pad_*] {
 }]
 
 # PORTS
-# The pad pins reach every metal. Ports are kept on Metal5, the top layer for signals.
+# The pad pins reach every metal. Ports are kept on Metal5, the top layer for signals, and each port gets one pin
+# with all its shapes, since the router's checker stops on a port with several pins.
 set port_layer [[$db getTech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
     continue
   }
+  set shapes {}
   foreach bpin [$bterm getBPins] {
-    set shapes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-    odb::dbBPin_destroy $bpin
-    set bpin [odb::dbBPin_create $bterm]
-    foreach shape $shapes {
-      odb::dbBox_create $bpin $port_layer {*}$shape
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    $bpin setPlacementStatus FIRM
+    odb::dbBPin_destroy $bpin
   }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape $shapes {
+    odb::dbBox_create $bpin $port_layer {*}$shape
+  }
+  $bpin setPlacementStatus FIRM
 }
 remove_io_rows
