@@ -570,12 +570,34 @@ Here g is the room between the core edge and the pads that holds the core supply
 script. The core is centred in the die.
 
 ``A_cells`` is the standard-cell area of the synthesized netlist with every flop at its scan flop's area, plus the four
-lockup latches. Until the
-first synthesis of the full chip it is an estimate, about 700,000 um2 for about 32,000 cells. With that estimate the
-core is 1,663 um square and the die about 2,393 um, so the die is core-limited. It would be pad-limited only below about
-443,000 um2 of cells, since a 2,240 um die leaves a 1,510 um core. The first full synthesis at the chosen LANES replaces
-the estimate. The floorplan script derives the outline from that netlist and prints the derivation, and its run record
-gives the figures. The outline is then fixed at RTL freeze.
+lockup latches. Before the first synthesis it was estimated at about 700,000 um2 for about 32,000 cells. The first
+full synthesis at 8 lanes (``make floorplan`` on the netlist of commit ``b65eaf5``) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells of the netlist
+     - 612,549 um2
+   * - scan swap of 6,412 flops
+     - 93,072 um2
+   * - four lockup latches
+     - 116 um2
+   * - nine SRAMs
+     - 717,479 um2
+   * - core side, ``sqrt(1,423,215 / 0.53 + 300 x 300)``
+     - 1,665.9 um
+   * - core on 441 rows of 3.78 um
+     - 1,667.04 x 1,666.98 um, 2,778,922 um2
+   * - starting utilization
+     - 52.93%
+   * - die, ``1,667.04 + 2 x (140 + 180 + 45)`` rounded up
+     - 2,398 x 2,398 um, 5,750,404 um2
+
+The die is core-limited, since a 2,240 um die would leave a 1,510 um core. The outline is fixed at these figures from
+RTL freeze on: the floorplan script still prints the derivation for the netlist it reads, but keeps the frozen
+outline.
 
 The SRAM farm needs 3 x (191.34 + 60) + 100 = 854 um of the core's width, and 3 x 416.64 + 2 x 40 = 1,330 um of its
 height.
