@@ -109,9 +109,9 @@ flow-check-bad:
 check:
 	bash checks/ci.sh
 
-signoff:
+signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* $(BUILD)/checks \
-		$(BUILD)/ci $(BUILD)/flow_check_bad.txt
+		$(BUILD)/ci $(BUILD)/flow_check_bad.txt $(BUILD)/views

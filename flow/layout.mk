@@ -167,3 +167,45 @@ layout-eco: $(ECO_DEF)
 $(ECO_DEF): $(call stamp,eco,$(ECO_INPUTS))
 	@mkdir -p $(ROUTED_LOGS)
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ROUTED_LOGS)/7_eco.log
+
+# HAND-OFF VIEWS
+# Each corner's timing view and SPEF come from a session of their own with only that corner's Liberty loaded,
+# because with several corners loaded the fast view takes the slow corner's clock-to-output.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pins.tsv chains.tsv \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
+VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) constraints/trg_chip.sdc \
+	flow/setup.tcl flow/abstract.tcl flow/views.tcl flow/views_read.tcl checks/views_check.py
+VIEWS_CHECK = $(PYTHON) checks/views_check.py --views $(VIEWS) --files $(VIEW_FILES)
+
+.PHONY: views views-check-bad
+
+views: $(VIEWS)/done
+
+$(VIEWS)/done: $(call stamp,views,$(VIEWS_INPUTS))
+	@rm -f $@
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
+	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
+	cp $(FINAL_NETLIST) $(VIEWS)/$(DESIGN).v
+	cp $(LAYOUT)/chains.tsv $(VIEWS)/chains.tsv
+	for mode in $(MODES); do \
+		sed -e '/^source constraints\/trg_chip.sdc/{r constraints/trg_chip.sdc' -e 'd}' constraints/$$mode.sdc \
+			> $(VIEWS)/$(DESIGN)_$$mode.sdc; \
+	done
+	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+	for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/$$corner.log; \
+	done
+	VIEW_CORNERS="$(VIEW_CORNERS)" $(STA_RUN) flow/views_read.tcl 2>&1 | tee $(VIEWS)/logs/views_read.log
+	$(VIEWS_CHECK) --slow $(VIEWS)/$(DESIGN)_slow.lib --fast $(VIEWS)/$(DESIGN)_fast.lib | tee $(VIEWS)/check.txt
+	touch $@
+
+# The check must fail on a missing file and on a fast view that repeats the slow clock-to-output.
+views-check-bad: $(VIEWS)/done
+	! $(VIEWS_CHECK) missing.lef --slow $(VIEWS)/$(DESIGN)_slow.lib --fast $(VIEWS)/$(DESIGN)_slow.lib \
+		> $(VIEWS)/check_bad.txt
+	for finding in "missing: $(VIEWS)/missing.lef" "clock-to-output not smaller at the fast corner"; do \
+		grep -q "^FAIL.*$$finding" $(VIEWS)/check_bad.txt || { echo "bad case not reported: $$finding"; exit 1; }; \
+	done
