@@ -58,3 +58,23 @@ Records of the runs are in this folder.
      - 0 (router)
      - 785,227
      - routing.rst
+   * - whole sign-off, first run
+     - ``7b30889``
+     - sign-off on the GDS, routing failed
+     - met (the report was replaced by the second run)
+     - 
+     - met
+     - 
+     - 0 (DRC deck)
+     - 
+     - signoff.rst
+   * - whole sign-off, second run, recorded
+     - ``208e4cf``
+     - SIGNOFF PASS
+     - +0.992
+     - 0
+     - +0.111
+     - 
+     - 0
+     - 785,227
+     - signoff.rst

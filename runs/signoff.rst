@@ -1,0 +1,93 @@
+Whole sign-off runs
+===================
+
+Two whole runs of ``signoff run signoff/trg_chip.toml`` were made on the routed, filled and sealed layout that
+``make layout layout-eco gds`` builds, at twelve cores. The own scripts ran on the same final netlist and DEF.
+
+First run
+---------
+
+The layout of commit ``7b30889``. 28 checks passed and two failed::
+
+    ERROR routing      5 of 6 items passed, 493 s
+            error rules: openroad exited with 1: [ERROR DRT-0302] Unsupported multiple pins on bterm adc_clk
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for trg_chip: run once with --record, and commit it
+    SIGNOFF FAIL trg_chip (not signed off): 28 passed; failed: routing, record
+
+The pad step had given every signal port two pins, one over the pad's pin strip and one over its bond pad, and the
+router's checker stops on a port with more than one pin. The pad step now gives each port a single pin that holds
+both shapes (commit ``208e4cf``). The layout was rebuilt from the floorplan on, with the same outline, and its setup
+slack in the flow's own report moved from +0.638 to +0.498 ns at the slow corner.
+
+Second run
+----------
+
+The layout of commit ``208e4cf``, with ``--record``, which wrote ``runs/signoff.csv``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  bench        17 of 17 items passed, 36 s
+    PASS  crossings    18 of 18 items passed, 117 s
+    PASS  placement    3 of 3 items passed, 122 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  antenna      1 of 1 items passed, 144 s
+    PASS  grid         11 of 11 items passed, 145 s
+    PASS  parasitics   3 of 3 items passed, 155 s
+    PASS  coverage     3 of 3 items passed, 156 s
+    PASS  electrical   37 of 37 items passed, 159 s
+    PASS  macros       7 of 7 items passed, 168 s
+    PASS  slack        78 of 78 items passed, 171 s
+    PASS  corners      18 of 18 items passed, 173 s
+    PASS  exceptions   3 of 3 items passed, 264 s
+    PASS  constrained  33 of 33 items passed, 264 s
+    PASS  clocks       44 of 44 items passed, 264 s
+    PASS  sdc          44 of 44 items passed, 265 s
+    PASS  routing      6 of 6 items passed, 465 s
+    PASS  power        5 of 5 items passed, 472 s
+    PASS  gatesim      24 of 24 items passed, 473 s
+    PASS  mutants      2 of 2 items passed, 520 s
+    PASS  ir           2 of 2 items passed, 559 s
+    PASS  rtl          7 of 7 items passed, 1051 s
+    PASS  drc          3 of 3 items passed, 1306 s
+    PASS  lvs          23 of 23 items passed, 1483 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS trg_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Figures of the second run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner (func, mbist; capture; shift)
+     - +0.992 ns; +1.076 ns; +2.739 ns
+   * - hold slack, fast corner, every mode
+     - +0.111 ns
+   * - clock slew at the registers (typical)
+     - 115 ps
+   * - power of the workload (typical corner)
+     - 19.53 mW
+   * - static IR drop, worst rail
+     - 2.56 mV, 0.21%
+   * - die, core
+     - 2,398 x 2,398 um (5,750,404 um2), 1,667.04 x 1,666.98 um (2,778,922 um2)
+   * - placed cells, cell area, utilization of the core
+     - 46,884, 785,227 um2, 54.1%
+   * - synthesized cells
+     - 37,599
+   * - wire length, vias, router violations, DRC markers
+     - 2,954,867 um, 361,846, 0, 0
+   * - lines and branches covered, mutants caught
+     - 99.2%, 98.7%, 93.3% (all) and 95.0% (control)
+
+The own scripts on the same final netlist and DEF (``make own-checks-final``) all passed: the scan shift through the
+four chains, the four-state reset check, the memory test in 30,646 to 31,010 core cycles and its two runs with a stuck
+bit that must fail, the macro grid (936 of 936 stripes reach the straps) and the hold share (1.88% of cell area, none
+at the SRAM inputs).
