@@ -8,12 +8,14 @@ FINAL_NETLIST := $(LAYOUT)/6_final.v
 FINAL_DEF := $(LAYOUT)/6_final.def
 MACRO_LEFS := $(TECH_LEF) $(CELL_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 HOLD_CASES := tests/cases/hold_share
+CHECK_GDS ?= $(FINAL_GDS)
 
 # Stuck bits for the MBIST runs, as macro (3p + s), address, bit and value.
 MBIST_FAULTS := 5:291:17:1 0:511:0:0
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad mbist-sim mbist-sim-bad macro-grid macro-grid-bad \
-	hold-share hold-share-bad own-checks own-checks-bad own-checks-final
+	hold-share hold-share-bad tm2-spacing tm2-spacing-bad shift-ir shift-ir-bad own-checks own-checks-bad \
+	own-checks-final
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	$(PYTHON) checks/scan_shift/run.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECKS)/scan_shift
@@ -36,10 +38,31 @@ macro-grid: $(CHECK_DEF)
 hold-share: $(FINAL_DEF)
 	$(PYTHON) checks/hold_share.py $(FINAL_DEF) --lef $(MACRO_LEFS)
 
+# Wide TopMetal2 lines, in the kit's rule TM2.bR, on the merged GDS with pads and seal ring.
+tm2-spacing: $(CHECK_GDS)
+	@mkdir -p $(CHECKS)/tm2_spacing
+	$(LAYOUT_PYTHON) checks/tm2_spacing.py $(CHECK_GDS) | tee $(CHECKS)/tm2_spacing/report.txt
+
+# Static drop at 1.25 times scan-shift power, on the final DEF with the typical Liberty. The dump starts after one
+# chain length of the 0101 flush, so every scan flop toggles in each of its 40 ns cycles.
+SHIFT_IR := $(CHECKS)/shift_ir
+SHIFT_IR_LIMIT := 2.0
+SHIFT_IR_RUN = IR_DEF=$(FINAL_DEF) IR_SDC=constraints/shift.sdc IR_VCD=$(SHIFT_IR)/shift.vcd IR_SCOPE=scan_tb/dut \
+	IR_SCALE=1.25 IR_SUPPLY=1.2 $(STA_RUN) checks/shift_ir/ir.tcl
+
+$(SHIFT_IR)/shift.vcd: $(FINAL_NETLIST) $(CHECK_CHAINS) checks/scan_shift/scan_tb.sv checks/scan_shift/run.py
+	@rm -f $@
+	$(PYTHON) checks/scan_shift/run.py $(FINAL_NETLIST) --chains $(CHECK_CHAINS) --out $(SHIFT_IR)/sim --vcd $@ \
+		--vcd-from 1700 --vcd-cycles 200
+
+shift-ir: $(SHIFT_IR)/shift.vcd $(FINAL_DEF)
+	IR_OUT=$(SHIFT_IR) IR_LIMIT_PCT=$(SHIFT_IR_LIMIT) $(SHIFT_IR_RUN) 2>&1 | tee $(SHIFT_IR)/ir.log
+	grep -q "^SHIFT IR PASS" $(SHIFT_IR)/ir.log
+
 own-checks: scan-shift reset-xcheck mbist-sim macro-grid
 
 own-checks-final:
-	$(MAKE) --no-print-directory own-checks hold-share CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 
 signoff: own-checks-final
 
@@ -93,4 +116,22 @@ hold-share-bad:
 		tail -n 1 $(CHECKS)/bad/hold_$$name.txt; \
 	done
 
-own-checks-bad: scan-shift-bad reset-xcheck-bad mbist-sim-bad macro-grid-bad hold-share-bad
+# Two wide lines too close over a long run must be found, and a short run and a gap of exactly 5 um must not.
+tm2-spacing-bad:
+	@mkdir -p $(CHECKS)/bad
+	$(LAYOUT_PYTHON) checks/tm2_spacing_bad.py --out $(CHECKS)/bad/tm2_spacing.gds
+	! $(LAYOUT_PYTHON) checks/tm2_spacing.py $(CHECKS)/bad/tm2_spacing.gds > $(CHECKS)/bad/tm2_spacing.txt
+	grep -q "^FAIL TopMetal2 spacing: 2 pairs, worst gap 3.000 um" $(CHECKS)/bad/tm2_spacing.txt
+	grep -q "^  gap 4.000 um, run 60.0 um" $(CHECKS)/bad/tm2_spacing.txt
+	tail -n 1 $(CHECKS)/bad/tm2_spacing.txt
+
+# The same run against a limit of 0.01% must fail on both nets.
+shift-ir-bad: $(SHIFT_IR)/shift.vcd $(FINAL_DEF)
+	@mkdir -p $(CHECKS)/bad
+	! IR_OUT=$(CHECKS)/bad/shift_ir IR_LIMIT_PCT=0.01 $(SHIFT_IR_RUN) > $(CHECKS)/bad/shift_ir.txt 2>&1
+	grep -q "^SHIFT IR VDD: .*, over the 0.010% limit" $(CHECKS)/bad/shift_ir.txt
+	grep -q "^SHIFT IR VSS: .*, over the 0.010% limit" $(CHECKS)/bad/shift_ir.txt
+	grep "^SHIFT IR" $(CHECKS)/bad/shift_ir.txt
+
+# The drop check needs the final layout, so its bad case runs with the final checks and not in CI.
+own-checks-bad: scan-shift-bad reset-xcheck-bad mbist-sim-bad macro-grid-bad hold-share-bad tm2-spacing-bad

@@ -163,6 +163,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--vcd", help="dump the netlist's activity to this file and stop after the window")
+    parser.add_argument("--vcd-from", type=int, default=0, help="first shift cycle of the dump")
+    parser.add_argument("--vcd-cycles", type=int, default=200)
     args = parser.parse_args()
 
     simrun.need_files(NAME, [args.netlist, args.chains])
@@ -185,9 +188,16 @@ def main():
     file_list = os.path.join(args.out, "files.f")
     simrun.write_list(file_list, files, [args.out])
     log = os.path.join(args.out, "sim.log")
-    code, lines, seconds = simrun.simulate(NAME, file_list, "scan_tb", [f"+seed={args.seed}"], log, args.timeout)
+    plusargs = [f"+seed={args.seed}"]
+    tag = "SCAN"
+    if args.vcd:
+        plusargs += [f"+vcd={os.path.abspath(args.vcd)}", f"+vcd_from={args.vcd_from}", f"+vcd_cycles={args.vcd_cycles}"]
+        tag = "VCD"
+    code, lines, seconds = simrun.simulate(NAME, file_list, "scan_tb", plusargs, log, args.timeout)
     wrong = f"{len(errors)} wrong connections in the chains" if errors else None
-    sys.exit(simrun.verdict(NAME, code, lines, seconds, log, "SCAN", wrong))
+    if args.vcd and not os.path.isfile(args.vcd):
+        wrong = f"no dump in {args.vcd}"
+    sys.exit(simrun.verdict(NAME, code, lines, seconds, log, tag, wrong))
 
 
 if __name__ == "__main__":

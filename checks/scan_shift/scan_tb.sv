@@ -83,11 +83,41 @@ module scan_tb;
 
   int seed = 1;
 
+  // ACTIVITY DUMP
+  // With +vcd=FILE the netlist is dumped for +vcd_cycles shift cycles from cycle +vcd_from, and the run ends there.
+  // The dump is never switched off and on again, because the activity would then be spread over the idle time.
+  string vcd_file;
+  int vcd_from = 0;
+  int vcd_cycles = 0;
+
+  task automatic dump_window(int cycle);
+    if (vcd_cycles == 0)
+      return;
+    if (cycle == vcd_from) begin
+      $dumpfile(vcd_file);
+      $dumpvars(0, dut);
+    end
+    if (cycle == vcd_from + vcd_cycles) begin
+      $dumpflush;
+      if (errors == 0)
+        $display("VCD PASS %0d shift cycles of 40 ns from cycle %0d in %s", vcd_cycles, vcd_from, vcd_file);
+      else
+        $display("VCD FAIL: %0d scan mismatches before the end of the dump", errors);
+      $finish;
+    end
+  endtask
+
   initial begin
     int fill_sample;
     int cycles;
 
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      void'($value$plusargs("vcd_from=%d", vcd_from));
+      void'($value$plusargs("vcd_cycles=%d", vcd_cycles));
+      if (vcd_cycles <= 0)
+        $fatal(1, "+vcd needs +vcd_cycles above 0");
+    end
     void'($urandom(seed));
     foreach (LENGTH[chain])
       longest = LENGTH[chain] > longest ? LENGTH[chain] : longest;
@@ -108,6 +138,7 @@ module scan_tb;
     // show bit s - LATENCY.
     @(posedge clock);
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      dump_window(cycle);
       #10 drive(cycle);
       #25;
       for (int chain = 0; chain < CHAINS; chain++) begin
