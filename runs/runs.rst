@@ -78,3 +78,13 @@ Records of the runs are in this folder.
      - 0
      - 785,227
      - signoff.rst
+   * - own scripts on the final layout
+     - ``208e4cf``, ``2e29c1b``
+     - final netlist, DEF and GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own_checks.rst
