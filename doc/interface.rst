@@ -425,7 +425,9 @@ JTAG
 ----
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``. There is no boundary-scan
-register, so the chip is not fully compliant with the standard, and the board must not run EXTEST or SAMPLE.
+register, so the chip is not fully compliant with the standard, and the board must not run EXTEST or SAMPLE. The
+instruction and data registers take their new value on the rising ``tck`` edge that leaves Update-IR or Update-DR,
+half a cycle after the standard's falling edge, which no board-level sequence can tell apart.
 
 .. list-table::
    :header-rows: 1
