@@ -88,3 +88,13 @@ Records of the runs are in this folder.
      - 
      - 
      - own_checks.rst
+   * - ``make signoff`` from a clean checkout
+     - ``d8f6312``
+     - SIGNOFF PASS, record compared
+     - +0.992
+     - 0
+     - +0.111
+     - 
+     - 0
+     - 785,227
+     - signoff.rst

@@ -91,3 +91,20 @@ The own scripts on the same final netlist and DEF (``make own-checks-final``) al
 four chains, the four-state reset check, the memory test in 30,646 to 31,010 core cycles and its two runs with a stuck
 bit that must fail, the macro grid (936 of 936 stripes reach the straps) and the hold share (1.88% of cell area, none
 at the SRAM inputs).
+
+Clean checkout
+--------------
+
+``make signoff`` in a fresh clone of commit ``d8f6312``, with an empty build folder, rebuilt synthesis, the layout
+to the GDS and the ECO round, the views and the own scripts (all passed), then ran the whole sign-off. The layout
+came out the same as the recorded one (the GDS has the same size, and the record check compares the figures)::
+
+    PASS  slack        78 of 78 items passed, 174 s
+    PASS  routing      6 of 6 items passed, 648 s
+    PASS  ir           2 of 2 items passed, 685 s
+    PASS  gatesim      24 of 24 items passed, 905 s
+    PASS  rtl          7 of 7 items passed, 1408 s
+    PASS  drc          3 of 3 items passed, 1412 s
+    PASS  lvs          23 of 23 items passed, 1473 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS trg_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
