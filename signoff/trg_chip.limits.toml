@@ -100,3 +100,7 @@ against = "pin"
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 2.94
+
+[[goal]]
+figure = "die_area_um2"
+max = 5750404
