@@ -160,6 +160,7 @@ def read_def(path):
     design["blockages"] = blockages
 
     design["special"] = wires(def_statements(text, "SPECIALNETS"), scale, special=True)
+    design["supply"] = supply_shapes(def_statements(text, "SPECIALNETS"), def_statements(text, "VIAS"), scale)
     design["nets"] = {}
     design["routes"] = {}
     for statement in def_statements(text, "NETS"):
@@ -200,7 +201,80 @@ def wires(statements, scale, special):
     return shapes
 
 
+def via_boxes(statements, scale):
+    """Bottom and top layer boxes of each generated or drawn via, relative to its origin."""
+    vias = {}
+    for statement in statements:
+        name = statement.split()[1]
+        rule = re.search(r"\+ CUTSIZE (\d+) (\d+)\s+\+ LAYERS (\S+) \S+ (\S+)\s+\+ CUTSPACING (\d+) (\d+)\s+"
+                         r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)(?:\s+\+ ROWCOL (\d+) (\d+))?", statement)
+        if rule:
+            cut_x, cut_y, bottom, top, space_x, space_y, bottom_x, bottom_y, top_x, top_y, rows, columns = rule.groups()
+            rows, columns = int(rows or 1), int(columns or 1)
+            width = columns * int(cut_x) + (columns - 1) * int(space_x)
+            height = rows * int(cut_y) + (rows - 1) * int(space_y)
+            layers = {}
+            for layer, extra_x, extra_y in ((bottom, bottom_x, bottom_y), (top, top_x, top_y)):
+                half_x = width / 2 + int(extra_x)
+                half_y = height / 2 + int(extra_y)
+                layers[layer] = (-half_x / scale, -half_y / scale, half_x / scale, half_y / scale)
+            vias[name] = layers
+            continue
+        rects = re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if not rects:
+            raise ValueError(f"unreadable via: {statement[:80]}")
+        layers = {}
+        for layer, *box in rects:
+            box = [int(value) / scale for value in box]
+            old_box = layers.get(layer, box)
+            layers[layer] = (min(old_box[0], box[0]), min(old_box[1], box[1]), max(old_box[2], box[2]),
+                             max(old_box[3], box[3]))
+        vias[name] = layers
+    return vias
+
+
+def supply_shapes(statements, via_statements, scale):
+    """TopMetal1 and TopMetal2 supply shapes as (net, kind, layers, box), with each via as one shape on two layers."""
+    vias = via_boxes(via_statements, scale)
+    shapes = []
+    for statement in statements:
+        net = statement.split()[1]
+        for match in re.finditer(r"(?:\+ (?:ROUTED|FIXED|COVER)|\bNEW) (\S+) (\d+)(?: \+ SHAPE (\S+))?((?: \( \S+ \S+(?: \S+)? \))+)"
+                                 r"(?: ([A-Za-z_]\w*))?", statement):
+            layer, width, kind, body, via = match.groups()
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", body):
+                x = points[-1][0] if x == "*" else int(x) / scale
+                y = points[-1][1] if y == "*" else int(y) / scale
+                points.append((x, y))
+            if via:
+                if via not in vias:
+                    raise ValueError(f"via {via} of {net} is not in the VIAS section")
+                x, y = points[0]
+                layers = vias[via]
+                if not {"TopMetal1", "TopMetal2"} <= set(layers):
+                    continue
+                for via_layer in ("TopMetal1", "TopMetal2"):
+                    box = layers[via_layer]
+                    shapes.append((net, "via", via_layer, (x + box[0], y + box[1], x + box[2], y + box[3])))
+                continue
+            if layer not in ("TopMetal1", "TopMetal2"):
+                continue
+            half = int(width) / scale / 2
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                if x1 == x2:
+                    box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                else:
+                    box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                shapes.append((net, kind or "STRIPE", layer, box))
+    return shapes
+
+
 # GEOMETRY
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -309,6 +383,57 @@ def check_pads(findings, design, macros):
             if not position[side]:
                 misplaced.append(name)
     findings.require(not misplaced, f"ports off their side: {sorted(set(misplaced))}")
+
+
+def check_supply_straps(findings, design, macros):
+    """Every core supply pad reaches the ring of its net by supply metal of its own, outside the core."""
+    core = core_box(design)
+    shapes = [shape for shape in design["supply"] if not overlaps(shape[3], core)]
+    # A via is kept as one shape on each of its two layers; both halves share one origin box centre.
+    joined = defaultdict(set)
+    for index, a in enumerate(shapes):
+        for other in range(index + 1, len(shapes)):
+            b = shapes[other]
+            if a[0] != b[0]:
+                continue
+            same_via = a[1] == b[1] == "via" and a[2] != b[2] and \
+                abs((a[3][0] + a[3][2]) - (b[3][0] + b[3][2])) < 0.01 and abs((a[3][1] + a[3][3]) - (b[3][1] + b[3][3])) < 0.01
+            if (a[2] == b[2] and touches(a[3], b[3])) or same_via:
+                joined[index].add(other)
+                joined[other].add(index)
+    checked = 0
+    unjoined = []
+    for name, component in sorted(design["components"].items()):
+        net = SUPPLY_MASTERS.get(component["master"])
+        if net not in ("VDD", "VSS") or not component["placed"]:
+            continue
+        checked += 1
+        view = macros[component["master"]]
+        origin = (component["x"], component["y"])
+        pins = []
+        for layer, x1, y1, x2, y2 in view["pins"][net.lower()]["rects"]:
+            if layer in ("TopMetal1", "TopMetal2"):
+                corners = [transform(point, view["size"], component["orient"]) for point in ((x1, y1), (x2, y2))]
+                pins.append((layer, (origin[0] + min(c[0] for c in corners), origin[1] + min(c[1] for c in corners),
+                                     origin[0] + max(c[0] for c in corners), origin[1] + max(c[1] for c in corners))))
+        reached = {index for index, shape in enumerate(shapes) if shape[0] == net
+                   and any(layer == shape[2] and touches(box, shape[3]) for layer, box in pins)}
+        queue = list(reached)
+        while queue:
+            for other in joined[queue.pop()]:
+                if other not in reached:
+                    reached.add(other)
+                    queue.append(other)
+        rings = {shapes[index][2] for index in reached if shapes[index][1] == "RING"}
+        if rings:
+            findings.note(f"{name}: {net} joins the ring on {', '.join(sorted(rings))} through "
+                          f"{len(reached)} shapes of its own")
+        else:
+            unjoined.append(name)
+    if checked == 0:
+        findings.fail("no core supply pads to check")
+    findings.require(not unjoined, f"core supply pads without their own strap to the ring: {len(unjoined)} of "
+                                   f"{checked} {unjoined}")
 
 
 def check_macros(findings, design, macros):
@@ -491,6 +616,7 @@ def main():
         check_utilization(findings, floorplan, macros)
         check_keepout(findings, placed, macros)
         check_pads(findings, placed, macros)
+        check_supply_straps(findings, placed, macros)
         check_macros(findings, placed, macros)
         check_chains(findings, placed, macros, options.chains)
         check_layers(findings, placed, options.flow)

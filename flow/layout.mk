@@ -68,9 +68,11 @@ floorplan-check-bad:
 	for miss in "starting utilization" "Metal3 blockage" "cells in the keep-out" "supply wires in the keep-out" \
 		"signal wires in the keep-out" "pads off the side" "ports off their side" "pin edge not west" \
 		"without a lockup latch" "u_lockup_2/D is not on the previous Q" "chain 3 ends on u_core_3" \
-		"chain lengths" "signal ports only" "signal routing Metal2 to TopMetal1" "TopMetal2 lines side by side"; do \
+		"chain lengths" "signal ports only" "signal routing Metal2 to TopMetal1" "TopMetal2 lines side by side" \
+		"core supply pads without their own strap to the ring: 9 of 10"; do \
 		grep -q "^FAIL.*$$miss" $(LAYOUT)/floorplan_check_bad.txt || { echo "bad case not reported: $$miss"; exit 1; }; \
 	done
+	grep -q "u_pad_s_vss_0: VSS joins the ring on TopMetal2" $(LAYOUT)/floorplan_check_bad.txt
 
 # CLOCK TREES, ROUTING AND GDS
 # From the tree on every stage times the slow and the fast corner together, so it also reads the fast Liberty.

@@ -92,12 +92,18 @@ def main():
     # A signal wire on TopMetal1, over the keep-out.
     routed = {"scan_0_out": "+ ROUTED TopMetal1 ( 380000 380000 ) ( 380000 700000 )"}
 
-    # Supply: a TopMetal2 strap in the keep-out, and two wide TopMetal2 lines 3 um apart over 200 um.
+    # Supply: a TopMetal2 strap in the keep-out, and two wide TopMetal2 lines 3 um apart over 200 um. A VSS ring side
+    # runs along the south pads, and only u_pad_s_vss_0 has a strap to it, with a via array on its rail.
     special = [
-        ("VDD", "TopMetal2", 10000, (365280, 500000), (665280, 500000)),
-        ("VDD", "TopMetal2", 10000, (1000000, 1800000), (1200000, 1800000)),
-        ("VSS", "TopMetal2", 10000, (1000000, 1813000), (1200000, 1813000)),
+        ("VDD", "TopMetal2", 10000, "STRIPE", (365280, 500000), (665280, 500000)),
+        ("VDD", "TopMetal2", 10000, "STRIPE", (1000000, 1800000), (1200000, 1800000)),
+        ("VSS", "TopMetal2", 10000, "STRIPE", (1000000, 1813000), (1200000, 1813000)),
+        ("VSS", "TopMetal2", 10000, "RING", (300000, 335000), (2200000, 335000)),
+        ("VSS", "TopMetal2", 40000, "STRIPE", (580000, 300000), (580000, 340000)),
     ]
+    vias = ["    - pad_via + VIARULE viaTop2Array + CUTSIZE 900 900 + LAYERS TopMetal1 TopVia2 TopMetal2 "
+            "+ CUTSPACING 1060 1060 + ENCLOSURE 1000 1000 1000 1000 + ROWCOL 8 19 ;"]
+    via_shapes = [("VSS", "pad_via", (580000, 309000))]
 
     keepout = (um(CORE[0]), um(CORE[1]), um(CORE[0] + 300.0), um(CORE[1] + 300.0))
     blockages = [f"    - PLACEMENT RECT ( {keepout[0]} {keepout[1]} ) ( {keepout[2]} {keepout[3]} ) ;"]
@@ -120,9 +126,14 @@ def main():
     lines.append(f"BLOCKAGES {len(blockages)} ;")
     lines += blockages
     lines.append("END BLOCKAGES")
-    lines.append(f"SPECIALNETS {len(special)} ;")
-    for net, layer, width, start, end in special:
-        lines.append(f"    - {net} + ROUTED {layer} {width} + SHAPE STRIPE ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} ) ;")
+    lines.append(f"VIAS {len(vias)} ;")
+    lines += vias
+    lines.append("END VIAS")
+    lines.append(f"SPECIALNETS {len(special) + len(via_shapes)} ;")
+    for net, layer, width, shape, start, end in special:
+        lines.append(f"    - {net} + ROUTED {layer} {width} + SHAPE {shape} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} ) ;")
+    for net, via, (x, y) in via_shapes:
+        lines.append(f"    - {net} + ROUTED TopMetal1 0 + SHAPE STRIPE ( {x} {y} ) {via} ;")
     lines.append("END SPECIALNETS")
     lines.append(f"NETS {len(nets)} ;")
     for name, pins in nets:
