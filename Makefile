@@ -111,6 +111,7 @@ check:
 
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory pad-currents pad-currents-bad
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* $(BUILD)/checks \

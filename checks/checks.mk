@@ -15,7 +15,7 @@ MBIST_FAULTS := 5:291:17:1 0:511:0:0
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad mbist-sim mbist-sim-bad macro-grid macro-grid-bad \
 	hold-share hold-share-bad tm2-spacing tm2-spacing-bad shift-ir shift-ir-bad own-checks own-checks-bad \
-	own-checks-final
+	own-checks-final pad-currents pad-currents-bad
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	$(PYTHON) checks/scan_shift/run.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECKS)/scan_shift
@@ -60,6 +60,21 @@ shift-ir: $(SHIFT_IR)/shift.vcd $(FINAL_DEF)
 	grep -q "^SHIFT IR PASS" $(SHIFT_IR)/ir.log
 
 own-checks: scan-shift reset-xcheck mbist-sim macro-grid
+
+# Each supply pad's share of its rail's current, from the sign-off drop run's current files. The sum over the pads
+# must equal the current that the cells draw at the supply voltage, so a wrong supply must fail.
+SIGNOFF_IR := $(BUILD)/signoff/$(DESIGN)/ir
+PAD_CURRENTS = $(PYTHON) checks/pad_currents.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR)
+
+pad-currents:
+	@mkdir -p $(CHECKS)
+	$(PAD_CURRENTS) | tee $(CHECKS)/pad_currents.txt
+
+pad-currents-bad:
+	@mkdir -p $(CHECKS)/bad
+	! $(PAD_CURRENTS) --supply 2.4 > $(CHECKS)/bad/pad_currents.txt
+	grep -q "^FAIL pad currents: VDD: the pads carry" $(CHECKS)/bad/pad_currents.txt
+	tail -n 1 $(CHECKS)/bad/pad_currents.txt
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)

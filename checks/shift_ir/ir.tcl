@@ -55,71 +55,30 @@ puts [format "shift power of %d cells and SRAMs: %.3f mW, times %.2f: %.3f mW" $
   $scale [expr {$scaled * 1e3}]]
 
 # SUPPLY PADS
-# The core ring reaches the pad ring through short straps over the I/O cells of the west and east sides, and the pad
-# ring then carries the current round to the supply pads. The pad ring's metal lies inside the I/O cells and is not
-# modelled, so each supply pad feeds its net at the one strap nearest to it, on the part of the strap that lies over
-# an I/O cell. Straps that are near no supply pad are left unfed.
+# Each core supply pad feeds its net at its bond pad, as the board does. From there the current runs through the pad
+# cell's pins and the pad's own strap to the core ring.
 proc pad_sources {block net_name master_name volts file_name} {
-  set io_cells {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isPad]} {
-      lappend io_cells [$inst getBBox]
-    }
-  }
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} {
-        continue
-      }
-      foreach cell $io_cells {
-        set x0 [expr {max([$wire xMin], [$cell xMin])}]
-        set y0 [expr {max([$wire yMin], [$cell yMin])}]
-        set x1 [expr {min([$wire xMax], [$cell xMax])}]
-        set y1 [expr {min([$wire yMax], [$cell yMax])}]
-        if {$x1 > $x0 && $y1 > $y0} {
-          lappend straps [list $x0 $y0 $x1 $y1]
-        }
-      }
-    }
-  }
-  puts "$net_name: [llength $straps] straps over I/O cells"
-
-  set chosen [dict create]
+  set count 0
+  set out [open $file_name w]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} {
       continue
     }
-    set pad [$inst getBBox]
-    set pad_x [expr {([$pad xMin] + [$pad xMax]) / 2.0}]
-    set pad_y [expr {([$pad yMin] + [$pad yMax]) / 2.0}]
-    set best {}
-    set best_distance 1e18
-    foreach strap $straps {
-      lassign $strap x0 y0 x1 y1
-      set distance [expr {abs(($x0 + $x1) / 2.0 - $pad_x) + abs(($y0 + $y1) / 2.0 - $pad_y)}]
-      if {$distance < $best_distance} {
-        set best $strap
-        set best_distance $distance
-      }
+    set bond [$block findInst IO_BOND_[$inst getName]]
+    if {$bond eq "NULL"} {
+      puts "SHIFT IR FAIL: [$inst getName] has no bond pad"
+      exit 1
     }
-    if {$best eq {}} {
-      continue
-    }
-    dict set chosen $best 1
-    puts [format "%s source for %s: strap at (%.1f, %.1f) um, %.1f um from the pad centre" $net_name \
-      [$inst getName] [expr {([lindex $best 0] + [lindex $best 2]) / 2000.0}] \
-      [expr {([lindex $best 1] + [lindex $best 3]) / 2000.0}] [expr {$best_distance / 1000.0}]]
-  }
-
-  set out [open $file_name w]
-  dict for {strap unused} $chosen {
-    lassign $strap x0 y0 x1 y1
-    puts $out [format "%.3f,%.3f,%.3f,%.3f" [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}] \
-      [expr {min($x1 - $x0, $y1 - $y0) / 1000.0}] $volts]
+    set box [$bond getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set size [expr {min([$box getDX], [$box getDY]) / 1000.0}]
+    puts $out [format "%.3f,%.3f,%.3f,%.3f" $x $y $size $volts]
+    puts [format "%s source for %s: bond pad at (%.1f, %.1f) um, %.1f um square" $net_name [$inst getName] $x $y $size]
+    incr count
   }
   close $out
-  return [dict size $chosen]
+  return $count
 }
 
 # STATIC DROP

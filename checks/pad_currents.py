@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+NETS = ("VDD", "VSS")
+BOND_SIZE = 70.0
+
+
+def fail(message):
+    print(f"FAIL pad currents: {message}")
+    sys.exit(1)
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    bonds = {}
+    for name, x, y in re.findall(r"^\s*- (IO_BOND_u_pad_\S+) \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M):
+        bonds[name[len("IO_BOND_"):]] = (int(x) / scale + BOND_SIZE / 2, int(y) / scale + BOND_SIZE / 2)
+    pins = re.search(r"^PINS\b.*?;(.*?)^END PINS", text, re.S | re.M)
+    if not pins:
+        fail(f"{path} has no PINS section")
+    sources = {net: [] for net in NETS}
+    for statement in pins.group(1).split(";"):
+        head = re.match(r"\s*- (\S+) \+ NET (\S+)", statement)
+        if not head or head.group(2) not in NETS:
+            continue
+        for port in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:FIXED|PLACED) "
+                                r"\( (-?\d+) (-?\d+) \)", statement):
+            layer, x1, y1, x2, y2, x, y = port.groups()
+            box = tuple(value / scale for value in (int(x) + int(x1), int(y) + int(y1), int(x) + int(x2), int(y) + int(y2)))
+            center = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            pad = min(bonds, key=lambda name: (bonds[name][0] - center[0]) ** 2 + (bonds[name][1] - center[1]) ** 2,
+                      default=None)
+            if pad is None or abs(bonds[pad][0] - center[0]) > 1.0 or abs(bonds[pad][1] - center[1]) > 1.0:
+                fail(f"no bond pad under the {head.group(2)} port at {center}")
+            sources[head.group(2)].append((pad, layer, box))
+    return sources
+
+
+def inside(box, x, y):
+    return box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
+
+
+def pad_currents(current_path, sources):
+    """Current leaving each feed box: the sum over segments with one end inside the box and one outside."""
+    flows = {pad: 0.0 for pad, _, _ in sources}
+    rows = 0
+    with open(current_path) as table:
+        for row in csv.DictReader(table):
+            rows += 1
+            try:
+                x0, y0 = float(row["Node0 X location"]), float(row["Node0 Y location"])
+                x1, y1 = float(row["Node1 X location"]), float(row["Node1 Y location"])
+                amps = abs(float(row["Current"]))
+            except (KeyError, ValueError):
+                fail(f"{current_path}: unreadable row {row}")
+            for pad, layer, box in sources:
+                if inside(box, x0, y0) != inside(box, x1, y1):
+                    flows[pad] += amps
+    if rows == 0:
+        fail(f"{current_path} holds no segments")
+    return flows
+
+
+def drop_figures(log_path):
+    text = Path(log_path).read_text()
+    figures = {}
+    for key, label in (("power", "Total power"), ("supply", "Supply voltage"), ("worst", "Worstcase IR drop"),
+                       ("average", "Average IR drop")):
+        match = re.search(rf"^{label}\s*:\s*(\S+)", text, re.M)
+        if not match:
+            fail(f"{log_path} has no '{label}' line")
+        figures[key] = float(match.group(1))
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--ir", required=True, help="the drop run's folder with NET.current.csv and NET.log")
+    parser.add_argument("--supply", type=float, default=1.2)
+    parser.add_argument("--label", default="")
+    options = parser.parse_args()
+
+    sources = read_def(options.def_path)
+    print(f"pad currents{' of ' + options.label if options.label else ''}: {options.ir}")
+    print("net\tpad\tcurrent_ma\tshare_pct")
+    for net in NETS:
+        if not sources[net]:
+            fail(f"no {net} ports on pads in {options.def_path}")
+        current_path = Path(options.ir) / f"{net}.current.csv"
+        log_path = Path(options.ir) / f"{net}.log"
+        if not current_path.exists() or not log_path.exists():
+            fail(f"missing {current_path} or {log_path}")
+        flows = pad_currents(current_path, sources[net])
+        figures = drop_figures(log_path)
+        total = sum(flows.values())
+        expected = figures["power"] / options.supply
+        for pad in sorted(flows):
+            print(f"{net}\t{pad}\t{1000 * flows[pad]:.3f}\t{100 * flows[pad] / total:.1f}")
+        print(f"{net}\ttotal\t{1000 * total:.3f}\t100.0")
+        print(f"{net} drop: worst {1000 * figures['worst']:.2f} mV ({100 * figures['worst'] / options.supply:.3f}%), "
+              f"average {1000 * figures['average']:.2f} mV, pads carry {1000 * total:.2f} mA of "
+              f"{1000 * expected:.2f} mA ({figures['power'] * 1000:.2f} mW at {options.supply} V)")
+        if abs(total - expected) > 0.05 * expected:
+            fail(f"{net}: the pads carry {1000 * total:.2f} mA, not the {1000 * expected:.2f} mA that the cells draw")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
