@@ -1,15 +1,22 @@
-Peel-TRG integration notes
-==========================
+Peel-TRG hand-off notes
+=======================
 
-Peel-TRG sits on the station board between the ADCs of the three photomultipliers (PMTs) and the station controller.
-It takes six ADC channels at 40 MSa/s on its west, north and south sides, and gives the controller two trigger pins, an
-interrupt and an SPI slave on its east side, next to the JTAG port and the 1PPS input. The pinout is the previous
-station chip's, so the board layout stays as it is. These notes are for the teams that put the chip on the board and
-in the package. Pin functions and registers are specified in Peel-TRG interface, and sizes and budgets are derived in
-Peel-TRG specification.
+Peel-TRG is one flat level, ``trg_chip``, in IHP SG13G2 on a square die of 2,398 um with 72 pads, nine 512 x 32 SRAMs
+and a 117.5 MHz core clock. It sits on the station board between the ADCs of the three photomultipliers (PMTs) and the
+station controller. It takes six ADC channels at 40 MSa/s on its west, north and south sides, and gives the controller
+two trigger pins, an interrupt and an SPI slave on its east side, next to the JTAG port and the 1PPS input. The
+pinout is the previous station chip's, so the board layout stays as it is.
 
-Pinout
-------
+These notes are for the teams that put the chip on the board and in the package and for test engineering. Pin
+functions and registers are specified in Peel-TRG interface, and sizes and budgets are derived in Peel-TRG
+specification. The measured figures below come from ``make views`` on the final layout of commit ``208e4cf`` unless
+another run is named.
+
+Pads
+----
+
+Every signal has its own pad. Inputs use ``sg13g2_IOPadIn``, which has no pull resistor, so every input must be
+driven or tied on the board. Outputs use ``sg13g2_IOPadOut30mA``. There are no bidirectional pins.
 
 .. list-table::
    :header-rows: 1
@@ -26,24 +33,23 @@ Pinout
      - ``pmt2_high[5:0]``, ``pmt2_low[5:0]``, ``core_clk`` in the middle
      - VDD, VSS, IOVDD, IOVSS
      - 17
+   * - east
+     - ``rst_n``, ``test_mode``, ``scan_enable``, ``pps``, ``trigger_threshold``, ``trigger_shape``, ``interrupt``,
+       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - VDD, VSS, IOVDD, IOVSS
+     - 20
    * - south
      - ``pmt3_high[5:0]``, ``pmt3_low[5:0]``
      - 2 VDD, 2 VSS, IOVDD, IOVSS
      - 18
-   * - east
-     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
-       ``trigger_threshold``, ``trigger_shape``, ``interrupt``, ``pps``, ``rst_n``, ``test_mode``, ``scan_enable``
-     - VDD, VSS, IOVDD, IOVSS
-     - 20
 
-The exact order and the coordinates of every pad are in the pin list of the hand-off. The pads are 80 um wide, with
-I/O fillers where the kit's rules need them.
+The pin list of the hand-off gives each pad's side, its order along the side, the pad instance and cell, the port or
+supply net and the centre of its bond pad. Coordinates are in um from the die's lower-left corner. The order counts
+from the lower-left end of each side, upwards on the west and east and eastwards on the north and south. The bond
+pads are 70 x 70 um on TopMetal2, with their centres 105 um from the die edge and 87 to 104 um apart along a side.
 
-Inputs use ``sg13g2_IOPadIn``, which has no pull resistor, so every input must be driven or tied on the board. Outputs
-use ``sg13g2_IOPadOut30mA``. There are no bidirectional pins.
-
-Power
------
+Supplies and ring
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +67,71 @@ Power
      - 3.3 V
      - 3.0 to 3.6 V
 
+.. list-table:: Supply pads by their order along the side
+   :header-rows: 1
+
+   * - side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 1
+     - 17
+     - 8
+     - 10
+   * - north
+     - 1
+     - 17
+     - 8
+     - 10
+   * - east
+     - 1
+     - 10
+     - 16
+     - 6
+   * - south
+     - 1, 14
+     - 6, 18
+     - 10
+     - 2
+
+All four supplies run around the pad ring inside the I/O cells, whose supply pins join by abutment, and I/O fillers
+close every gap between pads. Each supply pad feeds its net in that ring. The core ring has two rings of 10 um on
+TopMetal1 (east and west sides) and TopMetal2 (north and south sides), VDD inside and VSS outside.
+
+In the layout of ``208e4cf`` the rings stand 5 um off the core and 5 um apart, and the core ring meets the pad ring only
+through TopMetal2 straps over the I/O cells of the west and east sides, 51 for VDD and 53 for VSS (Own scripts on the
+final layout, Notes and weaknesses). The grid script of commit ``156041b`` moves the rings to 6 um and gives every
+core VDD and VSS pad a TopMetal2 strap of its own to its ring, on all four sides, with a TopMetal1 bridge under the
+other net's ring on the north and south. No layout built with that script was read for these notes.
+
 Every supply pad must be bonded. The core's IR-drop budget (1.6% at the workload's power) assumes that all ten core
-supply pads feed the grid, at least one of each on every side.
+supply pads feed the grid. The whole sign-off run of ``208e4cf`` measured 0.21% (2.56 mV) at 19.53 mW.
+
+Process monitor keep-out
+------------------------
+
+A 300 x 300 um area at the south-west corner of the core is kept free for the foundry's process monitor, which is
+added at mask assembly. Its lower-left corner is the core's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - x (um)
+     - y (um)
+   * - lower left
+     - 365.28
+     - 366.66
+   * - upper right
+     - 665.28
+     - 666.66
+
+The final DEF holds it as a hard placement blockage and as routing blockages on Metal1 to TopMetal2. No cell, device
+(Activ, GatPoly), contact, signal or supply wire, via or fill of any layer may enter it. The view check searches the
+hand-off GDS for those layers inside the area and found none. The PMT1 pads sit on the west side above it and the
+PMT3 pads on the south side east of it.
 
 Clocks
 ------
@@ -86,121 +155,279 @@ Clocks
    * - ``tck``
      - 10 MHz at most
      - the JTAG connector
-     - ``tms`` and ``tdi`` may change up to 40 ns after TCK rises. ``tdo`` is valid 40 ns before the next rising
-       edge.
+     - ``tms`` and ``tdi`` may change up to 40 ns after TCK rises. ``tdo`` changes on the falling edge and is valid
+       40 ns before the next rising edge.
 
 The board routing must keep the ADC data inside that window at the chip, since the capture flops see each data bit for
 half an ADC period. Bits 11..6 of a sample are driven after the rising edge and bits 5..0 after the falling edge
 (Peel-TRG interface, ADC capture).
 
-For production test the tester drives ``core_clk`` and ``adc_clk`` from one source at 25 MHz, in phase, during shift.
-
-Reset sequencing
-----------------
-
-- At power-up, hold ``rst_n`` low until both supplies are stable, then keep it low for at least 100 ns with
-  ``core_clk`` and ``adc_clk`` running.
-- Hold ``trst_n`` low for at least 200 ns with ``core_clk`` running. Where the board does not use JTAG, tie ``trst_n``
-  low, so that the TAP stays in Test-Logic-Reset. MBIST is then not available.
-- The two resets are independent and may come in either order.
-- Tie ``test_mode`` and ``scan_enable`` low. Only the tester drives them high.
-- After ``rst_n`` rises, the core accepts ADC vectors within a few ADC cycles, and ``STATUS`` bit 6 shows it. A SPI
-  frame may start in the first cycle after the reset ends. A frame whose ``spi_cs_n`` was already low then is ignored
-  until ``spi_cs_n`` rises.
-- ``rst_n`` does not reset the TAP. If the MBIST request is still set when ``rst_n`` ends, a new MBIST run starts.
-
-Triggers, interrupt and 1PPS
-----------------------------
-
-``trigger_threshold`` and ``trigger_shape`` are levels that change once per sample, six core cycles after the sample
-entered the core, and are valid within 12 ns of a ``core_clk`` edge at its pad. A trigger that lasts one sample is high
-for two or three core cycles, so the controller must catch a pulse of 17 ns. The pads drive 10 pF, with edges of about
-2.5 ns at the slow corner. The kit's Liberty limits the output pads to 2.6 pF, below the board load, but its delay
-tables reach 30 pF, and timing uses them at 10 pF.
-
-``interrupt`` is high while any trace segment is full. ``pps`` is synchronized to ``core_clk``, so each level of the
-1PPS pulse must last at least two core cycles (17 ns).
-
-SPI
----
-
-The slave works in mode 0 with SCK up to 10 MHz (Peel-TRG interface, SPI). It oversamples its inputs with
-``core_clk``, so ``spi_miso`` takes its next bit up to four core cycles (34 ns) after a falling edge of SCK reaches the
-pin, one of them for a late resolution in the synchronizer. The output path to the pin adds up to 12 ns. The master
-samples ``spi_miso`` on the next rising edge, so for reads the low phase of SCK must last at least 46 ns plus the
-master's setup time and the board's flight time. That is longer than the 45 ns minimum phase that Peel-TRG interface
-allows. At 10 MHz with a 50% duty cycle about 4 ns is left for setup and flight, and a slower SCK for reads gains the
-rest.
-
-An event is read as follows.
-
-1. Wait for ``interrupt`` and read ``STATUS`` for the full segments.
-2. For each full segment s, read ``EVENT_SECONDS_s``, ``EVENT_CYCLES_s`` and ``EVENT_INFO_s``, which gives the end
-   address E and the word count W.
-3. For each PMT p (0 to 2) read W words of the trace window at ``0x8000 + 2048 p + 512 s + a``, for a from E - W + 1
-   to E modulo 512, oldest first. A run that wraps past address 511 takes a second frame, since the frame's address
-   would step into the next segment.
-4. Write ``RELEASE`` with bit s set.
-
-A full event of 3 x 512 words takes 49,152 data bits, about 4.9 ms at 10 MHz. Two events can wait while one is read.
-
-JTAG
-----
-
-The TAP has a 4-bit instruction register, IDCODE ``0x17261001`` after reset, BYPASS and an MBIST register
-(Peel-TRG interface, JTAG). An MBIST run goes as follows.
-
-1. Load the instruction ``1000``.
-2. Shift the 26-bit register with bit 0 set, and Update-DR.
-3. Repeat Capture-DR and shift until done (bit 2) is 1. The test takes about 30,720 core cycles, 261 us at 117.5 MHz.
-4. Read pass (bit 3), the fail flags of the nine SRAMs and the first failing SRAM and address.
-5. Shift bit 0 clear and Update-DR, or pulse ``trst_n``, to end MBIST.
-
-During MBIST both trigger pins are 0, and the trace contents are lost. The trace buffer starts empty afterwards.
-
-The TAP is not fully compliant with IEEE 1149.1 because the chip has no boundary-scan register. EXTEST and
-SAMPLE/PRELOAD are not implemented, and their codes select BYPASS. Board test must not run them through this chip, and
-board-level interconnect test cannot reach its pins. The hand-off holds no BSDL file. Tools that place the chip in a
-board chain need its instruction length (4), its IDCODE and the fact that only IDCODE, BYPASS and MBIST exist.
-
-Process monitor keep-out
-------------------------
-
-A 300 x 300 um area at the southwest corner of the core is kept free for the foundry's process monitor, which is added
-at mask assembly. The delivered GDS has no cell, no signal or power routing and no fill in it, on any layer from Metal1
-to TopMetal2. Its lower-left corner is the core's. The core is centred in the die, 365 um inside each edge when the
-die is core-limited (Peel-TRG specification, Die and core). The PMT1 pads sit on the west side above it and the PMT3 pads on the
-south side east of it.
-
-Hand-off
---------
-
-The Makefile builds the hand-off views from the final routed database.
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the chip with pads, seal ring and fill, the keep-out left empty
-   * - netlist
-     - Verilog of the final netlist, with the scan chains stitched and the pads instantiated
-   * - pin list
-     - every pad with its side, position, coordinates, signal, direction and supply
-   * - chain map
-     - for each of the four chains its scan-in and scan-out pins and, in shift order, every flop and lockup latch
-       with its clock and edge
-   * - SDC
-     - constraints for each mode, ``func``, ``shift``, ``capture`` and ``mbist``
-   * - LEF
-     - the chip's outline and pad pins
-   * - Liberty
-     - a timing model of the chip
-   * - SPEF
-     - parasitics extracted from the final layout, at each corner
-   * - test runs
-     - the scan shift simulation through every chain and the MBIST simulation, both on the final netlist
+   * - reset
+     - clears
+     - minimum length
+     - release
+   * - ``rst_n``
+     - the core and ADC domains
+     - 100 ns, with ``core_clk`` and ``adc_clk`` running
+     - two-flop synchronizer in each domain
+   * - ``trst_n``
+     - the TAP and the MBIST request
+     - 200 ns, with ``core_clk`` running
+     - two-flop synchronizer on ``tck``, so the TAP follows ``tms`` from the third rising edge
 
-For production test the chains shift at 25 MHz with ``test_mode`` and ``scan_enable`` high and ``trst_n`` low, and
-capture at speed with ``scan_enable`` low. MBIST runs through the TAP in functional mode.
+- At power-up, hold ``rst_n`` low until both supplies are stable, then keep it low for its minimum length.
+- The two resets are independent and may come in either order.
+- Where the board does not use JTAG, tie ``trst_n`` low, so that the TAP stays in Test-Logic-Reset. MBIST is then not
+  available.
+- Tie ``test_mode`` and ``scan_enable`` low. Only the tester drives them high.
+- After ``rst_n`` rises, the core accepts ADC vectors within a few ADC cycles, and ``STATUS`` bit 6 shows it. A SPI
+  frame whose ``spi_cs_n`` was already low when the reset ended is ignored until ``spi_cs_n`` rises.
+- ``rst_n`` does not reset the TAP. If the MBIST request is still set when ``rst_n`` ends, a new MBIST run starts.
+
+Outputs, SPI and 1PPS
+---------------------
+
+``trigger_threshold`` and ``trigger_shape`` are levels that change once per sample, six core cycles after the sample
+entered the core, and are valid within 12 ns of a ``core_clk`` edge at its pad. A trigger that lasts one sample is high
+for two or three core cycles, so the controller must catch a pulse of 17 ns. The pads drive 10 pF. The kit's Liberty
+limits the output pads to 2.6 pF, below the board load, but its delay tables reach 30 pF, and timing uses them at
+10 pF. ``interrupt`` is high while any trace segment is full. ``pps`` is synchronized to ``core_clk``, so each level of
+the 1PPS pulse must last at least two core cycles (17 ns).
+
+The SPI slave works in mode 0 with SCK up to 10 MHz. It oversamples its inputs with ``core_clk``, so ``spi_miso`` takes
+its next bit up to four core cycles (34 ns) after a falling edge of SCK reaches the pin, and the output path adds up
+to 12 ns. For reads the low phase of SCK must therefore last 46 ns plus the master's setup time and the board's flight
+time, which is longer than the 45 ns minimum phase of Peel-TRG interface. At 10 MHz with a 50% duty cycle about 4 ns
+is left for setup and flight, and a slower SCK for reads gains the rest. The register map and the readout of an event
+are in Peel-TRG interface, SPI and Registers.
+
+JTAG
+----
+
+The TAP has a 4-bit instruction register that captures ``0001``, IDCODE ``0x17261001`` after reset, BYPASS and a 26-bit
+MBIST register (Peel-TRG interface, JTAG). The MBIST code is ``1000``, and every code other than IDCODE and MBIST
+selects BYPASS. The chip has no boundary-scan register, and the hand-off holds no BSDL file. Tools that place the chip
+in a board chain need its instruction length (4), its IDCODE and the fact that only IDCODE, BYPASS and MBIST exist.
+
+Scan test
+---------
+
+Four chains are stitched by placement. Each starts at its scan-in pad with the ADC-domain flops, falling-edge ones
+first, passes one lockup latch (``sg13g2_dllrq_1``) at the change to ``core_clk`` and ends at a multiplexer in front of
+its scan-out pad. ``test_mode`` selects the chain at the pin. The chain ends below are traced in the final netlist,
+and neither end of a chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan-in
+     - scan-out
+     - flops (``adc_clk`` and ``core_clk``)
+     - lockup latches
+   * - 0
+     - ``pmt1_high[0]``
+     - ``trigger_threshold``
+     - 1,603 (64 and 1,539)
+     - 1
+   * - 1
+     - ``pmt2_high[0]``
+     - ``trigger_shape``
+     - 1,603 (64 and 1,539)
+     - 1
+   * - 2
+     - ``pmt3_high[0]``
+     - ``interrupt``
+     - 1,603 (64 and 1,539)
+     - 1
+   * - 3
+     - ``pmt1_low[0]``
+     - ``spi_miso``
+     - 1,603 (64 and 1,539)
+     - 1
+
+.. list-table:: Pins in the two phases of a pattern
+   :header-rows: 1
+
+   * - phase
+     - ``test_mode``
+     - ``scan_enable``
+     - ``rst_n``
+     - ``trst_n``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - 1
+     - 0
+     - ``core_clk`` and ``adc_clk`` from one tester source in phase, 40 ns (25 MHz)
+   * - capture
+     - 1
+     - 0
+     - from the pattern
+     - 0
+     - ``core_clk`` 8.51 ns and ``adc_clk`` 25 ns, as in functional mode
+
+While ``test_mode`` is 1, ``rst_n`` reaches every core and ADC reset pin directly, so it must stay high during shift,
+and a pattern may use it in capture. ``trst_n`` stays low, which holds the TAP, whose flops are on no chain, in
+Test-Logic-Reset. The scan inputs may change 0 to 10 ns after the rising shift edge, since the first flop of each chain
+catches on the falling edge at 20 ns, and the scan outputs are valid within 12 ns of the rising edge. The scan shift
+script counts a latency of 1,603 shift cycles from scan-in to scan-out in every chain (its run on the final netlist of
+``208e4cf``). The SRAMs are neither read nor written while ``test_mode`` is 1, and their read registers capture the
+SRAM inputs, so that the chains observe the logic in front of the macros.
+
+Scan patterns
+-------------
+
+The hand-off holds no scan patterns yet. Their file, its format and the command that writes it go in this section.
+
+Memory test
+-----------
+
+MBIST runs March C- on all nine SRAMs through the TAP in functional mode, with ``test_mode`` and ``scan_enable`` low.
+The hand-off gives the tester's sequence as operations and as one line of pin values per TCK. Both come from a replay
+of the sequence on the final netlist, in which the netlist produced the TDO values that the files expect, at
+``core_clk`` 8.51 ns, ``adc_clk`` 25 ns and TCK 100 ns.
+
+.. list-table:: Sequence, TDI and TDO hexadecimal with bit 0 shifted first
+   :header-rows: 1
+
+   * - step
+     - TCK
+     - TDI
+     - TDO expected
+   * - ``rst_n`` and ``trst_n`` low, TMS high
+     - 3
+     - 
+     - 
+   * - resets high, TMS high five times, then low to Run-Test/Idle
+     - 6
+     - 
+     - 
+   * - IR scan
+     - 10
+     - ``0x8`` (MBIST)
+     - ``0x1``
+   * - DR scan of 26 bits, Update-DR sets the request
+     - 31
+     - ``0x0000001``
+     - 
+   * - wait in Run-Test/Idle
+     - 4,250
+     - 
+     - 
+   * - DR scan of 26 bits, read-back
+     - 31
+     - ``0x0000001``
+     - ``0x000000D``
+   * - DR scan of 26 bits, Update-DR clears the request and ends MBIST
+     - 31
+     - ``0x0000000``
+     - 
+
+The sequence takes 4,362 TCK. In the vector file TMS, TDI and the resets change 10 ns after a rising TCK edge, and TDO
+is compared at the next rising edge where a value is given. The read-back ``0x000000D`` is request 1, busy 0, done 1
+and pass 1, with no fail flag. A failing SRAM clears pass and sets its fail flag, the first failing SRAM and the first
+failing address (Peel-TRG interface, JTAG). With a stuck bit in SRAM 5 at address 291, for example, the status read
+``0x246A205`` (memory-test script with that fault on the final netlist).
+
+The wait counts core cycles. The replay captured the read-back 49,989 core cycles after the request's Update-DR,
+within the 50,000 of the specification, and the memory-test script, which polls the status, saw done after 30,646 to
+31,010 core cycles. With other clock frequencies the number of TCK in Run-Test/Idle must keep the read-back between
+those two figures. During the test both trigger pins are 0 and the trace contents are lost, and the trace buffer
+starts empty afterwards.
+
+Hand-off views
+--------------
+
+``make views`` builds every view into ``build/views`` from the final DEF, netlist and GDS, and checks them
+(``check.txt`` and ``keepout.txt`` there). ``make views-check-bad`` shows that the checks fail on faulty copies, and
+``make signoff`` runs both. In the commands, ``$(PNR_RUN)`` is the router and ``$(STA_RUN)`` OpenROAD, as
+``tools/tools.mk`` defines them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - built by
+   * - ``trg_chip.gds``
+     - the chip with pads, seal ring and fill
+     - ``make gds``, copied
+   * - ``trg_chip.v``
+     - final netlist with the scan chains stitched and the pads instantiated
+     - ``make final``, copied
+   * - ``trg_chip.lef``
+     - outline, pins, every used layer blocked over the die
+     - ``$(PNR_RUN) flow/abstract.tcl``
+   * - ``trg_chip_pins.tsv``
+     - every pad with side, order, pad instance and cell, port or supply net, direction and bond-pad centre
+     - ``$(PNR_RUN) flow/abstract.tcl``, by query of the final DEF
+   * - ``chains.tsv``
+     - every chain element in shift order with its clock and edge
+     - the scan stitch of ``make place``, copied
+   * - ``trg_chip_chain_ends.tsv``
+     - scan-in and scan-out port and pad, scan-out multiplexer, inversions, flops by clock, lockup latches, enable and
+       test-mode ports of each chain
+     - ``python3 flow/chain_ends.py``, from the chain map and the netlist
+   * - ``trg_chip_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_mbist.sdc``
+     - constraints of each mode, with the common file inlined
+     - ``sed`` on ``constraints/MODE.sdc``
+   * - ``trg_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the final layout, capacitance scaled by 1.12, 1 and 0.88
+     - ``$(STA_RUN) flow/views_extract.tcl`` once, then ``$(PNR_RUN) flow/views.tcl`` for each corner
+   * - ``trg_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the functional mode at each corner
+     - ``CORNER=... $(PNR_RUN) flow/views.tcl``, one session a corner
+   * - ``trg_chip_mbist_operations.tsv``, ``trg_chip_mbist_vectors.tsv``
+     - the memory-test sequence by operation and by TCK
+     - ``python3 checks/mbist_sim/run.py NETLIST --wait 50000 --sequence PREFIX``
+
+The SPEFs are extracted as sign-off extracts, by OpenROAD from the final DEF read with the kit's LEFs and with the
+kit's rules, and they scale only the capacitance unit, by 1.12 at the slow corner for maximum RC and by 0.88 at the
+fast one for minimum RC. Compared line by line with the corner SPEFs of the last whole sign-off run on the same
+layout, the three hand-off SPEFs differed only in their date. The router's own extraction of the same DEF and rules
+gave 12% more capacitance in all, so it is not used.
+
+Each timing model is written in a session with only its corner's Liberty loaded, because with several corners loaded
+the fast model takes the slow corner's clock-to-output, which hides hold misses at the board or package level. The
+check holds the fast model's clock-to-output below the slow one's on every output: ``trigger_threshold`` runs 2.264 to
+4.070 ns at fast against 6.005 to 9.331 ns at slow. The functional SDC is read without its ``set_driving_cell`` lines,
+which would be counted into every arc.
+
+Known limitations
+-----------------
+
+- The TAP takes a new instruction or data register value on the rising TCK edge that leaves Update-IR or Update-DR,
+  half a cycle after the standard's falling edge. No board-level sequence can tell the two apart.
+- There is no boundary-scan register, so the TAP is not fully compliant with IEEE 1149.1. EXTEST and SAMPLE/PRELOAD
+  select BYPASS, board interconnect test cannot reach the chip's pins, and there is no BSDL file.
+- Three mutants of the memory test survived the bench (Verification, Known weaknesses): a stuck mismatch bit
+  of SRAM 6 in the priority logic, bit 2 of the first failing SRAM stuck at 0, and the SRAM wrappers' idle flag in the
+  two cycles in which the test hands the SRAMs back. The project's final-netlist runs put a stuck bit into SRAM 5 and
+  SRAM 0 only. Runs of the same script made by hand with stuck bits in SRAM 4, 6 and 7 reported each SRAM and address
+  correctly, but they are not part of any make target. No run shows the third mutant.
+- The timing models cover the functional mode only. The shift, capture and mbist modes have SDC but no Liberty.
+- The timing models leave out ``-through`` and ``-to`` exceptions. The crossing bounds between clocks stay inside the
+  model, and the asynchronous inputs (``rst_n``, ``trst_n``, ``pps``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``) appear as
+  plain setup arcs to the clock of their synchronizer, which a top level must not time as synchronous paths.
+  ``test_mode`` and ``scan_enable`` have no arc, since the functional mode holds them at 0.
+- The 54 port nets join each pad cell to its bond pad by overlap and have no wire, so the SPEFs carry no parasitics
+  for them, as in sign-off's. Resistance is the same at every corner.
+- The LEF gives each signal pin on Metal5 over its bond pad, the layer that the router's port pins use, while the bond
+  pad itself is on TopMetal2. Supply pins are the bond pads on TopMetal2.
+- NWell (up to 0.24 um) and pSD (up to 0.07 um) of the cells along the keep-out's east edge reach into it, which the
+  view check reports without judging. No foundry rule for the process monitor's surroundings was read.
+- The layout of ``208e4cf`` was built before the grid change of ``156041b``. The ring figures and the keep-out search
+  must be read again on a layout built with the current grid script.
+- Checks not run: ``make views`` from a clean checkout with the layout stages before it (it ran on a copy of the final
+  layout of ``208e4cf``), a comparison of the timing models with flat timing of the netlist and SPEF, any check of the
+  LEF beyond its presence, and a check of the pad order against Peel-TRG specification, Pads (the pin list check takes
+  the pad count, each port once and every supply on every side). The memory-test replay runs the cells without
+  delays and at one phase between TCK and ``core_clk``.

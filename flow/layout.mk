@@ -171,22 +171,49 @@ $(ECO_DEF): $(call stamp,eco,$(ECO_INPUTS))
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ROUTED_LOGS)/7_eco.log
 
 # HAND-OFF VIEWS
-# Each corner's timing view and SPEF come from a session of their own with only that corner's Liberty loaded,
-# because with several corners loaded the fast view takes the slow corner's clock-to-output.
+# The views are written from the final DEF, read with the kit's LEFs as sign-off reads it. One extraction with the
+# kit's rules serves every corner, and each corner's SPEF scales its capacitance as sign-off's corner SPEFs do: by
+# 1.12 for maximum RC at the slow corner and 0.88 for minimum RC at the fast one, with resistance unscaled.
+# The extraction runs in OpenROAD, as sign-off's does. The router's own extraction of the same DEF and rules gave 12%
+# more capacitance in all, and stops on the port nets, which join pad and bond pad without a wire.
+# Each corner's timing view comes from a session of its own with only that corner's Liberty loaded, because with
+# several corners loaded the fast view takes the slow corner's clock-to-output.
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pins.tsv chains.tsv \
+VIEW_CAP_SCALE := slow:1.12 typ:1 fast:0.88
+VIEW_CORNERS := $(foreach item,$(VIEW_CAP_SCALE),$(firstword $(subst :, ,$(item))))
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEWS_ENV = VIEWS=$(VIEWS) VIEWS_DEF=$(FINAL_DEF)
+LAYOUT_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pins.tsv chains.tsv $(DESIGN)_chain_ends.tsv \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
-VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) constraints/trg_chip.sdc \
-	flow/setup.tcl flow/abstract.tcl flow/views.tcl flow/views_read.tcl checks/views_check.py
-VIEWS_CHECK = $(PYTHON) checks/views_check.py --views $(VIEWS) --files $(VIEW_FILES)
+MBIST_VIEWS := $(DESIGN)_mbist_operations.tsv $(DESIGN)_mbist_vectors.tsv
+VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS)
+LAYOUT_VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) \
+	constraints/trg_chip.sdc flow/setup.tcl flow/abstract.tcl flow/views_extract.tcl flow/views.tcl \
+	flow/views_read.tcl flow/chain_ends.py
+MBIST_VIEWS_INPUTS := $(FINAL_NETLIST) checks/mbist_sim/run.py checks/mbist_sim/mbist_tb.sv checks/simrun.py
+
+# The specification's 72 pads, with each supply on every side.
+VIEW_PADS := 72
+VIEW_SUPPLIES := VDD VSS IOVDD IOVSS
+# $(call view_spefs,CORNER,FOLDER) takes that corner's SPEF from another folder.
+view_spefs = $(foreach corner,$(VIEW_CORNERS),\
+	$(corner)=$(if $(filter $(1),$(corner)),$(2),$(VIEWS))/$(DESIGN)_$(corner).spef)
+VIEWS_CHECK = $(PYTHON) checks/views_check.py --views $(VIEWS) --slow $(VIEWS)/$(DESIGN)_slow.lib \
+	--fast $(VIEWS)/$(DESIGN)_fast.lib --spef $(call view_spefs) \
+	--cap-scale $(VIEW_CAP_SCALE) --pins $(VIEWS)/$(DESIGN)_pins.tsv --netlist $(VIEWS)/$(DESIGN).v \
+	--pad-count $(VIEW_PADS) --supplies $(VIEW_SUPPLIES) --chains $(VIEWS)/chains.tsv \
+	--chain-ends $(VIEWS)/$(DESIGN)_chain_ends.tsv --mbist-operations $(VIEWS)/$(DESIGN)_mbist_operations.tsv \
+	--mbist-vectors $(VIEWS)/$(DESIGN)_mbist_vectors.tsv --files $(VIEW_FILES)
 
 .PHONY: views views-check-bad
 
 views: $(VIEWS)/done
 
-$(VIEWS)/done: $(call stamp,views,$(VIEWS_INPUTS))
+# The scan stitch writes the chain map beside its DEF, so make learns here where the map comes from.
+$(LAYOUT)/chains.tsv: $(LAYOUT)/3_scan.def
+
+$(VIEWS)/layout.done: $(call stamp,views_layout,$(LAYOUT_VIEWS_INPUTS),$(VIEW_CAP_SCALE))
 	@rm -f $@
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
 	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
@@ -196,18 +223,59 @@ $(VIEWS)/done: $(call stamp,views,$(VIEWS_INPUTS))
 		sed -e '/^source constraints\/trg_chip.sdc/{r constraints/trg_chip.sdc' -e 'd}' constraints/$$mode.sdc \
 			> $(VIEWS)/$(DESIGN)_$$mode.sdc; \
 	done
-	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
-	for corner in $(VIEW_CORNERS); do \
-		CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/$$corner.log; \
+	$(VIEWS_ENV) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+	$(VIEWS_ENV) RCX_RULES=$(RCX_RULES) $(STA_RUN) flow/views_extract.tcl 2>&1 | tee $(VIEWS)/logs/extract.log
+	for item in $(VIEW_CAP_SCALE); do \
+		CORNER=$${item%%:*} CAP_SCALE=$${item#*:} $(VIEWS_ENV) $(PNR_RUN) flow/views.tcl 2>&1 \
+			| tee $(VIEWS)/logs/$${item%%:*}.log; \
 	done
-	VIEW_CORNERS="$(VIEW_CORNERS)" $(STA_RUN) flow/views_read.tcl 2>&1 | tee $(VIEWS)/logs/views_read.log
-	$(VIEWS_CHECK) --slow $(VIEWS)/$(DESIGN)_slow.lib --fast $(VIEWS)/$(DESIGN)_fast.lib | tee $(VIEWS)/check.txt
+	VIEW_CORNERS="$(VIEW_CORNERS)" $(VIEWS_ENV) $(STA_RUN) flow/views_read.tcl 2>&1 | tee $(VIEWS)/logs/views_read.log
+	$(PYTHON) flow/chain_ends.py --chains $(VIEWS)/chains.tsv --netlist $(VIEWS)/$(DESIGN).v \
+		--out $(VIEWS)/$(DESIGN)_chain_ends.tsv | tee $(VIEWS)/logs/chain_ends.log
+	cd $(VIEWS) && sha256sum $(LAYOUT_VIEWS) > layout.done
+
+# The memory test runs on the final netlist as the own check does, then replays the tester's sequence, which reads
+# the status once, within the specification's 50,000 core cycles from the request.
+$(VIEWS)/mbist.done: $(call stamp,views_mbist,$(MBIST_VIEWS_INPUTS))
+	@rm -f $@
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
+	$(PYTHON) checks/mbist_sim/run.py $(FINAL_NETLIST) --out $(VIEWS)/work/mbist --wait 50000 \
+		--sequence $(VIEWS)/$(DESIGN)_mbist 2>&1 | tee $(VIEWS)/logs/mbist.log
+	cd $(VIEWS) && sha256sum $(MBIST_VIEWS) > mbist.done
+
+# The GDS is also searched for devices, routing and fill inside the process monitor keep-out of the final DEF.
+KEEPOUT_CHECK = $(LAYOUT_PYTHON) checks/views/keepout_gds.py --def $(FINAL_DEF) --map $(PLATFORM)/sg13g2.map \
+	--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+$(VIEWS)/done: $(call stamp,views_check,$(VIEWS)/layout.done $(VIEWS)/mbist.done checks/views_check.py \
+		checks/views/keepout_gds.py)
+	@rm -f $@
+	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
+	$(KEEPOUT_CHECK) --gds $(VIEWS)/$(DESIGN).gds | tee $(VIEWS)/keepout.txt
 	touch $@
 
-# The check must fail on a missing file and on a fast view that repeats the slow clock-to-output.
+# The check must report a missing file, a fast view with the slow clock-to-output, each fault that the bad-case
+# script puts into the pin list, the fast SPEF, the chain ends, the memory-test sequence and the keep-out, and the
+# replay must fail when it reads the status before the test can be done.
+VIEWS_BAD := $(VIEWS)/bad
+
 views-check-bad: $(VIEWS)/done
-	! $(VIEWS_CHECK) missing.lef --slow $(VIEWS)/$(DESIGN)_slow.lib --fast $(VIEWS)/$(DESIGN)_slow.lib \
-		> $(VIEWS)/check_bad.txt
-	for finding in "missing: $(VIEWS)/missing.lef" "clock-to-output not smaller at the fast corner"; do \
-		grep -q "^FAIL.*$$finding" $(VIEWS)/check_bad.txt || { echo "bad case not reported: $$finding"; exit 1; }; \
+	$(LAYOUT_PYTHON) checks/views/make_bad.py --views $(VIEWS) --design $(DESIGN) --def $(FINAL_DEF) --out $(VIEWS_BAD)
+	! $(VIEWS_CHECK) missing.lef --fast $(VIEWS)/$(DESIGN)_slow.lib \
+		--spef $(call view_spefs,fast,$(VIEWS_BAD)) \
+		--pins $(VIEWS_BAD)/$(DESIGN)_pins.tsv --chain-ends $(VIEWS_BAD)/$(DESIGN)_chain_ends.tsv \
+		--mbist-operations $(VIEWS_BAD)/$(DESIGN)_mbist_operations.tsv > $(VIEWS_BAD)/check.txt
+	{ echo "missing: $(VIEWS)/missing.lef"; echo "clock-to-output not smaller at the fast corner"; \
+		cat $(VIEWS_BAD)/findings.txt; } | while read -r finding; do \
+		grep -qF "$$finding" <(grep "^FAIL" $(VIEWS_BAD)/check.txt) || { echo "bad case not reported: $$finding"; exit 1; }; \
 	done
+	! $(KEEPOUT_CHECK) --gds $(VIEWS_BAD)/$(DESIGN).gds > $(VIEWS_BAD)/keepout.txt
+	while read -r finding; do \
+		grep -qF "FAIL $$finding" $(VIEWS_BAD)/keepout.txt || { echo "bad case not reported: $$finding"; exit 1; }; \
+	done < $(VIEWS_BAD)/keepout_findings.txt
+	! $(PYTHON) checks/mbist_sim/run.py $(FINAL_NETLIST) --out $(VIEWS_BAD)/mbist --wait 30000 \
+		--sequence $(VIEWS_BAD)/$(DESIGN)_mbist > $(VIEWS_BAD)/mbist.txt
+	grep -q "^MBIST FAIL: no done at the read-back" $(VIEWS_BAD)/mbist.txt
+	grep "^FAIL" $(VIEWS_BAD)/check.txt $(VIEWS_BAD)/keepout.txt $(VIEWS_BAD)/mbist.txt
+
+signoff: views-check-bad

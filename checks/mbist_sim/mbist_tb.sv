@@ -45,11 +45,15 @@ module mbist_tb;
 
   // CLOCKS
   // Offsets keep the edges of the three clocks apart.
+  localparam realtime CORE_HALF = 4.255;
+  localparam realtime ADC_HALF = 12.5;
+  localparam realtime TCK_HALF = 50;
+
   longint core_cycles = 0;
 
   initial begin
     #1.003;
-    forever #4.255 core_clk = ~core_clk;
+    forever #CORE_HALF core_clk = ~core_clk;
   end
 
   always @(posedge core_clk)
@@ -57,12 +61,12 @@ module mbist_tb;
 
   initial begin
     #5.3;
-    forever #12.5 adc_clk = ~adc_clk;
+    forever #ADC_HALF adc_clk = ~adc_clk;
   end
 
   initial begin
     #13.7;
-    forever #50 tck = ~tck;
+    forever #TCK_HALF tck = ~tck;
   end
 
   // JTAG
@@ -73,11 +77,21 @@ module mbist_tb;
   longint capture_cycle;
   longint update_cycle;
 
+  // Vector file of the replay, one line a TCK. TDO is written where the replay compares it and X elsewhere.
+  int     vectors = 0;
+  bit     compare = 1'b0;
+  bit     compare_shift = 1'b0;
+  longint tck_count = 0;
+
   task automatic step(input logic mode, input logic data_in, output logic data_out);
     tms = mode;
     tdi = data_in;
     @(posedge tck);
     data_out = tdo;
+    if (vectors != 0)
+      $fwrite(vectors, "%0d\t%b\t%b\t%b\t%b\t%s\n", tck_count, trst_n, rst_n, mode, data_in,
+              compare ? $sformatf("%b", data_out) : "X");
+    tck_count++;
     #10;
   endtask
 
@@ -91,10 +105,12 @@ module mbist_tb;
     step(1'b0, 1'b0, out_bit);
     capture_cycle = core_cycles;
     data_out = '0;
+    compare = compare_shift;
     for (int index = 0; index < length; index++) begin
       step(index == length - 1, data_in[index], out_bit);
       data_out[index] = out_bit;
     end
+    compare = 1'b0;
     step(1'b1, 1'b0, out_bit);
     update_cycle = core_cycles;
     step(1'b0, 1'b0, out_bit);
@@ -105,6 +121,7 @@ module mbist_tb;
   int    expect_macro = -1;
   int    expect_address = -1;
   int    limit = 50000;
+  longint replay_wait;
 
   longint done_cycle = -1;
   longint last_busy_cycle = 0;
@@ -115,12 +132,17 @@ module mbist_tb;
     logic [63:0] ignored;
     logic [63:0] status;
     longint request_cycle;
-    logic [8:0] expected_flags;
 
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("expect_macro=%d", expect_macro));
     void'($value$plusargs("expect_address=%d", expect_address));
     void'($value$plusargs("limit=%d", limit));
+    if ($value$plusargs("replay_wait=%d", replay_wait)) begin
+      replay(replay_wait);
+      if (errors == 0)
+        $display("MBIST PASS");
+      $finish;
+    end
 
     // RESET
     #40;
@@ -174,6 +196,14 @@ module mbist_tb;
                limit);
       errors++;
     end
+    judge(status);
+    if (errors == 0)
+      $display("MBIST PASS");
+    $finish;
+  end
+
+  task automatic judge(input logic [63:0] status);
+    logic [8:0] expected_flags;
     if (status[1:0] !== 2'b01) begin
       $display("MBIST FAIL: request %b busy %b at done, expected 1 and 0", status[0], status[1]);
       errors++;
@@ -192,9 +222,120 @@ module mbist_tb;
         errors++;
       end
     end
-    if (errors == 0)
-      $display("MBIST PASS");
-    $finish;
-  end
+  endtask
+
+  // REPLAY
+  // The tester's sequence has no polling: resets on TCK edges, the request, a fixed wait in Run-Test/Idle and one
+  // read-back. Each TCK goes to the vector file and each operation to the operation file.
+  int operations = 0;
+
+  task automatic operation(input string name, input string register, input int bits, input string data_in,
+                           input string data_out, input longint first);
+    if (operations != 0)
+      $fwrite(operations, "%s\t%s\t%0d\t%s\t%s\t%0d\t%0d\n", name, register, bits, data_in, data_out, first,
+              tck_count - first);
+  endtask
+
+  task automatic replay(input longint wait_cycles);
+    string       path;
+    logic        unused;
+    logic [63:0] ignored;
+    logic [63:0] status;
+    longint      first;
+    longint      request_cycle;
+    longint      idle = 0;
+    longint      tck_cycles = longint'($ceil(TCK_HALF / CORE_HALF));
+    longint      capture_lead = longint'($ceil(3 * TCK_HALF / CORE_HALF));
+
+    if ($value$plusargs("vectors=%s", path)) begin
+      vectors = $fopen(path, "w");
+      $fwrite(vectors, "tck\ttrst_n\trst_n\ttms\ttdi\ttdo\n");
+    end
+    if ($value$plusargs("operations=%s", path)) begin
+      operations = $fopen(path, "w");
+      $fwrite(operations, "operation\tregister\tbits\ttdi\ttdo\tfirst_tck\ttck\n");
+    end
+    $display("MBIST clocks: core_clk %.3f ns, adc_clk %.3f ns, tck %.3f ns", 2 * CORE_HALF, 2 * ADC_HALF,
+             2 * TCK_HALF);
+
+    // RESET
+    // Three TCK periods hold both resets longer than their minimum lengths, 100 ns and 200 ns.
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    @(posedge tck);
+    #10;
+    first = tck_count;
+    for (int index = 0; index < 3; index++)
+      step(1'b1, 1'b0, unused);
+    operation("reset", "rst_n trst_n", 0, "-", "-", first);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    first = tck_count;
+    for (int index = 0; index < 5; index++)
+      step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    operation("tms", "Run-Test/Idle", 0, "-", "-", first);
+
+    // REQUEST
+    first = tck_count;
+    compare_shift = 1'b1;
+    scan(1'b1, 4, 64'(MBIST_CODE), ignored);
+    compare_shift = 1'b0;
+    operation("ir", "IR", 4, $sformatf("0x%0h", MBIST_CODE), $sformatf("0x%0h", ignored[3:0]), first);
+    if (ignored[3:0] !== 4'b0001) begin
+      $display("MBIST FAIL: Capture-IR gave %b, expected 0001", ignored[3:0]);
+      errors++;
+    end
+    first = tck_count;
+    scan(1'b0, STATUS_BITS, 64'd1, ignored);
+    request_cycle = update_cycle;
+    operation("dr", "MBIST", STATUS_BITS, "0x0000001", "-", first);
+
+    // WAIT
+    // The read-back is captured on the third TCK edge after Run-Test/Idle, and that capture must fall within the wait,
+    // so that a done seen there is a done within the limit.
+    first = tck_count;
+    while (core_cycles - request_cycle + tck_cycles + capture_lead <= wait_cycles) begin
+      step(1'b0, 1'b0, unused);
+      idle++;
+    end
+    operation("idle", "Run-Test/Idle", 0, "-", "-", first);
+
+    // READ-BACK
+    first = tck_count;
+    compare_shift = 1'b1;
+    scan(1'b0, STATUS_BITS, 64'd1, status);
+    compare_shift = 1'b0;
+    operation("dr", "MBIST", STATUS_BITS, "0x0000001", $sformatf("0x%07h", status[STATUS_BITS - 1:0]), first);
+    $display("MBIST replay: %0d TCK in Run-Test/Idle, read-back captured %0d core cycles after the request",
+             idle, capture_cycle - request_cycle);
+    $display("MBIST status %07h: request %b busy %b done %b pass %b flags %09b first macro %0d first address %0d",
+             status[STATUS_BITS - 1:0], status[0], status[1], status[2], status[3], status[12:4], status[16:13],
+             status[25:17]);
+    if ($isunknown(status[STATUS_BITS - 1:0])) begin
+      $display("MBIST FAIL: status %b has unknown bits", status[STATUS_BITS - 1:0]);
+      errors++;
+    end else if (capture_cycle - request_cycle > wait_cycles) begin
+      $display("MBIST FAIL: read-back captured %0d core cycles after the request, after the wait of %0d",
+               capture_cycle - request_cycle, wait_cycles);
+      errors++;
+    end else if (status[2] !== 1'b1) begin
+      $display("MBIST FAIL: no done at the read-back, %0d core cycles after the request",
+               capture_cycle - request_cycle);
+      errors++;
+    end else begin
+      judge(status);
+    end
+
+    // END
+    first = tck_count;
+    scan(1'b0, STATUS_BITS, 64'd0, ignored);
+    operation("dr", "MBIST", STATUS_BITS, "0x0000000", "-", first);
+    $display("MBIST replay: %0d TCK in all", tck_count);
+    if (vectors != 0)
+      $fclose(vectors);
+    if (operations != 0)
+      $fclose(operations);
+  endtask
 
 endmodule

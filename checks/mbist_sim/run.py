@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -62,6 +63,10 @@ def main():
     parser.add_argument("--fault", help="MACRO:ADDRESS:BIT:VALUE, macro 3p + s")
     parser.add_argument("--expect", choices=["pass", "fault"], default="pass")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--sequence", help="replay the tester's sequence and write PREFIX_operations.tsv and "
+                        "PREFIX_vectors.tsv")
+    parser.add_argument("--wait", type=int, default=50000,
+                        help="core cycles from the request to the read-back in the replay, at most")
     args = parser.parse_args()
 
     simrun.need_files(NAME, [args.netlist])
@@ -92,7 +97,68 @@ def main():
         if line.startswith("SRAM FAULT"):
             print(line)
     label = NAME if not args.fault else f"{NAME}, fault {args.fault}, expecting {args.expect}"
-    sys.exit(simrun.verdict(label, code, lines, seconds, log, "MBIST"))
+    result = simrun.verdict(label, code, lines, seconds, log, "MBIST")
+    if args.sequence and result == 0:
+        result = replay(args, file_list, plusargs, lines, label)
+    sys.exit(result)
+
+
+def first_match(pattern, lines, what, log):
+    for line in lines:
+        match = re.match(pattern, line)
+        if match:
+            return match
+    simrun.fail(NAME, f"no {what} in {log}")
+
+
+# REPLAY
+# The polling run above gives the time to done. The replay then runs the tester's fixed sequence on the same netlist,
+# and its operations and TCK vectors become the sequence files, with the read-back that the netlist gave.
+def replay(args, file_list, plusargs, polling_lines, label):
+    raw_operations = os.path.join(args.out, "operations.tsv")
+    raw_vectors = os.path.join(args.out, "vectors.tsv")
+    for path in (raw_operations, raw_vectors):
+        if os.path.exists(path):
+            os.remove(path)
+    log = os.path.join(args.out, "replay.log")
+    replay_args = plusargs + [f"+replay_wait={args.wait}", f"+operations={os.path.abspath(raw_operations)}",
+                              f"+vectors={os.path.abspath(raw_vectors)}"]
+    code, lines, seconds = simrun.simulate(NAME, file_list, "mbist_tb", replay_args, log, args.timeout)
+    missing = [path for path in (raw_operations, raw_vectors) if not os.path.isfile(path)]
+    result = simrun.verdict(f"{label}, replay of the tester's sequence", code, lines, seconds, log, "MBIST",
+                            f"no sequence written: {', '.join(missing)}" if missing else None)
+    if result:
+        return result
+
+    done = first_match(r"MBIST done after (\d+) to (\d+) core cycles", polling_lines, "time to done",
+                       os.path.join(args.out, "sim.log"))
+    clocks = first_match(r"MBIST clocks: (.*)", lines, "clock periods", log)
+    idle = first_match(r"MBIST replay: (\d+) TCK in Run-Test/Idle, read-back captured (\d+) core cycles", lines,
+                       "wait", log)
+    read_back = first_match(r"MBIST status (\w+):", lines, "read-back", log)
+    total = first_match(r"MBIST replay: (\d+) TCK in all", lines, "TCK count", log)
+    header = [
+        "# Memory test through the TAP, written by checks/mbist_sim/run.py from its replay on the netlist "
+        f"{args.netlist}.",
+        f"# Clocks of the run: {clocks.group(1)}. test_mode, scan_enable, spi_sck, spi_mosi, pps and the ADC "
+        "pins are held at 0, spi_cs_n at 1.",
+        f"# Polling run: done seen {done.group(1)} to {done.group(2)} core cycles after the request's Update-DR.",
+        f"# Replay: {idle.group(1)} TCK in Run-Test/Idle, read-back captured {idle.group(2)} core cycles after the "
+        f"request, read-back 0x{read_back.group(1)}, {total.group(1)} TCK in all.",
+        "# TDI and TDO are hexadecimal with bit 0 shifted first. A line's TCK cycles start at first_tck in the vector "
+        "file.",
+    ]
+    prefix = args.sequence
+    os.makedirs(os.path.dirname(os.path.abspath(prefix)), exist_ok=True)
+    with open(raw_operations) as source, open(f"{prefix}_operations.tsv", "w") as out:
+        out.write("\n".join(header) + "\n" + source.read())
+    with open(raw_vectors) as source, open(f"{prefix}_vectors.tsv", "w") as out:
+        out.write("# TCK vectors of the memory test, written by checks/mbist_sim/run.py. TMS, TDI and the resets "
+                  "change 10 ns after a rising TCK edge, and TDO is compared at the next rising edge (X: not "
+                  "compared).\n")
+        out.write(source.read())
+    print(f"sequence: {prefix}_operations.tsv, {prefix}_vectors.tsv")
+    return 0
 
 
 if __name__ == "__main__":

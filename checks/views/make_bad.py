@@ -1,0 +1,97 @@
+import argparse
+import csv
+import os
+import shutil
+from pathlib import Path
+
+import klayout.db as db
+
+from keepout_gds import keepout_box
+
+
+def read(path):
+    lines = path.read_text().splitlines(keepends=True)
+    comments = [line for line in lines if line.startswith("#")]
+    rows = list(csv.DictReader((line for line in lines if not line.startswith("#")), delimiter="\t"))
+    return comments, rows
+
+
+def write(path, comments, rows):
+    with open(path, "w", newline="") as out:
+        out.writelines(comments)
+        writer = csv.DictWriter(out, fieldnames=list(rows[0]), delimiter="\t", lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    if args.out.exists():
+        shutil.rmtree(args.out)
+    args.out.mkdir(parents=True)
+    design = args.design
+    findings = []
+
+    # PIN LIST
+    # One output port loses its line, one input port gets a second one, and the north side's VSS pad is named VDD.
+    comments, rows = read(args.views / f"{design}_pins.tsv")
+    dropped = next(row for row in rows if row["direction"] == "output")
+    doubled = next(row for row in rows if row["direction"] == "input")
+    renamed = next(row for row in rows if row["side"] == "north" and row["net"] == "VSS")
+    rows.remove(dropped)
+    rows.append(dict(doubled))
+    renamed["net"] = "VDD"
+    write(args.out / f"{design}_pins.tsv", comments, rows)
+    findings += [f"pin list: port {dropped['net']} is listed 0 times",
+                 f"pin list: port {doubled['net']} is listed 2 times",
+                 "pin list: no VSS pad on the north side", f"pin list: supply VDD on {renamed['pad']}"]
+
+    # PARASITICS
+    # The fast corner's SPEF is the slow one's.
+    os.symlink((args.views / f"{design}_slow.spef").resolve(), args.out / f"{design}_fast.spef")
+    findings.append("SPEF capacitance unit: fast SPEF")
+
+    # CHAIN ENDS
+    # Chain 0 claims 100 flops more than the chain map holds.
+    comments, rows = read(args.views / f"{design}_chain_ends.tsv")
+    rows[0]["flops"] = str(int(rows[0]["flops"]) + 100)
+    rows[0]["core_clk_flops"] = str(int(rows[0]["core_clk_flops"]) + 100)
+    write(args.out / f"{design}_chain_ends.tsv", comments, rows)
+    findings += [f"chain ends: chain {rows[0]['chain']} has", "differ by more than 2%"]
+
+    # MEMORY TEST
+    # The read-back expects a fail: its pass bit is cleared in the operations, so the vectors disagree as well.
+    comments, rows = read(args.views / f"{design}_mbist_operations.tsv")
+    read_back = [row for row in rows if row["tdo"] != "-"][-1]
+    read_back["tdo"] = f"0x{int(read_back['tdo'], 16) & ~0b1000:07x}"
+    write(args.out / f"{design}_mbist_operations.tsv", comments, rows)
+    findings += [f"memory test: read-back {read_back['tdo']} is not a pass",
+                 f"memory test: vectors of the dr at TCK {read_back['first_tck']}"]
+
+    # KEEP-OUT
+    # A Metal3 fill square inside the keep-out, and a Metal3 wire that only touches its edge from outside.
+    (x1, y1, x2, y2), units = keepout_box(args.def_path)
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(design)
+    scale = 1.0 / (units * layout.dbu)
+    left, bottom, right = round(x1 * scale), round(y1 * scale), round(x2 * scale)
+    top.shapes(layout.layer(30, 22)).insert(db.Box(left + 10000, bottom + 10000, left + 12000, bottom + 12000))
+    top.shapes(layout.layer(30, 0)).insert(db.Box(right, bottom, right + 2000, bottom + 50000))
+    layout.write(str(args.out / f"{design}.gds"))
+    keepout_findings = ["keep-out: Metal3.filler (30/22): 4.00 um2 inside"]
+
+    (args.out / "keepout_findings.txt").write_text("\n".join(keepout_findings) + "\n")
+    (args.out / "findings.txt").write_text("\n".join(findings) + "\n")
+    for finding in findings + keepout_findings:
+        print(f"expected: {finding}")
+
+
+if __name__ == "__main__":
+    main()
