@@ -11,7 +11,7 @@ HOLD_CASES := tests/cases/hold_share
 CHECK_GDS ?= $(FINAL_GDS)
 
 # Stuck bits for the MBIST runs, as macro (3p + s), address, bit and value.
-MBIST_FAULTS := 5:291:17:1 0:511:0:0
+MBIST_FAULTS := 5:291:17:1 0:511:0:0 4:17:5:0 6:200:31:1 7:0:9:1
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad mbist-sim mbist-sim-bad macro-grid macro-grid-bad \
 	hold-share hold-share-bad tm2-spacing tm2-spacing-bad shift-ir shift-ir-bad own-checks own-checks-bad \
