@@ -4,7 +4,8 @@ Design review
 Before design work the plan went through a design review against the requirements. Concrete cases were worked
 through it step by step, covering area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans and the design's own hazards. Every fault below was shown by its failing case, and
-the specification now carries the fix. A second round on the corrected plan found R12 to R15.
+the specification now carries the fix. A second round on the corrected plan found R12 to R15, and a review of the
+first signed-off layout, its scripts and its run records found R16 to R20.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
 Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
@@ -135,3 +136,40 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - MBIST entry clears the full flags, records, word counts and running delay. Triggers, trace writes and SPI trace
        reads are blocked until the SRAMs are back in functional mode.
      - ``+test=jtag`` (a segment full before MBIST reads as not full after it, trigger pins at 0 during the test)
+   * - R16
+     - The core ring met the pad ring only through the ring builder's straps on the west and east, and over both VDD
+       pads there the builder had put a VSS strap instead. No core VDD pad and only two VSS pads had a strap of their
+       own, so the current ran through the rails inside the I/O cells round the corners. The two south VDD pads
+       carried 0.6% and 0.3% of the VDD current in the sign-off drop run.
+     - serious
+     - Every core supply pad has a TopMetal2 strap of its own to the ring side of its net, found by query, with a
+       TopMetal1 bridge under the other net's ring side on the north and south. The rings stand 6 um off the core.
+     - floorplan check (each core supply pad traced to its ring), sign-off ``ir`` with each pad's share of its rail
+       (``make pad-currents``), drop at 1.25 x shift power fed at the bond pads (``make shift-ir``)
+   * - R17
+     - The workload added about 4 counts of noise to the high gain and 2 to the low gain, so most ADC bits stayed
+       still. The drop target is set at 1.25 times the functional peak, and the power of such a workload can lie well
+       under it.
+     - serious
+     - The workload runs full-scale noise on all six channels with every trigger enabled and the buffers writing. Its
+       power was measured beside the old workload's, and the higher one is the workload.
+     - sign-off ``power`` and ``ir`` on ``+test=workload``, the power of both workloads in runs/
+   * - R18
+     - Two mutants in the memory test's failing-SRAM priority and first-failing-SRAM field survived, because the pins
+       cannot make one SRAM fail alone.
+     - minor
+     - A second bench forces read-data bits of one SRAM, then of two (one among SRAMs 4 to 7), during the memory test
+       and reads the result over JTAG.
+     - the fault bench listed under ``[[extra_bench]]``, sign-off ``mutants``, the final-netlist memory test with
+       stuck bits in SRAMs 0, 4, 5, 6 and 7
+   * - R19
+     - The kit's extra DRC rules had never run on the layout, since the sign-off configuration leaves them out as a
+       release does above 10,000 cells, and the README did not say so.
+     - minor
+     - The extra rules were run once on the closing GDS, and the README names the decks that ran and what they gave.
+     - the run of the kit's extra rule deck on the closing GDS (runs/)
+   * - R20
+     - The outline was fixed at RTL freeze only in the floorplan script, so a run could grow the die unnoticed.
+     - minor
+     - The limits carry the frozen die area as a goal.
+     - sign-off ``goals`` (``die_area_um2`` at most 5,750,404 um2)

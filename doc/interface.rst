@@ -467,7 +467,9 @@ MBIST data register. Update-DR takes bit 0 as the MBIST request. Capture-DR load
    * - 25:17
      - first failing address
 
-Bits 25:3 are valid while done is 1, and read 0 before.
+Bits 25:3 are valid while done is 1, and read 0 before. The first failing SRAM and address are those of the first
+read that fails. Where several SRAMs fail in that read, the SRAM with the lowest number 3p + s is recorded, and every
+failing SRAM sets its flag.
 
 MBIST
 -----

@@ -56,9 +56,10 @@ Testbench
 ``tb/trg_tb.sv`` instantiates ``trg_chip`` as ``dut`` and picks its run by ``+test=NAME``. It drives the ADC pins in
 double data rate with data changing 1.5 to 4.5 ns after each ``adc_clk`` edge, an SPI master in mode 0 at 10 MHz and a
 JTAG master at 10 MHz, and takes the core clock's period from ``+period_ns``. Every run has a watchdog and ends with
-``BENCH PASS`` or ``BENCH FAIL``. ``tb/run.sh`` builds the bench in the simulator and runs all twelve runs. ``tb/lanes.sh`` regenerates the cases
-at 12 and 16 lanes, builds a copy of the RTL with that lane count and runs the seven case runs against it, since the
-bench itself may not override a parameter.
+``BENCH PASS`` or ``BENCH FAIL``. ``tb/run.sh`` builds this bench and the memory-test fault bench below in the
+simulator and runs the twelve runs and the three fault runs. ``tb/lanes.sh`` regenerates the cases at 12 and 16
+lanes, builds a copy of the RTL with that lane count and runs the seven case runs against it, since the bench itself
+may not override a parameter.
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +67,9 @@ bench itself may not override a parameter.
    * - run
      - what it checks
    * - ``workload``
-     - all six channels noisy, every trigger enabled, segments filling and released, SPI reads during the stimulus;
-       every pin every cycle, the final registers and the trace; prints ``FIGURE cycles_per_vector``
+     - noise over the whole ADC range on all six channels, pulses that saturate the high gain and cross the
+       thresholds through the low gain, every trigger enabled, segments filling and released, SPI reads during the
+       stimulus; every pin every cycle, the final registers and the trace; prints ``FIGURE cycles_per_vector``
    * - ``threshold``
      - 2-of-3 and 3-of-3 near the threshold, the pin latency, saturation at the largest ratio with the low gain at
        full scale, per-gain pedestals with the high gain saturated
@@ -100,6 +102,34 @@ The case runs compare the trigger pins in every cycle. Except ``events``, which 
 the first 16 and the last 48 words of each SRAM and every word within two samples of a flag change, so that all twelve
 runs stay under 40 s in the simulator.
 
+Memory test with faulty SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins cannot make an SRAM fail, so a second top, ``tb/trg_mbist_fault_tb.sv``, puts a stuck read bit into the
+kit's SRAM model. The sign-off configuration lists it as an extra bench, which the coverage and mutant checks run
+and the bench and gate-level checks do not. A small module is bound into every instance of the macro model. It finds
+its SRAM from ``g_pmt[p].g_segment[s]`` in its own instance path, which the RTL and the flattened designs of the
+mutant check share, and forces the model's read data in the cycle after a memory-test read of the faulty address.
+The bench runs the memory test over JTAG and compares all 26 bits of the MBIST register with the result that March C-
+gives in the order of Peel-TRG interface, MBIST: pass clear, the fail flags of the faulty SRAMs, the first failing SRAM
+and the first failing address. Two SRAMs caught by the same read rank by number, as in the test-mode run of ``jtag``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - faults
+     - expected result
+   * - ``+fault=6:100:5:0``
+     - SRAM 6 reads bit 5 of address 100 as 0
+     - flag 6, first SRAM 6 at address 100, found by r0 of the first background
+   * - ``+fault=6:300:9:0 +second_fault=8:300:9:0``
+     - SRAMs 6 and 8 read bit 9 of address 300 as 0
+     - flags 6 and 8, first SRAM 6 at address 300, both found by the same read
+   * - ``+fault=2:40:21:1 +second_fault=6:100:5:0``
+     - SRAM 2 reads bit 21 of address 40 as 1, SRAM 6 as in the first run
+     - flags 2 and 6, first SRAM 6 at address 100, since SRAM 2 is found only by r1 of the next element
+
 Results
 -------
 
@@ -109,35 +139,80 @@ Results
    * - check
      - result
      - run
-   * - sign-off lock, design, bench
-     - 2, 14 and 17 items passed; ``bench_cycles_per_vector`` 2.9377 against at most 2.94
-     - ``signoff run --only lock,design,bench``, RTL of 25 December
+   * - sign-off design, bench
+     - 14 and 17 items passed; ``bench_cycles_per_vector`` 2.9376 against at most 2.94
+     - ``signoff run --only design,bench``, RTL of commit ``0c4ba83``
    * - sign-off coverage
-     - 3 of 3 items passed (90% of lines and branches)
-     - ``signoff run --only mutants,coverage``, same RTL
+     - 3 of 3 items passed, 99.2% of lines and 98.7% of branches, the same with the main bench alone
+     - ``signoff run --only coverage,mutants``, same RTL
    * - sign-off mutants
-     - 28 of 30 over all modules and 19 of 20 in control logic caught (one more proved equal), three survivors
-       listed below
-     - ``signoff run --only mutants``, bench of commit ``051b119``
+     - 30 of 30 over all modules and 19 of 20 in control logic caught (one more proved equal), one survivor listed
+       below; with the main bench alone, which is what a release counts, 93.3% and 95.0%
+     - same run
+   * - sign-off gate-level simulation
+     - 24 of 24 items passed: the twelve runs on the synthesized and the final netlist, each from three random starts
+       and from all ones
+     - ``signoff run --only gatesim`` on the routed layout of commit ``208e4cf``
+   * - fault runs on the final netlist
+     - the three fault runs pass, from two random starts each
+     - sign-off's gate-level build of the same final netlist with ``trg_mbist_fault_tb`` as top, run by hand
    * - model against RTL at 12 and 16 lanes
      - the seven case runs pass at both lane counts
-     - ``tb/lanes.sh``, commit ``051b119``
+     - ``tb/lanes.sh``, same RTL
    * - model unit tests
      - 22 passed
      - ``make model-tests``
+
+Workload power
+~~~~~~~~~~~~~~
+
+The specification holds the IR drop at 1.25 times the functional peak, and the workload run is that peak. In its
+stimulus each ADC data bit changes from one sample to the next 47% of the time before the quiet tail (43% over all
+4,000 samples), every lane of the DCT is busy, the buffers write and the SPI bus reads. Sign-off's power check
+counts the activity from ``stimulus_start_ns`` to ``stimulus_end_ns``, which the run prints. The register and trace
+readout after the stimulus takes nine tenths of the run with the ADC clock stopped, and counting it would halve the
+figure.
+
+We measured the earlier and the current workload case with the power check at the typical corner, on the routed
+layout of commit ``208e4cf``, the earlier case given to the same bench with ``+cases``
+(``signoff run --only power -j 4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload case
+     - power over the stimulus
+     - power over the whole run
+   * - earlier, pedestals with noise of 4 and 2 counts
+     - 41.60 mW
+     - 19.53 mW
+   * - current, noise over the full ADC range
+     - 44.12 mW
+     - 19.50 mW
+
+The flip-flops' clock pins and the clock tree take most of the power in both cases (sequential 23.6 and 24.7 mW,
+clock tree 7.9 mW). The full-scale noise adds 2.5 mW, in the combinational logic (9.0 to 10.2 mW), the flip-flops'
+data inputs and the SRAMs (0.80 to 0.99 mW). Over the whole run the current case is 0.03 mW lower, because its longer
+trace readout (1,303 against 1,165 us) dilutes it.
+
+At the current case's 44.12 mW the sign-off IR check on the same layout finds a static drop of 0.38% on VDD (4.57 mV)
+and 0.27% on VSS, against at most 1.6% (``signoff run --only power,ir -j 4``).
 
 Known weaknesses
 ----------------
 
 - ``CYCLE_COUNT`` stopping at its maximum and ``LOST`` stopping at 65,535 are not simulated, since they take too long.
-- The priority between failing SRAMs in the memory test needs a fault in one SRAM, which the pins cannot make. A run
-  with test mode raised during the test makes every SRAM fail at once, which checks the flags, the first address and
-  SRAM 0 as the first failing one, but not a first failure on SRAM 4 to 7. Two mutants there survive (a stuck
-  mismatch bit of SRAM 6 in the priority logic, and bit 2 of the first failing SRAM stuck at 0). The final-netlist
-  memory test with a faulty SRAM model is the project script that covers them.
-- A third survivor changes the idle flag of the SRAM wrappers only in the two cycles in which the memory test hands
-  the SRAMs back. All enables are low in both versions then, and the only trace is one bit of the test-mode read
-  register, which the next cycle overwrites. No pin shows it in a short run.
+- The memory-test fault bench reaches inside the SRAM models, so it stands as an extra bench. It counts for coverage
+  and mutants but not at a release, and neither the bench check nor the gate-level check runs it. With the main bench
+  alone the two mutants in the failing-SRAM priority survive (a stuck mismatch bit of SRAM 6, and bit 2 of the first
+  failing SRAM stuck at 0).
+- Two SRAMs that fail in the same read are expected to rank by number, lowest first. Peel-TRG interface names the
+  first failing SRAM but does not state this order.
+- The survivor changes the idle flag of the SRAM wrappers only in the two cycles in which the memory test hands the
+  SRAMs back. All enables are low in both versions then. The only state that differs is bit 26 of the read registers'
+  test-mode fold, and only if ``test_mode`` is high in those cycles, which the next cycle overwrites. Peel-TRG
+  interface keeps ``test_mode`` static and does not define the fold, and the RTL has no scan chains, so no pin or
+  scan-visible state shows it.
 - The ordering of a register write or a release against the event logic in the same cycle is free in the interface,
   so the bench allows 1 to 8 cycles from a release to the fall of ``interrupt``.
 - The 1PPS flag may sit on the expected sample or its neighbour, and ``EVENT_CYCLES`` and ``LAST_SECOND`` are checked

@@ -120,8 +120,20 @@ names = ["u_lockup*"]
 reason = "lockup latches between the ADC and core clock segments of each scan chain"
 
 # POWER
+# The peak is the stimulus of the workload run. The register and trace readout after it, with the ADC clock
+# stopped, takes nine tenths of the run and would cut the figure to less than half.
 [power]
 workload = "test=workload"
+from_ns = "stimulus_start_ns"
+to_ns = "stimulus_end_ns"
+
+# BENCHES
+# The memory test's result with stuck read bits, which only a force inside the SRAM models can make.
+[[extra_bench]]
+top = "trg_mbist_fault_tb"
+files = ["tb/trg_mbist_fault_tb.sv"]
+inc = ["tb"]
+plusargs = ["+fault=6:100:5:0", "+fault=6:300:9:0 +second_fault=8:300:9:0", "+fault=2:40:21:1 +second_fault=6:100:5:0"]
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour at this die size. A release leaves them out above

@@ -32,7 +32,7 @@ for lanes in 12 16; do
   fi
 
   # BUILD
-  verilator --binary --timing -j 8 --output-split 3000 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  verilator --binary --timing -j "${THREADS:-4}" --output-split 3000 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --top-module trg_tb +define+FUNCTIONAL -Itb --Mdir "$work/obj" -o trg_tb \
     "$work/rtl/trg_pkg.sv" $(ls "$work"/rtl/*.sv | grep -v trg_pkg.sv) \
     "$KIT/sg13g2_io/verilog/sg13g2_io.v" \

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds the testbench in Verilator and runs every bench run; the last line counts the verdicts.
+# Builds both testbench tops in Verilator and runs every run of each; the last line counts the verdicts.
 set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BENCH_BUILD:-/var/cache/peel-trg/build/tb}
@@ -8,33 +8,48 @@ PERIOD=${PERIOD_NS:-8.51}
 mkdir -p "$BUILD"
 cd "$ROOT" || exit 1
 
-verilator --binary --timing -j 8 --output-split 3000 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  --top-module trg_tb +define+FUNCTIONAL -Itb --Mdir "$BUILD/obj" -o trg_tb \
-  rtl/trg_pkg.sv $(ls rtl/*.sv | grep -v trg_pkg.sv) \
-  "$KIT/sg13g2_io/verilog/sg13g2_io.v" \
-  "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
-  "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  tb/trg_tb.sv > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; echo "0 passed, 1 failed"; exit 1; }
+build() {
+  verilator --binary --timing -j "${THREADS:-4}" --output-split 3000 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+    --top-module "$1" +define+FUNCTIONAL -Itb --Mdir "$BUILD/$1" -o "$1" \
+    rtl/trg_pkg.sv $(ls rtl/*.sv | grep -v trg_pkg.sv) \
+    "$KIT/sg13g2_io/verilog/sg13g2_io.v" \
+    "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "tb/$1.sv" > "$BUILD/$1.build.log" 2>&1 || { tail -30 "$BUILD/$1.build.log"; echo "0 passed, 1 failed"; exit 1; }
+}
 
-RUNS=${BENCH_RUNS:-"test=workload test=threshold test=tot test=shape test=events test=baseline test=gap test=spi test=pps test=jtag test=resets test=resets,seed=2"}
+# BUILDS
+build trg_tb
+build trg_mbist_fault_tb
+
+# RUNS
+# Each run is TOP:PLUSARGS, plusargs joined by commas. The fault runs are the [[extra_bench]] of the
+# sign-off configuration.
+RUNS=${BENCH_RUNS:-"trg_tb:test=workload trg_tb:test=threshold trg_tb:test=tot trg_tb:test=shape trg_tb:test=events
+  trg_tb:test=baseline trg_tb:test=gap trg_tb:test=spi trg_tb:test=pps trg_tb:test=jtag trg_tb:test=resets
+  trg_tb:test=resets,seed=2 trg_mbist_fault_tb:fault=6:100:5:0
+  trg_mbist_fault_tb:fault=6:300:9:0,second_fault=8:300:9:0
+  trg_mbist_fault_tb:fault=2:40:21:1,second_fault=6:100:5:0"}
 passed=0
 failed=0
-for run in $RUNS; do
+for entry in $RUNS; do
+  top=${entry%%:*}
+  run=${entry#*:}
   args=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
-  log="$BUILD/$(echo "$run" | tr '=,' '__').log"
+  log="$BUILD/$top.$(echo "$run" | tr '=,:' '___').log"
   start=$(date +%s.%N)
-  "$BUILD/obj/trg_tb" $args +period_ns=$PERIOD > "$log" 2>&1
+  "$BUILD/$top/$top" $args +period_ns=$PERIOD > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # the simulator's own closing report lines begin with "- "
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
-    printf '%-24s pass %6.1f s\n' "$run" "$seconds"
+    printf '%-58s pass %6.1f s\n' "$entry" "$seconds"
   else
     failed=$((failed + 1))
-    printf '%-24s FAIL %6.1f s  (%s)\n' "$run" "$seconds" "$log"
+    printf '%-58s FAIL %6.1f s  (%s)\n' "$entry" "$seconds" "$log"
   fi
 done
 echo "$passed passed, $failed failed"
