@@ -98,3 +98,34 @@ Records of the runs are in this folder.
      - 0
      - 785,227
      - signoff.rst
+   * - supply straps from every pad, floorplan to ECO
+     - ``156041b``
+     - GDS with seal ring and fill, ECO round
+     - +0.626 (flow, extracted); sign-off +0.970
+     - 0
+     - +0.110 (fast)
+     - 
+     - 0 (router)
+     - 785,546
+     - supply.rst
+   * - both workloads through sign-off's power check
+     - ``208e4cf`` layout, bench of ``50b042d``
+     - sign-off ``power``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - workload.rst
+   * - whole sign-off, third run, recorded
+     - ``156041b`` layout, ``50b042d`` bench
+     - SIGNOFF PASS
+     - +0.970
+     - 0
+     - +0.110
+     - 
+     - 0
+     - 785,546
+     - signoff.rst
+

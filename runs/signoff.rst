@@ -108,3 +108,84 @@ came out the same as the recorded one (the GDS has the same size, and the record
     PASS  lvs          23 of 23 items passed, 1473 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS trg_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Third run: supply straps and the peak workload
+----------------------------------------------
+
+The layout of commit ``156041b`` (a strap from every core supply pad to the ring, ``supply.rst``) with the bench of
+``50b042d`` (the peak workload over its stimulus and the memory-test fault bench, ``workload.rst``), with
+``--record``::
+
+    PASS  bench        17 of 17 items passed, 40 s
+    PASS  coverage     3 of 3 items passed, 120 s
+    PASS  slack        78 of 78 items passed, 213 s
+    PASS  power        5 of 5 items passed, 458 s
+    PASS  ir           2 of 2 items passed, 764 s
+    PASS  gatesim      24 of 24 items passed, 839 s
+    PASS  mutants      2 of 2 items passed, 943 s
+    PASS  lvs          23 of 23 items passed, 1411 s
+    PASS  drc          3 of 3 items passed, 1465 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS trg_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals now include the frozen die area (5,750,404 um2, met exactly). The own scripts on the same final netlist,
+DEF and GDS (``make own-checks-final own-checks-bad``) all passed, and each bad case failed as it must.
+
+.. list-table:: Before and after, slack in ns (setup / hold)
+   :header-rows: 1
+
+   * - mode, corner
+     - ``208e4cf``
+     - ``156041b``
+   * - func and mbist, slow
+     - +0.992 / +0.332
+     - +0.970 / +0.329
+   * - func and mbist, typical
+     - +3.811 / +0.193
+     - +3.805 / +0.190
+   * - func and mbist, fast
+     - +5.371 / +0.111
+     - +5.361 / +0.110
+   * - capture, slow
+     - +1.076 / +0.332
+     - +1.132 / +0.329
+   * - shift, slow
+     - +2.739 / +0.332
+     - +2.710 / +0.329
+   * - shift, fast
+     - +5.903 / +0.111
+     - +5.894 / +0.110
+
+.. list-table:: Before and after, power, drop and area
+   :header-rows: 1
+
+   * - figure
+     - ``208e4cf``
+     - ``156041b``
+   * - power of the workload (typical corner)
+     - 19.53 mW, whole run of the old case
+     - 44.20 mW, stimulus of the peak case
+   * - static drop VDD / VSS (sign-off ``ir``)
+     - 2.56 mV (0.213%) / 1.70 mV (0.142%)
+     - 3.34 mV (0.278%) / 2.58 mV (0.215%)
+   * - VDD pad shares, east / north / south 0 / south 1 / west
+     - 39.8 / 37.4 / 0.6 / 0.3 / 21.9%
+     - 25.6 / 37.4 / 4.9 / 13.4 / 18.7%
+   * - VSS pad shares, east / north / south 0 / south 1 / west
+     - 32.3 / 14.3 / 9.1 / 17.5 / 26.8%
+     - 21.6 / 15.4 / 23.0 / 13.6 / 26.3%
+   * - drop at 1.25 x shift power, VDD / VSS (``make shift-ir``)
+     - 0.58% / 0.39%
+     - 0.594% / 0.336%
+   * - hold cells (``make hold-share``)
+     - 1.88%, none at SRAM inputs
+     - 1.84%, none at SRAM inputs
+   * - placed cells, cell area
+     - 46,884, 785,227 um2
+     - 46,892, 785,546 um2
+   * - mutants caught (all, control)
+     - 93.3%, 95.0%
+     - 100%, 95.0% (the extra bench counts; the design's own bench alone gives 93.3% and 95.0%)
+
+At 1.25 times the recorded workload the drop would be about 4.2 mV (0.35%), inside the 2% target. The drop scales
+with the current, since the grid is linear.
