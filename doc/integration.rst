@@ -9,7 +9,7 @@ pinout is the previous station chip's, so the board layout stays as it is.
 
 These notes are for the teams that put the chip on the board and in the package and for test engineering. Pin
 functions and registers are specified in Peel-TRG interface, and sizes and budgets are derived in Peel-TRG
-specification. The measured figures below come from ``make views`` on the final layout of commit ``208e4cf`` unless
+specification. The measured figures below come from ``make views`` on the final layout of commit ``156041b`` unless
 another run is named.
 
 Pads
@@ -97,17 +97,45 @@ Supplies and ring
      - 2
 
 All four supplies run around the pad ring inside the I/O cells, whose supply pins join by abutment, and I/O fillers
-close every gap between pads. Each supply pad feeds its net in that ring. The core ring has two rings of 10 um on
-TopMetal1 (east and west sides) and TopMetal2 (north and south sides), VDD inside and VSS outside.
+close every gap between pads. The core ring has two rings of 10 um on TopMetal1 (east and west sides) and TopMetal2
+(north and south sides), VDD inside and VSS outside, 6 um off the core and 6 um apart.
 
-In the layout of ``208e4cf`` the rings stand 5 um off the core and 5 um apart, and the core ring meets the pad ring only
-through TopMetal2 straps over the I/O cells of the west and east sides, 51 for VDD and 53 for VSS (Own scripts on the
-final layout, Notes and weaknesses). The grid script of commit ``156041b`` moves the rings to 6 um and gives every
-core VDD and VSS pad a TopMetal2 strap of its own to its ring, on all four sides, with a TopMetal1 bridge under the
-other net's ring on the north and south. No layout built with that script was read for these notes.
+Every core VDD and VSS pad has a TopMetal2 strap of its own, up to 40 um wide, from its TopMetal1 rail to the ring
+side of its net. On the north and south the VDD straps stop 6 um short of the VSS ring and continue on a TopMetal1
+bridge under it. The ring builder adds its own pairs of narrower straps over the other I/O cells of the west and east
+sides. The floorplan check traces each of the ten pads to its ring (``make floorplan-check``).
 
 Every supply pad must be bonded. The core's IR-drop budget (1.6% at the workload's power) assumes that all ten core
-supply pads feed the grid. The whole sign-off run of ``208e4cf`` measured 0.21% (2.56 mV) at 19.53 mW.
+supply pads feed the grid. The whole sign-off run on the layout of ``156041b`` measured 0.278% (3.34 mV) on VDD and
+0.215% on VSS at 44.20 mW, the power of the peak workload. Each pad's share of its rail's current from that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - VDD (mA)
+     - pad
+     - VSS (mA)
+   * - ``u_pad_e_vdd_0``
+     - 9.38
+     - ``u_pad_e_vss_0``
+     - 7.88
+   * - ``u_pad_n_vdd_0``
+     - 13.68
+     - ``u_pad_n_vss_0``
+     - 5.65
+   * - ``u_pad_s_vdd_0``
+     - 1.81
+     - ``u_pad_s_vss_0``
+     - 8.43
+   * - ``u_pad_s_vdd_1``
+     - 4.89
+     - ``u_pad_s_vss_1``
+     - 4.99
+   * - ``u_pad_w_vdd_0``
+     - 6.83
+     - ``u_pad_w_vss_0``
+     - 9.64
 
 Process monitor keep-out
 ------------------------
@@ -279,7 +307,7 @@ and a pattern may use it in capture. ``trst_n`` stays low, which holds the TAP, 
 Test-Logic-Reset. The scan inputs may change 0 to 10 ns after the rising shift edge, since the first flop of each chain
 catches on the falling edge at 20 ns, and the scan outputs are valid within 12 ns of the rising edge. The scan shift
 script counts a latency of 1,603 shift cycles from scan-in to scan-out in every chain (its run on the final netlist of
-``208e4cf``). The SRAMs are neither read nor written while ``test_mode`` is 1, and their read registers capture the
+``156041b``). The SRAMs are neither read nor written while ``test_mode`` is 1, and their read registers capture the
 SRAM inputs, so that the chains observe the logic in front of the macros.
 
 Scan patterns
@@ -397,8 +425,8 @@ gave 12% more capacitance in all, so it is not used.
 
 Each timing model is written in a session with only its corner's Liberty loaded, because with several corners loaded
 the fast model takes the slow corner's clock-to-output, which hides hold misses at the board or package level. The
-check holds the fast model's clock-to-output below the slow one's on every output: ``trigger_threshold`` runs 2.264 to
-4.070 ns at fast against 6.005 to 9.331 ns at slow. The functional SDC is read without its ``set_driving_cell`` lines,
+check holds the fast model's clock-to-output below the slow one's on every output: ``trigger_threshold`` runs 2.267 to
+4.072 ns at fast against 6.050 to 9.375 ns at slow. The functional SDC is read without its ``set_driving_cell`` lines,
 which would be counted into every arc.
 
 Known limitations
@@ -408,11 +436,10 @@ Known limitations
   half a cycle after the standard's falling edge. No board-level sequence can tell the two apart.
 - There is no boundary-scan register, so the TAP is not fully compliant with IEEE 1149.1. EXTEST and SAMPLE/PRELOAD
   select BYPASS, board interconnect test cannot reach the chip's pins, and there is no BSDL file.
-- Three mutants of the memory test survived the bench (Verification, Known weaknesses): a stuck mismatch bit
-  of SRAM 6 in the priority logic, bit 2 of the first failing SRAM stuck at 0, and the SRAM wrappers' idle flag in the
-  two cycles in which the test hands the SRAMs back. The project's final-netlist runs put a stuck bit into SRAM 5 and
-  SRAM 0 only. Runs of the same script made by hand with stuck bits in SRAM 4, 6 and 7 reported each SRAM and address
-  correctly, but they are not part of any make target. No run shows the third mutant.
+- One mutant of the memory test survives the bench (Verification, Known weaknesses): the SRAM wrappers' idle flag in
+  the two cycles in which the test hands the SRAMs back, which no pin shows. The two that survived in the failing-SRAM
+  priority are caught by the fault bench since ``50b042d``. The final-netlist memory test runs with a stuck bit in
+  SRAMs 0, 4, 5, 6 and 7 in turn (``make mbist-sim``), and each reports its SRAM and address.
 - The timing models cover the functional mode only. The shift, capture and mbist modes have SDC but no Liberty.
 - The timing models leave out ``-through`` and ``-to`` exceptions. The crossing bounds between clocks stay inside the
   model, and the asynchronous inputs (``rst_n``, ``trst_n``, ``pps``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``) appear as
@@ -424,8 +451,6 @@ Known limitations
   pad itself is on TopMetal2. Supply pins are the bond pads on TopMetal2.
 - NWell (up to 0.24 um) and pSD (up to 0.07 um) of the cells along the keep-out's east edge reach into it, which the
   view check reports without judging. No foundry rule for the process monitor's surroundings was read.
-- The layout of ``208e4cf`` was built before the grid change of ``156041b``. The ring figures and the keep-out search
-  must be read again on a layout built with the current grid script.
 - Checks not run: ``make views`` from a clean checkout with the layout stages before it (it ran on a copy of the final
   layout of ``208e4cf``), a comparison of the timing models with flat timing of the netlist and SPEF, any check of the
   LEF beyond its presence, and a check of the pad order against Peel-TRG specification, Pads (the pin list check takes
