@@ -61,6 +61,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
+include checks/atpg/atpg.mk
 
 # STAGES
 .PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff clean lanes flow-check flow-check-bad
@@ -109,8 +110,11 @@ flow-check-bad:
 check:
 	bash checks/ci.sh
 
+# The release bars: nothing may be open, and the extra benches do not count.
+SIGNOFF_FLAGS ?= --release
+
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory pad-currents pad-currents-bad
 
 clean:

@@ -77,7 +77,8 @@ pad-currents-bad:
 	tail -n 1 $(CHECKS)/bad/pad_currents.txt
 
 own-checks-final:
-	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad atpg-replay atpg-replay-bad \
+		atpg-inject CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 
 signoff: own-checks-final
 

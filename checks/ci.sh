@@ -37,6 +37,8 @@ step floorplan make floorplan-check
 step floorplan-cases make floorplan-check-bad
 step own-checks make own-checks
 step own-checks-cases make own-checks-bad
+step atpg-sample make atpg-sample
+step atpg-sample-cases make atpg-sample-bad
 
 # SUMMARY
 if [ "$failed" -gt 0 ]; then

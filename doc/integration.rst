@@ -313,7 +313,88 @@ SRAM inputs, so that the chains observe the logic in front of the macros.
 Scan patterns
 -------------
 
-The hand-off holds no scan patterns yet. Their file, its format and the command that writes it go in this section.
+The stuck-at patterns of the final netlist are ``build/views/trg_chip_scan_patterns.txt``, with the generator's
+report of fault classes and coverage in ``trg_chip_scan_report.txt``. ``make views`` writes them with the project's
+own generator (``checks/atpg/generate.py``), and ``make signoff`` replays every pattern in the simulator on the final
+netlist through all four chains, with no mismatch allowed. The coverage and pattern count of the release are in the
+README.
+
+The pattern file is plain text from which a tester program can be generated. It holds the scan protocol once and then
+every pattern with the bits to shift in and the bits to expect at the scan-outs. Lines that start with ``#`` are comments, and the file ends
+with the line ``finish``.
+
+Protocol
+~~~~~~~~
+
+The first lines each hold a key and its values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - values
+   * - ``design``
+     - the top module
+   * - ``shift_period_ns``
+     - length of every tester cycle, shift and capture alike (40, which is 25 MHz)
+   * - ``shift_cycles``
+     - shift cycles per load and unload, the same for every chain
+   * - ``capture_cycles``
+     - tester cycles between the last shift cycle of a load and the first of the next unload (3)
+   * - ``chain``
+     - chain number, scan-in port, scan-out port and number of flops, one line per chain
+   * - ``pins_shift``
+     - ``port=value`` for every input during shift: ``0`` or ``1``, ``C`` for a clock that pulses in every cycle and
+       ``S`` for a scan-in
+   * - ``pins_capture``
+     - ``port=value`` for every input during capture: ``0``, ``1``, or ``P`` for a value that each pattern gives
+   * - ``capture_inputs``
+     - the ports marked ``P``, in the order of the pattern's ``inputs`` bits
+   * - ``outputs``
+     - ``port=S`` for a scan-out, ``port=X`` for an output that is never strobed
+   * - ``waveform_shift``
+     - times in ns within a shift cycle: inputs change, scan-outs are strobed, the clocks rise and fall
+   * - ``procedure``
+     - one line per capture procedure: its name, the pin it pulses and the times of the pulse's edges within the
+       second capture cycle
+
+Both clocks pulse in every shift cycle, from one tester source and in phase. During shift ``test_mode`` is 1,
+``scan_enable`` is 1, ``rst_n`` is 1 and ``trst_n`` is 0, so the TAP stays in reset with ``tck`` at 0.
+
+Capture takes three tester cycles, none of which strobes an output:
+
+1. ``scan_enable`` falls and the inputs marked ``P`` take the pattern's values at 0 ns.
+2. The procedure's pin pulses: ``core`` pulses ``core_clk`` (rise at 10 ns, fall at 30 ns), ``adc`` pulses ``adc_clk``
+   the same way, so its rising-edge flops capture before its falling-edge flops, and ``reset`` pulses ``rst_n`` low
+   from 10 ns to 30 ns with both clocks stopped.
+3. ``scan_enable`` rises and the inputs return to their shift values at 0 ns.
+
+The procedure ``none`` has no capture cycles, and the unload follows the load directly.
+
+Patterns
+~~~~~~~~
+
+Each pattern starts with ``pattern N PROCEDURE`` and ends with ``end``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - content
+   * - ``inputs BITS``
+     - values of the ``capture_inputs`` during capture, first bit for the first port
+   * - ``load CHAIN BITS``
+     - the bit applied to the chain's scan-in in each shift cycle, first bit in the first cycle
+   * - ``unload CHAIN BITS``
+     - the bit expected at the chain's scan-out in each shift cycle of the unload, ``X`` where it is not compared
+
+The unload of a pattern is shifted out while the next pattern is shifted in, so shift cycle c of pattern N+1 applies
+bit c of the next load and strobes bit c of pattern N's unload. After the last pattern one more shift of
+``shift_cycles`` cycles unloads it, with every scan-in at 0. Pattern 0 is the chain test with the procedure ``none``:
+its load is ``0011`` repeated, and its unload is the same bits in unload order.
+
+An expected bit is ``X`` where the flop captures an unknown value, for example from an SRAM output, which is a black
+box in the generator.
 
 Memory test
 -----------

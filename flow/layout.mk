@@ -187,7 +187,8 @@ LAYOUT_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pins.tsv chain
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
 MBIST_VIEWS := $(DESIGN)_mbist_operations.tsv $(DESIGN)_mbist_vectors.tsv
-VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS)
+SCAN_VIEWS := $(DESIGN)_scan_patterns.txt $(DESIGN)_scan_report.txt
+VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS) $(SCAN_VIEWS)
 LAYOUT_VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) \
 	constraints/trg_chip.sdc flow/setup.tcl flow/abstract.tcl flow/views_extract.tcl flow/views.tcl \
 	flow/views_read.tcl flow/chain_ends.py
@@ -247,8 +248,8 @@ $(VIEWS)/mbist.done: $(call stamp,views_mbist,$(MBIST_VIEWS_INPUTS))
 KEEPOUT_CHECK = $(LAYOUT_PYTHON) checks/views/keepout_gds.py --def $(FINAL_DEF) --map $(PLATFORM)/sg13g2.map \
 	--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(VIEWS)/done: $(call stamp,views_check,$(VIEWS)/layout.done $(VIEWS)/mbist.done checks/views_check.py \
-		checks/views/keepout_gds.py)
+$(VIEWS)/done: $(call stamp,views_check,$(VIEWS)/layout.done $(VIEWS)/mbist.done $(VIEWS)/scan.done \
+		checks/views_check.py checks/views/keepout_gds.py)
 	@rm -f $@
 	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
 	$(KEEPOUT_CHECK) --gds $(VIEWS)/$(DESIGN).gds | tee $(VIEWS)/keepout.txt

@@ -1,0 +1,72 @@
+# STUCK-AT PATTERNS
+# The generator and the replay read the same netlist and chain table as the other own checks, the placed design in
+# CI and the final one in the sign-off run. The sign-off run generates in full and replays every pattern. CI runs
+# the bounded generation and replays its chain test and first capture patterns.
+ATPG := $(CHECKS)/atpg
+ATPG_QUICK := $(CHECKS)/atpg_quick
+ATPG_THREADS ?= 4
+ATPG_SAMPLE ?= 6
+ATPG_BAD_PATTERNS ?= 3
+ATPG_RUN = $(PYTHON) checks/atpg/generate.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(ATPG_THREADS)
+
+.PHONY: atpg atpg-replay atpg-replay-bad atpg-inject atpg-sample atpg-sample-bad
+
+# The patterns are made again only when the netlist, the chain table or the generator changes.
+ATPG_SOURCES := $(addprefix checks/atpg/,generate.py netlist.py model.py faults.py engine.py engine.cpp patterns.py) \
+	checks/scan_shift/run.py
+
+$(ATPG)/patterns.txt: $(call stamp,atpg,$(CHECK_NETLIST) $(CHECK_CHAINS) $(ATPG_SOURCES),$(CHECK_NETLIST) $(ATPG_THREADS))
+	@rm -f $@
+	$(ATPG_RUN) --out $(ATPG)
+
+atpg: $(ATPG)/patterns.txt
+
+atpg-replay: atpg
+	$(PYTHON) checks/atpg/replay.py $(CHECK_NETLIST) --patterns $(ATPG)/patterns.txt --out $(ATPG)/replay \
+		| tee $(ATPG)/replay.txt
+	grep -q "^ATPG REPLAY PASS" $(ATPG)/replay.txt
+
+# Faults that the generator counts as detected, put into copies of the netlist, must each fail the replay.
+atpg-inject: atpg
+	$(PYTHON) checks/atpg/inject.py $(CHECK_NETLIST) --atpg $(ATPG) --out $(ATPG)/inject | tee $(ATPG)/inject.txt
+	grep -q "^INJECT PASS" $(ATPG)/inject.txt
+
+# BAD CASES
+# One expected bit of the first capture pattern is flipped, and the replay of the first patterns must report
+# exactly that bit.
+define atpg_bad
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) checks/atpg/flip_bit.py $(1)/patterns.txt --pattern 1 --chain 2 --out $(CHECKS)/bad/atpg_patterns.txt \
+		> $(CHECKS)/bad/atpg_flip.txt
+	cat $(CHECKS)/bad/atpg_flip.txt
+	! $(PYTHON) checks/atpg/replay.py $(CHECK_NETLIST) --patterns $(CHECKS)/bad/atpg_patterns.txt \
+		--first $(ATPG_BAD_PATTERNS) --out $(CHECKS)/bad/atpg > $(CHECKS)/bad/atpg.txt
+	grep -q "^REPLAY MISMATCH pattern 1 chain 2 cycle $$(sed -n 's/.* cycle \([0-9]*\):.*/\1/p' $(CHECKS)/bad/atpg_flip.txt):" \
+		$(CHECKS)/bad/atpg.txt
+	test "$$(grep -c '^REPLAY MISMATCH' $(CHECKS)/bad/atpg.txt)" -eq 1
+	tail -n 1 $(CHECKS)/bad/atpg.txt
+endef
+
+atpg-replay-bad: atpg
+	$(call atpg_bad,$(ATPG))
+
+# CI
+atpg-sample: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(ATPG_RUN) --quick --out $(ATPG_QUICK)
+	$(PYTHON) checks/atpg/replay.py $(CHECK_NETLIST) --patterns $(ATPG_QUICK)/patterns.txt --first $(ATPG_SAMPLE) \
+		--out $(ATPG_QUICK)/sample | tee $(ATPG_QUICK)/sample.txt
+	grep -q "^ATPG REPLAY PASS" $(ATPG_QUICK)/sample.txt
+
+atpg-sample-bad: atpg-sample
+	$(call atpg_bad,$(ATPG_QUICK))
+
+# HAND-OFF
+# The stuck-at patterns of the final netlist and the generator's report go into the hand-off views. The sign-off
+# target replays them.
+$(VIEWS)/scan.done: $(call stamp,views_scan,$(FINAL_NETLIST) $(LAYOUT)/chains.tsv $(ATPG_SOURCES))
+	@rm -f $@
+	@mkdir -p $(VIEWS)
+	$(MAKE) --no-print-directory atpg CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+	cp $(CHECKS)/atpg/patterns.txt $(VIEWS)/$(DESIGN)_scan_patterns.txt
+	cp $(CHECKS)/atpg/report.txt $(VIEWS)/$(DESIGN)_scan_report.txt
+	cd $(VIEWS) && sha256sum $(SCAN_VIEWS) > scan.done
