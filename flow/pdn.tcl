@@ -86,16 +86,17 @@ pdngen
 # PAD STRAPS
 # The ring builder's pad straps pass the core supply pads by on the west and east, where another net's strap can
 # take the pad's place, and leave the north and south out, where ring sides and pad rails share layers. So every
-# core supply pad gets a TopMetal2 strap of its own, 40 um wide at most, from its TopMetal1 rail to the ring side of
+# core supply pad gets a TopMetal2 strap of its own, 25 um wide at most, from its TopMetal1 rail to the ring side of
 # its net. Where the other net's TopMetal2 ring side lies between, the strap stops 6 um short of it and drops to a
-# TopMetal1 bridge that runs under that ring side.
+# TopMetal1 bridge that runs under that ring side. Straps and bridges stay under 30 um, above which the kit's extra
+# rules ask for slits (Slt.c).
 set tech [$db getTech]
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set tv2 [$tech findLayer TopVia2]
 set via_rule [$tech findViaGenerateRule viaTop2Array]
 set pad_nets {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
-set strap_width [$block micronsToDbu 40.0]
+set pad_strap_width [$block micronsToDbu 25.0]
 set min_width [$block micronsToDbu 10.0]
 set clearance [$block micronsToDbu 5.0]
 set ring_clearance [$block micronsToDbu 6.0]
@@ -287,9 +288,9 @@ foreach inst [$block getInsts] {
     error "pad strap: no room for a strap at [$inst getName]: span {$span}, strap u $su1 $su2, pad v $pv1 $pv2"
   }
   lassign $span v1 v2
-  if {$v2 - $v1 > $strap_width} {
-    set v1 [expr {max($v1, min($center - $strap_width / 2, $v2 - $strap_width))}]
-    set v2 [expr {$v1 + $strap_width}]
+  if {$v2 - $v1 > $pad_strap_width} {
+    set v1 [expr {max($v1, min($center - $pad_strap_width / 2, $v2 - $pad_strap_width))}]
+    set v2 [expr {$v1 + $pad_strap_width}]
   }
 
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
