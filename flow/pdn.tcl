@@ -124,6 +124,30 @@ proc sbox_box {sbox} {
   list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
 }
 
+# A strap that ends under 2 um beside a shape of its own net on its layer is widened to meet it, since the gap between
+# them would be a notch.
+proc close_gaps {net_name layer_name u1 u2 v1 v2} {
+  set notch [$::block micronsToDbu 2.0]
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lassign [local_box [sbox_box $sbox]] su1 sv1 su2 sv2
+      if {$su2 <= $u1 || $su1 >= $u2} {
+        continue
+      }
+      if {$sv1 > $v2 && $sv1 - $v2 < $notch} {
+        set v2 $sv1
+      }
+      if {$sv2 < $v1 && $v1 - $sv2 < $notch} {
+        set v1 $sv2
+      }
+    }
+  }
+  list $v1 $v2
+}
+
 # The widest part of v1..v2 that keeps the clearance from the net's shapes on the layer within u1..u2
 proc free_span {net_name layer_name u1 u2 v1 v2} {
   set blocked {}
@@ -246,6 +270,17 @@ foreach inst [$block getInsts] {
     error "pad strap: [$inst getName] has no TopMetal1 rail of $net_name"
   }
 
+  # Where the pad has its own TopMetal2 over the rail, as the VDD pad has, the strap starts where that pin shape does.
+  # The pad's TopMetal2 plate is slotted below it, and a strap edge beside a slot would leave a notch.
+  set rail_start [expr {$toward > 0 ? [lindex $rail 0] : [lindex $rail 2]}]
+  foreach shape [[$inst findITerm [string tolower $net_name]] getGeometries] {
+    lassign $shape layer rect
+    set box [local_box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+    if {[$layer getName] eq "TopMetal2" && [lindex $box 0] < [lindex $rail 2] && [lindex $box 2] > [lindex $rail 0]} {
+      set rail_start [expr {$toward > 0 ? max($rail_start, [lindex $box 0]) : min($rail_start, [lindex $box 2])}]
+    }
+  }
+
   # Ring sides of both nets along the pad row, between the pad and the core
   foreach name [list $net_name $other_name] {
     set ring_side($name) {}
@@ -266,7 +301,7 @@ foreach inst [$block getInsts] {
       error "pad strap: no $name ring side between [$inst getName] and the core"
     }
   }
-  set rail_edge [expr {$toward > 0 ? [lindex $rail 0] : [lindex $rail 2]}]
+  set rail_edge $rail_start
   set own_near [expr {$toward > 0 ? [lindex $ring_side($net_name) 0] : [lindex $ring_side($net_name) 2]}]
   set own_far [expr {$toward > 0 ? [lindex $ring_side($net_name) 2] : [lindex $ring_side($net_name) 0]}]
   set other_near [expr {$toward > 0 ? [lindex $ring_side($other_name) 0] : [lindex $ring_side($other_name) 2]}]
@@ -293,12 +328,14 @@ foreach inst [$block getInsts] {
     set v2 [expr {$v1 + $pad_strap_width}]
   }
 
+  lassign [close_gaps $net_name TopMetal2 $su1 $su2 $v1 $v2] strap_v1 strap_v2
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  set strap [die_box $su1 $v1 $su2 $v2]
+  set strap [die_box $su1 $strap_v1 $su2 $strap_v2]
   odb::dbSBox_create $swire $tm2 {*}$strap STRIPE
   via_array $swire [box_overlap $strap [die_box {*}$rail]]
   if {$bridged} {
-    set bridge [die_box $bu1 $v1 $bu2 $v2]
+    lassign [close_gaps $net_name TopMetal1 $bu1 $bu2 $v1 $v2] bridge_v1 bridge_v2
+    set bridge [die_box $bu1 $bridge_v1 $bu2 $bridge_v2]
     odb::dbSBox_create $swire $tm1 {*}$bridge STRIPE
     via_array $swire [box_overlap $strap $bridge]
     via_array $swire [box_overlap $bridge [die_box {*}$ring_side($net_name)]]
