@@ -270,14 +270,17 @@ foreach inst [$block getInsts] {
     error "pad strap: [$inst getName] has no TopMetal1 rail of $net_name"
   }
 
-  # Where the pad has its own TopMetal2 over the rail, as the VDD pad has, the strap starts where that pin shape does.
-  # The pad's TopMetal2 plate is slotted below it, and a strap edge beside a slot would leave a notch.
+  # Where the pad has its own TopMetal2 over the rail, as the VDD pad has, the strap starts where that pin shape does
+  # and needs no via: the pad joins the two layers with TopVia2 of its own, which new cuts would crowd. The pad's
+  # TopMetal2 plate is slotted below that pin shape, and a strap edge beside a slot would leave a notch.
   set rail_start [expr {$toward > 0 ? [lindex $rail 0] : [lindex $rail 2]}]
+  set rail_via 1
   foreach shape [[$inst findITerm [string tolower $net_name]] getGeometries] {
     lassign $shape layer rect
     set box [local_box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
     if {[$layer getName] eq "TopMetal2" && [lindex $box 0] < [lindex $rail 2] && [lindex $box 2] > [lindex $rail 0]} {
       set rail_start [expr {$toward > 0 ? max($rail_start, [lindex $box 0]) : min($rail_start, [lindex $box 2])}]
+      set rail_via 0
     }
   }
 
@@ -332,7 +335,9 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set strap [die_box $su1 $strap_v1 $su2 $strap_v2]
   odb::dbSBox_create $swire $tm2 {*}$strap STRIPE
-  via_array $swire [box_overlap $strap [die_box {*}$rail]]
+  if {$rail_via} {
+    via_array $swire [box_overlap $strap [die_box {*}$rail]]
+  }
   if {$bridged} {
     lassign [close_gaps $net_name TopMetal1 $bu1 $bu2 $v1 $v2] bridge_v1 bridge_v2
     set bridge [die_box $bu1 $bridge_v1 $bu2 $bridge_v2]
