@@ -100,7 +100,7 @@ All four supplies run around the pad ring inside the I/O cells, whose supply pin
 close every gap between pads. The core ring has two rings of 10 um on TopMetal1 (east and west sides) and TopMetal2
 (north and south sides), VDD inside and VSS outside, 6 um off the core and 6 um apart.
 
-Every core VDD and VSS pad has a TopMetal2 strap of its own, up to 40 um wide, from its TopMetal1 rail to the ring
+Every core VDD and VSS pad has a TopMetal2 strap of its own, up to 25 um wide, from its TopMetal1 rail to the ring
 side of its net. On the north and south the VDD straps stop 6 um short of the VSS ring and continue on a TopMetal1
 bridge under it. The ring builder adds its own pairs of narrower straps over the other I/O cells of the west and east
 sides. The floorplan check traces each of the ten pads to its ring (``make floorplan-check``).

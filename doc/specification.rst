@@ -540,7 +540,9 @@ Floorplan
 - The ADC clock pad is in the middle of the west side and the core clock pad in the middle of the north side.
 
 The power grid has Metal1 rails, sparse Metal5 straps (Metal5 also carries signals), TopMetal1 and TopMetal2 straps and
-a core ring on both top metals, joined to the supply pads. The turned macros' Metal4 stripes run east-west, so
+a core ring on both top metals. Every core VDD and VSS pad joins the ring side of its net by a TopMetal2 strap of its
+own, under 30 um wide so that it needs no slits, with a TopMetal1 bridge under the other net's ring side on the north
+and south. The turned macros' Metal4 stripes run east-west, so
 TopMetal1 straps cross them with via stacks. A macro grid finds each macro's supply pins by query. It puts at least one
 VDD strap across the 38.83 um band of short VDD! stripes beside the pin edge, and straps for each net over the array.
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um (the kit's rule

@@ -25,11 +25,11 @@ ring stood exactly 5 um from the keep-out's TopMetal2 blockage, and the ring bui
 Fix
 ---
 
-- Every core supply pad gets a TopMetal2 strap of its own, up to 40 um wide, from its TopMetal1 rail to the ring side
-  of its net, with a TopVia2 array at each end (``flow/pdn.tcl``, PAD STRAPS). Pads, rails and ring sides are found
-  by query. Where the other net's TopMetal2 ring side lies between, the strap stops 6 um short of it and drops to a
-  TopMetal1 bridge under it, clear of the other net's TopMetal1 stripes. Straps stay clear of the other net's
-  straps and of via arrays already there.
+- Every core supply pad gets a TopMetal2 strap of its own from its TopMetal1 rail to the ring side of its net, with
+  TopVia2 arrays where it meets TopMetal1 (``flow/pdn.tcl``, PAD STRAPS). Pads, rails and ring sides are found by
+  query. The straps were 40 um wide at first and are 25 um now (below). Where the other net's TopMetal2 ring side
+  lies between, the strap stops 6 um short of it and drops to a TopMetal1 bridge under it, clear of the other net's
+  TopMetal1 stripes. Straps stay clear of the other net's straps and of via arrays already there.
 - The rings stand 6 um off the core and 6 um apart, and the inner ring is whole on all four sides.
 - The drop script at 1.25 x shift power feeds each net at the supply pads' bond pads instead of the nearest strap.
 
@@ -76,3 +76,28 @@ power,ir`` on ``156041b``. The shift-power drop is ``make shift-ir`` on each fin
      - +0.970 / +0.110 ns
 
 The south-west VDD pad still carries only 5% because it sits beside the keep-out, where no cell draws current.
+
+Straps and the kit's rules
+--------------------------
+
+The first straps were 40 um wide. The kit's extra rule deck marked each of them, and each TopMetal1 bridge, with
+Slt.c.TM2 or Slt.c.TM1, since metal over 30 um wide needs slits (``drc_extra.rst``). Narrowed to 25 um (commit
+``25dc7c3``), they failed sign-off's main deck on a layout rebuilt with them::
+
+    fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (359.39, 2044.64)
+    fail rule/TM2.b: 4 of '5.25. TM2.b: Min. TopMetal2 space or notch: 2.0 μm.' at (382.34, 280.20) ...
+
+The VDD pad's TopMetal2 plate has slots that end 1.5 um below the pin shape over its rail, and the narrower strap
+ended beside them. One bridge stopped 0.22 um short of the ring side that the wider one had overlapped. A strap now
+starts where the pad's own TopMetal2 pin shape does, and a strap or bridge that would end under 2 um from a shape of
+its own net is widened to meet it (``57486fb``).
+
+A run of the kit's main deck, restricted to the TopMetal1, TopMetal2, TopVia1 and TopVia2 tables, on that GDS then
+found 1,976 TopVia2 markers (TV2.a, TV2.b) at the five VDD pads. The strap's via array on the rail crowded the cuts
+with which the VDD pad joins its own TopMetal2 plate to the rail. Sign-off's DRC takes the kit's I/O cells as black
+boxes, so it had not seen them on the earlier layouts either, where no strap sat over a VDD pad's rail. The strap now
+puts no via on a rail that the pad covers with its own TopMetal2 (``7d4c57b``), and the same four tables then passed
+on the rebuilt GDS::
+
+    ✅ --- KLayout DRC Check Passed: No DRC violations detected in the layout. --- ✅
+    Total DRC Run time: 91.99 seconds
