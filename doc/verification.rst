@@ -206,8 +206,6 @@ Known weaknesses
   and mutants but not at a release, and neither the bench check nor the gate-level check runs it. With the main bench
   alone the two mutants in the failing-SRAM priority survive (a stuck mismatch bit of SRAM 6, and bit 2 of the first
   failing SRAM stuck at 0).
-- Two SRAMs that fail in the same read are expected to rank by number, lowest first. Peel-TRG interface names the
-  first failing SRAM but does not state this order.
 - The survivor changes the idle flag of the SRAM wrappers only in the two cycles in which the memory test hands the
   SRAMs back. All enables are low in both versions then. The only state that differs is bit 26 of the read registers'
   test-mode fold, and only if ``test_mode`` is high in those cycles, which the next cycle overwrites. Peel-TRG
@@ -220,4 +218,5 @@ Known weaknesses
 - The expected pin latency of nine core edges after the ADC edge that follows assembly rests on the documented
   crossing. The pins alone cannot separate the load of S0 from the output path, so the six-cycle bound from S0 is
   also held by assertions in the RTL.
-- ``scan_enable`` stays low in every run. The chains are tested by the scan shift simulation on the final netlist.
+- ``scan_enable`` stays low in every run. The chains are tested by the scan shift simulation and by the replay of the
+  stuck-at patterns on the final netlist.

@@ -128,4 +128,24 @@ Records of the runs are in this folder.
      - 0
      - 785,546
      - signoff.rst
+   * - straps 25 um wide, whole sign-off
+     - ``25dc7c3``
+     - sign-off, DRC failed (TM1.b 1, TM2.b 4)
+     - +0.957
+     - 0
+     - +0.110
+     - 
+     - 5
+     - 
+     - supply.rst
+   * - whole sign-off, fourth run, recorded
+     - ``7d4c57b``
+     - SIGNOFF PASS
+     - +0.958
+     - 0
+     - +0.110
+     - 
+     - 0
+     - 785,503
+     - signoff.rst
 

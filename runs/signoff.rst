@@ -189,3 +189,45 @@ DEF and GDS (``make own-checks-final own-checks-bad``) all passed, and each bad 
 
 At 1.25 times the recorded workload the drop would be about 4.2 mV (0.35%), inside the 2% target. The drop scales
 with the current, since the grid is linear.
+
+Fourth run: the straps under the kit's rules
+--------------------------------------------
+
+The straps of ``156041b`` broke the kit's slit rule, and their first narrower form broke TM1.b and TM2.b in a whole
+run on ``25dc7c3`` (``supply.rst``, Straps and the kit's rules). The layout of ``7d4c57b``, with ``--record``::
+
+    PASS  slack        78 of 78 items passed, 247 s
+    PASS  ir           2 of 2 items passed, 727 s
+    PASS  mutants      2 of 2 items passed, 876 s
+    PASS  drc          3 of 3 items passed, 1235 s
+    PASS  lvs          23 of 23 items passed, 1586 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS trg_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Third and fourth run
+   :header-rows: 1
+
+   * - figure
+     - ``156041b``
+     - ``7d4c57b``
+   * - setup, func slow / capture slow / shift slow (ns)
+     - +0.970 / +1.132 / +2.710
+     - +0.958 / +1.113 / +2.698
+   * - hold, fast / slow (ns)
+     - +0.110 / +0.329
+     - +0.110 / +0.329
+   * - power of the workload
+     - 44.20 mW
+     - 44.21 mW
+   * - static drop VDD / VSS
+     - 3.34 mV (0.278%) / 2.58 mV (0.215%)
+     - 3.45 mV (0.288%) / 2.72 mV (0.227%)
+   * - VDD pad shares, east / north / south 0 / south 1 / west
+     - 25.6 / 37.4 / 4.9 / 13.4 / 18.7%
+     - 27.7 / 37.0 / 4.6 / 11.1 / 19.6%
+   * - VSS pad shares, east / north / south 0 / south 1 / west
+     - 21.6 / 15.4 / 23.0 / 13.6 / 26.3%
+     - 21.3 / 16.1 / 23.3 / 14.2 / 25.1%
+   * - placed cells, cell area
+     - 46,892, 785,546 um2
+     - 46,883, 785,503 um2

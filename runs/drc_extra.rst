@@ -1,0 +1,40 @@
+The kit's extra DRC rules
+=========================
+
+Sign-off runs the kit's main and density rule decks. Its configuration sets ``[decks] extra_rules = false``, as a
+release does above 10,000 cells, because the extra rules (``sg13g2_maximal.drc``) run on one core and take over an
+hour at this die size. So they had never run on the layout. They were run by hand on the sealed and filled GDS,
+each time in its own folder, on one thread in deep mode::
+
+    klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+        -rd input=GDS -rd topcell=trg_chip -rd report=maximal.lyrdb -rd threads=1 -rd run_mode=deep -rd log=maximal.log
+
+First run
+---------
+
+On ``build/layout/6_final.gds`` of commit ``156041b`` the deck took 1 hour 47 minutes (9.4 GB) and reported 755
+markers in four rules; every other rule gave 0::
+
+    Rule Pad.d1R: 168 error(s)
+    Rule Pad.kR: 576 error(s)
+    Rule Slt.c.TM1: 3 error(s)
+    Rule Slt.c.TM2: 8 error(s)
+    Number of DRC errors for maximum rule set: 755
+
+- Slt.c.TM2 and Slt.c.TM1 (a metal wider than 30 um needs slits): all 11 markers lie on the new pad straps, which were
+  40 um wide, and on their TopMetal1 bridges. The straps and bridges are now 25 um wide at most (commit ``25dc7c3``).
+- Pad.kR (recommended: no TopVia2 under a pad opening): 8 markers in each of the 72 bond pads, at the same places in
+  the bond pad cell's own coordinates. The TopVia2 cuts are part of the platform's ``bondpad_70x70`` cell, which the
+  layout places as it is. Not changed, and listed.
+- Pad.d1R (recommended: 11.2 um from a pad opening to Activ inside the chip): the Activ of the I/O cells lies 8.14 um
+  from the opening of the bond pad that abuts the cell, as the platform's bond pad placement puts it. Moving every bond
+  pad about 3 um outwards, with a TopMetal2 joint to the cell's pad pin, would clear it. That change to the pad ring
+  was not made, and the markers are listed.
+
+Both Pad rules are recommended rules (the R at the end of their names) that the kit's own I/O cells and the
+platform's bond pad give on any die that uses them in this way.
+
+Second run
+----------
+
+SECOND_RUN
