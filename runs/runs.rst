@@ -130,10 +130,10 @@ Records of the runs are in this folder.
      - signoff.rst
    * - straps 25 um wide, whole sign-off
      - ``25dc7c3``
-     - sign-off, DRC failed (TM1.b 1, TM2.b 4)
-     - +0.957
-     - 0
-     - +0.110
+     - sign-off, DRC failed (TM1.b 1, TM2.b 4), stopped before its last checks
+     - met (slack check passed, figure not kept)
+     - 
+     - met
      - 
      - 5
      - 
