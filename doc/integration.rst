@@ -532,8 +532,12 @@ Known limitations
   pad itself is on TopMetal2. Supply pins are the bond pads on TopMetal2.
 - NWell (up to 0.24 um) and pSD (up to 0.07 um) of the cells along the keep-out's east edge reach into it, which the
   view check reports without judging. No foundry rule for the process monitor's surroundings was read.
-- Checks not run: ``make views`` from a clean checkout with the layout stages before it (it ran on a copy of the final
-  layout of ``208e4cf``), a comparison of the timing models with flat timing of the netlist and SPEF, any check of the
+- The stuck-at patterns leave 4,040 collapsed faults that act only during shift (mostly scan-enable pins of flops
+  whose functional input equals their scan predecessor) and 325 whose test would need an SRAM output's value
+  undetected. 12,872 detected faults are counted from the chain test's structure and were checked by a sample of
+  injected faults, not one by one. Capture is one slow pulse per pattern, outputs are not strobed in capture, and there
+  are no transition-fault patterns.
+- Checks not run: a comparison of the timing models with flat timing of the netlist and SPEF, any check of the
   LEF beyond its presence, and a check of the pad order against Peel-TRG specification, Pads (the pin list check takes
   the pad count, each port once and every supply on every side). The memory-test replay runs the cells without
   delays and at one phase between TCK and ``core_clk``.

@@ -148,4 +148,14 @@ Records of the runs are in this folder.
      - 0
      - 785,503
      - signoff.rst
+   * - release 1.0, make signoff from a clean clone
+     - ``89494d8``
+     - SIGNOFF PASS with ``--release``, record 18 of 18
+     - +0.958
+     - 0
+     - +0.110
+     - 
+     - 0
+     - 785,503
+     - release.rst
 
