@@ -37,4 +37,12 @@ platform's bond pad give on any die that uses them in this way.
 Second run
 ----------
 
-SECOND_RUN
+On the GDS of commit ``7d4c57b``, the one that the release build reproduces (``release.rst``), the deck took 2 hours
+2 minutes (9.4 GB)::
+
+    Rule Pad.d1R: 168 error(s)
+    Rule Pad.kR: 576 error(s)
+    Number of DRC errors for maximum rule set: 744
+
+The slit markers are gone, and every other rule of the extra deck gives 0. The 744 markers left are the two
+recommended pad rules above, from the kit's I/O cells and the platform's bond pad, and they stay listed.
