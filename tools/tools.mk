@@ -19,6 +19,10 @@ KLAYOUT_RUN = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-s
 # Versions go into every stage's content hash, so that a new tool redoes the stage.
 TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1 | tr '\n' ' ')
 
+# PROGRAMS
+# make deps-check looks for each of these on PATH. They come with the machine image, in the versions of README.rst.
+TOOL_PROGRAMS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad klayout
+
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 
