@@ -63,6 +63,10 @@ include tools/tools.mk
 include checks/checks.mk
 include checks/atpg/atpg.mk
 
+# DEPENDENCIES
+# make deps installs the Debian and Python packages, make deps-check lists what the flow needs and fails on a gap.
+include checks/deps.mk
+
 # STAGES
 .PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff clean lanes flow-check flow-check-bad
 
