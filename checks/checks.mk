@@ -78,7 +78,8 @@ pad-currents-bad:
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad atpg-replay atpg-replay-bad \
-		atpg-inject CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+		atpg-inject floorplan-check-final floorplan-check-final-bad CHECK_NETLIST=$(FINAL_NETLIST) \
+		CHECK_DEF=$(FINAL_DEF)
 
 signoff: own-checks-final
 

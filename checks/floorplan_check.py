@@ -8,6 +8,16 @@ from collections import defaultdict
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 KEEPOUT = 300.0
+KEEPOUT_HALO = 2.4
+SPARE_NAME = re.compile(r"spare_c(\d+)_")
+SPARE_REACH = 150.0
+SPARE_REACH_CHANNEL = 270.0
+SPARE_SHARE = (0.01, 0.02)
+SPARE_KINDS = {"inverter": r"inv_", "nand2": r"nand2_", "nor2": r"nor2_", "and2, or2 or aoi21": r"(and2|or2|a21oi)_",
+               "mux2": r"mux2_", "xor2": r"xor2_", "buffer": r"buf_", "flop with reset": r"dfrbp_",
+               "scan flop with reset": r"sdfrbp_", "tie low": r"tielo", "tie high": r"tiehi"}
+SRAM_HALO = (2.88, 3.78)
+FILL_MASTERS = re.compile(r"sg13g2_(fill|decap)_")
 CHANNEL = 60.0
 ROW_GAP = 40.0
 CONTROL_STRIP = 100.0
@@ -129,7 +139,7 @@ def read_def(path):
             raise ValueError(f"{path}: unreadable component: {statement[:80]}")
         name, master, status, x, y, orient = match.groups()
         placed = status is not None
-        components[name] = {"master": master, "placed": placed,
+        components[name] = {"master": master, "placed": placed, "status": status,
                             "x": int(x) / scale if placed else None, "y": int(y) / scale if placed else None,
                             "orient": orient}
     design["components"] = components
@@ -312,18 +322,24 @@ def core_box(design):
 def check_utilization(findings, floorplan, macros):
     core = core_box(floorplan)
     area = 0.0
-    for component in floorplan["components"].values():
+    spare_area = 0.0
+    for name, component in floorplan["components"].items():
         view = macros.get(component["master"])
         if view is None:
             findings.fail(f"no LEF view of {component['master']}")
             continue
-        if view["class"].startswith(("CORE", "BLOCK")):
+        if not view["class"].startswith(("CORE", "BLOCK")):
+            continue
+        if SPARE_NAME.match(name):
+            spare_area += view["size"][0] * view["size"][1]
+        else:
             area += view["size"][0] * view["size"][1]
     free = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT * KEEPOUT
     utilization = area / free
     findings.require(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"starting utilization {100 * utilization:.2f}% of the core less the keep-out "
-                     f"(target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f})")
+                     f"(target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}), without the spare cells")
+    findings.note(f"with the {spare_area:.1f} um2 of spare cells {100 * (area + spare_area) / free:.2f}%")
 
 
 def check_keepout(findings, design, macros):
@@ -336,6 +352,13 @@ def check_keepout(findings, design, macros):
     inside = [name for name, component in design["components"].items()
               if component["placed"] and overlaps(placed_box(component, macros), keepout)]
     findings.require(not inside, f"cells in the keep-out: {len(inside)} {inside[:5]}")
+    halo = (keepout[0], keepout[1], keepout[2] + KEEPOUT_HALO, keepout[3] + KEEPOUT_HALO)
+    covered = any(b["layer"] == "PLACEMENT" and not b["soft"] and covers(b["box"], halo) for b in design["blockages"])
+    findings.require(covered, f"placement blockage over the keep-out and its {KEEPOUT_HALO:.2f} um halo")
+    inner = (halo[0], halo[1], halo[2] - 0.001, halo[3] - 0.001)
+    near = [name for name, component in design["components"].items()
+            if component["placed"] and name not in inside and overlaps(placed_box(component, macros), inner)]
+    findings.require(not near, f"cells within {KEEPOUT_HALO:.2f} um of the keep-out: {len(near)} {near[:5]}")
     straps = [shape for shape in design["special"] if overlaps(shape[2:], keepout)]
     findings.require(not straps, f"supply wires in the keep-out: {len(straps)} of {len(design['special'])} "
                                  f"{straps[:3]}")
@@ -555,8 +578,8 @@ def check_chains(findings, design, macros, chains_path):
         findings.require(spread <= CHAIN_SPREAD, f"chain lengths {lengths}, spread {100 * spread:.2f}%")
     listed = {cell[1] for cells in chains.values() for cell in cells}
     left_out = [name for name, component in components.items()
-                if component["master"].startswith("sg13g2_sdf") and name not in listed]
-    findings.require(not left_out, f"scan flops on no chain: {len(left_out)} {left_out[:5]}")
+                if component["master"].startswith("sg13g2_sdf") and name not in listed and not SPARE_NAME.match(name)]
+    findings.require(not left_out, f"scan flops on no chain, spare flops aside: {len(left_out)} {left_out[:5]}")
 
 
 def check_layers(findings, design, flow_paths):
@@ -599,6 +622,106 @@ def check_topmetal2(findings, design):
                                  f"{len(shapes)} shapes {misses[:2]}")
 
 
+def check_spares(findings, design, floorplan, macros, chains_path):
+    """Spare clusters: kept as the floorplan placed them, tied off, off the chains and within reach of every cell."""
+    planned = {name: component for name, component in floorplan["components"].items() if SPARE_NAME.match(name)}
+    found = {name: component for name, component in design["components"].items() if SPARE_NAME.match(name)}
+    clusters = defaultdict(list)
+    for name in planned:
+        clusters[SPARE_NAME.match(name).group(1)].append(name)
+    findings.require(planned, f"spare cells in the floorplan: {len(planned)} in {len(clusters)} clusters")
+    lost = sorted(set(planned) - set(found))
+    added = sorted(set(found) - set(planned))
+    moved = sorted(name for name in set(planned) & set(found)
+                   if any(planned[name][key] != found[name][key] for key in ("master", "x", "y", "orient"))
+                   or found[name]["status"] != "FIXED")
+    findings.require(not lost, f"spare cells lost since the floorplan: {len(lost)} of {len(planned)} {lost[:5]}")
+    findings.require(not moved, f"spare cells moved, resized or not fixed: {len(moved)} {moved[:5]}")
+    findings.require(not added, f"spare cells that the floorplan does not have: {len(added)} {added[:5]}")
+
+    # Contents of each cluster
+    short = []
+    for cluster, names in sorted(clusters.items()):
+        masters = [planned[name]["master"] for name in names]
+        missing = [kind for kind, pattern in SPARE_KINDS.items() if not any(re.search(pattern, m) for m in masters)]
+        if missing:
+            short.append(f"c{cluster} lacks {', '.join(missing)}")
+    findings.require(not short, f"every cluster holds {', '.join(SPARE_KINDS)}: {len(short)} short {short[:3]}")
+
+    # Ties, open outputs, chains
+    cells = {name for name in found if name in design["components"]}
+    tied = defaultdict(set)
+    faults = []
+    for net, connections in design["nets"].items():
+        members = [(instance, pin) for instance, pin in connections if instance != "PIN"]
+        spare_members = [(instance, pin) for instance, pin in members if instance in cells]
+        if not spare_members:
+            continue
+        if len(spare_members) != len(members):
+            faults.append(f"{net} joins spare and other cells")
+        drivers = [(instance, pin) for instance, pin in spare_members
+                   if macros[design["components"][instance]["master"]]["pins"][pin]["direction"] == "OUTPUT"]
+        tie_drivers = [d for d in drivers if re.search(r"tie(lo|hi)$", design["components"][d[0]]["master"])]
+        if drivers != tie_drivers or len(drivers) != 1:
+            faults.append(f"{net} is driven by {drivers}")
+        for instance, pin in spare_members:
+            tied[instance].add(pin)
+    for name in sorted(cells):
+        view = macros[design["components"][name]["master"]]
+        inputs = {pin for pin, data in view["pins"].items() if data["use"] == "SIGNAL" and data["direction"] == "INPUT"}
+        if inputs - tied[name]:
+            faults.append(f"{name} inputs open: {sorted(inputs - tied[name])}")
+    findings.require(not faults, f"spare inputs tied by the clusters' tie cells, outputs open: {len(faults)} faults "
+                                 f"{faults[:3]}")
+    with open(chains_path) as tsv:
+        chained = {line.split("\t")[2].replace("\\", "") for line in tsv if line[:1].isdigit()}
+    on_chains = sorted(name for name in planned if name in chained)
+    findings.require(not on_chains, f"spare flops on the scan chains: {len(on_chains)} {on_chains[:3]}")
+
+    # Barred areas and reach
+    core = core_box(design)
+    barred = [(core[0], core[1], core[0] + KEEPOUT + KEEPOUT_HALO, core[1] + KEEPOUT + KEEPOUT_HALO)]
+    channels = []
+    for component in design["components"].values():
+        if component["master"].startswith("RM_IHPSG13") and component["placed"]:
+            x1, y1, x2, y2 = placed_box(component, macros)
+            barred.append((x1 - SRAM_HALO[0], y1 - SRAM_HALO[1], x2 + SRAM_HALO[0], y2 + SRAM_HALO[1]))
+            channels.append((x1 - CHANNEL, y1, x1, y2))
+    barred += channels
+    misplaced = sorted(name for name in cells if any(overlaps(placed_box(found[name], macros), box) for box in barred))
+    findings.require(not misplaced, f"spare cells in the keep-out, an SRAM halo or a pin channel: {len(misplaced)} "
+                                    f"{misplaced[:3]}")
+    centres = []
+    for names in clusters.values():
+        boxes = [placed_box(planned[name], macros) for name in names]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    reach = {"outside": (0.0, None), "channel": (0.0, None)}
+    logic = 0
+    for name, component in design["components"].items():
+        view = macros.get(component["master"])
+        if (not component["placed"] or view is None or not view["class"].startswith("CORE") or name in cells
+                or FILL_MASTERS.match(component["master"])):
+            continue
+        logic += 1
+        box = placed_box(component, macros)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres) ** 0.5 if centres else float("inf")
+        where = "channel" if any(c[0] <= x <= c[2] and c[1] <= y <= c[3] for c in channels) else "outside"
+        if distance > reach[where][0]:
+            reach[where] = (distance, name)
+    findings.require(reach["outside"][0] <= SPARE_REACH,
+                     f"every cell outside the pin channels within {SPARE_REACH:.0f} um of a spare cluster's centre: "
+                     f"farthest {reach['outside'][0]:.1f} um ({reach['outside'][1]})")
+    findings.require(reach["channel"][0] <= SPARE_REACH_CHANNEL,
+                     f"every cell in the pin channels within {SPARE_REACH_CHANNEL:.0f} um: farthest "
+                     f"{reach['channel'][0]:.1f} um ({reach['channel'][1]})")
+    share = len(found) / (logic + len(found)) if logic else 0.0
+    findings.require(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                     f"spare cells {len(found)} of {logic + len(found)} placed cells, fill aside: {100 * share:.2f}% "
+                     f"(aimed at {100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -621,6 +744,7 @@ def main():
         check_chains(findings, placed, macros, options.chains)
         check_layers(findings, placed, options.flow)
         check_topmetal2(findings, placed)
+        check_spares(findings, placed, floorplan, macros, options.chains)
     except (OSError, ValueError, KeyError) as error:
         findings.fail(f"cannot check: {error!r}")
     print(f"floorplan check: {findings.failures} failed")

@@ -118,6 +118,7 @@ source flow/pads.tcl
 source flow/macros.tcl
 source flow/scan_swap.tcl
 source flow/regions.tcl
+source flow/spares.tcl
 source flow/pdn.tcl
 
 save_stage 2_floorplan

@@ -4,7 +4,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_LOGS := $(LAYOUT)/logs
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/scan_lib.tcl flow/floorplan.tcl flow/pads.tcl \
-	flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/pdn.tcl
+	flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl
 PLACE1_INPUTS := $(LAYOUT)/2_floorplan.def $(FLOW_SDC) constraints/trg_chip.sdc flow/setup.tcl flow/place1.tcl
 SCAN_INPUTS := $(LAYOUT)/3_place1.def flow/setup.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(LAYOUT)/3_scan.def $(FLOW_SDC) constraints/trg_chip.sdc flow/setup.tcl flow/place.tcl
@@ -12,7 +12,7 @@ PLACE_INPUTS := $(LAYOUT)/3_scan.def $(FLOW_SDC) constraints/trg_chip.sdc flow/s
 MODES := $(basename $(notdir $(MODE_SDCS)))
 MODE_INPUTS := $(PLACED_DEF) $(MODE_SDCS) constraints/trg_chip.sdc flow/setup.tcl flow/report_mode.tcl
 
-.PHONY: floorplan place layout-picture floorplan-check floorplan-check-bad
+.PHONY: floorplan place layout-picture floorplan-check floorplan-check-bad floorplan-check-final floorplan-check-final-bad
 
 floorplan: $(LAYOUT)/2_floorplan.def
 
@@ -73,6 +73,23 @@ floorplan-check-bad:
 		grep -q "^FAIL.*$$miss" $(LAYOUT)/floorplan_check_bad.txt || { echo "bad case not reported: $$miss"; exit 1; }; \
 	done
 	grep -q "u_pad_s_vss_0: VSS joins the ring on TopMetal2" $(LAYOUT)/floorplan_check_bad.txt
+
+# The spare cells are counted again at the final stage, or at another stage's DEF given as CHECK_STAGE_DEF. The bad
+# case loses one spare and moves another.
+CHECK_STAGE_DEF ?= $(FINAL_DEF)
+
+floorplan-check-final: $(CHECK_STAGE_DEF)
+	$(FLOORPLAN_CHECK) --def $(CHECK_STAGE_DEF) --floorplan-def $(LAYOUT)/2_floorplan.def --chains $(LAYOUT)/chains.tsv \
+		--flow flow/place1.tcl flow/place.tcl | tee $(LAYOUT)/reports/floorplan_check_$(notdir $(basename $(CHECK_STAGE_DEF))).txt
+
+floorplan-check-final-bad: $(CHECK_STAGE_DEF)
+	$(PYTHON) tests/cases/floorplan_bad/spares_case.py --def $(CHECK_STAGE_DEF) --out $(LAYOUT)/spares_bad.def
+	! $(FLOORPLAN_CHECK) --def $(LAYOUT)/spares_bad.def --floorplan-def $(LAYOUT)/2_floorplan.def \
+		--chains $(LAYOUT)/chains.tsv --flow flow/place1.tcl flow/place.tcl > $(LAYOUT)/floorplan_check_spares_bad.txt
+	grep -q "^FAIL spare cells lost since the floorplan: 1 of" $(LAYOUT)/floorplan_check_spares_bad.txt
+	grep -q "^FAIL spare cells moved, resized or not fixed: 1 " $(LAYOUT)/floorplan_check_spares_bad.txt
+	test "$$(grep -c '^FAIL' $(LAYOUT)/floorplan_check_spares_bad.txt)" -eq 2
+	grep "^FAIL" $(LAYOUT)/floorplan_check_spares_bad.txt
 
 # CLOCK TREES, ROUTING AND GDS
 # From the tree on every stage times the slow and the fast corner together, so it also reads the fast Liberty.

@@ -72,27 +72,35 @@ foreach lower $sram_boxes {
 }
 
 # PROCESS MONITOR KEEP-OUT
+# Routing is blocked over the keep-out itself, placement over a halo of five sites beyond its north and east edges.
+# The monitor's NWell may lie on another net, and NW.b1 asks 1.8 um between NWell regions of different nets. Cell
+# NWell reaches 0.24 um past the cell outline, so cells keep 2.04 um off, which five sites (2.40 um) cover; in y the
+# first row above the halo starts exactly 2.40 um above the keep-out.
+set keepout_halo 2.4
 set keepout_box [list $core_left $core_bottom [expr {$core_left + $keepout}] [expr {$core_bottom + $keepout}]]
 lassign [lmap value $keepout_box {$block micronsToDbu $value}] kx1 ky1 kx2 ky2
-odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $kx1 $ky1 $kx2 $ky2
 }
+set halo_box [list $core_left $core_bottom [expr {$core_left + $keepout + $keepout_halo}] \
+  [expr {$core_bottom + $keepout + $keepout_halo}]]
+lassign [lmap value $halo_box {$block micronsToDbu $value}] hx1 hy1 hx2 hy2
+odb::dbBlockage_create $block $hx1 $hy1 $hx2 $hy2
 
-# The keep-out loses its rows, so that no rail or cell lands there.
+# The keep-out and its halo lose their rows, so that no rail or cell lands there.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $ky2 || [$box yMax] <= $ky1 || [$box xMin] >= $kx2} {
+  if {[$box yMin] >= $hy2 || [$box yMax] <= $hy1 || [$box xMin] >= $hx2} {
     continue
   }
   set site [$row getSite]
   set name [$row getName]
   set orient [$row getOrient]
-  set sites [expr {([$box xMax] - $kx2) / [$site getWidth]}]
+  set sites [expr {([$box xMax] - $hx2) / [$site getWidth]}]
   set y [$box yMin]
   odb::dbRow_destroy $row
   if {$sites > 0} {
-    odb::dbRow_create $block $name $site $kx2 $y $orient HORIZONTAL $sites [$site getWidth]
+    odb::dbRow_create $block $name $site $hx2 $y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
 

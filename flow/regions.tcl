@@ -1,8 +1,8 @@
 # CAPTURE STRIPS
 # Each PMT's capture flops are held in a strip along its pads, so that the pad wires stay short.
 set strip_depth 40.0
-set keepout_top [expr {$core_bottom + $keepout}]
-set keepout_right [expr {$core_left + $keepout}]
+set keepout_top [expr {$core_bottom + $keepout + $keepout_halo}]
+set keepout_right [expr {$core_left + $keepout + $keepout_halo}]
 
 proc pad_span {pattern axis} {
   set low 1e9

@@ -37,7 +37,7 @@ set adc_fall {}
 set adc_rise {}
 set core_flops {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [clock_source [$inst findITerm CLK]] domain inversions
