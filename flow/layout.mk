@@ -224,7 +224,7 @@ VIEWS_CHECK = $(PYTHON) checks/views_check.py --views $(VIEWS) --slow $(VIEWS)/$
 	--chain-ends $(VIEWS)/$(DESIGN)_chain_ends.tsv --mbist-operations $(VIEWS)/$(DESIGN)_mbist_operations.tsv \
 	--mbist-vectors $(VIEWS)/$(DESIGN)_mbist_vectors.tsv --files $(VIEW_FILES)
 
-.PHONY: views views-check-bad
+.PHONY: views views-check-bad keepout-check-reference
 
 views: $(VIEWS)/done
 
@@ -295,5 +295,15 @@ views-check-bad: $(VIEWS)/done
 		--sequence $(VIEWS_BAD)/$(DESIGN)_mbist > $(VIEWS_BAD)/mbist.txt
 	grep -q "^MBIST FAIL: no done at the read-back" $(VIEWS_BAD)/mbist.txt
 	grep "^FAIL" $(VIEWS_BAD)/check.txt $(VIEWS_BAD)/keepout.txt $(VIEWS_BAD)/mbist.txt
+
+# The keep-out search on the GDS of release 1.0, where cells abutted the keep-out, must fail on NWell and pSD. That
+# layout is built from its own commit (89494d8) into another folder, given here as REFERENCE_LAYOUT.
+keepout-check-reference:
+	test -f $(REFERENCE_LAYOUT)/6_final.gds
+	! $(KEEPOUT_CHECK) --def $(REFERENCE_LAYOUT)/6_final.def --gds $(REFERENCE_LAYOUT)/6_final.gds \
+		> $(VIEWS)/keepout_reference.txt
+	grep -q "^FAIL keep-out: NWell.drawing (31/0): .* inside" $(VIEWS)/keepout_reference.txt
+	grep -q "^FAIL keep-out: pSD.drawing (14/0): .* inside" $(VIEWS)/keepout_reference.txt
+	grep "^FAIL" $(VIEWS)/keepout_reference.txt
 
 signoff: views-check-bad

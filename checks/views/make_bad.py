@@ -79,13 +79,49 @@ def main():
     (x1, y1, x2, y2), units = keepout_box(args.def_path)
     layout = db.Layout()
     layout.dbu = 0.001
+    um = layout.dbu
     top = layout.create_cell(design)
     scale = 1.0 / (units * layout.dbu)
-    left, bottom, right = round(x1 * scale), round(y1 * scale), round(x2 * scale)
+    left, bottom, right, upper = (round(value * scale) for value in (x1, y1, x2, y2))
+    keepout = db.Region(db.Box(left, bottom, right, upper))
     top.shapes(layout.layer(30, 22)).insert(db.Box(left + 10000, bottom + 10000, left + 12000, bottom + 12000))
     top.shapes(layout.layer(30, 0)).insert(db.Box(right, bottom, right + 2000, bottom + 50000))
-    layout.write(str(args.out / f"{design}.gds"))
     keepout_findings = ["keep-out: Metal3.filler (30/22): 4.00 um2 inside"]
+
+    # The release 1.0 fault with a kit filler: one abuts the east edge in row 20 as the fillers there did, so its
+    # NWell and pSD reach in, and one stands 2.0 um north of the keep-out, flipped so that its NWell faces it. A third
+    # one off the northeast corner has its NWell 5 nm short of the spacing, so the limit itself is tested.
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"
+    library = db.Layout()
+    library.read(str(kit))
+    source = library.cell("sg13g2_fill_8")
+    if source is None or library.dbu != layout.dbu:
+        raise SystemExit(f"no sg13g2_fill_8 in {kit}, or not at {layout.dbu} um")
+    outline = source.bbox_per_layer(library.layer(189, 4))
+    if outline.empty():
+        raise SystemExit(f"sg13g2_fill_8 of {kit} has no prBoundary outline")
+    filler = layout.create_cell(source.name)
+    filler.copy_tree(source)
+    east = db.Trans(db.Trans.R0, right - outline.left, bottom + 20 * outline.height() - outline.bottom)
+    flipped = outline.transformed(db.Trans.M0)
+    north = db.Trans(db.Trans.M0, (left + right) // 2 - flipped.left, upper + 2000 - flipped.bottom)
+    nwell = db.Region(source.begin_shapes_rec(library.layer(31, 0)))
+    psd = db.Region(source.begin_shapes_rec(library.layer(14, 0)))
+    corner_well = nwell.transformed(db.Trans.M0).bbox()
+    corner = db.Trans(db.Trans.M0, right + 1795 - corner_well.left, upper + 1795 - corner_well.bottom)
+    for trans in (east, north, corner):
+        top.insert(db.CellInstArray(filler.cell_index(), trans))
+
+    north_gap = (nwell.transformed(north).bbox().bottom - upper) * um
+    if not 0 < north_gap < 1.8:
+        raise SystemExit(f"the north filler's NWell is {north_gap:.3f} um from the keep-out, not nearer than 1.8 um")
+    keepout_findings += [
+        f"keep-out: NWell.drawing (31/0): {(nwell.transformed(east) & keepout).area() * um * um:.2f} um2 inside",
+        f"keep-out: pSD.drawing (14/0): {(psd.transformed(east) & keepout).area() * um * um:.2f} um2 inside",
+        "keep-out: NWell.drawing (31/0) 0.000 um from the east edge, nearer than 1.800 um",
+        f"keep-out: NWell.drawing (31/0) {north_gap:.3f} um from the north edge, nearer than 1.800 um",
+        "keep-out: NWell.drawing (31/0) 1.795 um from the northeast corner, nearer than 1.800 um"]
+    layout.write(str(args.out / f"{design}.gds"))
 
     (args.out / "keepout_findings.txt").write_text("\n".join(keepout_findings) + "\n")
     (args.out / "findings.txt").write_text("\n".join(findings) + "\n")
