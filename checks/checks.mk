@@ -6,7 +6,7 @@ CHECK_CHAINS ?= $(LAYOUT)/chains.tsv
 CHECKS := $(BUILD)/checks
 FINAL_NETLIST := $(LAYOUT)/6_final.v
 FINAL_DEF := $(LAYOUT)/6_final.def
-MACRO_LEFS := $(TECH_LEF) $(CELL_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+MACRO_LEFS := $(TECH_LEF) $(CELL_LEFS) $(BONDPAD_LEF)
 HOLD_CASES := tests/cases/hold_share
 CHECK_GDS ?= $(FINAL_GDS)
 

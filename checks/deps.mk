@@ -25,7 +25,7 @@ KIT_MODELS := $(addprefix $(KIT)/,sg13g2_io/verilog/sg13g2_io.v sg13g2_stdcell/v
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/$(SRAM).v \
 	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 DEPS_FILES := $(TECH_LEF) $(CELL_LEFS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYP) $(KIT_MODELS) $(GDS_CELLS) \
-	$(PLATFORM)/lef/bondpad_70x70.lef $(PLATFORM)/sg13g2.map $(RCX_RULES) $(KIT_SCRIPTS)/sealring.py \
+	$(PLATFORM)/sg13g2.map $(RCX_RULES) $(KIT_SCRIPTS)/sealring.py \
 	$(KIT_SCRIPTS)/filler.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # CHECK

@@ -41,7 +41,7 @@ tee -append -file $reports/7_eco_checks.rpt [list check_antennas -report_file $r
 tee -append -file $reports/7_eco_checks.rpt [list detailed_route -check_only -output_drc $reports/7_eco_drc.rpt]
 
 save_stage 7_eco
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $layout_dir/7_eco.v
+write_verilog -remove_cells {trg_bondpad sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $layout_dir/7_eco.v
 
 extract_parasitics {*}$extraction -for_timing
 slack_summary "7_eco"

@@ -40,7 +40,7 @@ close $area
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage 6_final
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $layout_dir/6_final.v
+write_verilog -remove_cells {trg_bondpad sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $layout_dir/6_final.v
 
 # TIMING ON EXTRACTED WIRES
 # The port nets' abutment faults are let through, as in routing.

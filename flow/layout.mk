@@ -3,8 +3,18 @@
 # The kit's platform folder gives the bond pad view and the layer resistances.
 export FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_LOGS := $(LAYOUT)/logs
+
+# BOND PAD
+# The project's own bond pad, drawn from the kit's pad rules: TopMetal2 and the passivation opening only.
+BONDPAD_DIR := $(LAYOUT)/bondpad
+export BONDPAD_LEF := $(BONDPAD_DIR)/trg_bondpad.lef
+BONDPAD_GDS := $(BONDPAD_DIR)/trg_bondpad.gds
+
+$(BONDPAD_LEF) $(BONDPAD_GDS) &: $(call stamp,bondpad,flow/bondpad.py)
+	$(LAYOUT_PYTHON) flow/bondpad.py --out $(BONDPAD_DIR)
+
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/scan_lib.tcl flow/floorplan.tcl flow/pads.tcl \
-	flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl
+	flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(BONDPAD_LEF)
 PLACE1_INPUTS := $(LAYOUT)/2_floorplan.def $(FLOW_SDC) constraints/trg_chip.sdc flow/setup.tcl flow/place1.tcl
 SCAN_INPUTS := $(LAYOUT)/3_place1.def flow/setup.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(LAYOUT)/3_scan.def $(FLOW_SDC) constraints/trg_chip.sdc flow/setup.tcl flow/place.tcl
@@ -51,8 +61,7 @@ doc/layout.png: $(LAYOUT)/reports/6_final.png
 	cp $< $@
 
 # FLOORPLAN AND SCAN CHECK
-FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --lef $(TECH_LEF) $(CELL_LEFS) \
-	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --lef $(TECH_LEF) $(CELL_LEFS) $(BONDPAD_LEF)
 BAD_CASE := tests/cases/floorplan_bad
 
 floorplan-check: $(PLACED_DEF)
@@ -108,9 +117,9 @@ FINAL_INPUTS := $(ROUTE_DEF) $(TREE_INPUTS) flow/final.tcl flow/fill_rules.json
 ECO_INPUTS := $(FINAL_DEF) $(TREE_INPUTS) flow/eco.tcl flow/fill_rules.json
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM)/lef/bondpad_70x70.lef
+GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(BONDPAD_LEF)
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
-	$(KIT)/sg13g2_sram/gds/$(SRAM).gds $(PLATFORM)/gds/bondpad_70x70.gds
+	$(KIT)/sg13g2_sram/gds/$(SRAM).gds $(BONDPAD_GDS)
 
 .PHONY: cts route final gds layout stage-reports layout-eco
 
@@ -164,7 +173,7 @@ $(LAYOUT)/reports/6_final_clock_slew.rpt: $(call stamp,clock_slew,$(FINAL_DEF) f
 # The DEF, with the core's metal fill, is merged with the kit's cells, pads and SRAM. The kit's seal ring and its
 # metal fill for the rest of the die go into the top cell. Activ and GatPoly fill come from our own script, because
 # the kit's flattens the whole die for them and had not finished after ten minutes and 17 GB.
-$(FINAL_GDS): $(call stamp,gds,$(FINAL_DEF) flow/gds.py flow/fill.py)
+$(FINAL_GDS): $(call stamp,gds,$(FINAL_DEF) flow/gds.py flow/fill.py $(BONDPAD_LEF) $(BONDPAD_GDS))
 	@mkdir -p $(ROUTED_LOGS)
 	$(LAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 		--map $(PLATFORM)/sg13g2.map --out $(LAYOUT)/6_final_merged.gds 2>&1 | tee $(ROUTED_LOGS)/6_final_gds.log
@@ -201,6 +210,7 @@ VIEW_CORNERS := $(foreach item,$(VIEW_CAP_SCALE),$(firstword $(subst :, ,$(item)
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_ENV = VIEWS=$(VIEWS) VIEWS_DEF=$(FINAL_DEF)
 LAYOUT_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pins.tsv chains.tsv $(DESIGN)_chain_ends.tsv \
+	$(DESIGN)_spares.tsv \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
 MBIST_VIEWS := $(DESIGN)_mbist_operations.tsv $(DESIGN)_mbist_vectors.tsv
@@ -208,7 +218,7 @@ SCAN_VIEWS := $(DESIGN)_scan_patterns.txt $(DESIGN)_scan_report.txt
 VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS) $(SCAN_VIEWS)
 LAYOUT_VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) \
 	constraints/trg_chip.sdc flow/setup.tcl flow/abstract.tcl flow/views_extract.tcl flow/views.tcl \
-	flow/views_read.tcl flow/chain_ends.py
+	flow/views_read.tcl flow/chain_ends.py flow/spare_map.py
 MBIST_VIEWS_INPUTS := $(FINAL_NETLIST) checks/mbist_sim/run.py checks/mbist_sim/mbist_tb.sv checks/simrun.py
 
 # The specification's 72 pads, with each supply on every side.
@@ -222,7 +232,7 @@ VIEWS_CHECK = $(PYTHON) checks/views_check.py --views $(VIEWS) --slow $(VIEWS)/$
 	--cap-scale $(VIEW_CAP_SCALE) --pins $(VIEWS)/$(DESIGN)_pins.tsv --netlist $(VIEWS)/$(DESIGN).v \
 	--pad-count $(VIEW_PADS) --supplies $(VIEW_SUPPLIES) --chains $(VIEWS)/chains.tsv \
 	--chain-ends $(VIEWS)/$(DESIGN)_chain_ends.tsv --mbist-operations $(VIEWS)/$(DESIGN)_mbist_operations.tsv \
-	--mbist-vectors $(VIEWS)/$(DESIGN)_mbist_vectors.tsv --files $(VIEW_FILES)
+	--mbist-vectors $(VIEWS)/$(DESIGN)_mbist_vectors.tsv --spares $(VIEWS)/$(DESIGN)_spares.tsv --files $(VIEW_FILES)
 
 .PHONY: views views-check-bad keepout-check-reference
 
@@ -250,6 +260,7 @@ $(VIEWS)/layout.done: $(call stamp,views_layout,$(LAYOUT_VIEWS_INPUTS),$(VIEW_CA
 	VIEW_CORNERS="$(VIEW_CORNERS)" $(VIEWS_ENV) $(STA_RUN) flow/views_read.tcl 2>&1 | tee $(VIEWS)/logs/views_read.log
 	$(PYTHON) flow/chain_ends.py --chains $(VIEWS)/chains.tsv --netlist $(VIEWS)/$(DESIGN).v \
 		--out $(VIEWS)/$(DESIGN)_chain_ends.tsv | tee $(VIEWS)/logs/chain_ends.log
+	$(PYTHON) flow/spare_map.py --def $(FINAL_DEF) --out $(VIEWS)/$(DESIGN)_spares.tsv | tee $(VIEWS)/logs/spare_map.log
 	cd $(VIEWS) && sha256sum $(LAYOUT_VIEWS) > layout.done
 
 # The memory test runs on the final netlist as the own check does, then replays the tester's sequence, which reads
@@ -282,7 +293,8 @@ views-check-bad: $(VIEWS)/done
 	! $(VIEWS_CHECK) missing.lef --fast $(VIEWS)/$(DESIGN)_slow.lib \
 		--spef $(call view_spefs,fast,$(VIEWS_BAD)) \
 		--pins $(VIEWS_BAD)/$(DESIGN)_pins.tsv --chain-ends $(VIEWS_BAD)/$(DESIGN)_chain_ends.tsv \
-		--mbist-operations $(VIEWS_BAD)/$(DESIGN)_mbist_operations.tsv > $(VIEWS_BAD)/check.txt
+		--mbist-operations $(VIEWS_BAD)/$(DESIGN)_mbist_operations.tsv --spares $(VIEWS_BAD)/$(DESIGN)_spares.tsv \
+		> $(VIEWS_BAD)/check.txt
 	{ echo "missing: $(VIEWS)/missing.lef"; echo "clock-to-output not smaller at the fast corner"; \
 		cat $(VIEWS_BAD)/findings.txt; } | while read -r finding; do \
 		grep -qF "$$finding" <(grep "^FAIL" $(VIEWS_BAD)/check.txt) || { echo "bad case not reported: $$finding"; exit 1; }; \

@@ -51,26 +51,46 @@ global_connect
 connect_by_abutment
 
 # BOND PADS
-place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [lmap inst [insts_matching u_pad_*] {$inst getName}]
-place_io_terminals [lmap inst [insts_matching u_pad_*] {
-  if {[$inst findITerm pad] eq "NULL"} continue
-  string cat [$inst getName]/pad
-}]
+# The bond pad (flow/bondpad.py) is longer than the platform's, so the offset follows its height to keep its inner
+# edge on the pad cell's outer edge.
+set bond_master [$db findMaster trg_bondpad]
+set bond_offset [list 5.0 [expr {-[$block dbuToMicrons [$bond_master getHeight]]}]]
+place_bondpad -bond trg_bondpad -offset $bond_offset [lmap inst [insts_matching u_pad_*] {$inst getName}]
 
 # PORTS
-# The pad pins reach every metal. Ports are kept on Metal5, the top layer for signals, and each port gets one pin
-# with all its shapes, since the router's checker stops on a port with several pins.
+# Ports are kept on Metal5, the top layer for signals, and each port gets one pin with all its shapes, since the
+# router's checker stops on a port with several pins. A port's shapes are drawn as Metal5 in the GDS, and the bond
+# pad has TopMetal2 only, so the port takes the pad cell's own pin, which reaches every metal, and nothing of the
+# bond pad.
 set port_layer [[$db getTech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set shapes {}
   foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
     odb::dbBPin_destroy $bpin
+  }
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match PAD* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $port_layer} {
+          continue
+        }
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  if {$shapes eq {}} {
+    error "port [$bterm getName] has no pad cell pin on [$port_layer getName]"
   }
   set bpin [odb::dbBPin_create $bterm]
   foreach shape $shapes {

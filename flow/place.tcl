@@ -38,4 +38,4 @@ foreach command {
 }
 
 save_stage 4_place
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $layout_dir/4_place.v
+write_verilog -remove_cells {trg_bondpad sg13g2_Corner sg13g2_Filler*} $layout_dir/4_place.v

@@ -9,7 +9,7 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-read_lef $platform_dir/lef/bondpad_70x70.lef
+read_lef $::env(BONDPAD_LEF)
 # Stages from the clock tree on name their corners and read a Liberty set for each.
 if {[info exists corners]} {
   define_corners {*}$corners

@@ -2,7 +2,7 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+read_lef $::env(BONDPAD_LEF)
 read_def $::env(VIEWS_DEF)
 
 # PARASITICS

@@ -14,7 +14,15 @@ gds = "build/layout/6_final.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+       "build/layout/bondpad/trg_bondpad.lef"]
+
+# BOND PAD
+# The project's own, drawn by flow/bondpad.py: TopMetal2 and the passivation opening, with no device.
+[[macro]]
+name = "trg_bondpad"
+lef = "build/layout/bondpad/trg_bondpad.lef"
+gds = "build/layout/bondpad/trg_bondpad.gds"
+netlist = "build/layout/bondpad/trg_bondpad.cdl"
 
 # CORNERS
 # The pads' Liberty comes beside the kit's cells at each corner.

@@ -8,7 +8,7 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-read_lef $platform_dir/lef/bondpad_70x70.lef
+read_lef $::env(BONDPAD_LEF)
 foreach lib $::env(LIB_TYP) {
   read_liberty $lib
 }
