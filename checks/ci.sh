@@ -25,6 +25,7 @@ step() {
 }
 
 # STEPS
+step deps-cases make deps-check-bad
 step model make model-tests
 step signoff-bench make signoff-bench
 step synthesis make synth
@@ -39,6 +40,7 @@ step own-checks make own-checks
 step own-checks-cases make own-checks-bad
 step atpg-sample make atpg-sample
 step atpg-sample-cases make atpg-sample-bad
+step atpg-spare-cases make atpg-spare-bad
 
 # SUMMARY
 if [ "$failed" -gt 0 ]; then

@@ -9,10 +9,11 @@ ATPG_SAMPLE ?= 6
 ATPG_BAD_PATTERNS ?= 3
 ATPG_RUN = $(PYTHON) checks/atpg/generate.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(ATPG_THREADS)
 
-.PHONY: atpg atpg-replay atpg-replay-bad atpg-inject atpg-sample atpg-sample-bad
+.PHONY: atpg atpg-replay atpg-replay-bad atpg-inject atpg-sample atpg-sample-bad atpg-spare-bad
 
 # The patterns are made again only when the netlist, the chain table or the generator changes.
-ATPG_SOURCES := $(addprefix checks/atpg/,generate.py netlist.py model.py faults.py engine.py engine.cpp patterns.py) \
+ATPG_SOURCES := $(addprefix checks/atpg/,generate.py netlist.py model.py faults.py spares.py engine.py engine.cpp \
+	patterns.py) \
 	checks/scan_shift/run.py
 
 $(ATPG)/patterns.txt: $(call stamp,atpg,$(CHECK_NETLIST) $(CHECK_CHAINS) $(ATPG_SOURCES),$(CHECK_NETLIST) $(ATPG_THREADS))
@@ -59,6 +60,29 @@ atpg-sample: $(CHECK_NETLIST) $(CHECK_CHAINS)
 
 atpg-sample-bad: atpg-sample
 	$(call atpg_bad,$(ATPG_QUICK))
+
+# Spare cells. The script adds a spare cluster to copies of the netlist when it has none. In those copies one spare
+# NAND2 drives a logic net, which must be reported as in use and counted with the logic, and a spare with a cell
+# outside the kit and a spare on a chain must each fail the netlist check.
+ATPG_SPARE_BAD := $(CHECKS)/bad/atpg_spare
+ATPG_SPARE_CASE = $$(sed -n 's/^$(1) \([^ ]*\) .*/\1/p' $(ATPG_SPARE_BAD)/cases.txt)
+ATPG_CHECK = $(PYTHON) checks/atpg/generate.py $(ATPG_SPARE_BAD)/$(1).v --check-only --out $(ATPG_SPARE_BAD)/$(1)
+
+atpg-spare-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@rm -rf $(ATPG_SPARE_BAD)
+	@mkdir -p $(ATPG_SPARE_BAD)
+	$(PYTHON) checks/atpg/spare_bad.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(ATPG_SPARE_BAD) \
+		| tee $(ATPG_SPARE_BAD)/cases.txt
+	$(call ATPG_CHECK,clean) --chains $(CHECK_CHAINS) > $(ATPG_SPARE_BAD)/clean.txt
+	grep "^ATPG CHECK DONE: .* spare cells [1-9][0-9]* faults after collapsing" $(ATPG_SPARE_BAD)/clean.txt
+	! grep "^ATPG SPARE IN USE" $(ATPG_SPARE_BAD)/clean.txt
+	$(call ATPG_CHECK,in_use) --chains $(CHECK_CHAINS) > $(ATPG_SPARE_BAD)/in_use.txt
+	grep "^ATPG SPARE IN USE: $(call ATPG_SPARE_CASE,in_use) " $(ATPG_SPARE_BAD)/in_use.txt
+	grep "^ATPG CHECK DONE: .*, [1-9][0-9]* of them on spare cells in use;" $(ATPG_SPARE_BAD)/in_use.txt
+	! $(call ATPG_CHECK,not_kit) --chains $(CHECK_CHAINS) > $(ATPG_SPARE_BAD)/not_kit.txt
+	grep "^ATPG FAIL: spare cell $(call ATPG_SPARE_CASE,not_kit) is a sg13g2_nand2_1," $(ATPG_SPARE_BAD)/not_kit.txt
+	! $(call ATPG_CHECK,on_chain) --chains $(ATPG_SPARE_BAD)/on_chain.tsv > $(ATPG_SPARE_BAD)/on_chain.txt
+	grep "^ATPG FAIL: spare cell $(call ATPG_SPARE_CASE,on_chain) is on scan chain" $(ATPG_SPARE_BAD)/on_chain.txt
 
 # HAND-OFF
 # The stuck-at patterns of the final netlist and the generator's report go into the hand-off views. The sign-off

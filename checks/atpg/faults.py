@@ -14,6 +14,8 @@ class ClockNetwork:
         self.gates = set()
         self.flops_on = collections.defaultdict(list)
         for flop in model.flops + model.nonscan:
+            if flop.root is None:
+                continue
             for gate, _ in flop.clock_path:
                 self.gates.add(gate)
             self.flops_on[flop.pins[variables(flop.cell.clocked_on)[0]]].append(flop)

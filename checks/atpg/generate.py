@@ -3,6 +3,7 @@ import collections
 import os
 import random
 import sys
+import textwrap
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -14,6 +15,7 @@ import faults as fault_module  # noqa: E402
 import model as model_module  # noqa: E402
 import netlist as netlist_module  # noqa: E402
 import patterns as pattern_module  # noqa: E402
+import spares as spare_module  # noqa: E402
 from run import netlist_name, read_chains  # noqa: E402
 
 NAME = "atpg"
@@ -68,8 +70,11 @@ class Design:
         self.log = log
         cells = netlist_module.read_cells(args.lib)
         self.cells = cells
-        self.netlist = netlist_module.read_verilog(args.netlist, cells)
+        netlist = netlist_module.read_verilog(args.netlist, cells)
         self.chains = read_chains(args.chains)
+        chained = {netlist_name(instance): index for index, chain in enumerate(self.chains)
+                   for _, instance, _, _ in chain}
+        self.netlist, self.spares = spare_module.split(netlist, cells, chained)
         scan = {}
         for index, chain in enumerate(self.chains):
             position = 0
@@ -98,6 +103,9 @@ class Design:
         log(f"netlist {args.netlist}: {len(self.netlist.instances)} instances, {len(model.gates)} gates in the model, "
             f"{len(model.flops)} scan flops, {len(model.nonscan)} flops off the chains, {len(model.latches)} latches, "
             f"{len(model.clock_gates)} clock gates, depth {max(model.level) + 1}")
+        log(f"spare cells: {self.spares.summary()}")
+        for name, reason in self.spares.in_use.items():
+            log(f"spare cell in use, counted with the logic: {name}, {reason}")
 
     def capture_sources(self, procedures, inputs, states):
         """Sources for one batch. procedures gives each lane's procedure, inputs maps a free input to its word and
@@ -642,6 +650,9 @@ def deterministic_phase(design, engine, remaining, acting, generator, log, args)
         if args.deterministic_seconds and time.monotonic() - start > args.deterministic_seconds:
             outcome[fault] = "not tried"
             continue
+        if args.deterministic_faults and tried >= args.deterministic_faults:
+            outcome[fault] = "over the limit"
+            continue
         procedures = [name for name in ("core", "adc", "reset") if name in acting.get(fault, ())]
         if not procedures:
             continue
@@ -716,14 +727,19 @@ def main():
     parser.add_argument("--merge-tries", type=int, default=4)
     parser.add_argument("--open-cubes", type=int, default=8)
     parser.add_argument("--deterministic-seconds", type=float, default=0)
+    parser.add_argument("--deterministic-faults", type=int, default=0, help="try at most this many faults by SAT, "
+                        "the rest count as not tried; in a quick run it replaces the time limit")
     parser.add_argument("--shift-faults", type=int, default=0, help="simulate at most this many faults over the "
                         "chain test, the rest count as not tried")
     parser.add_argument("--quick", action="store_true", help="bounded run for CI: 16 random words, 60 s of SAT and "
                         "630 faults over the chain test")
+    parser.add_argument("--check-only", action="store_true", help="read the netlist and chains, check the spare "
+                        "cells, list and collapse the faults, and stop")
     args = parser.parse_args()
     if args.quick:
         args.random_words = min(args.random_words, 16)
-        args.deterministic_seconds = args.deterministic_seconds or 60
+        if not args.deterministic_faults:
+            args.deterministic_seconds = args.deterministic_seconds or 60
         args.shift_faults = args.shift_faults or 630
     args.lib = args.lib or default_libraries()
     for path in [args.netlist, args.chains] + args.lib:
@@ -736,11 +752,14 @@ def main():
 
     try:
         design = Design(args, log)
+    except spare_module.SpareError as error:
+        for problem in error.problems:
+            print(f"ATPG FAIL: spare cell {problem}")
+        fail(str(error))
     except netlist_module.NetlistError as error:
         fail(str(error))
     single_frame_check(design)
     model = design.model
-    engine = engine_module.Engine(model, os.path.join(args.out, "lib"), args.threads)
 
     try:
         faults, clocks = fault_module.fault_list(model, design.cells, design.netlist)
@@ -750,10 +769,18 @@ def main():
     representative_of = [classes.find(index) for index in range(len(faults))]
     members = collections.Counter(representative_of)
     representatives = sorted(members)
-    engine.set_faults([faults[index].sites for index in representatives])
-    engine_index = {fault: index for index, fault in enumerate(representatives)}
     log(f"faults: {len(faults)} on {len({fault.instance for fault in faults})} cells, {len(representatives)} after "
         f"collapsing; left out: {dict(model.left_out)}")
+    if args.check_only:
+        for name, reason in design.spares.in_use.items():
+            print(f"ATPG SPARE IN USE: {name} {reason}; counted with the logic")
+        in_use = sum(1 for fault in faults if fault.instance in design.spares.in_use)
+        print(f"ATPG CHECK DONE: logic {len(representatives)} faults after collapsing, {len(faults)} in all, {in_use} "
+              f"of them on spare cells in use; spare cells {design.spares.summary()}")
+        return
+    engine = engine_module.Engine(model, os.path.join(args.out, "lib"), args.threads)
+    engine.set_faults([faults[index].sites for index in representatives])
+    engine_index = {fault: index for index, fault in enumerate(representatives)}
 
     constants = {mode: mode_constants(design, engine, mode) for mode in ("core", "adc", "reset", "shift")}
     scan_in, scan_out = scan_ports(design, constants["shift"])
@@ -903,10 +930,11 @@ def main():
                 classes_of[fault] = ("untestable", "redundant, SAT proves no capture detects it")
             elif result == "untestable" or (result is None and not capture):
                 classes_of[fault] = ("not detected", "acts only in shift, not seen by the chain test")
-            elif result in ("aborted", "x-dependent", "not tried"):
+            elif result in ("aborted", "x-dependent", "not tried", "over the limit"):
                 classes_of[fault] = ("not detected", {"aborted": "SAT aborted at its conflict limit",
                                                       "x-dependent": "the SAT test needs an X source's value",
-                                                      "not tried": "not tried in the time limit"}[result])
+                                                      "not tried": "not tried in the time limit",
+                                                      "over the limit": "not tried, over the SAT fault limit"}[result])
             else:
                 classes_of[fault] = ("not detected", "SAT test lost in compaction")
 
@@ -953,6 +981,7 @@ def chain_values(chain_map, bits):
 def write_outputs(args, design, faults, representatives, members, classes_of, first_pattern, records, cycles,
                   scan_in, scan_out, seconds, log, random_count):
     model = design.model
+    spares = design.spares
     collapsed = collections.Counter()
     full = collections.Counter()
     for fault in representatives:
@@ -980,10 +1009,24 @@ def write_outputs(args, design, faults, representatives, members, classes_of, fi
             total, detected, untestable, test, fault = coverage(counter)
             out.write(f"{label}: {total} faults, {detected} detected, {untestable} untestable, "
                       f"test coverage {test:.2f}%, fault coverage {fault:.2f}%\n")
+        out.write(f"spare cells: {spares.summary()}{', in neither coverage' if spares.instances else ''}\n")
         out.write(f"patterns: {len(records)} ({len(records) - 1} capture patterns and the chain test), "
                   f"{cycles} shift cycles each\n")
         out.write(f"left out of the fault list: {', '.join(f'{count} {name}' for name, count in sorted(model.left_out.items()))}, "
                   f"and every pad and SRAM pin\n")
+        notes = [f"Spare cells are the instances named {spare_module.NAME_TEXT}. Each must be a cell of the spare "
+                 f"kit or a tie cell and must be off the scan chains, or the run fails. Their faults are listed and "
+                 f"collapsed as the logic's are, then kept out of the table above and out of both coverages. A spare "
+                 f"cell that drives a net outside the spare cells is in use, and it is counted with the logic."]
+        if spares.logic_inputs:
+            notes.append(f"{spares.logic_inputs} input pins of spare cells read nets of the logic. Their cells drive "
+                         f"nothing outside the spare cells, so they stay spare.")
+        out.write("\n" + "\n".join(textwrap.fill(note, 118) for note in notes) + "\n")
+        if spares.in_use:
+            in_use = sum(1 for fault in faults if fault.instance in spares.in_use)
+            out.write(f"Spare cells in use, counted with the logic ({in_use} of its faults before collapsing):\n")
+            for name, reason in spares.in_use.items():
+                out.write(f"  {name}: {reason}\n")
     with open(os.path.join(args.out, "faults.txt"), "w") as out:
         out.write("# one collapsed class a line: instance, pin, stuck-at value, class, class size, first detecting "
                   "pattern or -, reason\n")
@@ -992,6 +1035,9 @@ def write_outputs(args, design, faults, representatives, members, classes_of, fi
             item = faults[fault]
             out.write(f"{item.instance} {item.pin} {item.value} {kind.replace(' ', '_')} {members[fault]} "
                       f"{first_pattern.get(fault, '-')} {reason}\n")
+        for fault, size in sorted(spares.members.items()):
+            item = spares.faults[fault]
+            out.write(f"{item.instance} {item.pin} {item.value} spare {size} - spare cell, in neither coverage\n")
 
     header = pattern_header()
     protocol = pattern_protocol(design, cycles, scan_in, scan_out)
@@ -1002,6 +1048,7 @@ def write_outputs(args, design, faults, representatives, members, classes_of, fi
             f"fault coverage {fault:.2f}%")
     for key in sorted(collapsed):
         log(f"  {key[0]}: {key[1]}: {collapsed[key]} ({full[key]} uncollapsed)")
+    log(f"  spare cells, in neither coverage: {spares.collapsed} ({spares.uncollapsed} uncollapsed)")
     log(f"ATPG DONE: {len(records)} patterns ({random_count} random kept), {cycles} shift cycles each, "
         f"{seconds:.1f} s, report {report}")
 

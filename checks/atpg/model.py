@@ -235,8 +235,9 @@ def resolve(netlist):
 
 
 # BUILD
-def build(netlist, cells, scan_cells, clock_ports):
-    """scan_cells maps a scan flop's instance name to (chain, order)."""
+def build(netlist, cells, scan_cells, clock_ports, dead_clocks=False):
+    """scan_cells maps a scan flop's instance name to (chain, order). With dead_clocks, a flop off the chains may have
+    its clock pin tied or open, and it then has no clock."""
     model = Model()
     name_of = resolve(netlist)
     for port in netlist.inputs:
@@ -315,7 +316,7 @@ def build(netlist, cells, scan_cells, clock_ports):
     missing = set(scan_cells) - {flop.instance for flop in model.flops}
     if missing:
         raise NetlistError(f"{len(missing)} chain elements are not flops of the netlist, e.g. {sorted(missing)[0]}")
-    connect_clocks(model, clock_ports)
+    connect_clocks(model, clock_ports, dead_clocks)
     for index, net in enumerate(model.driver):
         if net is None:
             model.drive(index, ("open", None))
@@ -471,12 +472,23 @@ def edge_of(tree, pin):
     raise NetlistError(f"clocked_on {tree} is not one pin")
 
 
-def connect_clocks(model, clock_ports):
+def constant_driver(model, net):
+    """True for a net that a tie cell or a constant drives, or nothing yet."""
+    driver = model.driver[net]
+    return driver is None or (driver[0] == "gate" and model.gates[driver[1]].role in ("tie", "const"))
+
+
+def connect_clocks(model, clock_ports, dead_clocks=False):
     """Gives every scan flop its capture net and puts the clock gates' enables in front of it."""
     for flop in model.flops + model.nonscan:
         cell = flop.cell
         clock_pin = variables(cell.clocked_on)[0]
         inverted_pin = edge_of(cell.clocked_on, clock_pin)
+        if dead_clocks and flop.chain is None and constant_driver(model, flop.pins[clock_pin]):
+            flop.root = flop.edge = None
+            flop.gates = []
+            flop.clock_path = []
+            continue
         root, inverted, gates, path = trace_clock(model, flop.pins[clock_pin], flop.instance)
         flop.root = root
         flop.edge = "fall" if inverted ^ inverted_pin else "rise"
