@@ -262,6 +262,38 @@ def check_memory_test(operations_path, vectors_path, failures):
               f"cycles, done seen {done.group(1)} to {done.group(2)} in the polling run")
 
 
+def check_spare_map(map_path, netlist_path, failures):
+    """Every spare instance of the netlist in the map with its cell, and every cluster with the same cells."""
+    earlier = len(failures)
+    netlist = {}
+    for cell, name in re.findall(r"^\s*(sg13g2_\w+)\s+(spare_c\d+_\w+)\s*\(", netlist_path.read_text(), re.M):
+        netlist[name] = cell
+    rows = read_table(map_path)
+    mapped = {row["instance"]: row for row in rows}
+    if not netlist:
+        failures.append(f"spare map: no spare instance in {netlist_path}")
+    for name in sorted(set(netlist) - set(mapped)):
+        failures.append(f"spare map: {name} of the netlist is missing")
+    for name in sorted(set(mapped) - set(netlist)):
+        failures.append(f"spare map: {name} is not in the netlist")
+    clusters = defaultdict(list)
+    for name, row in mapped.items():
+        if name in netlist and row["cell"] != netlist[name]:
+            failures.append(f"spare map: {name} is {row['cell']}, the netlist has {netlist[name]}")
+        if not row["ties"]:
+            failures.append(f"spare map: {name} has no tie net")
+        try:
+            float(row["x"]), float(row["y"])
+        except ValueError:
+            failures.append(f"spare map: {name} has no place")
+        clusters[row["cluster"]].append(row["cell"])
+    kinds = Counter(tuple(sorted(cells)) for cells in clusters.values())
+    if len(kinds) > 1:
+        failures.append(f"spare map: clusters differ in their cells: {len(kinds)} kinds")
+    if len(failures) == earlier:
+        print(f"ok       spare map: {len(mapped)} cells in {len(clusters)} clusters, as the netlist has them")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
@@ -278,6 +310,7 @@ def main():
     parser.add_argument("--chain-ends", type=Path, required=True)
     parser.add_argument("--mbist-operations", type=Path, required=True)
     parser.add_argument("--mbist-vectors", type=Path, required=True)
+    parser.add_argument("--spares", type=Path, required=True)
     args = parser.parse_args()
 
     failures = []
@@ -338,6 +371,12 @@ def main():
         failures.append(f"memory test: {args.mbist_operations} or {args.mbist_vectors} is missing")
     else:
         check_memory_test(args.mbist_operations, args.mbist_vectors, failures)
+
+    # SPARE CELLS
+    if not args.spares.is_file() or not args.netlist.is_file():
+        failures.append(f"spare map: {args.spares} or {args.netlist} is missing")
+    else:
+        check_spare_map(args.spares, args.netlist, failures)
 
     for failure in failures:
         print(f"FAIL     {failure}")

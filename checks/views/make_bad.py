@@ -74,6 +74,15 @@ def main():
     findings += [f"memory test: read-back {read_back['tdo']} is not a pass",
                  f"memory test: vectors of the dr at TCK {read_back['first_tck']}"]
 
+    # SPARE CELLS
+    # The first spare of the map is left out and the second given another cell.
+    comments, rows = read(args.views / f"{design}_spares.tsv")
+    lost, changed = rows[0], rows[1]
+    changed["cell"] = "sg13g2_inv_8"
+    write(args.out / f"{design}_spares.tsv", comments, rows[1:])
+    findings += [f"spare map: {lost['instance']} of the netlist is missing",
+                 f"spare map: {changed['instance']} is sg13g2_inv_8"]
+
     # KEEP-OUT
     # A Metal3 fill square inside the keep-out, and a Metal3 wire that only touches its edge from outside.
     (x1, y1, x2, y2), units = keepout_box(args.def_path)
