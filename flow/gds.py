@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -16,7 +17,12 @@ args = parser.parse_args()
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.map_file = args.map
-lefdef.lef_files = args.lef
+# The reader takes LEF paths from the DEF's folder, and a macro that it does not find becomes an empty cell at the
+# wrong offset with only a warning, so every path is made absolute and must exist.
+missing = [path for path in args.lef if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"LEF files not found: {' '.join(missing)}")
+lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 lefdef.produce_cell_outlines = False

@@ -218,28 +218,34 @@ def scan_ports(design, constant):
         if found is None:
             fail(f"no scan-in port found for the chain of {first.instance}")
         scan_in.append(found)
-        net = model.flops[flops[-1]].state
+        # The last flop's output may also feed functional logic that passes it in shift mode, so every sensitized
+        # path is followed, breadth first, to the first output port.
+        frontier = [model.flops[flops[-1]].state]
+        seen = set(frontier)
         found = None
         for _ in range(1000):
-            if net in output_of_net:
-                found = output_of_net[net]
+            if not frontier:
+                break
+            reached = [output_of_net[net] for net in frontier if net in output_of_net]
+            if reached:
+                found = reached[0]
                 break
             passing = []
-            for reader, pin in model.readers[net]:
-                gate = model.gates[reader]
-                if gate.role not in ("cell", "pad"):
-                    continue
-                values = [constant[input_net] for input_net in gate.inputs]
-                trial = list(values)
-                trial[pin] = 0
-                low = model_module.run_program(model.programs[gate.program], trial)
-                trial[pin] = 1
-                high = model_module.run_program(model.programs[gate.program], trial)
-                if low != 2 and high != 2 and low != high:
-                    passing.append(gate.output)
-            if len(passing) != 1:
-                break
-            net = passing[0]
+            for net in frontier:
+                for reader, pin in model.readers[net]:
+                    gate = model.gates[reader]
+                    if gate.role not in ("cell", "pad"):
+                        continue
+                    values = [constant[input_net] for input_net in gate.inputs]
+                    trial = list(values)
+                    trial[pin] = 0
+                    low = model_module.run_program(model.programs[gate.program], trial)
+                    trial[pin] = 1
+                    high = model_module.run_program(model.programs[gate.program], trial)
+                    if low != 2 and high != 2 and low != high and gate.output not in seen:
+                        seen.add(gate.output)
+                        passing.append(gate.output)
+            frontier = passing
         if found is None:
             fail(f"no scan-out port found for the chain ending in {model.flops[flops[-1]].instance}")
         scan_out.append(found)
