@@ -45,7 +45,12 @@ the MBIST status bits cross beside a synchronized done flag that qualifies them.
 late.
 
 The ADC clock enters on the west side but clocks capture flops beside the west, north and south pads. It is built as
-one balanced tree from its pad to the three capture strips. The core clock tree puts the SRAM clock pins on an early
+one balanced tree from its pad to the three capture strips. The ADC clock pad passes a falling edge about 1.2 ns
+later than a rising one at the slow corner (input transition 1 ns), so the falling-edge capture flops of bits 11..6
+would trail the rising-edge ones of bits 5..0 by as much, and the capture registers would spread round their mean by
+more than the 0.75 ns (3% of the period) that sign-off allows. The rising-edge capture flops therefore get buffers on
+their leaf nets until the two groups' mean arrivals lie within 0.5 ns. Their hold from the ADC pins keeps over 1 ns.
+The core clock tree puts the SRAM clock pins on an early
 branch, about 1 ns ahead of their interface registers at the slow corner, with the slew at those pins bounded (see
 Memories).
 
@@ -528,6 +533,12 @@ Floorplan
 - The keep-out of 300 x 300 um at the core's southwest corner holds the foundry's process monitor, which is added at
   mask assembly. It has placement and routing blockages on every layer, and no power strap or fill. The PMT1 pads sit
   on the west side above it and the PMT3 pads on the south side east of it.
+- The placement blockage reaches 2.40 um (five sites) beyond the keep-out's north and east edges, and the rows stop
+  there. The monitor's NWell may lie on another net, and the kit's rule NW.b1 asks 1.8 um of PWell between NWell
+  regions of different nets. The cells' NWell reaches 0.24 um beyond their outline, so cells must stay 2.04 um away,
+  and five sites are the next step on the site grid. On the north side the first row above the halo starts exactly
+  2.40 um above the keep-out (80 rows). No drawn layer of the block enters the keep-out, and every NWell stands at
+  least 1.8 um from its edge.
 - The SRAM farm fills the east part of the core in three columns, one per PMT, each of three macros (segments 0, 1
   and 2). The macros are turned a quarter turn clockwise (R270, DEF orientation E), so that their pin edges face
   west. Each column has a logic channel of at least 60 um on its pin side for the read registers and the
@@ -538,6 +549,27 @@ Floorplan
   window registers, so that the fan-out wires of the 48 window registers stay short. Merge and thresholds sit between
   the capture strips and that block.
 - The ADC clock pad is in the middle of the west side and the core clock pad in the middle of the north side.
+
+Spare cells for metal-only changes stand in 57 clusters. A square grid of 8 x 8 points, 208.4 um apart, covers the
+core. A point in the keep-out or an SRAM halo is moved to the nearest free place, and one that then lies within half
+a pitch of another is dropped. The SRAM stack itself holds no grid point and no cluster sits in a pin channel, so
+each of the six row gaps between SRAMs gets a cluster in its middle and each of the three pin channels one beyond
+either end. Each cluster holds two rows of cells:
+
+- ``sg13g2_inv_2``, ``sg13g2_inv_4``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_a21oi_2``,
+  ``sg13g2_mux2_2``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``;
+- one ``sg13g2_dfrbp_1`` and one scan flop ``sg13g2_sdfrbp_1``;
+- two ``sg13g2_tielo`` and two ``sg13g2_tiehi`` cells, each driving at most eight inputs, the kit's fanout limit.
+
+Every input is tied: flop clocks, data, scan data and scan enable low and resets high, logic inputs low or high.
+Outputs stay open. The clusters are named ``spare_cNN_*`` and are placed and fixed in the floorplan, before global
+placement. They are kept out of the scan chains. The floorplan places no cluster in the keep-out, an SRAM halo or a
+pin channel. With the gates sized for the core clock's usual loads, a cluster is 36.96 x 7.56 um and 15 cells,
+so the 57 clusters add 855 cells and 15,099 um2, about 1.8% of the placed cells.
+
+Every cell outside the pin channels has a cluster centre within 150 um. A cell halfway along a pin channel between
+two SRAM columns can be up to 270 um from one, since neither the channel nor the SRAMs beside it take a cluster; the
+row gaps and channel ends are the nearest places. The floorplan check holds the final layout to both figures.
 
 The power grid has Metal1 rails, sparse Metal5 straps (Metal5 also carries signals), TopMetal1 and TopMetal2 straps and
 a core ring on both top metals. Every core VDD and VSS pad joins the ring side of its net by a TopMetal2 strap of its
@@ -608,8 +640,9 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area of the synthesized netlist with scan flops, plus the macro area, over the core
-area less the keep-out. It counts no clock tree, repair, tap or fill cell, and no pad. The floorplan starts at 53%, and
-``checks/floorplan_check.py`` holds the placed design to 53% within one point.
+area less the keep-out. It counts no clock tree, repair, tap or fill cell, no spare cell and no pad. The floorplan
+starts at 53%, and ``checks/floorplan_check.py`` holds the placed design to 53% within one point. The spare cells
+add about 0.56 points on top.
 
 Budgets
 ~~~~~~~

@@ -148,6 +148,46 @@ detailed_placement
 set_dont_touch [lmap inst [insts_matching u_core_clock_delay_*] {$inst getName}]
 estimate_parasitics -placement
 
+# ADC CAPTURE BALANCE
+# The ADC clock pad passes a falling edge about 1.2 ns later than a rising one at the slow corner, so the capture flops
+# of bits 11..6, on the falling edge, trail those of bits 5..0 by about as much, and the capture registers spread
+# round their mean by more than half of it. The rising-edge capture flops get one buffer at a time on their leaf
+# nets until the two groups' mean arrivals lie within 0.5 ns. Their hold from the ADC pins has over 1 ns in hand.
+# The arrival property takes the latest over both modes, and the shift mode's slower clock has the later falling edge.
+set adc_half_period 0.0
+foreach mode {shift flow} {
+  set_mode $mode
+  set adc_half_period [expr {max($adc_half_period, [get_property [get_clocks adc_clk] period] / 2.0)}]
+}
+set rise_capture [get_pins u_core.u_capture_pmt*.sample_*/CLK]
+set fall_capture [get_pins u_core.u_capture_pmt*.upper_*/CLK]
+proc capture_gap {} {
+  return [expr {[mean_arrival $::fall_capture] - $::adc_half_period - [mean_arrival $::rise_capture]}]
+}
+set capture_gap_before [capture_gap]
+set capture_stages 0
+while {[capture_gap] > 0.5} {
+  if {[incr capture_stages] > 8} {
+    error "the ADC capture groups stay [capture_gap] ns apart after 8 stages"
+  }
+  set leaves {}
+  foreach pin $rise_capture {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  set leaf 0
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name u_adc_capture_delay_${capture_stages}_$leaf \
+      -net_name adc_capture_delay_${capture_stages}_$leaf
+    incr leaf
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+set_dont_touch [lmap inst [insts_matching u_adc_capture_delay_*] {$inst getName}]
+estimate_parasitics -placement
+puts [format "ADC capture groups %.3f ns apart before, %.3f ns after %d buffer stages (slow)" \
+  $capture_gap_before [capture_gap] $capture_stages]
+
 set sram_slew [tcl::mathfunc::max {*}[lmap pin [get_pins *.u_sram.u_macro/A*CLK] {get_property $pin slew_max_rise}]]
 lassign [sram_lead] lead sram_latency read_latency
 puts [format "SRAM clock at %.3f ns, read registers at %.3f ns: lead %.3f ns with %d delay stages, SRAM clock slew at most %.3f ns (slow)" \
