@@ -17,12 +17,15 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "build/layout/bondpad/trg_bondpad.lef"]
 
 # BOND PAD
-# The project's own, drawn by flow/bondpad.py: TopMetal2 and the passivation opening, with no device.
+# The project's own, drawn by flow/bondpad.py: TopMetal2 and the passivation opening, with no device. Its timing
+# views have the pad pin and no arc, and its model the port.
 [[macro]]
 name = "trg_bondpad"
 lef = "build/layout/bondpad/trg_bondpad.lef"
 gds = "build/layout/bondpad/trg_bondpad.gds"
 netlist = "build/layout/bondpad/trg_bondpad.cdl"
+lib = { slow = "build/layout/bondpad/trg_bondpad_slow.lib", typical = "build/layout/bondpad/trg_bondpad_typ.lib", fast = "build/layout/bondpad/trg_bondpad_fast.lib" }
+model = ["build/layout/bondpad/trg_bondpad.v"]
 
 # CORNERS
 # The pads' Liberty comes beside the kit's cells at each corner.
