@@ -45,8 +45,13 @@ driven or tied on the board. Outputs use ``sg13g2_IOPadOut30mA``. There are no b
 
 The pin list of the hand-off gives each pad's side, its order along the side, the pad instance and cell, the port or
 supply net and the centre of its bond pad. Coordinates are in um from the die's lower-left corner. The order counts
-from the lower-left end of each side, upwards on the west and east and eastwards on the north and south. The bond
-pads are 70 x 70 um on TopMetal2, with their centres 105 um from the die edge and 87 to 104 um apart along a side.
+from the lower-left end of each side, upwards on the west and east and eastwards on the north and south.
+
+The bond pads are our own cell (``trg_bondpad``, drawn by ``flow/bondpad.py`` from the kit's pad rules): 70 x 77 um
+of TopMetal2 with no metal or via below it, and a passivation opening of 65.7 x 65.7 um in its outer 70 x 70 um.
+The inner 7 um of TopMetal2 joins the pad cell's pin and is the metal exit that the kit's rule Pad.fR asks for. The
+pin list gives the centre of each opening, 98 um from the die edge. Openings are 88 to 103 um apart along a side,
+15.15 um from the Activ of the I/O cells (11.2 um recommended, Pad.d1R) and 28.75 um from the seal ring.
 
 Supplies and ring
 -----------------
@@ -156,10 +161,40 @@ added at mask assembly. Its lower-left corner is the core's.
      - 665.28
      - 666.66
 
-The final DEF holds it as a hard placement blockage and as routing blockages on Metal1 to TopMetal2. No cell, device
-(Activ, GatPoly), contact, signal or supply wire, via or fill of any layer may enter it. The view check searches the
-hand-off GDS for those layers inside the area and found none. The PMT1 pads sit on the west side above it and the
-PMT3 pads on the south side east of it.
+The final DEF holds it as routing blockages on Metal1 to TopMetal2, and as a hard placement blockage that reaches
+2.40 um further north and east, so that the monitor's NWell, which may be on another net, keeps the kit's 1.8 um
+(NW.b1) from every NWell of the block. No drawn layer of the block enters the keep-out, NWell and implants included,
+and no NWell comes nearer than 1.8 um to its edge. The view check searches the hand-off GDS on every layer, with
+text, pin and marker purposes that make no mask exempt and listed, and fails on either. The nearest NWell stands
+2.16 um east of it. The PMT1 pads sit on the west side above it and the PMT3 pads on the south side east of it.
+
+Spare cells
+-----------
+
+The core holds 57 clusters of spare cells for metal-only changes, 855 cells in all. ``trg_chip_spares.tsv`` lists
+each cell with its place, orientation, cluster and the tie net on each input pin. Every cluster has the same cells:
+``sg13g2_inv_2``, ``sg13g2_inv_4``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_a21oi_2``,
+``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, ``sg13g2_dfrbp_1`` and the scan flop ``sg13g2_sdfrbp_1``, and
+two ``sg13g2_tielo`` and two ``sg13g2_tiehi`` cells that drive the inputs (nets ``spare_cNN_lo_0``, ``lo_1``,
+``hi_0``, ``hi_1``). Flop clocks, data, scan data and scan enable are tied low and resets high. Outputs are open.
+
+Every cell outside the SRAM pin channels has a cluster centre within 150 um, and every cell in a channel one within
+270 um (floorplan check on the final DEF). The spare cells are fixed and marked do-not-touch from the floorplan on, so
+repair, the clock trees, routing, the ECO round and fill leave them where they are. They are on no scan chain, and
+the stuck-at report counts their faults as a class of its own, outside both coverage figures.
+
+A metal-only change uses them as follows.
+
+- Pick cells of the nearest cluster from the map. Its flops have reset pins, and a change that needs a flop
+  without reset leaves ``RESET_B`` on its tie-high net.
+- Cut each used input from its tie net and wire it to the new signal. Metal1 to Metal5 and their vias may change;
+  Activ, GatPoly, Cont and the implants may not. Unused inputs stay tied.
+- A spare flop's clock comes from the nearest leaf of the core clock tree. Its clock pin is tied low, so it loads no
+  tree today; a new load on a leaf moves that leaf's arrival, so the change must be timed with the new parasitics at
+  both corners and in every mode.
+- A spare scan flop joins no chain, and its ``SCE`` and ``SCD`` stay tied low unless the change also rewires a chain,
+  in which case the chain map and patterns must be made again.
+- The changed layout is checked as a new release: the whole sign-off, the views and the own scripts.
 
 Clocks
 ------
@@ -318,6 +353,12 @@ report of fault classes and coverage in ``trg_chip_scan_report.txt``. ``make vie
 own generator (``checks/atpg/generate.py``), and ``make signoff`` replays every pattern in the simulator on the final
 netlist through all four chains, with no mismatch allowed. The coverage and pattern count of the release are in the
 README.
+
+The spare cells are a fault class of their own in the report, outside both coverage figures, since their inputs are
+tied and their outputs open: 3,078 collapsed faults (3,306 in all) on 855 instances in release 1.1. The generator
+finds them by name (``spare_cNN_*``) and stops if one is not a cell of the spare clusters or lies on a chain. A spare
+cell that a metal change has wired into the logic drives a net outside the spare cells; the report lists it as in
+use and counts its faults with the logic.
 
 The pattern file is plain text from which a tester program can be generated. It holds the scan protocol once and then
 every pattern with the bits to shift in and the bits to expect at the scan-outs. Lines that start with ``#`` are comments, and the file ends
@@ -494,6 +535,9 @@ Hand-off views
    * - ``trg_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the functional mode at each corner
      - ``CORNER=... $(PNR_RUN) flow/views.tcl``, one session a corner
+   * - ``trg_chip_spares.tsv``
+     - every spare cell with cell, lower-left corner, orientation, cluster and tie nets
+     - ``python3 flow/spare_map.py``, from the final DEF
    * - ``trg_chip_mbist_operations.tsv``, ``trg_chip_mbist_vectors.tsv``
      - the memory-test sequence by operation and by TCK
      - ``python3 checks/mbist_sim/run.py NETLIST --wait 50000 --sequence PREFIX``
@@ -528,10 +572,8 @@ Known limitations
   ``test_mode`` and ``scan_enable`` have no arc, since the functional mode holds them at 0.
 - The 54 port nets join each pad cell to its bond pad by overlap and have no wire, so the SPEFs carry no parasitics
   for them, as in sign-off's. Resistance is the same at every corner.
-- The LEF gives each signal pin on Metal5 over its bond pad, the layer that the router's port pins use, while the bond
-  pad itself is on TopMetal2. Supply pins are the bond pads on TopMetal2.
-- NWell (up to 0.24 um) and pSD (up to 0.07 um) of the cells along the keep-out's east edge reach into it, which the
-  view check reports without judging. No foundry rule for the process monitor's surroundings was read.
+- The LEF gives each signal pin on Metal5 over its pad cell's pad pin, the layer that the router's port pins use,
+  while the bond pad itself is on TopMetal2. Supply pins are the bond pads on TopMetal2.
 - The stuck-at patterns leave 4,040 collapsed faults that act only during shift (mostly scan-enable pins of flops
   whose functional input equals their scan predecessor) and 325 whose test would need an SRAM output's value
   undetected. 12,872 detected faults are counted from the chain test's structure and were checked by a sample of

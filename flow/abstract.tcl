@@ -50,6 +50,16 @@ foreach bond_pad $bond_pads {
   set edges [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
     south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
   set side [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+
+  # The opening, where the wire is bonded, fills the square at the bond pad's outer end, beyond its TopMetal2 exit.
+  set box [$bond_pad getBBox]
+  set exit_length [expr {abs([$box dx] - [$box dy]) / 2}]
+  switch $side {
+    west {set x [expr {$x - $exit_length}]}
+    east {set x [expr {$x + $exit_length}]}
+    south {set y [expr {$y - $exit_length}]}
+    north {set y [expr {$y + $exit_length}]}
+  }
   set along [expr {$side in {west east} ? $y : $x}]
 
   set pad ""
