@@ -81,35 +81,5 @@ END LIBRARY
 """
 (out / f"{NAME}.lef").write_text(lef)
 
-# SPICE, LIBERTY AND MODEL
-# Metal alone, so the subcircuit has its one pin and no device, the timing views a pin without arcs at each corner
-# and the model a port.
-(out / f"{NAME}.cdl").write_text(f".SUBCKT {NAME} pad\n.ENDS {NAME}\n")
-CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
-for corner, (volts, degrees) in CORNERS.items():
-    (out / f"{NAME}_{corner}.lib").write_text(f"""library ({NAME}_{corner}) {{
-  delay_model : table_lookup;
-  time_unit : "1ns";
-  voltage_unit : "1V";
-  current_unit : "1mA";
-  pulling_resistance_unit : "1kohm";
-  leakage_power_unit : "1nW";
-  capacitive_load_unit (1, pf);
-  nom_process : 1;
-  nom_voltage : {volts};
-  nom_temperature : {degrees};
-  cell ({NAME}) {{
-    area : {WIDTH * HEIGHT:.3f};
-    dont_use : true;
-    pad_cell : true;
-    pin (pad) {{
-      direction : inout;
-      is_pad : true;
-      capacitance : 0;
-    }}
-  }}
-}}
-""")
-(out / f"{NAME}.v").write_text(f"module {NAME} (pad);\n  inout pad;\nendmodule\n")
-print(f"{out / NAME}.gds, .lef, .cdl, .v and Liberty: {WIDTH:g} x {HEIGHT:g} um, opening {WIDTH - 2 * ENCLOSURE:g} x "
+print(f"{out / NAME}.gds and .lef: {WIDTH:g} x {HEIGHT:g} um, opening {WIDTH - 2 * ENCLOSURE:g} x "
       f"{PAD - 2 * ENCLOSURE:g} um, TopMetal2 exit {EXIT:g} um")

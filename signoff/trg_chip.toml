@@ -16,16 +16,10 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
        "build/layout/bondpad/trg_bondpad.lef"]
 
-# BOND PAD
-# The project's own, drawn by flow/bondpad.py: TopMetal2 and the passivation opening, with no device. Its timing
-# views have the pad pin and no arc, and its model the port.
-[[macro]]
-name = "trg_bondpad"
-lef = "build/layout/bondpad/trg_bondpad.lef"
-gds = "build/layout/bondpad/trg_bondpad.gds"
-netlist = "build/layout/bondpad/trg_bondpad.cdl"
-lib = { slow = "build/layout/bondpad/trg_bondpad_slow.lib", typical = "build/layout/bondpad/trg_bondpad_typ.lib", fast = "build/layout/bondpad/trg_bondpad_fast.lib" }
-model = ["build/layout/bondpad/trg_bondpad.v"]
+# The bond pad is the project's own (flow/bondpad.py), but no [[macro]]: it is metal alone, so lvs compares its pin
+# as a black box with no transistors and drc checks inside it. Listed as a macro it would need a Liberty view and a
+# model, and equiv would then find its 72 instances only in the final netlist.
+
 
 # CORNERS
 # The pads' Liberty comes beside the kit's cells at each corner.
