@@ -24,7 +24,10 @@ DEPS_VARIABLES := PDK_ROOT
 KIT_MODELS := $(addprefix $(KIT)/,sg13g2_io/verilog/sg13g2_io.v sg13g2_stdcell/verilog/sg13g2_udp.v \
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/$(SRAM).v \
 	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-DEPS_FILES := $(TECH_LEF) $(CELL_LEFS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYP) $(KIT_MODELS) $(GDS_CELLS) \
+
+# The bond pad's GDS among the merge's cells is built by the flow, so it is left out.
+DEPS_FILES := $(TECH_LEF) $(CELL_LEFS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYP) $(KIT_MODELS) \
+	$(filter-out $(BONDPAD_GDS),$(GDS_CELLS)) \
 	$(PLATFORM)/sg13g2.map $(RCX_RULES) $(KIT_SCRIPTS)/sealring.py \
 	$(KIT_SCRIPTS)/filler.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
