@@ -106,9 +106,11 @@ flow-check-bad:
 	@mkdir -p $(BUILD)
 	$(PYTHON) checks/flow_log_check.py tests/cases/flow_log_good
 	! $(PYTHON) checks/flow_log_check.py tests/cases/flow_log_bad > $(BUILD)/flow_check_bad.txt
-	for finding in "constraint matches nothing" "placement:" "supply:" "unconstrained endpoint" "set_input_delay: tdi"; do \
+	for finding in "constraint matches nothing" "placement:" "supply:" "unconstrained endpoint" "set_input_delay: tdi" \
+			"unclocked register/latch pins: u_core.u_spi"; do \
 		grep -q "$$finding" $(BUILD)/flow_check_bad.txt || { echo "bad case not reported: $$finding"; exit 1; }; \
 	done
+	! grep -q "spare_c03_dfrbp_1" $(BUILD)/flow_check_bad.txt
 
 # CONTINUOUS INTEGRATION
 check:

@@ -18,6 +18,9 @@ SUPPLY = re.compile(r"\[(?:ERROR|WARNING) PSM-\d+\].*(unconnected|not connected)
                     re.IGNORECASE)
 ERROR = re.compile(r"^\[ERROR [A-Z]+-\d+\]|^Error:")
 
+# The spare flops' clocks are tied low, so check_setup lists them as unclocked
+SPARE_CLOCK = re.compile(r"^spare_c\d+_s?dfrbp_\d+/CLK$")
+
 
 def check_setup_findings(lines):
     """(heading, name) for each object that check_setup lists."""
@@ -45,6 +48,7 @@ def main():
     files = sorted(arguments.folder.glob("logs/*.log")) + sorted(arguments.folder.glob("reports/*.rpt"))
     setup_report = arguments.folder / arguments.check_setup
     failures = []
+    spare_clocks = 0
     if not files:
         failures.append(f"{arguments.folder}: no logs or reports")
     if not setup_report.is_file():
@@ -63,11 +67,15 @@ def main():
             elif ERROR.search(line):
                 failures.append(f"{where}: {line.strip()}")
         for heading, name in check_setup_findings(lines):
+            if heading.startswith("unclocked") and SPARE_CLOCK.match(name):
+                spare_clocks += 1
+                continue
             failures.append(f"{path}: check_setup: {heading}: {name}")
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"flow check: {len(files)} files read, {len(failures)} findings")
+    print(f"flow check: {len(files)} files read, {len(failures)} findings, {spare_clocks} tied spare flop clocks "
+          f"left out")
     return 1 if failures else 0
 
 
