@@ -5,7 +5,8 @@ Before design work the plan went through a design review against the requirement
 through it step by step, covering area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans and the design's own hazards. Every fault below was shown by its failing case, and
 the specification now carries the fix. A second round on the corrected plan found R12 to R15, and a review of the
-first signed-off layout, its scripts and its run records found R16 to R20.
+first signed-off layout, its scripts and its run records found R16 to R20. A mask-assembly and hand-off review of
+release 1.0 found R21 to R24.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
 Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
@@ -173,3 +174,31 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - minor
      - The limits carry the frozen die area as a goal.
      - sign-off ``goals`` (``die_area_um2`` at most 5,750,404 um2)
+   * - R21
+     - The layout had no spare cells, so a logic fix found after masks would need every layer again.
+     - serious
+     - 57 clusters of spare gates and flops (855 cells) on a 208.4 um grid, in the SRAM row gaps and at the ends of
+       the pin channels, placed and fixed in the floorplan with inputs tied and outputs open, off the scan chains.
+     - floorplan check at the final stage (spares counted against the floorplan, ties, reach, share), its bad case
+       with one spare lost and one moved (``make floorplan-check-final-bad``), the spare fault class of the stuck-at
+       report and ``make atpg-spare-bad``, the spare map of ``make views`` and its bad case
+   * - R22
+     - NWell (0.24 um) and pSD (0.07 um) of the cells abutting the keep-out reached into it. The monitor's NWell may
+       be on another net, and NW.b1 asks 1.8 um between NWell regions of different nets.
+     - serious
+     - A placement halo of 2.40 um on the keep-out's north and east sides, with the rows cut there.
+     - the keep-out search of ``make views`` (every drawn layer, NWell at 1.8 um), its bad case with kit fillers
+       placed as in 1.0, and ``make keepout-check-reference`` on the 1.0 GDS; the floorplan check (no cell within
+       2.40 um)
+   * - R23
+     - The platform's bond pad abutting the I/O cells put their Activ 8.1 um from the passivation opening (Pad.d1R,
+       11.2 um recommended) and TopVia2 under the opening (Pad.kR), and gave sign-off 831 noted Pad.fR markers.
+     - minor
+     - An own bond pad of TopMetal2 with the opening 7 um further out, and no metal below TopMetal2.
+     - sign-off ``drc`` and ``lvs``, and the kit's extra deck on the closing GDS (runs/)
+   * - R24
+     - ``make signoff`` imported python-sat and compiled C++, which only the CI script installed.
+     - minor
+     - ``make deps`` installs the packages for CI and for a new machine alike, and ``make deps-check`` lists every
+       program, module, variable and kit file that the flow needs.
+     - ``make deps-check`` and its bad cases (CI), a fresh clone tried with an empty HOME (runs/)

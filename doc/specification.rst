@@ -594,6 +594,12 @@ the die edge for the bond pads and the seal ring. The east side holds the most p
 
 ``D_pad = 20 x 80 + 2 x 180 + 2 x 140 = 2,240 um``
 
+The bond pads are our own cell, 70 x 77 um of TopMetal2 from 63 to 140 um off the die edge. Their passivation opening
+(65.7 um square, 2.15 um inside the metal) fills the outer 70 um, and the inner 7 um of metal is the exit that the
+kit's rule Pad.fR asks for. So the opening stands 6 + 9.15 = 15.15 um from the I/O cells' Activ, which begins 6 um
+inside them (Pad.d1R recommends 11.2 um), and 63 - 36.4 + 2.15 = 28.75 um from the seal ring, whose inner edge lies
+36.4 um from the die edge. The pad has no TopVia2 under its opening (Pad.kR).
+
 The core-limited side follows from the starting utilization of 53%, with the keep-out taken out of the core area.
 
 ``C = sqrt((A_cells + A_macros) / 0.53 + 300 x 300)``, with ``A_macros = 717,479 um2``
