@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 NETS = ("VDD", "VSS")
-BOND_SIZE = 70.0
 
 
 def fail(message):
@@ -14,12 +13,21 @@ def fail(message):
     sys.exit(1)
 
 
-def read_def(path):
+def bond_size(lef_path):
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", Path(lef_path).read_text(), re.M)
+    if not size:
+        fail(f"no SIZE in {lef_path}")
+    return float(size.group(1)), float(size.group(2))
+
+
+def read_def(path, size):
     text = Path(path).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     bonds = {}
-    for name, x, y in re.findall(r"^\s*- (IO_BOND_u_pad_\S+) \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M):
-        bonds[name[len("IO_BOND_"):]] = (int(x) / scale + BOND_SIZE / 2, int(y) / scale + BOND_SIZE / 2)
+    for name, x, y, orient in re.findall(r"^\s*- (IO_BOND_u_pad_\S+) \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)",
+                                         text, re.M):
+        width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+        bonds[name[len("IO_BOND_"):]] = (int(x) / scale + width / 2, int(y) / scale + height / 2)
     pins = re.search(r"^PINS\b.*?;(.*?)^END PINS", text, re.S | re.M)
     if not pins:
         fail(f"{path} has no PINS section")
@@ -82,11 +90,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--ir", required=True, help="the drop run's folder with NET.current.csv and NET.log")
+    parser.add_argument("--bond-lef", required=True, help="the bond pad's LEF, for its size")
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--label", default="")
     options = parser.parse_args()
 
-    sources = read_def(options.def_path)
+    sources = read_def(options.def_path, bond_size(options.bond_lef))
     print(f"pad currents{' of ' + options.label if options.label else ''}: {options.ir}")
     print("net\tpad\tcurrent_ma\tshare_pct")
     for net in NETS:

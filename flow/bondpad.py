@@ -10,14 +10,18 @@ args = parser.parse_args()
 NAME = "trg_bondpad"
 
 # SIZES
-# The cell is drawn as placed on the south side: y = 0 faces the die edge, y = HEIGHT abuts the I/O cell.
+# The cell is drawn as placed on the south side: y = 0 faces the die edge, and its last OVERLAP lies on the I/O
+# cell's pad pin.
 WIDTH = 70.0  # over the I/O cell's 70 um pad pin
 PAD = 70.0  # dfpad, the bonded part
 ENCLOSURE = 2.15  # TopMetal2 around the opening, Pas.c 2.10
 # The I/O cells' pad pin is only 3 um deep on every metal, so the cell brings the whole TopMetal2 exit of Pad.fR
 # itself. The exit also sets the opening 9.15 um back from the I/O cell, whose Activ starts 6 um inside it.
 EXIT = 7.0
-HEIGHT = PAD + EXIT
+# The TopMetal2 overlaps the pad pin over its whole depth rather than abutting it, since the drop analysis does not
+# join shapes that only touch on the die's south and west sides.
+OVERLAP = 3.0
+HEIGHT = PAD + EXIT + OVERLAP
 
 # LAYERS
 TOPMETAL2 = (134, 0)
@@ -82,4 +86,4 @@ END LIBRARY
 (out / f"{NAME}.lef").write_text(lef)
 
 print(f"{out / NAME}.gds and .lef: {WIDTH:g} x {HEIGHT:g} um, opening {WIDTH - 2 * ENCLOSURE:g} x "
-      f"{PAD - 2 * ENCLOSURE:g} um, TopMetal2 exit {EXIT:g} um")
+      f"{PAD - 2 * ENCLOSURE:g} um, TopMetal2 exit {EXIT:g} um, {OVERLAP:g} um on the pad pin")

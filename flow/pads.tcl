@@ -51,10 +51,11 @@ global_connect
 connect_by_abutment
 
 # BOND PADS
-# The bond pad (flow/bondpad.py) is longer than the platform's, so the offset follows its height to keep its inner
-# edge on the pad cell's outer edge.
+# The bond pad (flow/bondpad.py) is longer than the platform's, so the offset follows its height. Its inner end lies
+# over the 3 um depth of the pad cell's pad pin.
 set bond_master [$db findMaster trg_bondpad]
-set bond_offset [list 5.0 [expr {-[$block dbuToMicrons [$bond_master getHeight]]}]]
+set pad_pin_depth 3.0
+set bond_offset [list 5.0 [expr {$pad_pin_depth - [$block dbuToMicrons [$bond_master getHeight]]}]]
 place_bondpad -bond trg_bondpad -offset $bond_offset [lmap inst [insts_matching u_pad_*] {$inst getName}]
 
 # PORTS
