@@ -47,10 +47,10 @@ The pin list of the hand-off gives each pad's side, its order along the side, th
 supply net and the centre of its bond pad. Coordinates are in um from the die's lower-left corner. The order counts
 from the lower-left end of each side, upwards on the west and east and eastwards on the north and south.
 
-The bond pads are our own cell (``trg_bondpad``, drawn by ``flow/bondpad.py`` from the kit's pad rules): 70 x 77 um
+The bond pads are our own cell (``trg_bondpad``, drawn by ``flow/bondpad.py`` from the kit's pad rules): 70 x 80 um
 of TopMetal2 with no metal or via below it, and a passivation opening of 65.7 x 65.7 um in its outer 70 x 70 um.
-The inner 7 um of TopMetal2 joins the pad cell's pin and is the metal exit that the kit's rule Pad.fR asks for. The
-pin list gives the centre of each opening, 98 um from the die edge. Openings are 88 to 103 um apart along a side,
+Its inner 3 um lie on the pad cell's pad pin, and the 7 um between that and the opening's area are the metal exit
+that the kit's rule Pad.fR asks for. The pin list gives the centre of each opening, 98 um from the die edge. Openings are 88 to 103 um apart along a side,
 15.15 um from the Activ of the I/O cells (11.2 um recommended, Pad.d1R) and 28.75 um from the seal ring.
 
 Supplies and ring

@@ -68,7 +68,7 @@ Bond pad
 
 ``flow/bondpad.py`` draws the bond pad from the kit's pad rules: 70 x 77 um of TopMetal2, a 65.7 um square opening
 with 2.15 um of TopMetal2 round it (2.1 um asked), fill exclusion over it on the lower layers, and nothing below
-TopMetal2. Its inner 7 um is the joint to the pad cell's pin and the metal exit of Pad.fR. On a test die of 16 pads
+TopMetal2. Its inner 7 um were the joint to the pad cell's pin and the metal exit of Pad.fR. On a test die of 16 pads
 with the chip's tightest pitch, run through the same merge, seal ring and fill, the kit's main deck gave no Pad marker
 with this pad against 240 Pad.fR markers with the platform's, and the extra deck none against 4 Pad.d1R and 576
 Pad.kR. The opening stands 15.15 um from the I/O cells' Activ and 28.75 um from the seal ring.
@@ -85,6 +85,11 @@ Sign-off's lvs caught it::
     fail gds/cells: 74 cells differ between the GDS and the database: IO_BOND_u_pad_e_interrupt (trg_bondpad) is not
     at (2296.50, 1067.00) in the GDS, ...
 
+The 831 markers that sign-off noted in release 1.0 and did not count were Pad.fR on Metal2 to TopMetal2 (Metal2
+444, Metal3 to TopMetal1 72 each, TopMetal2 99): the rule asks every metal that leaves a pad's dfpad area for 7 um of
+exit, the platform's bond pad carries Metal2 to TopMetal2 over its whole dfpad, and the I/O cell's pad pin beside it
+is only 3 um deep on each metal. The new pad has no metal below TopMetal2 and brings its own 7 um of TopMetal2.
+
 The merge now takes absolute LEF paths and stops on a missing one. With the GDS merged again, sign-off's drc passed
 with the bond pad checked inside (it is no longer among the black boxes) and without the note of 831 uncounted Pad.fR
 markers that every earlier run carried, and lvs passed 24 of 24 items.
@@ -97,6 +102,24 @@ synthesized netlist::
 
 Without the ``[[macro]]`` entry, with the LEF among the platform LEFs as the platform's bond pad was, macros and equiv
 pass.
+
+The first release run of 1.1 (``make signoff`` in a fresh clone of ``a074f56``) gave SIGNOFF PASS, and then its last
+step, each supply pad's share of the current in sign-off's drop run, failed::
+
+    VDD     u_pad_e_vdd_0   10.080  42.7
+    VDD     u_pad_n_vdd_0   13.540  57.3
+    VDD     u_pad_s_vdd_0   0.000   0.0
+    VDD     u_pad_s_vdd_1   0.000   0.0
+    VDD     u_pad_w_vdd_0   0.000   0.0
+    FAIL pad currents: VDD: the pads carry 23.62 mA, not the 36.67 mA that the cells draw
+
+In the drop run's current file, every bond pad on the east and north sides is joined to its pad cell's pin by a
+segment from the pin's node, 1.5 um inside the pad cell, to the bond pad, and carries the pad's current. On the south
+and west sides the bond pad's nodes end at its own edge and no segment reaches the pin, so those pads fed nothing.
+The layout was joined there (the bond pad's TopMetal2 abuts the pin's, and lvs passed), but the drop analysis joins
+shapes that only touch on one side and not on the other. The bond pad now lies over the pin's whole 3 um depth
+(70 x 80 um, placed 3 um further in), which every extraction reads as one shape. Where the other 13 mA of that run
+entered the grid was not traced.
 
 ADC capture clock
 -----------------
