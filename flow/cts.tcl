@@ -153,6 +153,7 @@ estimate_parasitics -placement
 # of bits 11..6, on the falling edge, trail those of bits 5..0 by about as much, and the capture registers spread
 # round their mean by more than half of it. The rising-edge capture flops get one buffer at a time on their leaf
 # nets until the two groups' mean arrivals lie within 0.5 ns. Their hold from the ADC pins has over 1 ns in hand.
+# The buffers are of size 4: with size 2 the last one gave its flops 170 ps of clock slew at the typical corner.
 # The arrival property takes the latest over both modes, and the shift mode's slower clock has the later falling edge.
 set adc_half_period 0.0
 foreach mode {shift flow} {
@@ -176,7 +177,7 @@ while {[capture_gap] > 0.5} {
   }
   set leaf 0
   dict for {net pins} $leaves {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name u_adc_capture_delay_${capture_stages}_$leaf \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name u_adc_capture_delay_${capture_stages}_$leaf \
       -net_name adc_capture_delay_${capture_stages}_$leaf
     incr leaf
   }
