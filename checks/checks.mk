@@ -64,7 +64,8 @@ own-checks: scan-shift reset-xcheck mbist-sim macro-grid
 # Each supply pad's share of its rail's current, from the sign-off drop run's current files. The sum over the pads
 # must equal the current that the cells draw at the supply voltage, so a wrong supply must fail.
 SIGNOFF_IR := $(BUILD)/signoff/$(DESIGN)/ir
-PAD_CURRENTS = $(PYTHON) checks/pad_currents.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --bond-lef $(BONDPAD_LEF)
+PAD_CURRENTS = $(PYTHON) checks/pad_currents.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --bond-lef $(BONDPAD_LEF) \
+	--pad-lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 
 pad-currents:
 	@mkdir -p $(CHECKS)

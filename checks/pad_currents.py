@@ -20,7 +20,13 @@ def bond_size(lef_path):
     return float(size.group(1)), float(size.group(2))
 
 
-def read_def(path, size):
+def lef_sizes(lef_path):
+    text = Path(lef_path).read_text()
+    return {name: (float(width), float(height)) for name, width, height in
+            re.findall(r"^MACRO (\S+).*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M | re.S)}
+
+
+def read_def(path, size, pad_sizes):
     text = Path(path).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     bonds = {}
@@ -28,6 +34,13 @@ def read_def(path, size):
                                          text, re.M):
         width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
         bonds[name[len("IO_BOND_"):]] = (int(x) / scale + width / 2, int(y) / scale + height / 2)
+    cells = {}
+    for name, master, x, y, orient in re.findall(r"^\s*- (u_pad_\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) "
+                                                 r"(\S+)", text, re.M):
+        if master not in pad_sizes:
+            fail(f"no LEF size of {master}")
+        width, height = pad_sizes[master] if orient in ("N", "S", "FN", "FS") else pad_sizes[master][::-1]
+        cells[name] = (int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height)
     pins = re.search(r"^PINS\b.*?;(.*?)^END PINS", text, re.S | re.M)
     if not pins:
         fail(f"{path} has no PINS section")
@@ -45,6 +58,12 @@ def read_def(path, size):
                       default=None)
             if pad is None or abs(bonds[pad][0] - center[0]) > 1.0 or abs(bonds[pad][1] - center[1]) > 1.0:
                 fail(f"no bond pad under the {head.group(2)} port at {center}")
+            # The drop run feeds the supply at the port, which overlaps the pad cell's pin, and the pin carries the
+            # current through the pad cell as one node. So the feed box is the pad cell with its bond pad.
+            if pad not in cells:
+                fail(f"no pad cell {pad} beside its bond pad")
+            cell = cells[pad]
+            box = (min(box[0], cell[0]), min(box[1], cell[1]), max(box[2], cell[2]), max(box[3], cell[3]))
             sources[head.group(2)].append((pad, layer, box))
     return sources
 
@@ -91,11 +110,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--ir", required=True, help="the drop run's folder with NET.current.csv and NET.log")
     parser.add_argument("--bond-lef", required=True, help="the bond pad's LEF, for its size")
+    parser.add_argument("--pad-lef", required=True, help="the I/O cells' LEF, for their sizes")
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--label", default="")
     options = parser.parse_args()
 
-    sources = read_def(options.def_path, bond_size(options.bond_lef))
+    sources = read_def(options.def_path, bond_size(options.bond_lef), lef_sizes(options.pad_lef))
     print(f"pad currents{' of ' + options.label if options.label else ''}: {options.ir}")
     print("net\tpad\tcurrent_ma\tshare_pct")
     for net in NETS:
@@ -108,6 +128,8 @@ def main():
         flows = pad_currents(current_path, sources[net])
         figures = drop_figures(log_path)
         total = sum(flows.values())
+        if total == 0:
+            fail(f"{net}: no current leaves any bond pad in {current_path}")
         expected = figures["power"] / options.supply
         for pad in sorted(flows):
             print(f"{net}\t{pad}\t{1000 * flows[pad]:.3f}\t{100 * flows[pad] / total:.1f}")
