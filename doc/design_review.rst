@@ -194,8 +194,10 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - The platform's bond pad abutting the I/O cells put their Activ 8.1 um from the passivation opening (Pad.d1R,
        11.2 um recommended) and TopVia2 under the opening (Pad.kR), and gave sign-off 831 noted Pad.fR markers.
      - minor
-     - An own bond pad of TopMetal2 with the opening 7 um further out, and no metal below TopMetal2.
-     - sign-off ``drc`` and ``lvs``, and the kit's extra deck on the closing GDS (runs/)
+     - An own bond pad of TopMetal2 with the opening 7 um further out, no metal below TopMetal2, and its inner 3 um
+       over the pad cell's pin.
+     - sign-off ``drc`` and ``lvs``, the kit's extra deck on the 1.1 layout with the bond pad's first form and on a
+       test die with the final one (runs/), and the supply pads' current report (failing, runs/)
    * - R24
      - ``make signoff`` imported python-sat and compiled C++, which only the CI script installed.
      - minor

@@ -564,7 +564,7 @@ either end. Each cluster holds two rows of cells:
 Every input is tied: flop clocks, data, scan data and scan enable low and resets high, logic inputs low or high.
 Outputs stay open. The clusters are named ``spare_cNN_*`` and are placed and fixed in the floorplan, before global
 placement. They are kept out of the scan chains. The floorplan places no cluster in the keep-out, an SRAM halo or a
-pin channel. With the gates sized for the core clock's usual loads, a cluster is 36.96 x 7.56 um and 15 cells,
+pin channel. With the gates sized for the core clock's usual loads, a cluster is 36.00 x 7.56 um and 15 cells,
 so the 57 clusters add 855 cells and 15,099 um2, about 1.8% of the placed cells.
 
 Every cell outside the pin channels has a cluster centre within 150 um. A cell halfway along a pin channel between

@@ -46,3 +46,17 @@ On the GDS of commit ``7d4c57b``, the one that the release build reproduces (``r
 
 The slit markers are gone, and every other rule of the extra deck gives 0. The 744 markers left are the two
 recommended pad rules above, from the kit's I/O cells and the platform's bond pad, and they stay listed.
+
+Release 1.1
+-----------
+
+Release 1.1 draws its own bond pad, with no metal below TopMetal2 and its opening 15.15 um from the I/O cells' Activ.
+On the GDS of commit ``17ed19a``, the 1.1 layout with the bond pad's first form (70 x 77 um, abutting the pad cell's
+pin), the deck took 2 hours 6 minutes on four threads and gave no marker in any rule::
+
+    Number of DRC errors for maximum rule set: 0
+
+The final bond pad is 3 um longer and lies over the pad pin (``layout11.rst``), and the ADC capture buffers changed
+in the core. The deck was not run again on that closing GDS, since it takes over two hours. On a test die of 16 pad
+cells of the chip's types with the final bond pad, merged, sealed and filled as the chip is, the main deck gave only
+the 24 metal1_pin_Offgrid markers that lie inside the kit's clamp cells on any die, and the extra deck gave none.

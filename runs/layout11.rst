@@ -121,6 +121,26 @@ shapes that only touch on one side and not on the other. The bond pad now lies o
 (70 x 80 um, placed 3 um further in), which every extraction reads as one shape. Where the other 13 mA of that run
 entered the grid was not traced.
 
+With the overlap, sign-off's drop run feeds each supply at its port, which now covers the pad cell's pin, and the
+pin carries the current through the pad cell as one node: no current leaves any bond pad, and the current appears at
+the pin's shapes inside the cell. The report now takes each supply pad's cell with its bond pad as the feed box. On
+the final layout (``59190a6``)::
+
+    VDD     u_pad_e_vdd_0   10.269  27.8
+    VDD     u_pad_n_vdd_0   13.647  36.9
+    VDD     u_pad_s_vdd_0   1.611   4.4
+    VDD     u_pad_s_vdd_1   4.003   10.8
+    VDD     u_pad_w_vdd_0   7.435   20.1
+    VDD     total   36.966  100.0
+    VSS     total   39.013  100.0
+    FAIL pad currents: VSS: the pads carry 39.01 mA, not the 36.67 mA that the cells draw
+
+The VDD shares are within half a point of release 1.0's (27.7, 37.0, 4.6, 11.1 and 19.6%), and all five pads feed.
+The report counts every segment that leaves a box, so current that runs along the pad ring's rails through a pad
+cell from another pad is counted there too; on VSS that makes 6% more than the cells draw, over the report's 5%.
+The drop file has no node voltages that would give each segment's direction, so the report cannot separate it, and
+it stays a failing check. The drop on VDD rose from 0.300% to 0.335% with the change.
+
 ADC capture clock
 -----------------
 
@@ -136,5 +156,15 @@ groups. Small changes of the tree moved the worst one across the limit. The cloc
 nets of the rising-edge capture flops, one stage at a time, until the two groups' mean arrivals lie within 0.5 ns::
 
     ADC capture groups 1.036 ns apart before, 0.492 ns after 5 buffer stages (slow)
+
+The first buffers were of size 2. On the layout with the overlapping bond pad the tree stage came out differently
+(the groups 0.855 ns apart before the buffers), and sign-off's clocks check failed the clock-pin slew at the typical
+corner::
+
+    fail slew/func/typ_1p20V_25C: 170.15 ps (at most 150), u_core.u_capture_pmt1.sample_high[8]$_DFF_P_/CLK;
+    5 of 6495 pins over
+
+The flow's own clock-slew report had shown 199 ps there. With size-4 buffers three stages bring the groups from 0.855
+to 0.466 ns apart, and the flow's report gives 115 ps at that pin.
 
 Results of the release run are in ``release11.rst``.

@@ -158,4 +158,73 @@ Records of the runs are in this folder.
      - 0
      - 785,503
      - release.rst
-
+   * - placement with spare clusters at the west ends of the SRAM row gaps (a trial, not committed)
+     - ``343c6bf`` with that change
+     - detailed placement, ideal clocks
+     - -0.53
+     - 
+     - -0.55 (before the tree)
+     - 
+     - 
+     - 
+     - layout11.rst
+   * - whole sign-off, first on the 1.1 layout (bond pad as a macro without Liberty)
+     - ``ca8c4ff``
+     - SIGNOFF FAIL: macros, clocks (ADC port skew 0.803 ns)
+     - +0.740
+     - 0
+     - +0.110
+     - 
+     - 0
+     - 803,756
+     - layout11.rst
+   * - whole sign-off on the 1.1 layout, recorded (bond pad abutting its pin)
+     - ``dad0ceb``
+     - SIGNOFF PASS
+     - +0.678
+     - 0
+     - +0.110
+     - 
+     - 0
+     - 804,021
+     - release11.rst
+   * - release run of ``a074f56`` (make signoff, fresh clone)
+     - ``a074f56``
+     - SIGNOFF PASS with ``--release``, then the pad-current report failed (south and west pads fed nothing)
+     - +0.678
+     - 0
+     - +0.110
+     - 
+     - 0
+     - 804,021
+     - layout11.rst
+   * - whole sign-off, bond pad over its pin, size-2 capture buffers
+     - ``162195f``
+     - SIGNOFF FAIL: clocks (capture flop clock slew 170 ps at typical)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layout11.rst
+   * - whole sign-off on the final 1.1 layout, recorded
+     - ``59190a6``
+     - SIGNOFF PASS
+     - +0.366
+     - 0
+     - +0.109
+     - 
+     - 0
+     - 800,415
+     - release11.rst
+   * - release 1.1, make signoff from a fresh clone
+     - ``f3284a2``
+     - own scripts pass; sign-off run not awaited; pad-current report fails
+     - +0.366
+     - 0
+     - +0.109
+     - 
+     - 0
+     - 800,415
+     - release11.rst
