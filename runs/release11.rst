@@ -43,8 +43,16 @@ flow builds, as missing; the check now leaves it out (``d864dd6``).
   all bad cases. Its sign-off run was stopped, since the recorded whole run of the same layout had moved the setup
   slack by more than the record check allows, and the figures were recorded first (``f3284a2``).
 - ``f3284a2``: every own script passed again with the same figures (stuck-at replay of 681 patterns in 85 s), and the
-  floorplan check at the final stage found 855 of 855 spare cells in place. Its sign-off run under ``--release`` was
-  still running when this record was written, so its verdict is not given here.
+  floorplan check at the final stage found 855 of 855 spare cells in place. Its sign-off run under ``--release``::
+
+      PASS  drc          3 of 3 items passed, 1195 s
+      PASS  rtl          7 of 7 items passed, 1343 s
+      PASS  lvs          23 of 23 items passed, 1498 s
+      PASS  goals        2 of 2 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS trg_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The pad-current report, which ``make signoff`` runs after it, fails as ``layout11.rst`` describes.
 
 Release 1.0 against 1.1
 -----------------------

@@ -220,7 +220,7 @@ Records of the runs are in this folder.
      - release11.rst
    * - release 1.1, make signoff from a fresh clone
      - ``f3284a2``
-     - own scripts pass; sign-off run not awaited; pad-current report fails
+     - SIGNOFF PASS with ``--release``, record 18 of 18, own scripts pass; pad-current report fails
      - +0.366
      - 0
      - +0.109
