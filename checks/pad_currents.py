@@ -58,8 +58,8 @@ def read_def(path, size, pad_sizes):
                       default=None)
             if pad is None or abs(bonds[pad][0] - center[0]) > 1.0 or abs(bonds[pad][1] - center[1]) > 1.0:
                 fail(f"no bond pad under the {head.group(2)} port at {center}")
-            # The drop run feeds the supply at the port, which overlaps the pad cell's pin, and the pin carries the
-            # current through the pad cell as one node. So the feed box is the pad cell with its bond pad.
+            # The drop run holds the port over the bond pad at the supply and joins it to the pad cell's pin nodes.
+            # So the pad's box is the pad cell with its bond pad.
             if pad not in cells:
                 fail(f"no pad cell {pad} beside its bond pad")
             cell = cells[pad]
@@ -72,25 +72,57 @@ def inside(box, x, y):
     return box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
 
 
+def imbalance(currents):
+    """Smallest |sum of +-current| over the ways of signing a node's segment currents: zero where Kirchhoff's current
+    law can hold at a node that neither feeds nor draws current."""
+    if len(currents) > 16:
+        fail(f"a node with {len(currents)} segments is beyond the signing search")
+    first, rest = currents[0], currents[1:]
+    best = sum(currents)
+    for signs in range(1 << len(rest)):
+        total = first + sum(-value if signs >> bit & 1 else value for bit, value in enumerate(rest))
+        best = min(best, abs(total))
+    return best
+
+
 def pad_currents(current_path, sources):
-    """Current leaving each feed box: the sum over segments with one end inside the box and one outside."""
-    flows = {pad: 0.0 for pad, _, _ in sources}
+    """Current that each pad feeds into the grid.
+
+    The drop run holds the bond pads at the supply and joins them to each pad cell's pin nodes; those joints are not
+    listed among the segments. A pad cell holds no load, so every node in it obeys Kirchhoff's current law, except the
+    pin nodes that the supply enters. They are found as the nodes whose segment currents cannot balance under any
+    signing. A pin node lies next to the supply, at the rail's extreme, so every segment at it carries current away
+    from it (towards it for the ground rail), and the pad's current is the sum over its pin nodes' segments. Current
+    that only passes along the pad ring's rails through the cell does not count, as it would across a box's edge."""
+    nodes = {}
     rows = 0
     with open(current_path) as table:
         for row in csv.DictReader(table):
             rows += 1
             try:
-                x0, y0 = float(row["Node0 X location"]), float(row["Node0 Y location"])
-                x1, y1 = float(row["Node1 X location"]), float(row["Node1 Y location"])
+                ends = ((row["Node0 Layer"], float(row["Node0 X location"]), float(row["Node0 Y location"])),
+                        (row["Node1 Layer"], float(row["Node1 X location"]), float(row["Node1 Y location"])))
                 amps = abs(float(row["Current"]))
             except (KeyError, ValueError):
                 fail(f"{current_path}: unreadable row {row}")
-            for pad, layer, box in sources:
-                if inside(box, x0, y0) != inside(box, x1, y1):
-                    flows[pad] += amps
+            for node in ends:
+                if any(inside(box, node[1], node[2]) for _, _, box in sources):
+                    nodes.setdefault(node, []).append(amps)
     if rows == 0:
         fail(f"{current_path} holds no segments")
-    return flows
+    flows = {pad: 0.0 for pad, _, _ in sources}
+    pins = {pad: 0 for pad, _, _ in sources}
+    for node, currents in nodes.items():
+        total = sum(currents)
+        if total < 1e-9 or imbalance(currents) <= 0.01 * total:
+            continue
+        pad = next(pad for pad, _, box in sources if inside(box, node[1], node[2]))
+        flows[pad] += total
+        pins[pad] += 1
+    for pad, count in pins.items():
+        if count == 0:
+            fail(f"{current_path}: no node of {pad} takes current from the supply")
+    return flows, pins
 
 
 def drop_figures(log_path):
@@ -117,7 +149,7 @@ def main():
 
     sources = read_def(options.def_path, bond_size(options.bond_lef), lef_sizes(options.pad_lef))
     print(f"pad currents{' of ' + options.label if options.label else ''}: {options.ir}")
-    print("net\tpad\tcurrent_ma\tshare_pct")
+    print("net\tpad\tpin_nodes\tcurrent_ma\tshare_pct")
     for net in NETS:
         if not sources[net]:
             fail(f"no {net} ports on pads in {options.def_path}")
@@ -125,15 +157,15 @@ def main():
         log_path = Path(options.ir) / f"{net}.log"
         if not current_path.exists() or not log_path.exists():
             fail(f"missing {current_path} or {log_path}")
-        flows = pad_currents(current_path, sources[net])
+        flows, pins = pad_currents(current_path, sources[net])
         figures = drop_figures(log_path)
         total = sum(flows.values())
         if total == 0:
             fail(f"{net}: no current leaves any bond pad in {current_path}")
         expected = figures["power"] / options.supply
         for pad in sorted(flows):
-            print(f"{net}\t{pad}\t{1000 * flows[pad]:.3f}\t{100 * flows[pad] / total:.1f}")
-        print(f"{net}\ttotal\t{1000 * total:.3f}\t100.0")
+            print(f"{net}\t{pad}\t{pins[pad]}\t{1000 * flows[pad]:.3f}\t{100 * flows[pad] / total:.1f}")
+        print(f"{net}\ttotal\t{sum(pins.values())}\t{1000 * total:.3f}\t100.0")
         print(f"{net} drop: worst {1000 * figures['worst']:.2f} mV ({100 * figures['worst'] / options.supply:.3f}%), "
               f"average {1000 * figures['average']:.2f} mV, pads carry {1000 * total:.2f} mA of "
               f"{1000 * expected:.2f} mA ({figures['power'] * 1000:.2f} mW at {options.supply} V)")
