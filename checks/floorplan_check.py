@@ -716,6 +716,29 @@ def check_spares(findings, design, floorplan, macros, chains_path):
     findings.require(reach["channel"][0] <= SPARE_REACH_CHANNEL,
                      f"every cell in the pin channels within {SPARE_REACH_CHANNEL:.0f} um: farthest "
                      f"{reach['channel'][0]:.1f} um ({reach['channel'][1]})")
+    if reach["channel"][1] is not None:
+        # How near a cluster could come to the farthest cell in a channel: the nearest centre, on a 1 um column grid,
+        # whose cluster box lies in the core and clear of every barred area.
+        box = placed_box(design["components"][reach["channel"][1]], macros)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        first = clusters[sorted(clusters)[0]]
+        boxes = [placed_box(planned[name], macros) for name in first]
+        width = max(b[2] for b in boxes) - min(b[0] for b in boxes)
+        height = max(b[3] for b in boxes) - min(b[1] for b in boxes)
+        best = float("inf")
+        radius = int(reach["channel"][0]) + 1
+        for step in range(-radius, radius + 1):
+            cx = x + step
+            if cx - width / 2 < core[0] or cx + width / 2 > core[2]:
+                continue
+            blocked = sorted((b[1] - height / 2, b[3] + height / 2) for b in barred
+                             if b[0] < cx + width / 2 and cx - width / 2 < b[2])
+            low, high = core[1] + height / 2, core[3] - height / 2
+            candidates = [min(max(y, low), high)] + [edge for span in blocked for edge in span if low <= edge <= high]
+            for cy in candidates:
+                if all(not (span[0] < cy < span[1]) for span in blocked):
+                    best = min(best, ((cx - x) ** 2 + (cy - y) ** 2) ** 0.5)
+        findings.note(f"nearest that a cluster clear of the barred areas can stand to that cell: {best:.1f} um")
     share = len(found) / (logic + len(found)) if logic else 0.0
     findings.require(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
                      f"spare cells {len(found)} of {logic + len(found)} placed cells, fill aside: {100 * share:.2f}% "
