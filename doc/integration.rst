@@ -179,7 +179,9 @@ two ``sg13g2_tielo`` and two ``sg13g2_tiehi`` cells that drive the inputs (nets 
 ``hi_0``, ``hi_1``). Flop clocks, data, scan data and scan enable are tied low and resets high. Outputs are open.
 
 Every cell outside the SRAM pin channels has a cluster centre within 150 um, and every cell in a channel one within
-270 um (floorplan check on the final DEF). The spare cells are fixed and marked do-not-touch from the floorplan on, so
+270 um (floorplan check on the final DEF: 147.0 and 257.8 um). No cluster stands in a channel, an SRAM halo or the
+keep-out, and for the farthest cell in a channel the nearest place clear of them lies 210.6 um away, so no placement
+brings the channels within 150 um. The spare cells are fixed and marked do-not-touch from the floorplan on, so
 repair, the clock trees, routing, the ECO round and fill leave them where they are. They are on no scan chain, and
 the stuck-at report counts their faults as a class of its own, outside both coverage figures.
 

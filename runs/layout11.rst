@@ -41,6 +41,17 @@ Floorplan check on the final DEF of the release layout (``make floorplan-check-f
     every cell in the pin channels within 270 um: farthest 260.8 um (rebuffer2246)
     spare cells 855 of 47729 placed cells, fill aside: 1.79% (aimed at 1 to 2%)
 
+The cells in the SRAM pin channels stay beyond 150 um, since no cluster may stand in a channel, an SRAM halo or the
+keep-out, and the channels run along the SRAMs' 416.6 um sides. The check now also gives, for the farthest cell in a
+channel, the nearest place where a cluster clear of those areas could stand. On the final layout of the release run of
+``7055d1c``::
+
+    every cell in the pin channels within 270 um: farthest 257.8 um (rebuffer2245)
+    nearest that a cluster clear of the barred areas can stand to that cell: 210.6 um
+
+So no placement of the clusters brings that cell within 210 um; the clusters in the middle of the row gaps leave it at
+257.8 um, and clusters at the row-gap ends next to the channels displaced the SRAMs' read logic (above).
+
 The ECO round on the routed database (``make layout-eco``) kept them too: the same check on ``7_eco.def`` found
 none of the 855 lost or moved. Its bad case loses ``spare_c00_a21oi_2`` and moves ``spare_c56_xor2_1`` by 4.8 um, and the check names both and
 nothing else. The stuck-at generator first stopped on the spare flops' tied clocks and, after the spare class was
@@ -138,8 +149,36 @@ the final layout (``59190a6``)::
 The VDD shares are within half a point of release 1.0's (27.7, 37.0, 4.6, 11.1 and 19.6%), and all five pads feed.
 The report counts every segment that leaves a box, so current that runs along the pad ring's rails through a pad
 cell from another pad is counted there too; on VSS that makes 6% more than the cells draw, over the report's 5%.
-The drop file has no node voltages that would give each segment's direction, so the report cannot separate it, and
-it stays a failing check. The drop on VDD rose from 0.300% to 0.335% with the change.
+The drop file has no node voltages that would give each segment's direction, so a box cannot separate it. The drop
+on VDD rose from 0.300% to 0.335% with the change.
+
+The report now counts at the nodes where the supply enters instead of across a box's edge. In the current file, one
+node of each supply pad cell on each of Metal3, Metal4, Metal5 and TopMetal1 (and TopMetal2 on VDD), at the pin's
+centre line, has segment currents that no signing balances, while every other node in a pad cell balances: a pad
+cell draws no current, so those are the nodes that the drop run joins to the bond pad, held at the supply, by a link
+that the file does not list. Such a node stands next to the supply, so every segment at it carries current away from
+it (towards it on VSS), and the pad's current is the sum over them. Current passing along the pad ring through the
+cell no longer counts. On the same drop run of the final layout (``59190a6``)::
+
+    VDD     u_pad_e_vdd_0   5       10.269  27.8
+    VDD     u_pad_n_vdd_0   5       13.647  36.9
+    VDD     u_pad_s_vdd_0   5       1.611   4.4
+    VDD     u_pad_s_vdd_1   5       4.003   10.8
+    VDD     u_pad_w_vdd_0   5       7.435   20.1
+    VDD     total   25      36.966  100.0
+    VSS     u_pad_e_vss_0   4       7.866   21.5
+    VSS     u_pad_n_vss_0   4       5.922   16.2
+    VSS     u_pad_s_vss_0   4       8.509   23.2
+    VSS     u_pad_s_vss_1   4       5.137   14.0
+    VSS     u_pad_w_vss_0   4       9.233   25.2
+    VSS     total   20      36.667  100.0
+
+VSS now sums to the 36.67 mA that the cells draw (44.00 mW at 1.2 V in the drop run's own log) and VDD to 0.8% more;
+the report passes. The VDD figures are those of the box count, since no VDD current passed along the ring there; the
+0.30 mA over on VDD was not traced. Two readings of the same files agree: each pad cell's terminal in
+the drop run's voltage file stands 2 to 14 uV off its bond pad's voltage (the file gives 1 uV steps), in the same
+order as the pads' currents, and a closed line drawn round the core between the pad ring and the core ring crosses 36.67 mA of
+VSS current.
 
 ADC capture clock
 -----------------

@@ -27,7 +27,7 @@ repair came out differently round the fixed clusters; the RTL, constraints and s
 Release run
 -----------
 
-``make signoff`` ran three times in a fresh clone with an empty build folder, as a new user runs it: ``env -i`` with
+``make signoff`` ran four times in a fresh clone with an empty build folder, as a new user runs it: ``env -i`` with
 only the variables of the README's Getting started and an empty HOME, then ``make deps``, ``make deps-check`` and
 ``make signoff THREADS=8``. The first try stopped at ``make deps-check``, which listed the bond pad's GDS, a file the
 flow builds, as missing; the check now leaves it out (``d864dd6``).
@@ -53,6 +53,28 @@ flow builds, as missing; the check now leaves it out (``d864dd6``).
       SIGNOFF PASS trg_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
   The pad-current report, which ``make signoff`` runs after it, fails as ``layout11.rst`` describes.
+- ``7055d1c`` (release 1.1; the same layout, with the pad-current report counting at the pads' pin nodes and the
+  floorplan check giving the nearest free place for a cluster beside the farthest cell in a pin channel): 47 minutes
+  53 seconds, exit 0. Every own script passed with the figures above (stuck-at: 209,451 collapsed faults, 97.82% /
+  93.22%, 681 patterns, replay of all 681 passed in 112 s; floorplan check at the final stage 855 of 855 spare cells
+  in place, farthest channel cell 257.8 um from a cluster, 210.6 um from the nearest free place). Its sign-off run
+  under ``--release``::
+
+      PASS  drc          3 of 3 items passed, 1440 s
+      PASS  rtl          7 of 7 items passed, 1444 s
+      PASS  lvs          23 of 23 items passed, 1544 s
+      PASS  goals        2 of 2 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS trg_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  and then the pad-current report passed::
+
+      VDD     total   25      36.966  100.0
+      VDD drop: worst 4.02 mV (0.335%), average 2.58 mV, pads carry 36.97 mA of 36.67 mA (44.00 mW at 1.2 V)
+      VSS     total   20      36.667  100.0
+      VSS drop: worst 2.72 mV (0.227%), average 1.83 mV, pads carry 36.67 mA of 36.67 mA (44.00 mW at 1.2 V)
+
+  with the shares of ``layout11.rst``. ``make signoff`` ends clean here for the first time in 1.1.
 
 Release 1.0 against 1.1
 -----------------------
@@ -131,4 +153,5 @@ layout. Setup and hold are sign-off's, in ns.
 
 The floorplan check, which counts the floorplan DEF's cells, gives 52.92% in both releases and 53.49% with the spare
 cells. The VDD drop rose from 0.288% to 0.335%: in 1.1 sign-off's drop run feeds each supply at its port over the pad
-cell's pin (``layout11.rst``), and the pad-current report of the release run shows how the current divides.
+cell's pin (``layout11.rst``). The pad-current report of the release run of ``7055d1c`` gives the VDD shares of the
+east, north, two south and west pads as 27.8, 36.9, 4.4, 10.8 and 20.1% (1.0: 27.7, 37.0, 4.6, 11.1 and 19.6%).

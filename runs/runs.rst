@@ -228,3 +228,13 @@ Records of the runs are in this folder.
      - 0
      - 800,415
      - release11.rst
+   * - release 1.1, make signoff from a fresh clone, pad currents at the pin nodes
+     - ``7055d1c``
+     - SIGNOFF PASS with ``--release``, record 18 of 18, own scripts and pad-current report pass
+     - +0.366
+     - 0
+     - +0.109
+     - 
+     - 0
+     - 800,415
+     - release11.rst
