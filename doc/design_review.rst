@@ -196,8 +196,8 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - minor
      - An own bond pad of TopMetal2 with the opening 7 um further out, no metal below TopMetal2, and its inner 3 um
        over the pad cell's pin.
-     - sign-off ``drc`` and ``lvs``, the kit's extra deck on the 1.1 layout with the bond pad's first form and on a
-       test die with the final one (runs/), and the supply pads' current report (runs/)
+     - sign-off ``drc`` and ``lvs``, the kit's extra deck on the closing GDS of 1.1, on the layout with the bond pad's
+       first form and on a test die with the final one (runs/), and the supply pads' current report (runs/)
    * - R24
      - ``make signoff`` imported python-sat and compiled C++, which only the CI script installed.
      - minor

@@ -581,11 +581,9 @@ Known limitations
   undetected. 12,872 detected faults are counted from the chain test's structure and were checked by a sample of
   injected faults, not one by one. Capture is one slow pulse per pattern, outputs are not strobed in capture, and there
   are no transition-fault patterns.
-- The kit's extra DRC deck, which the release leaves out above 10,000 cells, was run once on the closing GDS and gave
-  744 markers, all of two recommended pad rules: Pad.kR (576, TopVia2 inside the platform's bond pad cell, 8 in each
-  pad) and Pad.d1R (168, Activ of the I/O cells 8.1 um from the opening of the bond pad that abuts them, against a
-  recommended 11.2 um). Both come from the kit's I/O cells and the platform's bond pad as they are placed, and were
-  left as they are.
+- The kit's extra DRC deck, which the release leaves out above 10,000 cells, is not part of ``make signoff``. It was
+  run by hand on the closing GDS of release 1.1 and gave no marker; release 1.0 had 744 markers of the recommended pad
+  rules Pad.kR and Pad.d1R, from the flow platform's bond pad, which 1.1 replaces with its own.
 - Checks not run: a comparison of the timing models with flat timing of the netlist and SPEF, any check of the
   LEF beyond its presence, and a check of the pad order against Peel-TRG specification, Pads (the pin list check takes
   the pad count, each port once and every supply on every side). The memory-test replay runs the cells without

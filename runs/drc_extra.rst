@@ -57,6 +57,18 @@ pin), the deck took 2 hours 6 minutes on four threads and gave no marker in any 
     Number of DRC errors for maximum rule set: 0
 
 The final bond pad is 3 um longer and lies over the pad pin (``layout11.rst``), and the ADC capture buffers changed
-in the core. The deck was not run again on that closing GDS, since it takes over two hours. On a test die of 16 pad
-cells of the chip's types with the final bond pad, merged, sealed and filled as the chip is, the main deck gave only
-the 24 metal1_pin_Offgrid markers that lie inside the kit's clamp cells on any die, and the extra deck gave none.
+in the core. On a test die of 16 pad cells of the chip's types with the final bond pad, merged, sealed and filled as
+the chip is, the main deck gave only the 24 metal1_pin_Offgrid markers that lie inside the kit's clamp cells on any
+die, and the extra deck gave none.
+
+Closing GDS of release 1.1
+--------------------------
+
+On ``build/layout/6_final.gds`` of the release run of ``f3284a2``, which ``strmcmp`` finds equal to that of the
+release run of ``7055d1c`` (release 1.1), the deck ran on four threads in deep mode, in its own folder, and took
+1 hour 55 minutes (10.8 GB). All 292 rule lines of its log read 0::
+
+    Number of DRC errors for maximum rule set: 0
+
+So the closing GDS of release 1.1 has no marker in the kit's extra rules, against 744 (Pad.kR 576, Pad.d1R 168) in
+release 1.0.

@@ -142,8 +142,8 @@ layout. Setup and hold are sign-off's, in ns.
      - 23 of 23, the bond pad a black box with no transistors
    * - kit's extra deck (run by hand)
      - 744: Pad.kR 576, Pad.d1R 168
-     - 0 on the GDS of ``17ed19a`` (bond pad of 70 x 77 um) and on a test die with the final bond pad; not run on the
-       closing GDS
+     - 0 on the closing GDS (``drc_extra.rst``), as on the GDS of ``17ed19a`` (bond pad of 70 x 77 um) and on a test
+       die with the final bond pad
    * - keep-out search of the GDS
      - NWell and pSD inside (new search)
      - nothing inside, nearest NWell 2.16 um
