@@ -28,7 +28,7 @@ Release run
 -----------
 
 ``make signoff`` ran four times in a fresh clone with an empty build folder, as a new user runs it: ``env -i`` with
-only the variables of the README's Getting started and an empty HOME, then ``make deps``, ``make deps-check`` and
+only the variables of Build notes, Environment, and an empty HOME, then ``make deps``, ``make deps-check`` and
 ``make signoff THREADS=8``. The first try stopped at ``make deps-check``, which listed the bond pad's GDS, a file the
 flow builds, as missing; the check now leaves it out (``d864dd6``).
 
