@@ -60,6 +60,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+include eco/eco.mk
 include checks/checks.mk
 include checks/atpg/atpg.mk
 
@@ -116,13 +117,19 @@ flow-check-bad:
 check:
 	bash checks/ci.sh
 
-# The release bars: nothing may be open, and the extra benches do not count.
+# SIGN-OFF
+# Release 1.2 is the 1.1 layout with the metal-only change of eco/. The 1.1 configuration is signed off on its own
+# database, and the change is signed off on the ECO's, each under the release bars: nothing may be open, and the extra
+# benches do not count. The own scripts and the hand-off views run on the ECO's final design (eco/eco.mk).
 SIGNOFF_FLAGS ?= --release
 
-signoff: views
+.PHONY: signoff-base
+
+signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory pad-currents pad-currents-bad
+
+signoff: signoff-base eco-signoff
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* $(BUILD)/checks \
-		$(BUILD)/ci $(BUILD)/flow_check_bad.txt $(BUILD)/views
+		$(BUILD)/ci $(BUILD)/flow_check_bad.txt $(BUILD)/views $(BUILD)/eco

@@ -82,8 +82,6 @@ own-checks-final:
 		atpg-inject floorplan-check-final floorplan-check-final-bad CHECK_NETLIST=$(FINAL_NETLIST) \
 		CHECK_DEF=$(FINAL_DEF)
 
-signoff: own-checks-final
-
 # BAD CASES
 # Each check must fail on a copy of its input with one fault put in by the script beside it.
 scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)

@@ -280,8 +280,8 @@ def check_spare_map(map_path, netlist_path, failures):
     for name, row in mapped.items():
         if name in netlist and row["cell"] != netlist[name]:
             failures.append(f"spare map: {name} is {row['cell']}, the netlist has {netlist[name]}")
-        if not row["ties"]:
-            failures.append(f"spare map: {name} has no tie net")
+        if not row["ties"] and not row.get("use", "free").startswith("used "):
+            failures.append(f"spare map: {name} has no tie net and no use")
         try:
             float(row["x"]), float(row["y"])
         except ValueError:
