@@ -102,11 +102,13 @@ patterns and its spare-cell cases. The dependency check's bad cases run first. E
 a bad input that it must reject. The command ends with a line ``N passed, N failed``, and CI runs it through
 ``.ci/run``.
 
-``make signoff`` is the release run, and it runs outside CI. It rebuilds the layout to the GDS and the ECO round,
-builds the hand-off views with the stuck-at patterns, runs the own scripts on the final netlist, DEF and GDS (the
-pattern replay among them), then the whole sign-off run with ``--release``, and last the report of each supply pad's
-current from its drop run. The project needs the installed ``signoff`` command, which is the sign-off, and the tools
-of Tools, which also says which tool runs each step. Only ``tools/`` names them.
+``make signoff`` is the release run, and it runs outside CI. It rebuilds the 1.1 layout to the GDS and signs it off
+on its own database with ``--release``. It then applies the ECO of release 1.2 to the 1.1 routed database (``eco/``),
+builds the hand-off views from the ECO's database with the stuck-at patterns, runs the own scripts on the ECO's
+netlist, DEF and GDS (the pattern replay, the TAP edge bench, the digest and mask checks among them), then the whole
+sign-off run of the ECO configuration with ``--release``, and last the report of each supply pad's current from its
+drop run. The project needs the installed ``signoff`` command, which is the sign-off, and the tools of Tools, which
+also says which tool runs each step. Only ``tools/`` names them.
 
 A release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty HOME
 after ``make deps``. On eight threads this took 46 minutes 39 seconds for release 1.0 (``89494d8``) and 47 minutes
@@ -148,8 +150,18 @@ Make targets
      - the keep-out search on another layout's GDS, such as release 1.0's, which must fail
    * - ``make deps``, ``make deps-check``
      - the Debian and Python packages installed, and every program, module and kit file the flow needs listed
+   * - ``make eco-sources``, ``make eco-synth``
+     - the patched copy of the RTL and bench in ``build/eco/src``, and its synthesis (sign-off's reference for the
+       ECO)
+   * - ``make eco-layout``
+     - the release 1.2 ECO on the 1.1 final database, after the digest check, and its GDS, in ``build/eco/layout``
+   * - ``make eco-masks``, ``make eco-edge-check``
+     - the layer-by-layer comparison of the ECO's GDS with 1.1's, and the TAP edge bench on the patched RTL and the
+       ECO's netlist; each has a ``-bad`` target that must fail
+   * - ``make eco-checks``
+     - the own scripts and the hand-off views on the ECO's design, in ``build/eco/checks`` and ``build/eco/views``
    * - ``make signoff``
-     - everything above that the sign-off needs, then the whole sign-off run
+     - the 1.1 sign-off on its own database, then everything that the ECO's sign-off needs, then that run
 
 A stage is redone only when the content of one of its inputs, its settings or a tool version changes. ``build/`` may
 be a plain folder or a link to a cache.
@@ -159,7 +171,10 @@ Targets
 
 The figures come from the recorded whole sign-off run on the release 1.1 layout (commit ``59190a6``, recorded in
 ``f3284a2``, ``runs/release11.rst``) and from the own scripts of the release run on the same layout, unless the row
-names another run.
+names another run. The whole sign-off run and the own scripts of release 1.2 gave the same figures except three
+(``runs/eco12.rst``): the shift-mode setup at the slow corner is +2.793 ns, at the ``tdo`` port; the stuck-at fault
+list holds 209,453 collapsed faults, with the same coverage and pattern count; and the ECO's sign-off compares with
+the patched RTL's synthesis, of 37,503 cells, while the layout keeps the netlist of 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,8 @@ through it step by step, covering area and pin counts against the floorplan, tim
 corners, the clock and power plans and the design's own hazards. Every fault below was shown by its failing case, and
 the specification now carries the fix. A second round on the corrected plan found R12 to R15, and a review of the
 first signed-off layout, its scripts and its run records found R16 to R20. A mask-assembly and hand-off review of
-release 1.0 found R21 to R24.
+release 1.0 found R21 to R24. R25 is the TAP's update edge, listed as a known limitation up to 1.1 and fixed in
+release 1.2.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
 Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
@@ -204,3 +205,14 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - ``make deps`` installs the packages for CI and for a new machine alike, and ``make deps-check`` lists every
        program, module, variable and kit file that the flow needs.
      - ``make deps-check`` and its bad cases (CI), a fresh clone tried with an empty HOME (runs/)
+   * - R25
+     - The instruction register and the MBIST request took their new value on the rising TCK edge that leaves
+       Update-IR or Update-DR (and Test-Logic-Reset), half a cycle after the falling edge that IEEE 1149.1 asks for.
+     - minor
+     - Release 1.2 clocks the five flops from the inverter that clocks the tdo flop, as a metal-only change on the 1.1
+       routed database (Metal2, Metal3, Via1, Via2). The RTL patch and the bench patch are in ``eco/``.
+     - the edge bench on the patched RTL and the ECO's netlist, and its failure on the 1.1 RTL and netlist
+       (``make eco-edge-check eco-edge-check-bad``), sign-off of the ECO configuration with its frozen table, equiv and
+       rtl checks against the patched RTL, the layer-by-layer mask comparison (``make eco-masks eco-masks-bad``), the
+       digest check of the start database and its bad case (``make eco-digest-bad``), and the own scripts on the ECO's
+       design (runs/, Release 1.2 ECO)

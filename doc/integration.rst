@@ -172,7 +172,8 @@ Spare cells
 -----------
 
 The core holds 57 clusters of spare cells for metal-only changes, 855 cells in all. ``trg_chip_spares.tsv`` lists
-each cell with its place, orientation, cluster and the tie net on each input pin. Every cluster has the same cells:
+each cell with its place, orientation, cluster, the tie net on each input pin and, for a spare that a change has put
+to use, the nets on its pins. Its header gives the count of free spares. Every cluster has the same cells:
 ``sg13g2_inv_2``, ``sg13g2_inv_4``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_a21oi_2``,
 ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, ``sg13g2_dfrbp_1`` and the scan flop ``sg13g2_sdfrbp_1``, and
 two ``sg13g2_tielo`` and two ``sg13g2_tiehi`` cells that drive the inputs (nets ``spare_cNN_lo_0``, ``lo_1``,
@@ -271,6 +272,28 @@ to 12 ns. For reads the low phase of SCK must therefore last 46 ns plus the mast
 time, which is longer than the 45 ns minimum phase of Peel-TRG interface. At 10 MHz with a 50% duty cycle about 4 ns
 is left for setup and flight, and a slower SCK for reads gains the rest. The register map and the readout of an event
 are in Peel-TRG interface, SPI and Registers.
+
+Release 1.2 change
+------------------
+
+Release 1.2 is the 1.1 layout with one metal-only change: the TAP's instruction register and MBIST request take their
+new value on the falling TCK edge (Peel-TRG interface, JTAG). The RTL, constraints and layout scripts of 1.1 are kept,
+so ``make`` rebuilds the 1.1 database first. ``eco/`` holds the RTL and bench patches, which make applies to a copy in
+``build/eco/src``, and the stage that changes the routed database (``make eco-layout``).
+
+- The stage refuses to start unless the rebuilt 1.1 final DEF matches the digest of release 1.1
+  (``eco/trg_chip_1.1.digest``, written by ``eco/layout_digest.py``).
+- The five update flops (``u_core.u_tap.instruction[3:0]`` and ``u_core.u_tap.mbist_request``) move their clock pins
+  from the TCK leaf buffers to ``_62467_``, the ``sg13g2_inv_2`` that already clocks the tdo flop. The inverter was
+  compared with the two spare inverters of the nearest cluster (``spare_c55``, 95 um away) and kept because it gives
+  no skew among the falling-edge sinks (runs/, Release 1.2 ECO). No spare cell is used, and all 855 stay free.
+- No cell is added, removed, moved or resized. The three clock nets that change (``_31444_``,
+  ``clknet_leaf_8__00407_``, ``clknet_leaf_9__00407_``) are routed again, and the Metal2 and Metal3 fill is drawn again
+  in a box round them.
+- The changed masks are Metal2, Metal3, Via1 and Via2. Every other layer of the GDS is equal to 1.1, which
+  ``make eco-masks`` checks layer by layer. The one new Via1 lands inside a flop's CLK pin, so Metal1 is unchanged.
+- The hand-off views, the stuck-at patterns, the memory-test sequence and the spare map come from the ECO's database,
+  in ``build/eco/views``.
 
 JTAG
 ----
@@ -499,8 +522,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view into ``build/views`` from the final DEF, netlist and GDS, and checks them
-(``check.txt`` and ``keepout.txt`` there). ``make views-check-bad`` shows that the checks fail on faulty copies, and
-``make signoff`` runs both. In the commands, ``$(PNR_RUN)`` is the router and ``$(STA_RUN)`` OpenROAD, as
+(``check.txt`` and ``keepout.txt`` there). ``make views-check-bad`` shows that the checks fail on faulty copies.
+``make signoff`` builds and checks the views of release 1.2 from the ECO's DEF, netlist and GDS into
+``build/eco/views``, through ``make eco-checks``. In the commands, ``$(PNR_RUN)`` is the router and ``$(STA_RUN)`` OpenROAD, as
 ``tools/tools.mk`` defines them.
 
 .. list-table::
@@ -538,7 +562,7 @@ Hand-off views
      - timing model of the functional mode at each corner
      - ``CORNER=... $(PNR_RUN) flow/views.tcl``, one session a corner
    * - ``trg_chip_spares.tsv``
-     - every spare cell with cell, lower-left corner, orientation, cluster and tie nets
+     - every spare cell with cell, lower-left corner, orientation, cluster, tie nets and use, and the free count
      - ``python3 flow/spare_map.py``, from the final DEF
    * - ``trg_chip_mbist_operations.tsv``, ``trg_chip_mbist_vectors.tsv``
      - the memory-test sequence by operation and by TCK
@@ -559,8 +583,6 @@ which would be counted into every arc.
 Known limitations
 -----------------
 
-- The TAP takes a new instruction or data register value on the rising TCK edge that leaves Update-IR or Update-DR,
-  half a cycle after the standard's falling edge. No board-level sequence can tell the two apart.
 - There is no boundary-scan register, so the TAP is not fully compliant with IEEE 1149.1. EXTEST and SAMPLE/PRELOAD
   select BYPASS, board interconnect test cannot reach the chip's pins, and there is no BSDL file.
 - One mutant of the memory test survives the bench (Verification, Known weaknesses): the SRAM wrappers' idle flag in

@@ -425,9 +425,15 @@ JTAG
 ----
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``. There is no boundary-scan
-register, so the chip is not fully compliant with the standard, and the board must not run EXTEST or SAMPLE. The
-instruction and data registers take their new value on the rising ``tck`` edge that leaves Update-IR or Update-DR,
-half a cycle after the standard's falling edge, which no board-level sequence can tell apart.
+register, so the chip is not fully compliant with the standard, and the board must not run EXTEST or SAMPLE. Capture
+and shift act on the rising ``tck`` edge and ``tdo`` changes on the falling edge. The instruction register takes its
+new value on the falling ``tck`` edge in Update-IR, and returns to IDCODE on the falling edge in Test-Logic-Reset. The
+MBIST request takes bit 0 of the MBIST register on the falling edge in Update-DR.
+
+Up to release 1.1 the instruction and the request were updated on the rising edge that leaves those states, half a
+cycle late. The instruction is only used from the next Capture, so no sequence can tell the two apart. The request
+reaches the core half a TCK period earlier than in 1.1 (50 ns at 10 MHz), so the memory test starts and ends that much
+sooner.
 
 .. list-table::
    :header-rows: 1

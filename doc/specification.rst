@@ -492,7 +492,8 @@ TAP
 ~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE after reset, BYPASS and a 26-bit MBIST register.
-``tdo`` changes on the falling edge of ``tck``. There is no boundary-scan register, so the chip is not fully compliant
+``tdo`` changes on the falling edge of ``tck``, and so do the instruction register (in Update-IR and Test-Logic-Reset)
+and the MBIST request (in Update-DR). There is no boundary-scan register, so the chip is not fully compliant
 with the standard. EXTEST and SAMPLE/PRELOAD are not implemented, and their codes select BYPASS. The codes and the
 MBIST register are in Peel-TRG interface, JTAG.
 

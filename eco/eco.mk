@@ -36,13 +36,16 @@ include eco/edge.mk
 # ECO STAGE
 # The stage starts from the rebuilt 1.1 final database and refuses to run unless its placement and wiring match the
 # digest of release 1.1.
+# The 1.1 files are named by path, because the own scripts' run below sets FINAL_DEF and the like to the ECO's files.
+BASE_DEF := $(LAYOUT)/6_final.def
+BASE_GDS := $(LAYOUT)/6_final.gds
 ECO_LAYOUT := $(ECO)/layout
 ECO_DEF := $(ECO_LAYOUT)/8_eco.def
 ECO_NETLIST := $(ECO_LAYOUT)/8_eco.v
 ECO_GDS := $(ECO_LAYOUT)/8_eco.gds
 ECO_DIGEST := eco/trg_chip_1.1.digest
 ECO_LAYERS := Metal2 Metal3
-ECO_STAGE_INPUTS := $(FINAL_DEF) $(TREE_INPUTS) eco/tap_eco.tcl eco/layout_digest.py \
+ECO_STAGE_INPUTS := $(BASE_DEF) $(TREE_INPUTS) eco/tap_eco.tcl eco/layout_digest.py \
 	eco/fill_rules.py flow/fill_rules.json $(ECO_DIGEST)
 
 .PHONY: eco-layout eco-digest-bad
@@ -51,7 +54,7 @@ eco-layout: $(ECO_DEF) $(ECO_GDS)
 
 $(ECO_DEF) $(ECO_NETLIST) &: $(call stamp,eco_stage,$(ECO_STAGE_INPUTS),$(ECO_LAYERS))
 	@mkdir -p $(ECO_LAYOUT)/logs
-	$(PYTHON) eco/layout_digest.py $(FINAL_DEF) --check $(ECO_DIGEST) | tee $(ECO_LAYOUT)/logs/digest.log
+	$(PYTHON) eco/layout_digest.py $(BASE_DEF) --check $(ECO_DIGEST) | tee $(ECO_LAYOUT)/logs/digest.log
 	$(PYTHON) eco/fill_rules.py flow/fill_rules.json --layers $(ECO_LAYERS) --out $(ECO_LAYOUT)/fill_rules.json
 	for step in trial apply; do \
 		ECO_STEP=$$step ECO_START=$(LAYOUT)/6_final.odb ECO_LAYOUT=$(ECO_LAYOUT) \
@@ -60,9 +63,9 @@ $(ECO_DEF) $(ECO_NETLIST) &: $(call stamp,eco_stage,$(ECO_STAGE_INPUTS),$(ECO_LA
 	done
 
 # The digest must refuse a database in which one cell has moved by one site.
-eco-digest-bad: $(FINAL_DEF)
+eco-digest-bad: $(BASE_DEF)
 	@mkdir -p $(ECO)/bad
-	$(PYTHON) tests/cases/eco_digest/moved_cell.py --def $(FINAL_DEF) --out $(ECO)/bad/moved_cell.def
+	$(PYTHON) tests/cases/eco_digest/moved_cell.py --def $(BASE_DEF) --out $(ECO)/bad/moved_cell.def
 	! $(PYTHON) eco/layout_digest.py $(ECO)/bad/moved_cell.def --check $(ECO_DIGEST) > $(ECO)/bad/digest.txt
 	grep -q "^FAIL layout digest: COMPONENTS differs from release 1.1" $(ECO)/bad/digest.txt
 	test "$$(grep -c '^FAIL' $(ECO)/bad/digest.txt)" -eq 1
@@ -90,27 +93,26 @@ ECO_MASKS := Via1 Metal2 Via2 Metal3
 
 eco-masks: $(ECO_LAYOUT)/reports/masks.txt
 
-$(ECO_LAYOUT)/reports/masks.txt: $(call stamp,eco_masks,$(FINAL_GDS) $(ECO_GDS) eco/mask_compare.py,$(ECO_MASKS))
-	$(LAYOUT_PYTHON) eco/mask_compare.py $(FINAL_GDS) $(ECO_GDS) --changed $(ECO_MASKS) \
+$(ECO_LAYOUT)/reports/masks.txt: $(call stamp,eco_masks,$(BASE_GDS) $(ECO_GDS) eco/mask_compare.py,$(ECO_MASKS))
+	$(LAYOUT_PYTHON) eco/mask_compare.py $(BASE_GDS) $(ECO_GDS) --changed $(ECO_MASKS) \
 		--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp | tee $@.new
 	mv $@.new $@
 
 # The comparison must fail when a held mask is named as changed no more, here Metal3.
 eco-masks-bad: $(ECO_LAYOUT)/reports/masks.txt
 	@mkdir -p $(ECO)/bad
-	! $(LAYOUT_PYTHON) eco/mask_compare.py $(FINAL_GDS) $(ECO_GDS) --changed $(filter-out Metal3,$(ECO_MASKS)) \
+	! $(LAYOUT_PYTHON) eco/mask_compare.py $(BASE_GDS) $(ECO_GDS) --changed $(filter-out Metal3,$(ECO_MASKS)) \
 		--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO)/bad/masks.txt
 	grep -q "^FAIL mask compare: masks differ that are not named as changed: Metal3" $(ECO)/bad/masks.txt
 	tail -n 1 $(ECO)/bad/masks.txt
 
 # OWN SCRIPTS AND VIEWS ON THE ECO
 # The own checks and the hand-off views are made again with the ECO's netlist, DEF and GDS in place of the final
-# stage's, into folders of their own. The ECO's files are marked old (-o) so that nothing tries to remake them by the
-# final stage's rules.
+# stage's, into folders of their own. The ECO's rules above come later than the final stage's and so take those files.
 ECO_SIGNOFF := $(BUILD)/signoff/$(DESIGN)-eco
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_AS_FINAL = FINAL_DEF=$(ECO_DEF) FINAL_NETLIST=$(ECO_NETLIST) FINAL_GDS=$(ECO_GDS) CHECKS=$(ECO)/checks \
-	VIEWS=$(ECO)/views SIGNOFF_IR=$(ECO_SIGNOFF)/ir -o $(ECO_DEF) -o $(ECO_NETLIST) -o $(ECO_GDS)
+	VIEWS=$(ECO)/views SIGNOFF_IR=$(ECO_SIGNOFF)/ir
 
 .PHONY: eco-checks eco-signoff
 

@@ -238,3 +238,13 @@ Records of the runs are in this folder.
      - 0
      - 800,415
      - release11.rst
+   * - release 1.2 ECO, recorded whole run of the ECO configuration
+     - ``dd398d4``
+     - SIGNOFF PASS, frozen 19 of 19 (0 cells added, removed, resized or moved), own scripts pass
+     - +0.366
+     - 0
+     - +0.109
+     - 
+     - 0
+     - 800,415
+     - eco12.rst

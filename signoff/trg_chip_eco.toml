@@ -11,12 +11,21 @@ def = "build/eco/layout/8_eco.def"
 gds = "build/eco/layout/8_eco.gds"
 
 # FROZEN
-# Everything but the clock pins of the TAP's update flops and the wiring of the nets that meet there must be as
-# released in 1.1. Metal2, Metal3, Via1 and Via2 carry the change and are not held.
+# Everything must be as released in 1.1 but the clock pins of the TAP's five update flops, which move from the TCK
+# tree's leaf buffers to the inverter that clocks the tdo flop, and the wiring of the three clock nets that meet there.
+# That wiring lies on Metal2 and Metal3 with Via1 and Via2, which are not held. The one new Via1 of
+# clknet_leaf_9__00407_ counts as Metal1 here, but its Metal1 enclosure lies inside the flop's CLK pin, so the Metal1
+# mask stays as released (the layer-by-layer GDS comparison of eco/ finds Metal1 equal).
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+except = ["u_core.u_tap.instruction[0]$_DFFE_PN1P_", "u_core.u_tap.instruction[1]$_DFFE_PN0P_",
+          "u_core.u_tap.instruction[2]$_DFFE_PN0P_", "u_core.u_tap.instruction[3]$_DFFE_PN0P_",
+          "u_core.u_tap.mbist_request$_DFFE_PN0P_", "u_core.u_tap.instruction[0]", "u_core.u_tap.instruction[1]",
+          "u_core.u_tap.instruction[2]", "u_core.u_tap.instruction[3]", "u_core.u_tap.mbist_request",
+          "clknet_leaf_9__00407_"]
+reason = "the instruction register and the MBIST request update on the falling TCK edge (IEEE 1149.1), so their flops take the inverted TCK; the new Via1 of clknet_leaf_9__00407_ lands on Metal1 inside a CLK pin"
 
 # GOALS
 # A metal-only change: no cell added, removed, moved or resized.
