@@ -112,7 +112,8 @@ also says which tool runs each step. Only ``tools/`` names them.
 
 A release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty HOME
 after ``make deps``. On eight threads this took 46 minutes 39 seconds for release 1.0 (``89494d8``) and 47 minutes
-53 seconds for release 1.1 (``7055d1c``).
+53 seconds for release 1.1 (``7055d1c``), and 91 minutes 21 seconds for release 1.2 (``d6e5b93``), which builds and
+signs off 1.1 as well.
 
 Make targets
 ------------

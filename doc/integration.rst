@@ -293,7 +293,8 @@ so ``make`` rebuilds the 1.1 database first. ``eco/`` holds the RTL and bench pa
 - The changed masks are Metal2, Metal3, Via1 and Via2. Every other layer of the GDS is equal to 1.1, which
   ``make eco-masks`` checks layer by layer. The one new Via1 lands inside a flop's CLK pin, so Metal1 is unchanged.
 - The hand-off views, the stuck-at patterns, the memory-test sequence and the spare map come from the ECO's database,
-  in ``build/eco/views``.
+  in ``build/eco/views``. The memory-test vector file replayed on the ECO's netlist is identical to that of 1.1, so a
+  tester that polls as the sequence does sees no difference; the test itself starts half a TCK period earlier.
 
 JTAG
 ----

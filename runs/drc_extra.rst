@@ -72,3 +72,12 @@ release run of ``7055d1c`` (release 1.1), the deck ran on four threads in deep m
 
 So the closing GDS of release 1.1 has no marker in the kit's extra rules, against 744 (Pad.kR 576, Pad.d1R 168) in
 release 1.0.
+
+Release 1.2
+-----------
+
+On the ECO's GDS (``build/eco/layout/8_eco.gds`` of ``dd398d4``, whose 66 layers the mask comparison finds equal to
+those of the GDS of the release run of ``d6e5b93``), the deck ran on four threads in deep mode, in its own folder, and
+took 1 hour 57 minutes (6.7 GB). All 292 rule lines of its log read 0::
+
+    Number of DRC errors for maximum rule set: 0

@@ -7,9 +7,10 @@ on the falling TCK edge in Update-IR, Update-DR and (for the instruction) Test-L
 metal-only ECO (``eco/``). The RTL, constraints and layout scripts of 1.1 are unchanged, so ``make`` still rebuilds
 the 1.1 database, which the ECO stage checks against the digest of release 1.1 before it starts.
 
-The figures below come from the ECO stage of commit ``dd398d4`` with ``tap_eco.tcl`` and ``eco.mk`` as committed
-with this record, on the 1.1 database built by the same commit (its digest matched), and from the recorded whole
-sign-off run of that ECO database (``signoff run signoff/trg_chip_eco.toml --record -j 6``).
+The figures below come from the ECO stage of commit ``dd398d4`` on the 1.1 database built by the same commit (its
+digest matched), and from the recorded whole sign-off run of that ECO database
+(``signoff run signoff/trg_chip_eco.toml --record -j 6``). The release run of ``d6e5b93`` rebuilt both databases
+byte for byte.
 
 RTL and bench
 -------------
@@ -150,4 +151,23 @@ DEF and GDS (``make eco-checks``) all passed, with the same figures as 1.1:
 - floorplan check at the ECO stage: 855 of 855 spares in place; keep-out search of the GDS: nothing inside;
 - pad currents: VDD 36.97 mA and VSS 36.67 mA over the pads, with the 1.1 shares.
 
-The kit's extra DRC deck on the ECO's GDS is in the release record when it has finished.
+The kit's extra DRC deck ran on the ECO's GDS on four threads in deep mode and gave 0 markers in all 292 rule lines
+(1 hour 57 minutes, ``drc_extra.rst``).
+
+Release run
+-----------
+
+``make signoff`` of commit ``d6e5b93`` in a fresh clone with an empty build folder, run as Build notes, Checks,
+describes (``env -i`` with the variables of Build notes, Environment, an empty HOME, ``make deps``,
+``make deps-check``, ``make signoff THREADS=8``), ended with exit 0 after 91 minutes 21 seconds. It rebuilt the 1.1
+layout, whose final DEF matched the 1.1 digest and is byte for byte the DEF from which the figures above were taken,
+as is the ECO's DEF. Both sign-off runs passed under ``--release``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS trg_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       19 of 19 items passed, 357 s
+    SIGNOFF PASS trg_chip-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own script on the ECO's design passed with the figures above (stuck-at replay of 681 patterns in 91 s, 16 of
+16 injected faults seen; edge bench passing on the patched RTL and the ECO's netlist and failing on both 1.1 views;
+mask comparison; digest, mask, views and check bad cases), and the pad-current report passed.

@@ -248,3 +248,14 @@ Records of the runs are in this folder.
      - 0
      - 800,415
      - eco12.rst
+   * - release 1.2, make signoff from a fresh clone (1.1 and the ECO)
+     - ``d6e5b93``
+     - SIGNOFF PASS with ``--release`` on both configurations, record 18 of 18 each, own scripts and pad-current
+       report pass
+     - +0.366
+     - 0
+     - +0.109
+     - 
+     - 0
+     - 800,415
+     - eco12.rst
