@@ -220,3 +220,12 @@ Known weaknesses
   also held by assertions in the RTL.
 - ``scan_enable`` stays low in every run. The chains are tested by the scan shift simulation and by the replay of the
   stuck-at patterns on the final netlist.
+- The TAP's update edge (release 1.2) is checked by an own bench, ``trg_tap_edge_tb``, which the ECO's bench patch
+  adds, because the sign-off bench may not reach inside the chip. It follows one fixed JTAG sequence with one
+  ``trst_n`` pulse at its start, does not judge changes while ``trst_n`` is low, and cannot see a reload that keeps the
+  value. It watches the instruction and the request only, not the shift registers or ``tdo``, and runs without delays.
+  On the netlists it reads ``instruction[0]`` through the inverted net ``_00079_``, so a netlist with other names
+  makes the runner stop rather than pass.
+- In the ECO's copy of the sign-off bench the MBIST reference sits at the falling TCK edge in Update-DR. The 1.1 RTL
+  passes that copy's ``jtag`` run too (``interrupt`` falls 11 core edges after the reference, against 5 with the
+  patch, within the window of -2 to +20), so only the edge bench tells the two apart.
