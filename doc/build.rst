@@ -164,7 +164,9 @@ Make targets
    * - ``make signoff``
      - the 1.1 sign-off on its own database, then everything that the ECO's sign-off needs, then that run
 
-A stage is redone only when the content of one of its inputs, its settings or a tool version changes. ``build/`` may
+A stage is redone only when the content of one of its inputs, its settings or a tool version changes. The own
+scripts and views of the ECO run under the same stage stamps as those of 1.1, so after ``make eco-checks`` a make of
+the 1.1 views or GDS remakes them once, with the same content. ``build/`` may
 be a plain folder or a link to a cache.
 
 Targets
