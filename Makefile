@@ -60,9 +60,9 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
-include eco/eco.mk
 include checks/checks.mk
 include checks/atpg/atpg.mk
+include checks/tap_edge/tap_edge.mk
 
 # DEPENDENCIES
 # make deps installs the Debian and Python packages, make deps-check lists what the flow needs and fails on a gap.
@@ -118,18 +118,13 @@ check:
 	bash checks/ci.sh
 
 # SIGN-OFF
-# Release 1.2 is the 1.1 layout with the metal-only change of eco/. The 1.1 configuration is signed off on its own
-# database, and the change is signed off on the ECO's, each under the release bars: nothing may be open, and the extra
-# benches do not count. The own scripts and the hand-off views run on the ECO's final design (eco/eco.mk).
+# The release bars: nothing may be open, and the extra benches do not count.
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff-base
-
-signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
-
-signoff: signoff-base eco-signoff
+	$(MAKE) --no-print-directory pad-currents pad-currents-bad
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* $(BUILD)/checks \
-		$(BUILD)/ci $(BUILD)/flow_check_bad.txt $(BUILD)/views $(BUILD)/eco
+		$(BUILD)/ci $(BUILD)/flow_check_bad.txt $(BUILD)/views $(BUILD)/tap_edge

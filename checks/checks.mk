@@ -81,6 +81,9 @@ own-checks-final:
 	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad atpg-replay atpg-replay-bad \
 		atpg-inject floorplan-check-final floorplan-check-final-bad CHECK_NETLIST=$(FINAL_NETLIST) \
 		CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory tap-edge-final
+
+signoff: own-checks-final
 
 # BAD CASES
 # Each check must fail on a copy of its input with one fault put in by the script beside it.

@@ -41,8 +41,8 @@ step own-checks-cases make own-checks-bad
 step atpg-sample make atpg-sample
 step atpg-sample-cases make atpg-sample-bad
 step atpg-spare-cases make atpg-spare-bad
-step eco-tap-edge make eco-edge-rtl
-step eco-tap-edge-cases make eco-edge-rtl-bad
+step tap-edge make tap-edge-rtl
+step tap-edge-cases make tap-edge-rtl-bad
 
 # SUMMARY
 if [ "$failed" -gt 0 ]; then

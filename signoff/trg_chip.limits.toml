@@ -104,3 +104,14 @@ max = 2.94
 [[goal]]
 figure = "die_area_um2"
 max = 5750404
+
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+from_ns = "stimulus_start_ns"
+to_ns = "stimulus_end_ns"
+
+[[goal]]
+figure = "power_mw"
+max = 39.9

@@ -124,14 +124,6 @@ what = "latch"
 names = ["u_lockup*"]
 reason = "lockup latches between the ADC and core clock segments of each scan chain"
 
-# POWER
-# The peak is the stimulus of the workload run. The register and trace readout after it, with the ADC clock
-# stopped, takes nine tenths of the run and would cut the figure to less than half.
-[power]
-workload = "test=workload"
-from_ns = "stimulus_start_ns"
-to_ns = "stimulus_end_ns"
-
 # BENCHES
 # The memory test's result with stuck read bits, which only a force inside the SRAM models can make.
 [[extra_bench]]

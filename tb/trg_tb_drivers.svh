@@ -327,7 +327,8 @@
   realtime    tap_capture_time;
   int         tap_release_edges = 0;
   bit         tdo_check = 1'b0;
-  realtime    tap_update_time;
+  realtime    tap_update_time;        // falling TCK edge in Update-DR or Update-IR
+  longint     tap_update_edges;       // core edges counted at that edge
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic mode);
     case (state)
@@ -431,7 +432,10 @@
         jtag_result[index] = bit_out;
       end
       jtag_step(1'b1, 1'b0, bit_out);
+      // The update registers take their new value on the falling TCK edge in the Update state.
+      @(negedge tck);
       tap_update_time = $realtime;
+      tap_update_edges = core_edges;
       jtag_step(1'b0, 1'b0, bit_out);
       jtag_request = 1'b0;
     end

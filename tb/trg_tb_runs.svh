@@ -739,7 +739,7 @@
     mbist_scan(1'b1, status);
     mbist_status_check(status, 26'h0, "jtag: MBIST status captured with the request");
     request_time = tap_update_time;
-    pattern_mbist_entry();
+    pattern_mbist_entry(tap_update_edges);
     idle_capture = request_time;
     done_capture = 0;
     busy_seen = 1'b0;
@@ -810,7 +810,7 @@
     // trst_n ends a running MBIST
     jtag_instruction(4'b1000);
     mbist_scan(1'b1, status);
-    pattern_mbist_entry();
+    pattern_mbist_entry(tap_update_edges);
     mbist_scan(1'b1, status);
     mbist_status_check(status, 26'h3, "jtag: second MBIST running");
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS in the second MBIST");

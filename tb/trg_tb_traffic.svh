@@ -221,8 +221,8 @@
 
   // MBIST clears the trace state and holds the write address at 0. The ADC clock is held across
   // the exit, so the vector waiting in the sample register is the first written after it.
-  task automatic pattern_mbist_entry();
-    full_change_add(core_edges, 0, 7, 2, 20);
+  task automatic pattern_mbist_entry(input longint request_edges);
+    full_change_add(request_edges, 0, 7, 2, 20);
     pattern_full = 0;
     pattern_target = 0;
     pattern_count = '{0, 0, 0};

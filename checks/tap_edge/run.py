@@ -1,15 +1,15 @@
-"""Runs the TAP edge bench (tb/trg_tap_edge_tb.sv of the ECO's copy) on an RTL file list or a flattened netlist.
+"""Runs the TAP edge bench (tb/trg_tap_edge_tb.sv) on an RTL file list or a flattened netlist.
 
 The bench checks that u_core.u_tap's instruction and MBIST request change only on a falling TCK edge, in Update-IR or
-Test-Logic-Reset and in Update-DR. The run passes when the bench's one last line is EDGE PASS; on the 1.1 design make
-expects a failure and greps the bench's EDGE FAIL line, so that a crash does not count.
+Test-Logic-Reset and in Update-DR. The run passes when the bench's one last line is EDGE PASS; on the rising-edge copy of
+the RTL make expects a failure and greps the bench's EDGE FAIL line, so that a crash does not count.
 """
 import argparse
 import os
 import re
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "checks"))
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 import simrun
 
 NAME = "TAP edge check"
