@@ -64,6 +64,7 @@ include checks/checks.mk
 include checks/atpg/atpg.mk
 include checks/tap_edge/tap_edge.mk
 include checks/power/power.mk
+include checks/gating/gating.mk
 
 # DEPENDENCIES
 # make deps installs the Debian and Python packages, make deps-check lists what the flow needs and fails on a gap.

@@ -43,6 +43,10 @@ step atpg-sample-cases make atpg-sample-bad
 step atpg-spare-cases make atpg-spare-bad
 step tap-edge make tap-edge-rtl
 step tap-edge-cases make tap-edge-rtl-bad
+step mbist-twice make mbist-twice-rtl
+step mbist-twice-cases make mbist-twice-rtl-bad
+step spi-miso make spi-miso-rtl
+step spi-miso-cases make spi-miso-rtl-bad
 
 # SUMMARY
 if [ "$failed" -gt 0 ]; then

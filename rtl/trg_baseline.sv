@@ -4,6 +4,7 @@ module trg_baseline
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   cg_test_enable,
   input  logic                   lag_select,   // the previous sample has not updated yet
   input  logic                   s2_valid,
   input  logic                   s2_first,     // sample 0 loads the raw value
@@ -20,6 +21,23 @@ module trg_baseline
   logic [3:0]                   shift;
   logic signed [BASE_BITS:0]    difference;
   logic [BASE_BITS-1:0]         s3_delta;      // modulo 2^24
+  logic                         delta_clk;
+  logic                         update_clk;
+
+  // CLOCK GATES
+  trg_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (delta_clk)
+  );
+
+  trg_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (update_clk)
+  );
 
   // S2 STEP TOWARDS THE SAMPLE
   always_comb begin
@@ -34,26 +52,22 @@ module trg_baseline
 
   assign difference = $signed({1'b0, s2_raw, 12'b0}) - $signed({1'b0, base});
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_delta <= BASE_BITS'(difference >>> shift);
-    end
+  always_ff @(posedge delta_clk) begin
+    s3_delta <= BASE_BITS'(difference >>> shift);
   end
 
   // S3 UPDATE
   // The new value lies between the old one and the sample, so the sum never leaves 24 bits.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= '0;
-    end else if (s3_valid && !s3_hold) begin
+    end else if (!s3_hold) begin
       base <= base + s3_delta;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      base_lag <= base[BASE_BITS-1:12];
-    end
+  always_ff @(posedge update_clk) begin
+    base_lag <= base[BASE_BITS-1:12];
   end
 
   // LAGGED INTEGER PART

@@ -167,6 +167,7 @@ module trg_core #(
   trg_spi u_spi (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .cg_test_enable (cg_test_enable),
     .spi_sck        (spi_sck),
     .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
@@ -223,13 +224,14 @@ module trg_core #(
 
   // TIME STAMPS
   trg_timestamp u_timestamp (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .pps         (pps),
-    .pps_edge    (pps_edge),
-    .pps_count   (pps_count),
-    .last_second (last_second),
-    .cycle_count (cycle_count)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .cg_test_enable (cg_test_enable),
+    .pps            (pps),
+    .pps_edge       (pps_edge),
+    .pps_count      (pps_count),
+    .last_second    (last_second),
+    .cycle_count    (cycle_count)
   );
 
   // DATAPATH
@@ -332,6 +334,7 @@ module trg_core #(
   trg_mbist u_mbist (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .cg_test_enable (cg_test_enable),
     .request        (mbist_request),
     .mbist_mode     (mbist_mode),
     .sram_bist_en   (sram_bist_en),

@@ -165,49 +165,52 @@ module trg_datapath
 
   for (genvar p = 0; p < PMTS; p++) begin : g_pmt
     trg_merge u_merge (
-      .clk          (clk),
-      .s0_valid     (s0_valid),
-      .s1_valid     (s1_valid),
-      .s2_valid     (s2_valid),
-      .s2_early     (s2_early),
-      .s0_high      (s0_high[SAMPLE_BITS*p +: SAMPLE_BITS]),
-      .s0_low       (s0_low[SAMPLE_BITS*p +: SAMPLE_BITS]),
-      .base_high    (subtract_high[p]),
-      .base_low     (subtract_low[p]),
-      .sat_level    (cfg_sat_level),
-      .gain_ratio   (cfg_gain_ratio),
-      .s2_high      (s2_high[p]),
-      .s2_low       (s2_low[p]),
-      .s3_saturated (s3_saturated[p]),
-      .s3_merged    (s3_merged[p])
+      .clk            (clk),
+      .cg_test_enable (cg_test_enable),
+      .s0_valid       (s0_valid),
+      .s1_valid       (s1_valid),
+      .s2_valid       (s2_valid),
+      .s2_early       (s2_early),
+      .s0_high        (s0_high[SAMPLE_BITS*p +: SAMPLE_BITS]),
+      .s0_low         (s0_low[SAMPLE_BITS*p +: SAMPLE_BITS]),
+      .base_high      (subtract_high[p]),
+      .base_low       (subtract_low[p]),
+      .sat_level      (cfg_sat_level),
+      .gain_ratio     (cfg_gain_ratio),
+      .s2_high        (s2_high[p]),
+      .s2_low         (s2_low[p]),
+      .s3_saturated   (s3_saturated[p]),
+      .s3_merged      (s3_merged[p])
     );
 
     trg_baseline u_baseline_high (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .lag_select (lag_select),
-      .s2_valid   (s2_valid),
-      .s2_first   (s2_first),
-      .s2_raw     (s2_high[p]),
-      .s3_valid   (s3_valid),
-      .s3_hold    (s3_hold[p]),
-      .base_shift (cfg_base_shift),
-      .baseline   (baseline[BASE_BITS*(2*p) +: BASE_BITS]),
-      .subtract   (subtract_high[p])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .cg_test_enable (cg_test_enable),
+      .lag_select     (lag_select),
+      .s2_valid       (s2_valid),
+      .s2_first       (s2_first),
+      .s2_raw         (s2_high[p]),
+      .s3_valid       (s3_valid),
+      .s3_hold        (s3_hold[p]),
+      .base_shift     (cfg_base_shift),
+      .baseline       (baseline[BASE_BITS*(2*p) +: BASE_BITS]),
+      .subtract       (subtract_high[p])
     );
 
     trg_baseline u_baseline_low (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .lag_select (lag_select),
-      .s2_valid   (s2_valid),
-      .s2_first   (s2_first),
-      .s2_raw     (s2_low[p]),
-      .s3_valid   (s3_valid),
-      .s3_hold    (s3_hold[p]),
-      .base_shift (cfg_base_shift),
-      .baseline   (baseline[BASE_BITS*(2*p+1) +: BASE_BITS]),
-      .subtract   (subtract_low[p])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .cg_test_enable (cg_test_enable),
+      .lag_select     (lag_select),
+      .s2_valid       (s2_valid),
+      .s2_first       (s2_first),
+      .s2_raw         (s2_low[p]),
+      .s3_valid       (s3_valid),
+      .s3_hold        (s3_hold[p]),
+      .base_shift     (cfg_base_shift),
+      .baseline       (baseline[BASE_BITS*(2*p+1) +: BASE_BITS]),
+      .subtract       (subtract_low[p])
     );
   end
 
@@ -228,18 +231,19 @@ module trg_datapath
 
   // THRESHOLD AND TIME OVER THRESHOLD
   trg_threshold u_threshold (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .s3_valid     (s3_valid),
-    .s3_merged    (s3_merged),
-    .s4_valid     (s4_valid),
-    .threshold    (cfg_threshold),
-    .freeze_limit (cfg_freeze_limit),
-    .thr_3of3     (cfg_thr_3of3),
-    .s3_hold      (s3_hold),
-    .s4_over      (s4_over),
-    .s5_over      (s5_over),
-    .s5_thr       (s5_thr)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cg_test_enable (cg_test_enable),
+    .s3_valid       (s3_valid),
+    .s3_merged      (s3_merged),
+    .s4_valid       (s4_valid),
+    .threshold      (cfg_threshold),
+    .freeze_limit   (cfg_freeze_limit),
+    .thr_3of3       (cfg_thr_3of3),
+    .s3_hold        (s3_hold),
+    .s4_over        (s4_over),
+    .s5_over        (s5_over),
+    .s5_thr         (s5_thr)
   );
 
   trg_tot u_tot (
@@ -294,20 +298,21 @@ module trg_datapath
   trg_shape #(
     .SUM_BITS (SUM_BITS)
   ) u_shape (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .coef_valid  (coef_valid),
-    .coef_pmt    (coef_pmt),
-    .coef_parity (coef_parity),
-    .coef_value  (coef_value),
-    .shape_min   (cfg_shape_min),
-    .shape_lower (cfg_shape_lower),
-    .shape_upper (cfg_shape_upper),
-    .shape_3of3  (cfg_shape_3of3),
-    .s4_valid    (s4_valid),
-    .s4_apply    (s4_evaluate),
-    .s4_parity   (s4_parity),
-    .s5_shape    (s5_shape)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cg_test_enable (cg_test_enable),
+    .coef_valid     (coef_valid),
+    .coef_pmt       (coef_pmt),
+    .coef_parity    (coef_parity),
+    .coef_value     (coef_value),
+    .shape_min      (cfg_shape_min),
+    .shape_lower    (cfg_shape_lower),
+    .shape_upper    (cfg_shape_upper),
+    .shape_3of3     (cfg_shape_3of3),
+    .s4_valid       (s4_valid),
+    .s4_apply       (s4_evaluate),
+    .s4_parity      (s4_parity),
+    .s5_shape       (s5_shape)
   );
 
   // CHECKS

@@ -166,15 +166,21 @@ module trg_dct
   end
 
   // COEFFICIENT REGISTERS
-  // A lane result is final for exactly one cycle, the one after its last accumulate.
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
+  // A lane result is final for exactly one cycle, the one after its last accumulate. Each step's
+  // coefficients have a gate of their own.
+  for (genvar a = 0; a < GROUP_COEFS; a++) begin : g_coef_step
+    logic coef_clk;
+
+    trg_clock_gate u_coef_gate (
+      .clk         (clk),
+      .enable      (sum_valid && sum_coef_step == 2'(a)),
+      .test_enable (cg_test_enable),
+      .gated_clk   (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
       for (int g = 0; g < GROUPS; g++) begin
-        for (int a = 0; a < GROUP_COEFS; a++) begin
-          if (sum_coef_step == 2'(a)) begin
-            coef_value[g + GROUPS * a] <= group_sum[g];
-          end
-        end
+        coef_value[g + GROUPS * a] <= group_sum[g];
       end
     end
   end

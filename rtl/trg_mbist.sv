@@ -2,6 +2,7 @@
 module trg_mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         cg_test_enable,
   input  logic         request,           // TCK domain
 
   output logic         mbist_mode,
@@ -133,9 +134,22 @@ module trg_mbist (
     end
   end
 
+  // ENGINE CLOCK GATE
+  // Counters, operation and compare registers run only in MBIST mode. The sequence, the request
+  // synchronizer and the result stay on the free-running clock, because the engine leaves IDLE on
+  // an edge at which mbist_mode is still low.
+  logic engine_clk;
+
+  trg_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (mbist_mode),
+    .test_enable (cg_test_enable),
+    .gated_clk   (engine_clk)
+  );
+
   // MARCH COUNTERS
   // Elements: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       background <= 3'd0;
       element <= 3'd0;
@@ -184,7 +198,7 @@ module trg_mbist (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_write <= 1'b0;
       bist_read <= 1'b0;
@@ -212,7 +226,7 @@ module trg_mbist (
   logic [31:0] expected;
   logic [8:0]  mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_valid_macro <= 1'b0;
       compare_valid <= 1'b0;
@@ -226,7 +240,7 @@ module trg_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     expected_macro <= bist_data;
     expected <= expected_macro;
   end

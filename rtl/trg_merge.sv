@@ -3,6 +3,7 @@ module trg_merge
   import trg_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          cg_test_enable,
   input  logic                          s0_valid,
   input  logic                          s1_valid,
   input  logic                          s2_valid,
@@ -32,29 +33,50 @@ module trg_merge
   logic                           s2_saturated;
   logic signed [PRODUCT_BITS-1:0] product;
   logic signed [MERGED_BITS-1:0]  merged;
+  logic                           s1_clk;
+  logic                           s2_clk;
+  logic                           s3_clk;
+
+  // STAGE CLOCK GATES
+  trg_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s0_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  trg_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  trg_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (s3_clk)
+  );
 
   // S1 SUBTRACT AND SATURATION
-  always_ff @(posedge clk) begin
-    if (s0_valid) begin
-      s1_diff_high <= $signed({1'b0, s0_high}) - $signed({1'b0, base_high});
-      s1_diff_low <= $signed({1'b0, s0_low}) - $signed({1'b0, base_low});
-      s1_saturated <= s0_high >= sat_level;
-      s1_high <= s0_high;
-      s1_low <= s0_low;
-    end
+  always_ff @(posedge s1_clk) begin
+    s1_diff_high <= $signed({1'b0, s0_high}) - $signed({1'b0, base_high});
+    s1_diff_low <= $signed({1'b0, s0_low}) - $signed({1'b0, base_low});
+    s1_saturated <= s0_high >= sat_level;
+    s1_high <= s0_high;
+    s1_low <= s0_low;
   end
 
   // S2 LOW GAIN PRODUCT
   assign product = s1_diff_low * $signed({1'b0, gain_ratio});
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_product <= MERGED_BITS'(product >>> 4);
-      s2_diff_high <= s1_diff_high;
-      s2_saturated <= s1_saturated;
-      s2_high <= s1_high;
-      s2_low <= s1_low;
-    end
+  always_ff @(posedge s2_clk) begin
+    s2_product <= MERGED_BITS'(product >>> 4);
+    s2_diff_high <= s1_diff_high;
+    s2_saturated <= s1_saturated;
+    s2_high <= s1_high;
+    s2_low <= s1_low;
   end
 
   // S3 MERGED VALUE
@@ -68,11 +90,9 @@ module trg_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_merged <= merged;
-      s3_saturated <= s2_saturated;
-    end
+  always_ff @(posedge s3_clk) begin
+    s3_merged <= merged;
+    s3_saturated <= s2_saturated;
   end
 
 endmodule

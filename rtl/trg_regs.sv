@@ -232,11 +232,21 @@ module trg_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // READ REGISTER
+  logic read_clk;
+
+  trg_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (bus_read),
+    .test_enable (cg_test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_register <= 32'd0;
       read_trace <= 1'b0;
-    end else if (bus_read) begin
+    end else begin
       read_register <= register_value;
       read_trace <= bus_address[15:13] == 3'b100;
     end

@@ -6,6 +6,7 @@ module trg_shape
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           cg_test_enable,
   input  logic                           coef_valid,
   input  logic [1:0]                     coef_pmt,
   input  logic                           coef_parity,
@@ -58,20 +59,43 @@ module trg_shape
   logic [1:0]                     pass_early;               // PMTs 0 and 1
   logic [1:0]                     pass_count;
   logic [1:0]                     decision;                 // one per evaluation parity
+  logic                           a_clk;
+  logic                           operand_clk;
+  logic                           b_clk;
+
+  // STAGE CLOCK GATES
+  trg_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (coef_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (a_clk)
+  );
+
+  trg_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (coef_valid || busy),
+    .test_enable (cg_test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  trg_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (cg_test_enable),
+    .gated_clk   (b_clk)
+  );
 
   // STAGE A SIGN CORRECTION
   // X(1) and Y(k) stay within 31 bits plus sign, so the negation cannot overflow.
   assign negative = coef_value[0][SUM_BITS-1];
   assign magnitude = negative ? -coef_value[0] : coef_value[0];
 
-  always_ff @(posedge clk) begin
-    if (coef_valid) begin
-      a_pmt <= coef_pmt;
-      a_parity <= coef_parity;
-      a_magnitude <= magnitude;
-      for (int k = 0; k < BOUNDS; k++) begin
-        a_corrected[k] <= negative ? -$signed(coef_value[k+1]) : $signed(coef_value[k+1]);
-      end
+  always_ff @(posedge a_clk) begin
+    a_pmt <= coef_pmt;
+    a_parity <= coef_parity;
+    a_magnitude <= magnitude;
+    for (int k = 0; k < BOUNDS; k++) begin
+      a_corrected[k] <= negative ? -$signed(coef_value[k+1]) : $signed(coef_value[k+1]);
     end
   end
 
@@ -99,12 +123,10 @@ module trg_shape
   assign lower_table = {{((TABLE - BOUNDS) * BOUND_BITS){1'b0}}, shape_lower};
   assign upper_table = {{((TABLE - BOUNDS) * BOUND_BITS){1'b0}}, shape_upper};
 
-  always_ff @(posedge clk) begin
-    if (coef_valid || busy) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        lower_operand[s] <= lower_table[BOUND_BITS*(SLOTS*int'(next_step)+s) +: BOUND_BITS];
-        upper_operand[s] <= upper_table[BOUND_BITS*(SLOTS*int'(next_step)+s) +: BOUND_BITS];
-      end
+  always_ff @(posedge operand_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      lower_operand[s] <= lower_table[BOUND_BITS*(SLOTS*int'(next_step)+s) +: BOUND_BITS];
+      upper_operand[s] <= upper_table[BOUND_BITS*(SLOTS*int'(next_step)+s) +: BOUND_BITS];
     end
   end
 
@@ -117,18 +139,16 @@ module trg_shape
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (busy) begin
-      b_strong <= a_magnitude > {{(SUM_BITS - 24){1'b0}}, shape_min, 8'd0};
-      b_first <= step == 2'd0;
-      b_last <= step == LAST_STEP;
-      b_pmt <= a_pmt;
-      b_parity <= a_parity;
-      for (int s = 0; s < SLOTS; s++) begin
-        b_lower[s] <= $signed(a_magnitude) * $signed(lower_operand[s]);
-        b_upper[s] <= $signed(a_magnitude) * $signed(upper_operand[s]);
-        b_corrected[s] <= corrected_table[SLOTS*int'(step)+s];
-      end
+  always_ff @(posedge b_clk) begin
+    b_strong <= a_magnitude > {{(SUM_BITS - 24){1'b0}}, shape_min, 8'd0};
+    b_first <= step == 2'd0;
+    b_last <= step == LAST_STEP;
+    b_pmt <= a_pmt;
+    b_parity <= a_parity;
+    for (int s = 0; s < SLOTS; s++) begin
+      b_lower[s] <= $signed(a_magnitude) * $signed(lower_operand[s]);
+      b_upper[s] <= $signed(a_magnitude) * $signed(upper_operand[s]);
+      b_corrected[s] <= corrected_table[SLOTS*int'(step)+s];
     end
   end
 

@@ -2,6 +2,7 @@
 module trg_spi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cg_test_enable,
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -57,11 +58,23 @@ module trg_spi (
   logic [15:0] address;
   logic [30:0] shift_out;
   logic        data_phase;
+  logic        read_shift;
+  logic        frame_clk;
 
   assign shift_next = {shift_in, mosi_sync};
   assign data_phase = (header_count == 5'd24);
+  assign read_shift = frame_active && sck_fall && data_phase && command == COMMAND_READ;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The frame registers stop while chip select is high. The gate stays open for the first cycle
+  // after chip select rises, so that the frame state and the bus strobes are cleared.
+  trg_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (!(cs_n_sync && cs_n_last)),
+    .test_enable (cg_test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       header_count <= 5'd0;
@@ -70,7 +83,6 @@ module trg_spi (
       command <= 8'd0;
       address <= 16'd0;
       shift_out <= 31'd0;
-      spi_miso <= 1'b0;
       bus_read <= 1'b0;
       bus_write <= 1'b0;
       bus_address <= 16'd0;
@@ -84,13 +96,11 @@ module trg_spi (
         header_count <= 5'd0;
         word_bit <= 5'd0;
         command <= 8'd0;
-        spi_miso <= 1'b0;
       end else if (frame_start) begin
         frame_active <= 1'b1;
         header_count <= 5'd0;
         word_bit <= 5'd0;
         command <= 8'd0;
-        spi_miso <= 1'b0;
       end else if (frame_active && sck_rise) begin
         shift_in <= shift_next[16:0];
 
@@ -120,18 +130,28 @@ module trg_spi (
         end
 
       // Read data out, next word fetched as soon as this one is loaded
-      end else if (frame_active && sck_fall && data_phase && command == COMMAND_READ) begin
+      end else if (read_shift) begin
         if (word_bit == 5'd0) begin
           shift_out <= bus_read_data[30:0];
-          spi_miso <= bus_read_data[31];
           address <= address + 16'd1;
           bus_read <= 1'b1;
           bus_address <= address + 16'd1;
         end else begin
           shift_out <= {shift_out[29:0], 1'b0};
-          spi_miso <= shift_out[30];
         end
       end
+    end
+  end
+
+  // READ DATA OUT
+  // spi_miso stays on the free-running clock, so that it is cleared while chip select is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spi_miso <= 1'b0;
+    end else if (cs_n_sync || frame_start) begin
+      spi_miso <= 1'b0;
+    end else if (read_shift) begin
+      spi_miso <= (word_bit == 5'd0) ? bus_read_data[31] : shift_out[30];
     end
   end
 

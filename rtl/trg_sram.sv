@@ -3,6 +3,7 @@ module trg_sram (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        cg_test_enable,
 
   // FUNCTIONAL PORT
   input  logic        write_enable,
@@ -55,13 +56,32 @@ module trg_sram (
 
   // READ REGISTER
   // In scan the register folds the macro's input pins together, so the logic in front of the
-  // macro is observed by the chains.
+  // macro is observed by the chains. Its gate opens in the cycle after an access, and always in
+  // test mode, since the macro is never accessed there and capture must still load the register.
+  logic accessed;
+  logic read_clk;
+
   assign input_observe = write_data
                        ^ bist_data
                        ^ {write_enable, read_enable, bist_write, bist_read,
                           bist_enable, bist_idle, 8'd0, bist_address, address};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accessed <= 1'b0;
+    end else begin
+      accessed <= memory_enable | bist_memory_enable;
+    end
+  end
+
+  trg_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (accessed | test_mode),
+    .test_enable (cg_test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (test_mode) begin
       read_data <= input_observe;
     end else begin

@@ -4,6 +4,7 @@ module trg_threshold
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                cg_test_enable,
   input  logic                                s3_valid,
   input  logic [PMTS-1:0][MERGED_BITS-1:0]    s3_merged,
   input  logic                                s4_valid,
@@ -19,6 +20,14 @@ module trg_threshold
   logic [PMTS-1:0]       over;
   logic [15:0]           over_run [PMTS];        // consecutive samples over threshold
   logic [1:0]            over_count;
+  logic                  compare_clk;
+
+  trg_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (compare_clk)
+  );
 
   // S3 COMPARE AND FREEZE
   // x is signed and the threshold unsigned, so a negative x is never over.
@@ -27,23 +36,21 @@ module trg_threshold
                      && (s3_merged[p][MERGED_BITS-2:0] > threshold[18*p +: 18]);
     assign s3_hold[p] = over[p] && (over_run[p] < freeze_limit);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge compare_clk or negedge rst_n) begin
       if (!rst_n) begin
         over_run[p] <= '0;
-      end else if (s3_valid) begin
-        if (!over[p]) begin
-          over_run[p] <= 16'd0;
-        end else if (over_run[p] != 16'hFFFF) begin
-          over_run[p] <= over_run[p] + 16'd1;
-        end
+      end else if (!over[p]) begin
+        over_run[p] <= 16'd0;
+      end else if (over_run[p] != 16'hFFFF) begin
+        over_run[p] <= over_run[p] + 16'd1;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_over <= '0;
-    end else if (s3_valid) begin
+    end else begin
       s4_over <= over;
     end
   end

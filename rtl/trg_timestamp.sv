@@ -2,6 +2,7 @@
 module trg_timestamp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cg_test_enable,
   input  logic        pps,
 
   output logic        pps_edge,          // one cycle per rising 1PPS edge
@@ -33,17 +34,32 @@ module trg_timestamp (
   assign pps_edge = pps_sync & ~pps_last;
 
   // COUNTERS
+  logic pps_clk;
+
+  trg_clock_gate u_pps_gate (
+    .clk         (clk),
+    .enable      (pps_edge),
+    .test_enable (cg_test_enable),
+    .gated_clk   (pps_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 27'd0;
-      last_second <= 27'd0;
-      pps_count <= 32'd0;
     end else if (pps_edge) begin
       cycle_count <= 27'd0;
-      last_second <= cycle_count;
-      pps_count <= pps_count + 32'd1;
     end else if (cycle_count != {27{1'b1}}) begin
       cycle_count <= cycle_count + 27'd1;
+    end
+  end
+
+  always_ff @(posedge pps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_second <= 27'd0;
+      pps_count <= 32'd0;
+    end else begin
+      last_second <= cycle_count;
+      pps_count <= pps_count + 32'd1;
     end
   end
 

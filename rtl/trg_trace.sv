@@ -145,7 +145,27 @@ module trg_trace (
   end
 
   // SEGMENT STATE
+  // The segment registers move only on a sample or in MBIST mode, the full flags on every cycle.
+  logic segment_clk;
+
+  trg_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (mbist_mode || s5_valid),
+    .test_enable (cg_test_enable),
+    .gated_clk   (segment_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= 3'b000;
+    end else if (mbist_mode) begin
+      full <= 3'b000;
+    end else begin
+      full <= (full & ~release_segments) | close_mask;
+    end
+  end
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_last <= 1'b0;
       delay_running <= 1'b0;
@@ -153,7 +173,6 @@ module trg_trace (
       write_address <= 9'd0;
       write_target <= 2'd0;
       target_words <= 10'd0;
-      full <= 3'b000;
     end else if (mbist_mode) begin
       trig_last <= 1'b0;
       delay_running <= 1'b0;
@@ -161,26 +180,21 @@ module trg_trace (
       write_address <= 9'd0;
       write_target <= 2'd0;
       target_words <= 10'd0;
-      full <= 3'b000;
     end else begin
-      full <= (full & ~release_segments) | close_mask;
+      trig_last <= trig;
+      write_address <= write_address + 9'd1;
 
-      if (sample) begin
-        trig_last <= trig;
-        write_address <= write_address + 9'd1;
-
-        if (event_close) begin
-          delay_running <= 1'b0;
-          write_target <= next_target;
-          target_words <= 10'd0;
-        end else begin
-          target_words <= close_words;
-          if (event_start) begin
-            delay_running <= 1'b1;
-            delay_remaining <= post_delay;
-          end else if (delay_running) begin
-            delay_remaining <= delay_remaining - 9'd1;
-          end
+      if (event_close) begin
+        delay_running <= 1'b0;
+        write_target <= next_target;
+        target_words <= 10'd0;
+      end else begin
+        target_words <= close_words;
+        if (event_start) begin
+          delay_running <= 1'b1;
+          delay_remaining <= post_delay;
+        end else if (delay_running) begin
+          delay_remaining <= delay_remaining - 9'd1;
         end
       end
     end
@@ -194,7 +208,16 @@ module trg_trace (
   logic [2:0]  record_types [3];
 
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_record
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic record_clk;
+
+    trg_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (mbist_mode || (s5_valid && write_target == segment)),
+      .test_enable (cg_test_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
       if (!rst_n) begin
         record_seconds[segment] <= 32'd0;
         record_cycles[segment] <= 27'd0;
@@ -207,7 +230,7 @@ module trg_trace (
         record_end[segment] <= 9'd0;
         record_words[segment] <= 10'd0;
         record_types[segment] <= 3'd0;
-      end else if (sample && write_target == segment) begin
+      end else begin
         if (event_start) begin
           record_seconds[segment] <= pps_count;
           record_cycles[segment] <= cycle_count;
@@ -229,12 +252,21 @@ module trg_trace (
 
   // LOST EVENTS
   // A clear and a lost event in one cycle are both carried out, the count after the clear.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic lost_clk;
+
+  trg_clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (lost_clear || event_lost),
+    .test_enable (cg_test_enable),
+    .gated_clk   (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost <= 16'd0;
     end else if (lost_clear) begin
       lost <= {15'd0, event_lost};
-    end else if (event_lost && lost != 16'hFFFF) begin
+    end else if (lost != 16'hFFFF) begin
       lost <= lost + 16'd1;
     end
   end
@@ -347,20 +379,21 @@ module trg_trace (
       assign sram_address = sram_write ? write_address_q : bus_address[8:0];
 
       trg_sram u_sram (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .test_mode    (test_mode),
-        .write_enable (sram_write),
-        .read_enable  (sram_read),
-        .address      (sram_address),
-        .write_data   (write_word[pmt]),
-        .bist_enable  (sram_bist_en),
-        .bist_idle    (bist_idle),
-        .bist_write   (bist_write),
-        .bist_read    (bist_read),
-        .bist_address (bist_address),
-        .bist_data    (bist_data),
-        .read_data    (sram_word[3 * pmt + segment])
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .cg_test_enable (cg_test_enable),
+        .write_enable   (sram_write),
+        .read_enable    (sram_read),
+        .address        (sram_address),
+        .write_data     (write_word[pmt]),
+        .bist_enable    (sram_bist_en),
+        .bist_idle      (bist_idle),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data      (bist_data),
+        .read_data      (sram_word[3 * pmt + segment])
       );
 
       assign sram_read_data[32 * (3 * pmt + segment) +: 32] = sram_word[3 * pmt + segment];

@@ -69,6 +69,14 @@ module mbist_tb;
     forever #TCK_HALF tck = ~tck;
   end
 
+  // Both resets fall just after time 0, so that the RTL's assertions see no clock edge before reset. The runs below
+  // keep them low until their own release.
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+  end
+
   // JTAG
   // TMS and TDI change 10 ns after TCK rises, and TDO is taken on the rising edge.
   localparam logic [3:0] MBIST_CODE = 4'b1000;
@@ -121,7 +129,11 @@ module mbist_tb;
   int    expect_macro = -1;
   int    expect_address = -1;
   int    limit = 50000;
+  int    runs = 1;
   longint replay_wait;
+
+  // March C- with six backgrounds, one operation a cycle
+  localparam longint MARCH_CYCLES = 6 * 10 * 512;
 
   longint done_cycle = -1;
   longint last_busy_cycle = 0;
@@ -130,13 +142,12 @@ module mbist_tb;
 
   initial begin
     logic [63:0] ignored;
-    logic [63:0] status;
-    longint request_cycle;
 
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("expect_macro=%d", expect_macro));
     void'($value$plusargs("expect_address=%d", expect_address));
     void'($value$plusargs("limit=%d", limit));
+    void'($value$plusargs("runs=%d", runs));
     if ($value$plusargs("replay_wait=%d", replay_wait)) begin
       replay(replay_wait);
       if (errors == 0)
@@ -156,14 +167,47 @@ module mbist_tb;
       step(1'b1, 1'b0, ignored[0]);
     step(1'b0, 1'b0, ignored[0]);
 
-    // REQUEST
+    // INSTRUCTION
     scan(1'b1, 4, 64'(MBIST_CODE), ignored);
     if (ignored[3:0] !== 4'b0001) begin
       $display("MBIST FAIL: Capture-IR gave %b, expected 0001", ignored[3:0]);
       errors++;
     end
+
+    // RUNS
+    // Later runs follow on the same reset, each after the request of the one before has been ended.
+    for (int run = 1; run <= runs; run++) begin
+      bit finished;
+      if (run > 1)
+        end_request(run - 1);
+      test_run(run, finished);
+      if (!finished)
+        break;
+    end
+    if (errors == 0)
+      $display("MBIST PASS");
+    $finish;
+  end
+
+  function automatic string run_label(input int run);
+    return runs > 1 ? $sformatf("run %0d: ", run) : "";
+  endfunction
+
+  // A run without done ends the test, so later runs are not tried.
+  task automatic test_run(input int run, output bit finished);
+    logic [63:0] ignored;
+    logic [63:0] status;
+    longint request_cycle;
+    string label;
+
+    label = run_label(run);
+    done_cycle = -1;
+    polls = 0;
+
+    // REQUEST
     scan(1'b0, STATUS_BITS, 64'd1, ignored);
     request_cycle = update_cycle;
+    last_busy_cycle = request_cycle;
 
     // POLL
     // Every poll writes the request again and reads the status captured at its Capture-DR.
@@ -171,7 +215,7 @@ module mbist_tb;
       scan(1'b0, STATUS_BITS, 64'd1, status);
       polls++;
       if ($isunknown(status[STATUS_BITS - 1:0])) begin
-        $display("MBIST FAIL: status %b has unknown bits", status[STATUS_BITS - 1:0]);
+        $display("MBIST FAIL: %sstatus %b has unknown bits", label, status[STATUS_BITS - 1:0]);
         errors++;
         break;
       end
@@ -182,25 +226,50 @@ module mbist_tb;
     end
 
     // VERDICT
+    finished = 1'b0;
     if (done_cycle < 0) begin
-      $display("MBIST FAIL: no done within %0d core cycles (%0d polls)", 2 * limit, polls);
-      $finish;
+      $display("MBIST FAIL: %sno done within %0d core cycles (%0d polls)", label, 2 * limit, polls);
+      errors++;
+      return;
     end
-    $display("MBIST status %07h: request %b busy %b done %b pass %b flags %09b first macro %0d first address %0d",
-             status[STATUS_BITS - 1:0], status[0], status[1], status[2], status[3], status[12:4], status[16:13],
-             status[25:17]);
-    $display("MBIST done after %0d to %0d core cycles from the request (polls %0d, fault %s)",
+    finished = 1'b1;
+    $display("MBIST %sstatus %07h: request %b busy %b done %b pass %b flags %09b first macro %0d first address %0d",
+             label, status[STATUS_BITS - 1:0], status[0], status[1], status[2], status[3], status[12:4],
+             status[16:13], status[25:17]);
+    $display("MBIST %sdone after %0d to %0d core cycles from the request (polls %0d, fault %s)", label,
              last_busy_cycle - request_cycle, done_cycle - request_cycle, polls, fault);
     if (done_cycle - request_cycle >= limit) begin
-      $display("MBIST FAIL: done seen %0d core cycles after the request, the limit is %0d", done_cycle - request_cycle,
-               limit);
+      $display("MBIST FAIL: %sdone seen %0d core cycles after the request, the limit is %0d", label,
+               done_cycle - request_cycle, limit);
+      errors++;
+    end
+
+    // A done seen before the March could have finished is left over from an earlier run.
+    if (done_cycle - request_cycle < MARCH_CYCLES) begin
+      $display("MBIST FAIL: %sdone seen %0d core cycles after the request, before the %0d cycles of the March",
+               label, done_cycle - request_cycle, MARCH_CYCLES);
       errors++;
     end
     judge(status);
-    if (errors == 0)
-      $display("MBIST PASS");
-    $finish;
-  end
+  endtask
+
+  // The request is written 0, and after an idle microsecond the status must read all 0 again.
+  task automatic end_request(input int run);
+    logic [63:0] ignored;
+    logic [63:0] status;
+    logic        unused;
+
+    scan(1'b0, STATUS_BITS, 64'd0, ignored);
+    for (int index = 0; index < 10; index++)
+      step(1'b0, 1'b0, unused);
+    scan(1'b0, STATUS_BITS, 64'd0, status);
+    $display("MBIST %sstatus %07h after the request was ended", run_label(run), status[STATUS_BITS - 1:0]);
+    if (status[STATUS_BITS - 1:0] !== '0) begin
+      $display("MBIST FAIL: %sstatus %07h after the request was ended, expected 0", run_label(run),
+               status[STATUS_BITS - 1:0]);
+      errors++;
+    end
+  endtask
 
   task automatic judge(input logic [63:0] status);
     logic [8:0] expected_flags;

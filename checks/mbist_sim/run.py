@@ -58,8 +58,11 @@ endfunction
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
+    view = parser.add_mutually_exclusive_group(required=True)
+    view.add_argument("netlist", nargs="?", help="flattened gate netlist")
+    view.add_argument("--rtl", nargs="+", help="RTL files, the package first")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--runs", type=int, default=1, help="memory tests after one reset, each ended through the TAP")
     parser.add_argument("--fault", help="MACRO:ADDRESS:BIT:VALUE, macro 3p + s")
     parser.add_argument("--expect", choices=["pass", "fault"], default="pass")
     parser.add_argument("--timeout", type=int, default=600)
@@ -69,7 +72,12 @@ def main():
                         help="core cycles from the request to the read-back in the replay, at most")
     args = parser.parse_args()
 
-    simrun.need_files(NAME, [args.netlist])
+    sources = args.rtl or [args.netlist]
+    simrun.need_files(NAME, sources)
+    if args.runs < 1:
+        simrun.fail(NAME, f"{args.runs} runs asked for")
+    if args.sequence and (args.rtl or args.runs != 1):
+        simrun.fail(NAME, "the tester's sequence is written from one run on a netlist")
     os.makedirs(args.out, exist_ok=True)
     wrapper, core = (simrun.kit_file(NAME, model) for model in simrun.SRAM_MODELS)
     plusargs = []
@@ -86,9 +94,11 @@ def main():
         if not args.fault:
             simrun.fail(NAME, "a fault is expected but none is given")
         plusargs += [f"+expect_macro={macro}", f"+expect_address={address}"]
+    if args.runs > 1:
+        plusargs.append(f"+runs={args.runs}")
 
     files = [simrun.kit_file(NAME, model) for model in simrun.KIT_MODELS]
-    files += [wrapper, core, args.netlist, os.path.join(HERE, "mbist_tb.sv")]
+    files += [wrapper, core] + sources + [os.path.join(HERE, "mbist_tb.sv")]
     file_list = os.path.join(args.out, "files.f")
     simrun.write_list(file_list, files)
     log = os.path.join(args.out, "sim.log")
@@ -97,7 +107,16 @@ def main():
         if line.startswith("SRAM FAULT"):
             print(line)
     label = NAME if not args.fault else f"{NAME}, fault {args.fault}, expecting {args.expect}"
-    result = simrun.verdict(label, code, lines, seconds, log, "MBIST")
+    if args.runs > 1:
+        label += f", {args.runs} runs after one reset"
+    if args.rtl:
+        label += f", RTL {os.path.dirname(args.rtl[0]) or '.'}"
+    other = None
+    if args.runs > 1 and not any(line.startswith("MBIST FAIL") for line in lines):
+        finished = [line for line in lines if re.match(r"MBIST run \d+: done after", line)]
+        if len(finished) != args.runs:
+            other = f"{len(finished)} of {args.runs} runs reached done"
+    result = simrun.verdict(label, code, lines, seconds, log, "MBIST", other)
     if args.sequence and result == 0:
         result = replay(args, file_list, plusargs, lines, label)
     sys.exit(result)
