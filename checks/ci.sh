@@ -47,6 +47,8 @@ step mbist-twice make mbist-twice-rtl
 step mbist-twice-cases make mbist-twice-rtl-bad
 step spi-miso make spi-miso-rtl
 step spi-miso-cases make spi-miso-rtl-bad
+step gate-leak make gate-leak-rtl
+step gate-leak-cases make gate-leak-rtl-bad
 
 # SUMMARY
 if [ "$failed" -gt 0 ]; then

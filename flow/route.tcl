@@ -47,9 +47,23 @@ detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 # sign-off). One round on extracted wires buffers them and routes the changed nets again.
 # Each signal port's net joins the pad and its bond pad by abutment, with no wire, which the extraction takes for an
 # open (RCX-0570 on the 54 signal ports). Those faults are let through, and every other net still gets its wires.
+# Hold gets 0.12 ns in hand, since 0.1 left one raw-slot path at 0.0997 ns at the fast corner in sign-off.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults]
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.1 -extract_args $extraction \
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.12 -extract_args $extraction \
   -route_args [list -output_drc $reports/6_route_drc.rpt]
+
+# LIMITS
+# Only the output pads' board loads may stay over their limits, since no buffer mends them.
+tee -file $reports/6_route_limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limits [open $reports/6_route_limits.rpt]
+set over [lsearch -all -inline -regexp [split [read $limits] \n] {VIOLATED}]
+close $limits
+set inner [lsearch -all -inline -not -regexp $over {^u_pad_[ensw]_\w+/pad }]
+if {[llength $inner] > 0} {
+  error "pins over their limits after routing: [join $inner {; }]"
+}
+puts "limits after routing: [llength $over] pad pins over, no other"
+
 tee -file $reports/6_route_checks.rpt [list check_antennas -report_file $reports/6_route_antennas.rpt]
 tee -append -file $reports/6_route_checks.rpt {check_placement -verbose}
 

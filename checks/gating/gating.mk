@@ -52,3 +52,23 @@ spi-miso-rtl-bad:
 		> $(GATING)/spi_miso_bad.txt
 	grep -E -q '$(SPI_MISO_BAD_LINE)' $(GATING)/spi_miso_bad.txt
 	tail -n 1 $(GATING)/spi_miso_bad.txt
+
+# GATE LEAKS
+# A gate whose test enable is stuck high still passes every functional test, and only its power shows it. The
+# workload runs with a checker in every gate: an edge through a closed gate fails it, and so does a gate that never
+# closes. The bad case ties the register read gate's test enable high, which leaves that gate open for the whole run.
+GATE_LEAK_RUN := $(PYTHON) checks/gating/gates.py --netlist $(SYNTH_NETLIST)
+GATE_LEAK_BAD_PATCH := tests/cases/gate_leak/read_gate_open.patch
+GATE_LEAK_BAD_LINE := ^FAIL clock gate check: 1 gates never closed, so they were not judged: [^ ]*u_regs\.u_read_gate\.
+
+.PHONY: gate-leak-rtl gate-leak-rtl-bad
+
+gate-leak-rtl: $(SYNTH_NETLIST)
+	$(GATE_LEAK_RUN) --rtl $(GATING_RTL) --out $(GATING)/gate_leak
+
+gate-leak-rtl-bad: $(SYNTH_NETLIST)
+	$(call gating_bad_source,gate_leak_src,$(GATE_LEAK_BAD_PATCH))
+	! $(GATE_LEAK_RUN) --rtl $(addprefix $(GATING)/gate_leak_src/,$(RTL_FILES)) --out $(GATING)/gate_leak_bad \
+		> $(GATING)/gate_leak_bad.txt
+	grep -E -q '$(GATE_LEAK_BAD_LINE)' $(GATING)/gate_leak_bad.txt
+	tail -n 1 $(GATING)/gate_leak_bad.txt
