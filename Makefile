@@ -60,6 +60,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/power.mk
 include checks/checks.mk
 include checks/atpg/atpg.mk
 include checks/tap_edge/tap_edge.mk
