@@ -299,9 +299,9 @@ def classify_structure(design, faults, representatives, constants, log):
     return status, acting, observed["shift"]
 
 
-def shift_masks(design, observed_net, observed_pin):
-    """Flags for the shift simulation: the gates whose output shift can observe, and the gate inputs it does not
-    block, in the engine's order of inputs."""
+def shift_masks(design, constant, observed_net, observed_pin):
+    """Flags for the shift simulation: the gates whose output shift can observe, the gates that drive their inputs
+    held constant in shift, and the gate inputs shift does not block, in the engine's order of inputs."""
     model = design.model
     base = bytearray(len(model.gates))
     observable = bytearray()
@@ -310,6 +310,16 @@ def shift_masks(design, observed_net, observed_pin):
             base[index] = 1
         for position in range(len(gate.inputs)):
             observable.append(1 if (index, position) in observed_pin else 0)
+
+    # A constant input that no single pin change can reach is still needed, or the simulation leaves it X. Both
+    # enable pins of a clock gate held at 1 in test mode are such a case.
+    stack = [index for index in range(len(model.gates)) if base[index]]
+    while stack:
+        for net in model.gates[stack.pop()].inputs:
+            kind, driver = model.driver[net]
+            if kind == "gate" and not base[driver] and constant[net] != model_module.X:
+                base[driver] = 1
+                stack.append(driver)
     return base, observable
 
 
@@ -793,7 +803,7 @@ def main():
     log(f"chains: scan-in {scan_in}, scan-out {scan_out}")
     status, acting, (shift_nets, shift_observed) = classify_structure(design, faults, representatives, constants,
                                                                        log)
-    base, observable = shift_masks(design, shift_nets, shift_observed)
+    base, observable = shift_masks(design, constants["shift"], shift_nets, shift_observed)
     log(f"shift mode needs {sum(base)} of {len(model.gates)} gates")
     capture_active = [engine_index[fault] for fault in representatives
                       if fault not in status and acting[fault] & {"core", "adc", "reset"}]
