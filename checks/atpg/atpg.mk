@@ -9,7 +9,8 @@ ATPG_SAMPLE ?= 6
 ATPG_BAD_PATTERNS ?= 3
 ATPG_RUN = $(PYTHON) checks/atpg/generate.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(ATPG_THREADS)
 
-.PHONY: atpg atpg-replay atpg-replay-bad atpg-inject atpg-sample atpg-sample-bad atpg-spare-bad
+.PHONY: atpg atpg-replay atpg-replay-bad atpg-inject atpg-sample atpg-sample-bad atpg-spare-bad atpg-units \
+	atpg-units-bad
 
 # The patterns are made again only when the netlist, the chain table or the generator changes.
 ATPG_SOURCES := $(addprefix checks/atpg/,generate.py netlist.py model.py faults.py spares.py engine.py engine.cpp \
@@ -32,6 +33,23 @@ atpg-inject: atpg
 	$(PYTHON) checks/atpg/inject.py $(CHECK_NETLIST) --atpg $(ATPG) --out $(ATPG)/inject | tee $(ATPG)/inject.txt
 	grep -q "^INJECT PASS" $(ATPG)/inject.txt
 
+# FAULTS BY UNIT
+# The collapsed faults of each unit, against release 1.2's table. The SRAM wrapper and trace units fail on a test
+# coverage more than 1 point below 1.2's or on more undetected faults than 1.2's plus 5% of their faults plus 50,
+# and the chip fails on a test coverage below 1.2's.
+UNIT_FAULTS = $(PYTHON) checks/atpg/unit_faults.py
+ATPG_UNITS_REFERENCE := tests/cases/atpg_units/release12.tsv
+ATPG_UNITS_SRAM := u_core.u_trace.g_pmt[*].g_segment[*].u_sram
+ATPG_UNITS := '$(ATPG_UNITS_SRAM)' u_core.u_trace 'u_core.u_trace.g_raw_slot[*]'
+
+$(ATPG)/units.tsv: $(ATPG)/patterns.txt checks/atpg/unit_faults.py checks/netlist_units.py
+	$(UNIT_FAULTS) summary --faults $(ATPG)/faults.txt --netlist $(CHECK_NETLIST) --out $@
+
+atpg-units: $(ATPG)/units.tsv
+	$(UNIT_FAULTS) compare --reference $(ATPG_UNITS_REFERENCE) --current $< --units $(ATPG_UNITS) \
+		| tee $(ATPG)/units.txt
+	grep -q "^PASS unit faults" $(ATPG)/units.txt
+
 # BAD CASES
 # One expected bit of the first capture pattern is flipped, and the replay of the first patterns must report
 # exactly that bit.
@@ -50,6 +68,34 @@ endef
 
 atpg-replay-bad: atpg
 	$(call atpg_bad,$(ATPG))
+
+# Three copies: the unit table with 2,000 detected faults of the SRAM wrapper turned undetected, the fault list with
+# one garbled line, and the fault list with 1,000 lines cut out of the middle. Each must fail with its own message.
+ATPG_UNITS_BAD := $(CHECKS)/bad/atpg_units
+ATPG_UNITS_SRAM_PATTERN := u_core\.u_trace\.g_pmt\[\*\]\.g_segment\[\*\]\.u_sram
+
+atpg-units-bad: $(ATPG)/units.tsv
+	@rm -rf $(ATPG_UNITS_BAD)
+	@mkdir -p $(ATPG_UNITS_BAD)/garbled $(ATPG_UNITS_BAD)/cut
+	$(UNIT_FAULTS) degrade --current $< --unit '$(ATPG_UNITS_SRAM)' --count 2000 --out $(ATPG_UNITS_BAD)/units.tsv
+	! $(UNIT_FAULTS) compare --reference $(ATPG_UNITS_REFERENCE) --current $(ATPG_UNITS_BAD)/units.tsv \
+		--units $(ATPG_UNITS) > $(ATPG_UNITS_BAD)/units.txt
+	cat $(ATPG_UNITS_BAD)/units.txt
+	grep -q '^FAIL unit faults: $(ATPG_UNITS_SRAM_PATTERN) test coverage ' $(ATPG_UNITS_BAD)/units.txt
+	grep -q '^FAIL unit faults: $(ATPG_UNITS_SRAM_PATTERN) not detected ' $(ATPG_UNITS_BAD)/units.txt
+	! grep -q '^PASS' $(ATPG_UNITS_BAD)/units.txt
+	cp $(ATPG)/report.txt $(ATPG_UNITS_BAD)/garbled/report.txt
+	cp $(ATPG)/report.txt $(ATPG_UNITS_BAD)/cut/report.txt
+	awk 'NR == 5000 { $$3 = "2" } { print }' $(ATPG)/faults.txt > $(ATPG_UNITS_BAD)/garbled/faults.txt
+	sed '5001,6000d' $(ATPG)/faults.txt > $(ATPG_UNITS_BAD)/cut/faults.txt
+	for case in garbled:"faults.txt:5000: cannot parse line" cut:"in the fault list, .* in .*report.txt"; do \
+		name=$${case%%:*}; \
+		! $(UNIT_FAULTS) summary --faults $(ATPG_UNITS_BAD)/$$name/faults.txt --netlist $(CHECK_NETLIST) \
+			--out $(ATPG_UNITS_BAD)/$$name/units.tsv > $(ATPG_UNITS_BAD)/$$name.txt || exit 1; \
+		grep -q "^FAIL unit faults: .*$${case#*:}" $(ATPG_UNITS_BAD)/$$name.txt \
+			|| { echo "bad case $$name not reported"; exit 1; }; \
+		tail -n 1 $(ATPG_UNITS_BAD)/$$name.txt; \
+	done
 
 # CI
 atpg-sample: $(CHECK_NETLIST) $(CHECK_CHAINS)
