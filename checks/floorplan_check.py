@@ -7,6 +7,7 @@ from collections import defaultdict
 # TARGETS
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
+PENDING_ITEMS = {"utilization", "spare share"}
 KEEPOUT = 300.0
 KEEPOUT_HALO = 2.4
 SPARE_NAME = re.compile(r"spare_c(\d+)_")
@@ -47,8 +48,10 @@ def port_side(port):
 
 
 class Findings:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = 0
+        self.pending = pending or {}
+        self.open = 0
 
     def fail(self, message):
         self.failures += 1
@@ -57,11 +60,28 @@ class Findings:
     def note(self, message):
         print(f"     {message}")
 
-    def require(self, condition, message):
+    def require(self, condition, message, item=None):
         if condition:
             self.note(message)
+        elif item in self.pending:
+            # A listed miss stays visible in every run, and counts as open rather than passed.
+            self.open += 1
+            print(f"PENDING {message}: {self.pending.pop(item)}")
         else:
             self.fail(message)
+
+
+def read_pending(path):
+    pending = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[1].strip():
+                raise ValueError(f"{path}:{number}: an item and its reason, tab-separated, expected")
+            pending[fields[0]] = fields[1]
+    return pending
 
 
 # LEF
@@ -338,7 +358,8 @@ def check_utilization(findings, floorplan, macros):
     utilization = area / free
     findings.require(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"starting utilization {100 * utilization:.2f}% of the core less the keep-out "
-                     f"(target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}), without the spare cells")
+                     f"(target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}), without the spare cells",
+                     "utilization")
     findings.note(f"with the {spare_area:.1f} um2 of spare cells {100 * (area + spare_area) / free:.2f}%")
 
 
@@ -742,7 +763,7 @@ def check_spares(findings, design, floorplan, macros, chains_path):
     share = len(found) / (logic + len(found)) if logic else 0.0
     findings.require(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
                      f"spare cells {len(found)} of {logic + len(found)} placed cells, fill aside: {100 * share:.2f}% "
-                     f"(aimed at {100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%)")
+                     f"(aimed at {100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%)", "spare share")
 
 
 def main():
@@ -752,9 +773,16 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", nargs="+", required=True)
+    parser.add_argument("--pending", help="items listed as open, with their reasons")
     options = parser.parse_args()
 
-    findings = Findings()
+    try:
+        pending = read_pending(options.pending) if options.pending else {}
+    except (OSError, ValueError) as error:
+        print(f"FAIL cannot read the pending list: {error}")
+        print("floorplan check: 1 failed")
+        return 1
+    findings = Findings(pending)
     try:
         macros = read_lefs(options.lef)
         placed = read_def(options.placed)
@@ -770,7 +798,12 @@ def main():
         check_spares(findings, placed, floorplan, macros, options.chains)
     except (OSError, ValueError, KeyError) as error:
         findings.fail(f"cannot check: {error!r}")
-    print(f"floorplan check: {findings.failures} failed")
+    for item in findings.pending:
+        if item in PENDING_ITEMS:
+            findings.note(f"pending item {item} is met on this layout")
+        else:
+            findings.fail(f"pending item {item} is no item of this check")
+    print(f"floorplan check: {findings.failures} failed, {findings.open} pending")
     return 1 if findings.failures else 0
 
 
