@@ -65,11 +65,17 @@ module trg_spi (
   assign data_phase = (header_count == 5'd24);
   assign read_shift = frame_active && sck_fall && data_phase && command == COMMAND_READ;
 
-  // The frame registers stop while chip select is high. The gate stays open for the first cycle
-  // after chip select rises, so that the frame state and the bus strobes are cleared.
+  // The frame registers load only on an SCK edge in a frame, at the start of a frame, in the cycle
+  // after a bus strobe to clear it, and in the first cycle after chip select rises to clear the
+  // frame state. In every other cycle the block below keeps every register as it is.
+  logic frame_load;
+
+  assign frame_load = frame_start || (cs_n_sync && !cs_n_last) || bus_read || bus_write
+                    || (frame_active && (sck_rise || sck_fall));
+
   trg_clock_gate u_frame_gate (
     .clk         (clk),
-    .enable      (!(cs_n_sync && cs_n_last)),
+    .enable      (frame_load),
     .test_enable (cg_test_enable),
     .gated_clk   (frame_clk)
   );
