@@ -13,8 +13,9 @@ from netlist_units import Design, NetlistError, attribute, read_liberty, read_ne
 
 NAME = "unit faults"
 # Read registers that never load in capture would cost the SRAM wrapper 5,000 to 7,000 detected faults, tens of
-# points of its coverage. The limits lie far below that and above the shifts of a resynthesized netlist: the 1.3
-# wrapper came out 0.365 points lower, with 32 more scan-enable faults of its read registers left in shift only.
+# points of its coverage. The limits lie far below that and above the shifts of a resynthesized netlist: one 1.3
+# netlist put the wrapper 0.365 points lower, with 32 more scan-enable faults of its read registers left in shift
+# only, and the next 0.022 points higher.
 COVERAGE_MARGIN = 1.0  # percentage points
 GROWTH_SHARE = 0.05
 GROWTH_FLOOR = 50
