@@ -102,18 +102,27 @@ patterns and its spare-cell cases. The dependency check's bad cases run first. E
 a bad input that it must reject. The command ends with a line ``N passed, N failed``, and CI runs it through
 ``.ci/run``.
 
-``make signoff`` is the release run, and it runs outside CI. It rebuilds the 1.1 layout to the GDS and signs it off
-on its own database with ``--release``. It then applies the ECO of release 1.2 to the 1.1 routed database (``eco/``),
-builds the hand-off views from the ECO's database with the stuck-at patterns, runs the own scripts on the ECO's
-netlist, DEF and GDS (the pattern replay, the TAP edge bench, the digest and mask checks among them), then the whole
-sign-off run of the ECO configuration with ``--release``, and last the report of each supply pad's current from its
-drop run. The project needs the installed ``signoff`` command, which is the sign-off, and the tools of Tools, which
-also says which tool runs each step. Only ``tools/`` names them.
+``make signoff`` is the release run, and it runs outside CI. It builds the layout to the GDS, the hand-off views with
+the stuck-at patterns, and runs the own scripts on the final netlist, DEF and GDS (the pattern replay and its faults
+by unit, the memory test twice after one reset, the ``spi_miso`` check and the TAP edge bench among them). Then
+comes the whole sign-off run with ``--release``, and last the report of each supply pad's current from its drop run.
+The project needs the installed ``signoff`` command, which is the sign-off, and the tools of Tools, which also says
+which tool runs each step. Only ``tools/`` names them.
 
 A release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty HOME
 after ``make deps``. On eight threads this took 46 minutes 39 seconds for release 1.0 (``89494d8``) and 47 minutes
 53 seconds for release 1.1 (``7055d1c``), and 91 minutes 21 seconds for release 1.2 (``d6e5b93``), which builds and
 signs off 1.1 as well.
+
+Earlier releases
+----------------
+
+Releases 1.0 to 1.2 are built the same way from their own commits: a fresh clone, ``git checkout`` of the release
+commit, then ``make deps`` and ``make signoff``. Release 1.2's commit builds 1.1 first and applies its ECO stage from
+``eco/`` on the 1.1 database, and its release run signs off both. Each commit carries the copy of the locked files
+of its own time. Against the present lock, which adds the workload power goal of 39.9 mW and the 1.2 testbench,
+their sign-off fails: their copies no longer equal the lock, and their measured power (1.0: 44.21 mW, 1.1 and 1.2:
+44.30 mW) lies above the goal. Those runs were not made again under the present lock.
 
 Make targets
 ------------
@@ -128,7 +137,7 @@ Make targets
    * - ``make floorplan``, ``make place``
      - ``build/layout/2_floorplan.def``, ``build/layout/4_place.def`` and ``4_place.v``
    * - ``make layout``, ``make gds``, ``make layout-eco``
-     - clock trees, routing and the final stage, the GDS with seal ring and fill, and the ECO round
+     - clock trees, routing and the final stage, the GDS with seal ring and fill, and the flow's ECO round
    * - ``make views``
      - the hand-off views in ``build/views``: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC by mode, pin
        list, chain map and chain ends, the memory-test sequence for the tester, and the stuck-at patterns with their
@@ -151,22 +160,18 @@ Make targets
      - the keep-out search on another layout's GDS, such as release 1.0's, which must fail
    * - ``make deps``, ``make deps-check``
      - the Debian and Python packages installed, and every program, module and kit file the flow needs listed
-   * - ``make eco-sources``, ``make eco-synth``
-     - the patched copy of the RTL and bench in ``build/eco/src``, and its synthesis (sign-off's reference for the
-       ECO)
-   * - ``make eco-layout``
-     - the release 1.2 ECO on the 1.1 final database, after the digest check, and its GDS, in ``build/eco/layout``
-   * - ``make eco-masks``, ``make eco-edge-check``
-     - the layer-by-layer comparison of the ECO's GDS with 1.1's, and the TAP edge bench on the patched RTL and the
-       ECO's netlist; each has a ``-bad`` target that must fail
-   * - ``make eco-checks``
-     - the own scripts and the hand-off views on the ECO's design, in ``build/eco/checks`` and ``build/eco/views``
+   * - ``make power-breakdown``, ``make power-estimate``
+     - the power of a sign-off run by class, unit, register bank and clock tree (``POWER_RUN``), and the workload
+       power of a stage database before routing (``POWER_STAGE``)
+   * - ``make tap-edge-rtl``, ``make mbist-twice-rtl``, ``make spi-miso-rtl``, ``make gate-leak-rtl``
+     - the TAP edge bench, the memory test twice after one reset, the ``spi_miso`` check and the clock-gate check on
+       the RTL; each has a ``-bad`` target that must fail, and the first three run on the final netlist in
+       ``make own-checks-final``
    * - ``make signoff``
-     - the 1.1 sign-off on its own database, then everything that the ECO's sign-off needs, then that run
+     - the layout, the views, the own scripts on the final design, the whole sign-off with ``--release`` and the pad
+       currents
 
-A stage is redone only when the content of one of its inputs, its settings or a tool version changes. The own
-scripts and views of the ECO run under the same stage stamps as those of 1.1, so after ``make eco-checks`` a make of
-the 1.1 views or GDS remakes them once, with the same content. ``build/`` may
+A stage is redone only when the content of one of its inputs, its settings or a tool version changes. ``build/`` may
 be a plain folder or a link to a cache.
 
 Targets

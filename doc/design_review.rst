@@ -7,7 +7,7 @@ corners, the clock and power plans and the design's own hazards. Every fault bel
 the specification now carries the fix. A second round on the corrected plan found R12 to R15, and a review of the
 first signed-off layout, its scripts and its run records found R16 to R20. A mask-assembly and hand-off review of
 release 1.0 found R21 to R24. R25 is the TAP's update edge, listed as a known limitation up to 1.1 and fixed in
-release 1.2.
+release 1.2. The plan for release 1.3, power recovery by clock gating, was reviewed before its RTL and gave P1 to P5.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
 Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
@@ -210,9 +210,52 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
        Update-IR or Update-DR (and Test-Logic-Reset), half a cycle after the falling edge that IEEE 1149.1 asks for.
      - minor
      - Release 1.2 clocks the five flops from the inverter that clocks the tdo flop, as a metal-only change on the 1.1
-       routed database (Metal2, Metal3, Via1, Via2). The RTL patch and the bench patch are in ``eco/``.
-     - the edge bench on the patched RTL and the ECO's netlist, and its failure on the 1.1 RTL and netlist
-       (``make eco-edge-check eco-edge-check-bad``), sign-off of the ECO configuration with its frozen table, equiv and
-       rtl checks against the patched RTL, the layer-by-layer mask comparison (``make eco-masks eco-masks-bad``), the
-       digest check of the start database and its bad case (``make eco-digest-bad``), and the own scripts on the ECO's
-       design (runs/, Release 1.2 ECO)
+       routed database (Metal2, Metal3, Via1, Via2). From release 1.3 the change is in ``rtl/`` and the edge bench in
+       ``tb/``.
+     - for 1.2, the ECO's checks of its release commit (runs/, Release 1.2 ECO). From 1.3, the edge bench on the RTL
+       and the final netlist and its failure on a rising-edge copy of the RTL (``make tap-edge-rtl tap-edge-final
+       tap-edge-rtl-bad``)
+   * - P1
+     - The plan took "most flops see every clock edge" and asked for 15% less power. In 1.2, 3,739 of 6,412 flops
+       already sat behind gates and each SRAM was enabled only on an access, so gating memories and operands saves
+       nothing. The banks still ungated see about 1,780 idle flop edges a cycle, about 5 mW with the leaf buffers,
+       against the 6.7 mW that 15% needs.
+     - serious
+     - The goal is 10% (39.9 mW), and only the banks still ungated are gated, each confirmed by its estimated saving
+       in a per-instance breakdown of the 1.2 layout taken before the RTL changed. An idle edge costs 42.6 fJ there,
+       not 25, so the planned banks came to 9.36 mW.
+     - the breakdown of the 1.2 layout (``make power-breakdown``, runs/, Power breakdown of release 1.2), then the 1.3
+       whole sign-off's power figures against it (runs/, Release 1.3 power recovery)
+   * - P2
+     - Read registers gated only in the cycle after an access never load in capture, because the macros are never
+       accessed while ``test_mode`` is high. A stuck-at-1 on a write-data branch, seen in 1.2 through that macro's read
+       register, is then observed by no flop, and about 5,000 to 7,000 faults of the SRAM inputs would go undetected.
+     - serious
+     - The read registers' gate opens in the cycle after a functional or BIST access of their macro and whenever
+       ``test_mode`` is high.
+     - stuck-at patterns on the 1.3 netlist, coverage against 1.2's, and the undetected faults of the SRAM wrapper and
+       trace units compared with 1.2 (runs/, Release 1.3 power recovery)
+   * - P3
+     - With the whole MBIST engine gated by ``mbist_mode``, the engine could never leave idle, since it does so on an
+       edge at which ``mbist_mode`` is still low. Busy and done would stay low for good after the TAP's request.
+     - serious
+     - The sequence state, request synchronizer, busy, done and result stay on the free-running clock. The march
+       counters, BIST address and data and the compare pipeline are gated by ``mbist_mode``.
+     - the memory test run twice after one reset on the RTL and the final netlist, and its failure on a copy with the
+       sequence gated (``make mbist-twice-rtl mbist-twice mbist-twice-rtl-bad``), the bench's jtag run
+   * - P4
+     - The 1.2 function existed only as patches applied to copies. Rebuilt from ``rtl/``, 1.3 would update the TAP on
+       the rising edge again, and the 1.2 ECO stage would rewire the 1.3 database's flops by name.
+     - serious
+     - Both 1.2 patches are folded into ``rtl/`` and ``tb/``. ``make signoff`` builds 1.3 alone, and 1.2 is rebuilt
+       from its release commit.
+     - the edge bench on the 1.3 RTL and final netlist (``make tap-edge-rtl tap-edge-final``)
+   * - P5
+     - With the SPI bank gated while chip select is high, the last falling SCK edge of a read loads bit 31 of the
+       prefetched word into ``spi_miso``, and the clear on the synchronized chip select never runs. ``spi_miso`` then
+       stays high while ``spi_cs_n`` is high, where the interface asks for 0.
+     - minor
+     - ``spi_miso`` stays on the free-running clock, outside the gated SPI bank.
+     - a read whose next word has bit 31 set, with ``spi_miso`` checked low while ``spi_cs_n`` is high, on the RTL and
+       the final netlist, and its failure on a copy with ``spi_miso`` gated (``make spi-miso-rtl spi-miso
+       spi-miso-rtl-bad``)

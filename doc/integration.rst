@@ -273,28 +273,28 @@ time, which is longer than the 45 ns minimum phase of Peel-TRG interface. At 10 
 is left for setup and flight, and a slower SCK for reads gains the rest. The register map and the readout of an event
 are in Peel-TRG interface, SPI and Registers.
 
-Release 1.2 change
+Release 1.3 change
 ------------------
 
-Release 1.2 is the 1.1 layout with one metal-only change: the TAP's instruction register and MBIST request take their
-new value on the falling TCK edge (Peel-TRG interface, JTAG). The RTL, constraints and layout scripts of 1.1 are kept,
-so ``make`` rebuilds the 1.1 database first. ``eco/`` holds the RTL and bench patches, which make applies to a copy in
-``build/eco/src``, and the stage that changes the routed database (``make eco-layout``).
+Release 1.3 is built from its own RTL, with the function of release 1.2 (the TAP updating on the falling TCK edge)
+and the floorplan, pads, keep-out halo, spare clusters and bond pads of release 1.1. Its register banks that load
+under an enable are clocked through clock gates, 66 of them (20 in 1.2), which Peel-TRG specification, Clocks, lists
+with their enables. The pins, registers and timing at the pins are unchanged.
 
-- The stage refuses to start unless the rebuilt 1.1 final DEF matches the digest of release 1.1
-  (``eco/trg_chip_1.1.digest``, written by ``eco/layout_digest.py``).
-- The five update flops (``u_core.u_tap.instruction[3:0]`` and ``u_core.u_tap.mbist_request``) move their clock pins
-  from the TCK leaf buffers to ``_62467_``, the ``sg13g2_inv_2`` that already clocks the tdo flop. The inverter was
-  compared with the two spare inverters of the nearest cluster (``spare_c55``, 95 um away) and kept because it gives
-  no skew among the falling-edge sinks (runs/, Release 1.2 ECO). No spare cell is used, and all 855 stay free.
-- No cell is added, removed, moved or resized. The three clock nets that change (``_31444_``,
-  ``clknet_leaf_8__00407_``, ``clknet_leaf_9__00407_``) are routed again, and the Metal2 and Metal3 fill is drawn again
-  in a box round them.
-- The changed masks are Metal2, Metal3, Via1 and Via2. Every other layer of the GDS is equal to 1.1, which
-  ``make eco-masks`` checks layer by layer. The one new Via1 lands inside a flop's CLK pin, so Metal1 is unchanged.
-- The hand-off views, the stuck-at patterns, the memory-test sequence and the spare map come from the ECO's database,
-  in ``build/eco/views``. The memory-test vector file replayed on the ECO's netlist is identical to that of 1.1, so a
-  tester that polls as the sequence does sees no difference; the test itself starts half a TCK period earlier.
+- Workload power, as sign-off measures it: 34.10 mW (1.2: 44.30 mW) in the functional mode at the typical corner
+  (1.20 V, 25 C), on the final netlist with extracted parasitics, over the workload test's stimulus window of
+  99,975 ns with all six ADC channels noisy, every lane busy, the trace buffer writing and 12 SPI reads. The register
+  and trace readout after the window is left out. Glitch power is left out, since the activity comes from a run
+  without cell delays. A chip with quiet ADC inputs, or with the SPI bus idle, draws less.
+- The gates' test enable is ``test_mode & scan_enable``. All gates are open while the chains shift, and in capture
+  they follow their functional enables, which the stuck-at patterns cover.
+- The SRAM read registers' gate is open whenever ``test_mode`` is high, so capture still loads them from the SRAM
+  inputs. In functional and MBIST mode it opens in the cycle after an access of its macro, so a read register keeps
+  the last word read until the next access.
+- The MBIST sequence, busy, done and result stay on the free-running clock. A second request after the first has
+  ended runs the test again.
+- ``spi_miso`` stays on the free-running clock and is 0 while ``spi_cs_n`` is high. The SPI frame registers load only
+  on SCK edges and at the start and end of a frame.
 
 JTAG
 ----
@@ -524,8 +524,7 @@ Hand-off views
 
 ``make views`` builds every view into ``build/views`` from the final DEF, netlist and GDS, and checks them
 (``check.txt`` and ``keepout.txt`` there). ``make views-check-bad`` shows that the checks fail on faulty copies.
-``make signoff`` builds and checks the views of release 1.2 from the ECO's DEF, netlist and GDS into
-``build/eco/views``, through ``make eco-checks``. In the commands, ``$(PNR_RUN)`` is the router and ``$(STA_RUN)`` OpenROAD, as
+In the commands, ``$(PNR_RUN)`` is the router and ``$(STA_RUN)`` OpenROAD, as
 ``tools/tools.mk`` defines them.
 
 .. list-table::

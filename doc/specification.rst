@@ -54,9 +54,70 @@ The core clock tree puts the SRAM clock pins on an early
 branch, about 1 ns ahead of their interface registers at the slow corner, with the slew at those pins bounded (see
 Memories).
 
-Register banks with a common enable are clocked through ``trg_clock_gate`` (``sg13g2_slgcp_1``). These are the holding
-banks, the sample register S0, the 16-sample windows, the window and pair registers, the time-over-threshold
-histories, the lane accumulators, the trace write registers and the configuration registers. The test enable of every gate is ``test_mode & scan_enable``.
+Every core register bank of eight flops or more that has a load enable is clocked through ``trg_clock_gate``
+(``sg13g2_slgcp_1``), with that enable as the gate's enable. The test enable of every gate is ``test_mode &
+scan_enable``, so all gates are open while the chains shift, and in capture they run from their functional enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated banks
+     - enable
+   * - crossing
+     - holding banks, S0
+     - the bank's turn on an ADC sample, a new vector seen in the core domain
+   * - merge (each PMT)
+     - S1, S2 and S3 stage registers
+     - ``s0_valid``, ``s1_valid``, ``s2_valid``
+   * - baselines (each channel)
+     - step register, baseline and its lagged copy
+     - ``s2_valid``, ``s3_valid``
+   * - threshold
+     - over-run counters and S4 flags
+     - ``s3_valid``
+   * - time over threshold
+     - histories
+     - ``s4_valid``
+   * - window
+     - 16-sample windows, window and pair registers
+     - ``s3_valid``, window and pair loads
+   * - DCT
+     - lane accumulators, coefficient registers (one gate for each step)
+     - lane enable, ``sum_valid`` and the step
+   * - shape
+     - stage A, bound operands, stage B
+     - ``coef_valid``, ``coef_valid`` or busy, busy
+   * - trace
+     - raw slots, write registers, segment state, event records (one gate for each segment), lost count
+     - sample and slot, write, sample or MBIST mode, sample into the segment or MBIST mode, clear or lost event
+   * - SRAM wrapper (each macro)
+     - read register
+     - an access in the cycle before, or ``test_mode``
+   * - MBIST
+     - march counters, operation and compare registers
+     - ``mbist_mode``
+   * - SPI
+     - frame registers
+     - chip select low, and the first cycle after it rises
+   * - registers
+     - configuration, read register
+     - configuration write or reset, ``bus_read``
+   * - time stamps
+     - 1PPS count and last second
+     - 1PPS edge
+
+Some registers stay on the free-running clock on purpose:
+
+- The MBIST sequence state, request synchronizer, busy, done and result. The engine leaves idle on an edge at which
+  ``mbist_mode`` is still low, so a sequence behind that gate would never start.
+- ``spi_miso``. It must be cleared while ``spi_cs_n`` is high, even when the last falling SCK edge of a read loaded
+  bit 31 of the prefetched next word.
+- The cycle counter, the synchronizers and their edge followers, the pipeline valids and the small control registers.
+- The ADC capture flops.
+
+The SRAM read registers' gate is open whenever ``test_mode`` is high, because the macros are never accessed in test
+mode and capture must still load the registers from the SRAM inputs.
 
 Resets
 ------
@@ -482,7 +543,9 @@ placement after a first global placement, four of them, with lengths within 2% o
 - The scan-out muxes (``u_scan_mux_0`` to ``_3``, ``sg13g2_mux2_1``) are in the RTL with their scan input on a tie
   cell, and the flow connects the chain ends to them. ``test_mode`` selects the scan output at the pin.
 - ``test_mode`` also routes the resets around their synchronizers, lets ``scan_enable`` drive the clock gates' test
-  enable, and switches the SRAM read registers to capture the SRAM inputs.
+  enable, and switches the SRAM read registers to capture the SRAM inputs, with their gate held open.
+- In capture the clock gates take their functional enables, so the stuck-at patterns cover the enable logic and the
+  gates' enable pins.
 - The TAP flops stay off the chains. ``trst_n`` holds the TAP in Test-Logic-Reset during scan, and JTAG patterns test
   it.
 
@@ -504,7 +567,9 @@ The controller runs March C- on all nine SRAMs in parallel through their BIST po
 backgrounds. Read data is compared in the cycle after its read register. Each macro has a sticky fail flag, and the
 first failing macro and address are kept. The request comes from the TAP and the status goes back through
 ``trg_sync`` synchronizers, with every status bit qualified by the synchronized done. The flop whose output drives
-every ``A_BIST_EN`` is ``sram_bist_en`` in ``u_core/u_mbist``, which the ``mbist`` mode holds at 1.
+every ``A_BIST_EN`` is ``sram_bist_en`` in ``u_core/u_mbist``, which the ``mbist`` mode holds at 1. The march
+counters, the operation registers and the compare pipeline run on a clock gated by ``mbist_mode``, and the sequence
+on the free-running clock (see Clocks). A second request after the first has ended runs the test again.
 
 Floorplan
 ---------
@@ -714,6 +779,11 @@ edges at clock slews up to 0.5 ns, and a clock-to-Q of about 0.45 ns at a typica
 Power and area
 ~~~~~~~~~~~~~~
 
+- Workload power. Sign-off's power figure is taken in mode func at the typical corner (1.20 V, 25 C), on the final
+  netlist with extracted parasitics, over the workload test's stimulus window (``stimulus_start_ns`` to
+  ``stimulus_end_ns``, about 100 us with all channels noisy and every lane busy). It must be 39.9 mW or less, 10%
+  under release 1.2's 44.30 mW. The register and trace readout after the window, with the ADC clock stopped, is left
+  out, since it would more than halve the figure.
 - IR drop. The target is 2% per rail at 1.25 times the functional peak. Static drop scales with current, so that is
   2% / 1.25 = 1.6% at the peak itself, which is 19 mV of the 1.2 V supply (17 mV at 1.08 V). We take the workload run
   (all channels noisy, every lane busy, buffers writing) as the peak, and sign-off measures the drop at its power. The

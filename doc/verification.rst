@@ -220,12 +220,34 @@ Known weaknesses
   also held by assertions in the RTL.
 - ``scan_enable`` stays low in every run. The chains are tested by the scan shift simulation and by the replay of the
   stuck-at patterns on the final netlist.
-- The TAP's update edge (release 1.2) is checked by an own bench, ``trg_tap_edge_tb``, which the ECO's bench patch
-  adds, because the sign-off bench may not reach inside the chip. It follows one fixed JTAG sequence with one
+- The TAP's update edge (from release 1.2) is checked by an own bench, ``tb/trg_tap_edge_tb.sv``, because the
+  sign-off bench may not reach inside the chip. ``make tap-edge-rtl tap-edge-final`` runs it on the RTL and the final
+  netlist. It follows one fixed JTAG sequence with one
   ``trst_n`` pulse at its start, does not judge changes while ``trst_n`` is low, and cannot see a reload that keeps the
   value. It watches the instruction and the request only, not the shift registers or ``tdo``, and runs without delays.
   On the netlists it reads ``instruction[0]`` through the inverted net ``_00079_``, so a netlist with other names
   makes the runner stop rather than pass.
-- In the ECO's copy of the sign-off bench the MBIST reference sits at the falling TCK edge in Update-DR. The 1.1 RTL
-  passes that copy's ``jtag`` run too (``interrupt`` falls 11 core edges after the reference, against 5 with the
-  patch, within the window of -2 to +20), so only the edge bench tells the two apart.
+- The sign-off bench's MBIST reference sits at the falling TCK edge in Update-DR. The 1.1 RTL passes its ``jtag``
+  run too (``interrupt`` falls 11 core edges after the reference, against 5 from 1.2 on, within the window of -2 to
+  +20), so only the edge bench tells the two apart.
+- The clock gates of release 1.3 change no function, so the sign-off bench cannot see a gate that stays open. Two
+  mutants of that kind survive the bench: the test enable of a gate stuck at 1 (the register read gate, and in another
+  run an SRAM read gate), and the over-run counters without their reset, which only an X start would show. The first
+  kind is caught by the own clock-gate check, ``make gate-leak-rtl``, which runs the workload with a checker bound
+  into all 66 gates and fails on an edge through a closed gate or a gate that never closes. Its bad case ties the
+  register read gate's test enable high. With every gate's test enable tied high inside the gate cell, it reported all
+  66 gates leaking.
+- The memory test run twice after one reset (``make mbist-twice-rtl mbist-twice``) fails on a copy with the sequence
+  behind the ``mbist_mode`` gate already in its first run, since that engine never starts. A fault that only breaks the
+  second run was tried once by hand (``done`` kept high after the request ends) and failed the check, but is not a
+  committed case.
+- The ``spi_miso`` check (``make spi-miso-rtl spi-miso``) makes the hazard of a prefetched word with bit 31 set and
+  checks that it really did. It starts checking four core edges after ``spi_cs_n`` rises, a wait that the interface
+  does not give.
+- A register on a clock gate that is closed during reset is reset only by the reset's falling edge in a two-state
+  simulation. With random start values, a synchronized reset that starts low never falls, and the lost-event count
+  then keeps its start value (``LOST`` read 0x13C8 at the end of a workload run on the 1.3 RTL with
+  ``+verilator+rand+reset+2``). The cells' asynchronous reset acts on its level, so silicon is not affected, and the
+  four-state reset check on the final netlist passes. Sign-off's gate-level runs from three random starts and from all
+  ones pass. The power estimate before routing therefore starts its registers at 0, which is every such register's
+  reset value.
