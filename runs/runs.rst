@@ -259,3 +259,53 @@ Records of the runs are in this folder.
      - 0
      - 800,415
      - eco12.rst
+   * - power breakdown of the 1.2 layout, from its recorded whole run
+     - ``1d97e27``
+     - per-instance power by class, unit, bank and clock tree; 9.36 mW estimated for the ten planned gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 800,415
+     - power12.rst
+   * - first 1.3 layout, gated RTL
+     - ``f988559``
+     - routed repair stopped by a router error; with its design repair left out, sign-off timing and power only
+     - +0.647
+     - 0
+     - +0.0997 (fast, raw slot)
+     - 
+     - 1 (TopMetal2 in a VDD pad, as in 1.1)
+     - 773,065
+     - power13.rst
+   * - 1.3, register read gate, hold margin 0.12 ns, limit stop
+     - ``af53e3c``
+     - whole sign-off FAIL: electrical (A_DOUT of SRAM (2,1) at 66.19 fF, 64 allowed), record
+     - +0.756
+     - 0
+     - +0.133
+     - 
+     - 0
+     - 795,021
+     - power13.rst
+   * - 1.3, 12% of capacitance in hand
+     - ``6b2405f``
+     - recorded whole sign-off, SIGNOFF PASS, 35.33 mW
+     - +0.756
+     - 0
+     - +0.133
+     - 
+     - 0
+     - 795,025
+     - power13.rst
+   * - 1.3, SPI frame gate on SCK edges
+     - ``aece9aa``
+     - recorded whole sign-off, SIGNOFF PASS, 34.10 mW; own scripts and pad currents pass
+     - +0.654
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 790,021
+     - power13.rst
