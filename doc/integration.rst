@@ -111,8 +111,10 @@ bridge under it. The ring builder adds its own pairs of narrower straps over the
 sides. The floorplan check traces each of the ten pads to its ring (``make floorplan-check``).
 
 Every supply pad must be bonded. The core's IR-drop budget (1.6% at the workload's power) assumes that all ten core
-supply pads feed the grid. The whole sign-off run on the layout of ``156041b`` measured 0.278% (3.34 mV) on VDD and
-0.215% on VSS at 44.20 mW, the power of the peak workload. Each pad's share of its rail's current from that run:
+supply pads feed the grid. The recorded whole sign-off run on the release 1.3 layout (``aece9aa``) measured 0.253%
+(3.03 mV) on VDD and 0.198% on VSS at 34.10 mW, the power of the peak workload. Each pad's current from that run's
+drop files (``make pad-currents``), which sum to 28.39 mA on VDD and 28.16 mA on VSS against the 28.17 mA that the
+cells draw:
 
 .. list-table::
    :header-rows: 1
@@ -122,25 +124,25 @@ supply pads feed the grid. The whole sign-off run on the layout of ``156041b`` m
      - pad
      - VSS (mA)
    * - ``u_pad_e_vdd_0``
-     - 9.38
+     - 7.49
      - ``u_pad_e_vss_0``
-     - 7.88
+     - 5.95
    * - ``u_pad_n_vdd_0``
-     - 13.68
+     - 11.22
      - ``u_pad_n_vss_0``
-     - 5.65
+     - 4.98
    * - ``u_pad_s_vdd_0``
-     - 1.81
+     - 1.18
      - ``u_pad_s_vss_0``
-     - 8.43
+     - 6.13
    * - ``u_pad_s_vdd_1``
-     - 4.89
+     - 2.78
      - ``u_pad_s_vss_1``
-     - 4.99
+     - 3.43
    * - ``u_pad_w_vdd_0``
-     - 6.83
+     - 5.73
      - ``u_pad_w_vss_0``
-     - 9.64
+     - 7.67
 
 Process monitor keep-out
 ------------------------
@@ -598,14 +600,16 @@ Known limitations
   for them, as in sign-off's. Resistance is the same at every corner.
 - The LEF gives each signal pin on Metal5 over its pad cell's pad pin, the layer that the router's port pins use,
   while the bond pad itself is on TopMetal2. Supply pins are the bond pads on TopMetal2.
-- The stuck-at patterns leave 4,040 collapsed faults that act only during shift (mostly scan-enable pins of flops
-  whose functional input equals their scan predecessor) and 325 whose test would need an SRAM output's value
-  undetected. 12,872 detected faults are counted from the chain test's structure and were checked by a sample of
+- The stuck-at patterns leave 3,456 collapsed faults that act only during shift (mostly scan-enable pins of flops
+  whose functional input equals their scan predecessor) and 315 whose test would need an SRAM output's value
+  undetected. 12,897 detected faults are counted from the chain test's structure and were checked by a sample of
   injected faults, not one by one. Capture is one slow pulse per pattern, outputs are not strobed in capture, and there
   are no transition-fault patterns.
 - The kit's extra DRC deck, which the release leaves out above 10,000 cells, is not part of ``make signoff``. It was
-  run by hand on the closing GDS of release 1.1 and gave no marker; release 1.0 had 744 markers of the recommended pad
-  rules Pad.kR and Pad.d1R, from the flow platform's bond pad, which 1.1 replaces with its own.
+  run by hand on the final GDS of release 1.3 (``runs/drc_extra.rst``); release 1.0 had 744 markers of the
+  recommended pad rules Pad.kR and Pad.d1R, from the flow platform's bond pad, which 1.1 replaces with its own.
+- In functional and MBIST mode an SRAM read register keeps the last word read until the next access of its macro,
+  where 1.2 loaded the macro's output in every cycle. Nothing reads it between accesses.
 - Checks not run: a comparison of the timing models with flat timing of the netlist and SPEF, any check of the
   LEF beyond its presence, and a check of the pad order against Peel-TRG specification, Pads (the pin list check takes
   the pad count, each port once and every supply on every side). The memory-test replay runs the cells without
