@@ -162,6 +162,15 @@ Results
    * - model unit tests
      - 22 passed
      - ``make model-tests``
+   * - release 1.3: sign-off bench, coverage, mutants, gate-level simulation
+     - bench 17 of 17; 99.16% of lines and 98.44% of branches; mutants 28 of 30 over all modules and 19 of 20 in
+       control logic caught, the survivors listed below; gate-level 24 of 24
+     - recorded whole sign-off on the layout of ``aece9aa``
+   * - release 1.3: own checks of the gating
+     - the clock-gate check passes on 66 gates, the memory test passes twice after one reset, ``spi_miso`` stays low
+       while ``spi_cs_n`` is high, and the TAP edge bench passes; each fails on its bad case
+     - ``make gate-leak-rtl mbist-twice-rtl spi-miso-rtl tap-edge-rtl`` and their ``-bad`` targets, the last three
+       also on the final netlist of ``aece9aa``
 
 Workload power
 ~~~~~~~~~~~~~~
