@@ -92,11 +92,14 @@ rather than at placement.
   A_DOUT net above read 54.8 fF in the flow after its buffer.
 - Layout of ``aece9aa`` (SPI gate on SCK edges): SIGNOFF PASS, recorded, 34.10 mW. This is release 1.3's layout.
 
-The worst setup path after the tree of the first layout ran from the DCT sequencer's ``pair_step`` into a lane's
-product register (+0.28 ns in the flow's view with uncertainty and derates): the launch flop hangs on an ungated
-branch 0.15 ns later than the lane gate's branch. The flow's figure at the final stage was +0.276 ns and sign-off's
-+0.647 ns, so no change was made for it. Hold repair added 2,292 cells (2.54% of the cell area, 0.00% at SRAM
-inputs), against 1.56% in 1.2.
+After the tree of the release layout, in the flow's view on placement parasitics with uncertainty and derates, the
+worst setup at the slow corner was +0.24 ns, from the DCT sequencer's ``go`` into the window's ``sum_reg``, and the
+worst hold at the fast corner +0.10 ns, on the scan inputs of raw-slot, S0 and coefficient flops. On the first
+layout, read at the final stage in the same view, the worst setup ran from the sequencer's ``pair_step`` into a
+lane's product register (+0.28 ns), whose launch flop hangs on an ungated branch 0.15 ns later than the lane gate's
+branch. Sign-off, with its own extraction, read +0.647 ns on that layout, so no change was made for it. Hold repair
+added 2,292 cells (2.54% of the cell area, 0.00% at SRAM inputs), against 1.56% in 1.2. They draw 0.44 mW in the
+workload, against 0.33 mW for the 1,380 hold cells of 1.2.
 
 Timing
 ------
