@@ -111,8 +111,8 @@ which tool runs each step. Only ``tools/`` names them.
 
 A release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty HOME
 after ``make deps``. On eight threads this took 46 minutes 39 seconds for release 1.0 (``89494d8``) and 47 minutes
-53 seconds for release 1.1 (``7055d1c``), and 91 minutes 21 seconds for release 1.2 (``d6e5b93``), which builds and
-signs off 1.1 as well.
+53 seconds for release 1.1 (``7055d1c``), 91 minutes 21 seconds for release 1.2 (``d6e5b93``), which builds and
+signs off 1.1 as well, and 59 minutes 30 seconds for release 1.3 (``48a9aa0``).
 
 Earlier releases
 ----------------
@@ -177,12 +177,8 @@ be a plain folder or a link to a cache.
 Targets
 -------
 
-The figures come from the recorded whole sign-off run on the release 1.1 layout (commit ``59190a6``, recorded in
-``f3284a2``, ``runs/release11.rst``) and from the own scripts of the release run on the same layout, unless the row
-names another run. The whole sign-off run and the own scripts of release 1.2 gave the same figures except three
-(``runs/eco12.rst``): the shift-mode setup at the slow corner is +2.793 ns, at the ``tdo`` port; the stuck-at fault
-list holds 209,453 collapsed faults, with the same coverage and pattern count; and the ECO's sign-off compares with
-the patched RTL's synthesis, of 37,503 cells, while the layout keeps the netlist of 1.1.
+The figures come from the recorded whole sign-off run on the release 1.3 layout (commit ``aece9aa``, recorded in
+``e1e59ec``, ``runs/power13.rst``) and from the own scripts on the same layout, unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -191,27 +187,31 @@ the patched RTL's synthesis, of 37,503 cells, while the layout keeps the netlist
      - specification
      - measured
      - run and commit
+   * - workload power
+     - 39.9 mW at most, func, typical corner, over the workload's stimulus window
+     - 34.10 mW (1.2: 44.30 mW); sequential 17.41, combinational 9.11, clock tree 6.29, macros 0.99, pads 0.31 mW
+     - whole sign-off (goal), ``aece9aa``
    * - core clock, setup at the slow corner
-     - 8.51 ns, 255 ps uncertainty, 5% derates
-     - +0.366 ns in func, mbist and capture, +2.904 in shift (40 ns)
-     - whole sign-off, ``59190a6``
+     - 8.51 ns, 255 ps uncertainty, 5% derates; +0.30 ns in func, capture and mbist
+     - +0.654 ns in func and mbist, +0.939 in capture, +2.922 in shift (40 ns)
+     - whole sign-off, ``aece9aa``
    * - hold at slow and fast
-     - 50 ps uncertainty
-     - +0.109 ns at fast and +0.327 ns at slow, every mode
-     - whole sign-off, ``59190a6``
+     - 50 ps uncertainty; +0.10 ns
+     - +0.121 ns at fast and +0.346 ns at slow, every mode
+     - whole sign-off, ``aece9aa``
    * - ADC clock 40 MHz, TCK 10 MHz, asynchronous; crossings
      - 8 ns bound on every crossing
-     - 18 of 18 crossing items pass, 16 exceptions each with its reason
-     - whole sign-off, ``59190a6``
+     - every crossing item passes, 16 exceptions each with its reason
+     - whole sign-off, ``aece9aa``
    * - core outputs within 12 ns into 10 pF, JTAG at 40% of TCK, ADC data 1.5 to 4.5 ns
      - port budgets of the specification
-     - met in every mode at both corners (sign-off slack, sdc and clocks checks); ADC capture registers within
-       0.513 ns of their mean arrival (0.75 allowed)
-     - whole sign-off, ``59190a6``
+     - met in every mode at all corners (sign-off slack, sdc and clocks checks); ADC capture registers within
+       0.59 ns of their mean arrival (0.75 allowed); clock-pin slew 136 ps at most (150 allowed)
+     - whole sign-off, ``aece9aa``
    * - throughput
      - one vector per 2.94 core cycles at most
      - 2.9376 cycles per vector
-     - whole sign-off (goal), ``50b042d``
+     - whole sign-off (goal), ``aece9aa``
    * - threshold trigger latency
      - at the pin within 8 core cycles of S0
      - output register 6 cycles after S0, held by RTL assertions; pins change on the 9th core edge after the ADC edge
@@ -219,70 +219,68 @@ the patched RTL's synthesis, of 37,503 cells, while the layout keeps the netlist
      - bench, ``50b042d``
    * - memory test
      - March C- on all nine SRAMs in under 50,000 cycles, passing on the final netlist
-     - done and pass after 30,646 to 31,010 core cycles on the final netlist; a stuck bit in SRAM 0, 4, 5, 6 or 7 is
-       each found with its SRAM and address; the tester's sequence reads the result after 49,989 core cycles
-     - ``make own-checks-final`` and ``make views``, ``59190a6``
+     - done and pass after 30,646 to 31,010 core cycles on the final netlist, twice after one reset; a stuck bit in
+       SRAM 0, 4, 5, 6 or 7 is each found with its SRAM and address
+     - ``make own-checks-final`` and ``make views``, ``aece9aa``
    * - scan chains
      - four, placement-ordered, within 2%, lockup latches at clock changes, shift at 25 MHz
-     - four chains of 1,603 flops, one lockup latch each; flush and random pattern through every chain on the final
-       netlist with no mismatch; the spare flops stay off the chains
-     - ``make own-checks-final``, ``59190a6``
+     - 1,606, 1,605, 1,605 and 1,605 flops, one lockup latch each; flush and random pattern through every chain on
+       the final netlist with no mismatch; the spare flops stay off the chains
+     - ``make own-checks-final``, ``aece9aa``
    * - stuck-at scan patterns (hand-off)
-     - patterns checked on the final netlist, 95% test coverage aimed at
-     - 209,451 collapsed stuck-at faults: 97.82% test coverage, 93.22% fault coverage, 681 patterns of 1,603 shift
-       cycles, about 44 ms at 25 MHz; the replay of all 681 through the four chains on the final netlist has no
-       mismatch (90 s in the simulator); the spare cells' 3,078 collapsed faults are a class of their own, outside
-       both figures
-     - ``make views`` and ``make own-checks-final``, ``59190a6``
+     - patterns checked on the final netlist, 95% test coverage aimed at, not below 1.2's
+     - 198,837 collapsed stuck-at faults, the gates' enable logic among them: 98.00% test coverage (1.2: 97.82%),
+       93.13% fault coverage, 623 patterns of 1,606 shift cycles; the replay of all 623 on the final netlist has no
+       mismatch and sees all 16 injected faults; the SRAM wrapper's coverage is 92.89% (1.2: 92.87%); the spare
+       cells' 3,078 collapsed faults are a class of their own, outside both figures
+     - ``make views`` and ``make own-checks-final``, ``aece9aa``
    * - starting utilization, outline
      - 53%; outline fixed at RTL freeze
-     - 52.93% (53.52% with the spare cells); die 2,398 x 2,398 um (5,750,404 um2, the limits' goal, met)
-     - ``make floorplan``, ``59190a6``; sign-off goals, ``59190a6``
+     - 51.94% (52.53% with the spare cells) on the outline frozen at 52.93%, pending; die 2,398 x 2,398 um
+       (5,750,404 um2, the limits' goal, met)
+     - ``make floorplan``, ``aece9aa``; sign-off goals
    * - hold buffers
      - under 8% of cell area, 2.5% at SRAM inputs
-     - 1.56%, 0.01% at the SRAM inputs
-     - ``make own-checks-final`` (hold share), ``59190a6``
+     - 2.54%, 0.00% at the SRAM inputs
+     - ``make own-checks-final`` (hold share), ``aece9aa``
    * - static IR drop at 1.25 x functional peak
      - 2% per rail, so 1.6% at the workload's power
-     - 0.335% (4.02 mV) on VDD and 0.226% on VSS at 44.30 mW, the power of the peak workload over its stimulus, fed at
-       the ten core supply pads, each of which feeds its rail (VDD 4.4 to 36.9% a pad, VSS 14.0 to 25.2%)
-     - whole sign-off, ``59190a6`` (``runs/workload.rst``, ``runs/supply.rst``); ``make pad-currents``, ``7055d1c``
+     - 0.253% (3.03 mV) on VDD and 0.198% on VSS at 34.10 mW, fed at the ten core supply pads, each of which feeds
+       its rail (VDD 4.1 to 39.5% a pad, VSS 12.2 to 27.3%)
+     - whole sign-off and ``make pad-currents``, ``aece9aa``
    * - static IR drop at 1.25 x scan-shift power
      - 2% per rail
-     - 0.735% on VDD (8.82 mV), 0.429% on VSS (5.14 mV), at 1.25 times the scan flush's power, fed at the bond pads
-     - ``make shift-ir``, ``59190a6``
+     - 0.531% on VDD (6.37 mV), 0.433% on VSS (5.20 mV), at 1.25 times the scan flush's power, fed at the bond pads
+     - ``make shift-ir``, ``aece9aa``
    * - TopMetal2 spacing (TM2.bR) on the final GDS
      - 5 um beside lines over 5 um wide for over 50 um
      - no pair under 5 um among the wide TopMetal2 polygons, pads, ring, straps and seal ring included
-     - ``make tm2-spacing``, ``59190a6``
+     - ``make tm2-spacing``, ``aece9aa``
    * - DRC, LVS, antennas, density
      - clean, no waiver
-     - 0 markers of the kit's main and density rules with the own bond pad checked inside (release 1.0 had 831 Pad.fR
-       markers that sign-off noted and did not count, in the black-boxed platform bond pad), LVS 23 of 23, no antenna
-       fault; the kit's extra rules, run by hand on the closing GDS: 0 markers in every rule (release 1.0 had 744,
-       Pad.kR 576 and Pad.d1R 168)
-     - whole sign-off, ``59190a6``; extra rules on the GDS of the release runs of ``f3284a2`` and ``7055d1c`` (equal
-       by ``strmcmp``), ``runs/drc_extra.rst``
+     - 0 markers of the kit's main and density rules with the own bond pad checked inside, LVS 23 of 23, no antenna
+       fault; the kit's extra rules, run by hand on the final GDS: EXTRA_DECK_BUILD
+     - whole sign-off, ``aece9aa``; extra rules in ``runs/drc_extra.rst``
    * - cell count
      - about 32,000 (estimate), set by ``LANES``
-     - 37,599 synthesized cells at 8 lanes (40,389 at 12, 45,615 at 16), 47,760 placed, 855 of them spare
-     - whole sign-off and ``make lanes`` (``runs/synthesis.rst``)
+     - 34,328 synthesized cells at 8 lanes, 45,738 placed, 855 of them spare
+     - whole sign-off, ``aece9aa``
    * - spare cells
      - a cluster within about 150 um of every logic cell, 1 to 2% of the placed cells, kept by every stage
-     - 57 clusters, 855 cells (1.79%), on a 208.4 um grid; every cell outside the SRAM pin channels within 147.0 um of a
-       cluster centre, cells in the channels within 257.8 um (no place clear of the channels, halos and keep-out lies
-       nearer than 210.6 um to the farthest); all 855 fixed where the floorplan put them at the final stage and after
-       the ECO round, tied off, off the chains
-     - ``make floorplan-check-final``, ``7055d1c`` (``runs/layout11.rst``)
+     - 57 clusters, 855 cells, 1.87% of the final cells and 2.07% at placement (pending); every cell outside the SRAM
+       pin channels within 147.0 um of a cluster centre, cells in the channels within 259.2 um (no place clear of the
+       channels, halos and keep-out lies nearer than 210.6 um to the farthest); all 855 fixed where the floorplan put
+       them, tied off, off the chains
+     - ``make floorplan-check-final``, ``aece9aa``
    * - process-monitor keep-out
      - no cells or routing; no drawn layer inside and NWell 1.8 um off (NW.b1)
-     - nothing of the block inside on any drawn layer; nearest NWell 2.16 um; the release 1.0 GDS fails the same search
-     - keep-out search of ``make views`` and ``make keepout-check-reference``, ``59190a6``
+     - nothing of the block inside on any drawn layer; nearest NWell 2.11 um
+     - keep-out search of ``make views``, ``aece9aa``
    * - bond pads against the kit's recommended pad rules
      - opening 11.2 um from I/O Activ (Pad.d1R), no TopVia2 under it (Pad.kR)
      - own bond pad: opening 15.15 um from the I/O cells' Activ, 28.75 um from the seal ring, TopMetal2 only
-     - test die of ``flow/bondpad.py``, sign-off drc, the extra deck on the closing GDS (``runs/layout11.rst``,
+     - test die of ``flow/bondpad.py``, sign-off drc, the extra deck on the final GDS (``runs/layout11.rst``,
        ``runs/drc_extra.rst``)
 
 No SDC limits the slew on clock paths with ``set_max_transition -clock_path``, so no own clock-slew check is needed.
-The sign-off command holds the clock-pin slew at the typical corner (118 ps against 150).
+The sign-off command holds the clock-pin slew at the typical corner (136 ps against 150).

@@ -309,3 +309,13 @@ Records of the runs are in this folder.
      - 0
      - 790,021
      - power13.rst
+   * - release 1.3, make signoff from a fresh clone
+     - ``48a9aa0``
+     - SIGNOFF PASS with ``--release``, record 18 of 18, power 34.10 mW, own scripts and pad-current report pass
+     - +0.654
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 790,021
+     - release13.rst
