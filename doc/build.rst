@@ -259,7 +259,8 @@ The figures come from the recorded whole sign-off run on the release 1.3 layout 
    * - DRC, LVS, antennas, density
      - clean, no waiver
      - 0 markers of the kit's main and density rules with the own bond pad checked inside, LVS 23 of 23, no antenna
-       fault; the kit's extra rules, run by hand on the final GDS: EXTRA_DECK_BUILD
+       fault; the kit's extra rules, run by hand on the final GDS: 0 markers in all 292 rules (release 1.0 had 744,
+       Pad.kR 576 and Pad.d1R 168)
      - whole sign-off, ``aece9aa``; extra rules in ``runs/drc_extra.rst``
    * - cell count
      - about 32,000 (estimate), set by ``LANES``

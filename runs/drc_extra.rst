@@ -81,3 +81,12 @@ those of the GDS of the release run of ``d6e5b93``), the deck ran on four thread
 took 1 hour 57 minutes (6.7 GB). All 292 rule lines of its log read 0::
 
     Number of DRC errors for maximum rule set: 0
+
+Release 1.3
+-----------
+
+On ``build/layout/6_final.gds`` of the development build of ``aece9aa``, which ``strmcmp`` finds equal to the GDS of
+the release build of ``48a9aa0``, the deck ran on four threads in deep mode, in its own folder, and took 2 hours
+20 minutes (11.0 GB). All 292 rule lines of its log read 0::
+
+    Number of DRC errors for maximum rule set: 0
