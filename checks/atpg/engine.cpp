@@ -539,6 +539,87 @@ int engine_cnf(void* handle, int fault, int observation_limit) {
     return limited;
 }
 
+// The good machine alone on the fan-in of some nets, for the launch frame of a two-frame test. The roots get
+// variables in the order given, and sources are listed as engine_cnf lists them.
+int engine_good_cnf(void* handle, int count, const int* roots, int* root_vars, int offset) {
+    Engine* e = (Engine*)handle;
+    const std::vector<int>& driver = e->driver;
+    std::vector<int> var(e->nets, 0);
+    std::vector<char> needed(e->gates, 0);
+    std::vector<int> stack;
+    for (int i = 0; i < count; ++i) {
+        int g = driver[roots[i]];
+        if (g >= 0 && !needed[g]) {
+            needed[g] = 1;
+            stack.push_back(g);
+        }
+    }
+    while (!stack.empty()) {
+        int g = stack.back();
+        stack.pop_back();
+        for (int k = e->gate_input_start[g]; k < e->gate_input_start[g + 1]; ++k) {
+            int c = driver[e->gate_inputs[k]];
+            if (c >= 0 && !needed[c]) {
+                needed[c] = 1;
+                stack.push_back(c);
+            }
+        }
+    }
+    e->clauses.clear();
+    e->cnf_nets.clear();
+    e->cnf_vars.clear();
+    int variables = offset + 1;
+    e->clauses.push_back(offset + 1);
+    e->clauses.push_back(0);
+    auto fresh = [&]() { return ++variables; };
+    auto net_var = [&](int net) {
+        if (!var[net]) {
+            var[net] = fresh();
+            if (driver[net] < 0) {
+                e->cnf_nets.push_back(net);
+                e->cnf_vars.push_back(var[net]);
+            }
+        }
+        return var[net];
+    };
+    auto clause = [&](std::initializer_list<int> literals) {
+        for (int x : literals) e->clauses.push_back(x);
+        e->clauses.push_back(0);
+    };
+    for (int g : e->order) {
+        if (!needed[g]) continue;
+        int program = e->gate_program[g];
+        int n = e->program_inputs[program];
+        int ops = e->program_start[program + 1] - e->program_start[program];
+        const int* op = &e->program_ops[3 * e->program_start[program]];
+        std::vector<int> reg;
+        for (int k = e->gate_input_start[g]; k < e->gate_input_start[g + 1]; ++k) reg.push_back(net_var(e->gate_inputs[k]));
+        reg.resize(n + ops);
+        int output = net_var(e->gate_output[g]);
+        for (int i = 0; i < ops; ++i, op += 3) {
+            int out = (i == ops - 1) ? output : fresh();
+            int a = op[0] == ZERO || op[0] == ONE || op[0] == UNKNOWN ? 0 : reg[op[1]];
+            int b = op[0] == AND || op[0] == OR || op[0] == XOR ? reg[op[2]] : 0;
+            switch (op[0]) {
+            case NOT: clause({out, a}); clause({-out, -a}); break;
+            case AND: clause({-out, a}); clause({-out, b}); clause({out, -a, -b}); break;
+            case OR: clause({out, -a}); clause({out, -b}); clause({-out, a, b}); break;
+            case XOR:
+                clause({-out, a, b}); clause({-out, -a, -b}); clause({out, -a, b}); clause({out, a, -b});
+                break;
+            case ZERO: clause({-out}); break;
+            case ONE: clause({out}); break;
+            case UNKNOWN: break;
+            default: clause({out, -a}); clause({-out, a}); break;
+            }
+            reg[n + i] = out;
+        }
+    }
+    for (int i = 0; i < count; ++i) root_vars[i] = net_var(roots[i]);
+    e->cnf_variables = variables;
+    return variables;
+}
+
 int engine_cnf_size(void* handle, int* clause_ints, int* sources) {
     Engine* e = (Engine*)handle;
     *clause_ints = (int)e->clauses.size();

@@ -1,5 +1,6 @@
 import ctypes
 import hashlib
+import itertools
 import os
 import subprocess
 
@@ -48,6 +49,8 @@ class Engine:
         lib.engine_cnf.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.c_int]
         lib.engine_cnf_size.argtypes = [ctypes.c_void_p, ctypes.POINTER(ctypes.c_int), ctypes.POINTER(ctypes.c_int)]
         lib.engine_cnf_copy.argtypes = [ctypes.c_void_p] + [ctypes.POINTER(ctypes.c_int)] * 3
+        lib.engine_good_cnf.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.POINTER(ctypes.c_int),
+                                        ctypes.POINTER(ctypes.c_int), ctypes.c_int]
         lib.engine_shift.argtypes = [ctypes.c_void_p, ctypes.POINTER(ctypes.c_int), ctypes.POINTER(Word),
                                      ctypes.c_char_p, ctypes.c_char_p, ctypes.c_int, ctypes.POINTER(ctypes.c_int),
                                      ctypes.POINTER(ctypes.c_char), ctypes.c_int]
@@ -124,6 +127,9 @@ class Engine:
 
     def cnf(self, fault, limit):
         status = self.lib.engine_cnf(self.handle, fault, limit)
+        return self.copy_cnf(status)
+
+    def copy_cnf(self, status):
         size = ctypes.c_int()
         sources = ctypes.c_int()
         variables = self.lib.engine_cnf_size(self.handle, ctypes.byref(size), ctypes.byref(sources))
@@ -131,15 +137,16 @@ class Engine:
         nets = (ctypes.c_int * max(sources.value, 1))()
         numbers = (ctypes.c_int * max(sources.value, 1))()
         self.lib.engine_cnf_copy(self.handle, flat, nets, numbers)
-        clauses = []
-        current = []
-        for literal in flat[:size.value]:
-            if literal:
-                current.append(literal)
-            else:
-                clauses.append(current)
-                current = []
+        clauses = [list(group) for nonzero, group in itertools.groupby(flat[:size.value], key=bool) if nonzero]
         return status, variables, clauses, dict(zip(nets[:sources.value], numbers[:sources.value]))
+
+    def good_cnf(self, roots, offset=0):
+        """CNF of the good machine on the fan-in of roots, its variables numbered from offset + 1: the last variable,
+        clauses, source variables by net and the roots' variables."""
+        root_vars = (ctypes.c_int * max(len(roots), 1))()
+        variables = self.lib.engine_good_cnf(self.handle, len(roots), int_array(roots), root_vars, offset)
+        _, _, clauses, sources = self.copy_cnf(variables)
+        return variables, clauses, sources, list(root_vars[:len(roots)])
 
     def shift(self, plan, inputs, base, observable, faults):
         """base flags the gates the good machine needs in shift, observable the gate inputs that shift does not

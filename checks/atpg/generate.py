@@ -1085,7 +1085,7 @@ def pattern_protocol(design, cycles, scan_in, scan_out):
     shift.update(SHIFT_PINS)
     capture = dict(HELD)
     capture.update(CAPTURE_PINS)
-    lines = [("design", design.netlist.module), ("shift_period_ns", "40"),
+    lines = [("design", design.netlist.module), ("fault_model", "stuck_at"), ("shift_period_ns", "40"),
              ("shift_cycles", str(cycles)), ("capture_cycles", "3")]
     for chain, (port_in, port_out) in enumerate(zip(scan_in, scan_out)):
         lines.append(("chain", f"{chain} {port_in} {port_out} {len(design.chain_flops[chain])}"))
@@ -1109,6 +1109,9 @@ def pattern_protocol(design, cycles, scan_in, scan_out):
     lines.append(("capture_inputs", " ".join(design.free_inputs)))
     lines.append(("outputs", " ".join(f"{port}={'S' if port in scan_out else 'X'}" for port in model.outputs)))
     lines.append(("waveform_shift", "inputs 0 strobe 5 clocks_rise 10 clocks_fall 30"))
+    # scan_enable and the inputs change at the starts of the first and third capture cycles, in ns from the start
+    # of the second, in which the procedures pulse.
+    lines.append(("waveform_capture", "inputs -40 scan_enable_fall -40 scan_enable_rise 40"))
     lines.append(("procedure", "none"))
     lines.append(("procedure", "core core_clk rise 10 fall 30"))
     lines.append(("procedure", "adc adc_clk rise 10 fall 30"))

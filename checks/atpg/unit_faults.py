@@ -50,11 +50,46 @@ NOT_DETECTED = {
     "not tried, over the SAT fault limit": "not_tried",
     "not simulated over the chain test in a quick run": "quick_run",
 }
-UNTESTABLE_GROUPS = list(dict.fromkeys(UNTESTABLE.values()))
-NOT_DETECTED_GROUPS = list(dict.fromkeys(NOT_DETECTED.values()))
-COLUMNS = (["unit", "faults", "detected", "untestable"] + [f"untestable_{group}" for group in UNTESTABLE_GROUPS]
-           + ["not_detected"] + [f"not_detected_{group}" for group in NOT_DETECTED_GROUPS] + ["test_coverage"])
-COUNTS = COLUMNS[1:-1]
+# The transition generator's reasons. Its fault list names the fault model in its first line.
+TRANSITION_DETECTED = {"by launch on capture patterns"}
+TRANSITION_UNTESTABLE = {
+    "TAP domain, off the chains": "tap",
+    "TAP domain, reaches only flops off the chains": "tap",
+    "tied by a constant cell": "tied",
+    "held constant by the test-mode pins": "test_mode",
+    "unobservable, blocked by the test-mode pins": "test_mode",
+    "unobservable, reaches only SRAM inputs": "sram_inputs",
+    "unobservable, clock of SRAMs or of flops off the chains only": "clock_only",
+    "redundant, SAT proves the capture frame cannot detect it": "redundant",
+}
+TRANSITION_NOT_DETECTED = {
+    "not testable by launch on capture, only an adc_clk flop or an input changes it": "not_launched",
+    "not testable by launch on capture, SAT proves no launch from a loaded state reaches it": "not_launched",
+    "not testable by launch on capture, on the adc_clk tree, which the pair does not pulse": "not_launched",
+    "clock network, an inverted branch, not graded": "clock",
+    "clock pin, no pattern makes a flop below it capture a new value": "clock",
+    "reaches only output ports, which the pair does not strobe": "outputs_only",
+    "SAT aborted at its conflict limit": "aborted",
+    "the SAT test needs an X source's value": "x_dependent",
+    "SAT test lost in compaction": "lost",
+    "not tried in the time limit": "not_tried",
+    "not tried, over the SAT fault limit": "not_tried",
+}
+STUCK_AT = (DETECTED, UNTESTABLE, NOT_DETECTED, ("0", "1"))
+TRANSITION = (TRANSITION_DETECTED, TRANSITION_UNTESTABLE, TRANSITION_NOT_DETECTED, ("rise", "fall"))
+
+
+def use_model(tables):
+    global DETECTED, UNTESTABLE, NOT_DETECTED, VALUES, UNTESTABLE_GROUPS, NOT_DETECTED_GROUPS, COLUMNS, COUNTS
+    DETECTED, UNTESTABLE, NOT_DETECTED, VALUES = tables
+    UNTESTABLE_GROUPS = list(dict.fromkeys(UNTESTABLE.values()))
+    NOT_DETECTED_GROUPS = list(dict.fromkeys(NOT_DETECTED.values()))
+    COLUMNS = (["unit", "faults", "detected", "untestable"] + [f"untestable_{group}" for group in UNTESTABLE_GROUPS]
+               + ["not_detected"] + [f"not_detected_{group}" for group in NOT_DETECTED_GROUPS] + ["test_coverage"])
+    COUNTS = COLUMNS[1:-1]
+
+
+use_model(STUCK_AT)
 CLASSES = {"detected": "detected", "untestable": "untestable", "not_detected": "not detected"}
 
 REPORT_ROW = re.compile(r"^(detected|untestable|not detected)\s+(\S.*?)\s+(\d+)\s+(\d+)$")
@@ -94,12 +129,14 @@ def read_faults(path):
         first = handle.readline()
         if not first.startswith("# one collapsed class a line"):
             fail(f"{path}:1: not a fault list of the generator")
+        use_model(TRANSITION if first.startswith("# one collapsed class a line: instance, pin, transition")
+                  else STUCK_AT)
         for number, line in enumerate(handle, 2):
             fields = line.rstrip("\n").split(" ", 6)
             if len(fields) != 7:
                 fail(f"{path}:{number}: cannot parse line: {line.strip()[:100]}")
             instance, pin, value, kind, size, first_pattern, reason = fields
-            good = (value in ("0", "1") and size.isdigit() and int(size) > 0
+            good = (value in VALUES and size.isdigit() and int(size) > 0
                     and (first_pattern == "-" or first_pattern.isdigit()) and instance and pin)
             if kind == "detected":
                 good = good and reason in DETECTED
