@@ -81,7 +81,8 @@ may not override a parameter.
      - long trigger pulses, a trigger during the delay and still high at its end, back-to-back events, two segments
        full, lost events, word counts over stale words, delay 0; every trace word compared
    * - ``baseline``
-     - a pedestal from reset above the threshold, a pedestal step, a pulse longer than the freeze limit
+     - a pedestal from reset above the threshold, a pedestal step, a pulse longer than the freeze limit, and a reset
+       60 samples into a pulse, after which the six baselines must stay frozen for samples 2 to 257 and follow from 258
    * - ``gap``
      - ``adc_clk`` stopped inside a delay, on the closing sample and outside a delay
    * - ``spi``
@@ -239,13 +240,24 @@ Known weaknesses
 - The sign-off bench's MBIST reference sits at the falling TCK edge in Update-DR. The 1.1 RTL passes its ``jtag``
   run too (``interrupt`` falls 11 core edges after the reference, against 5 from 1.2 on, within the window of -2 to
   +20), so only the edge bench tells the two apart.
-- The clock gates of release 1.3 change no function, so the sign-off bench cannot see a gate that stays open. Two
-  mutants of that kind survive the bench: the test enable of a gate stuck at 1 (the register read gate, and in another
-  run an SRAM read gate), and the over-run counters without their reset, which only an X start would show. The first
-  kind is caught by the own clock-gate check, ``make gate-leak-rtl``, which runs the workload with a checker bound
-  into all 66 gates and fails on an edge through a closed gate or a gate that never closes. Its bad case ties the
-  register read gate's test enable high. With every gate's test enable tied high inside the gate cell, it reported all
-  66 gates leaking.
+- The clock gates of release 1.3 change no function, so the sign-off bench cannot see a gate that stays open. A gate
+  with its test enable stuck at 1 survives the bench. For an SRAM read gate it changes no output, because the macro's
+  read data moves only on an access edge, and a read register that loads in every cycle holds the same word as one
+  that loads in the cycle after an access (a copy with all nine SRAM read gates stuck open passes all 12 runs and the
+  three fault runs). For the register read gate it changes only the cycle in which a read takes the word of a register
+  that changes by itself (``CYCLE_COUNT``, ``STATUS``, ``LOST``, the 1PPS, event and baseline registers): the first
+  word of a frame is taken about half an SCK period later, and every later word of a burst about one data word later.
+  Peel-TRG interface, SPI does not fix that cycle, and both versions take every word after its address is complete and
+  before its first bit, so no check written from the interface tells them apart. The own clock-gate check, ``make
+  gate-leak-rtl``, runs the workload with a checker bound into all 66 gates and fails on an edge through a closed gate
+  or a gate that never closes. It catches both kinds: its bad case ties the register read gate's test enable high, a
+  copy with the SRAM read gates stuck open reported those nine gates as never closed, and with every gate's test
+  enable tied high inside the gate cell it reported all 66.
+- The over-run counters without their reset change no output either. A count is used only to freeze a sample that
+  is over threshold, and samples 0 and 1 of every session have x = 0, which is never over, so they clear every count
+  before the first sample that can be. An X start does not show it, since the hold is 0 at sample 0 whatever the
+  count. The ``baseline`` run checks the freeze after a reset 60 samples into a pulse, which would catch a count kept
+  through the reset if the first samples did not clear it; it passes on this mutant.
 - The memory test run twice after one reset (``make mbist-twice-rtl mbist-twice``) fails on a copy with the sequence
   behind the ``mbist_mode`` gate already in its first run, since that engine never starts. A fault that only breaks the
   second run was tried once by hand (``done`` kept high after the request ends) and failed the check, but is not a

@@ -5,6 +5,7 @@
   localparam logic [15:0] REG_RELEASE = 16'h0003;
   localparam logic [15:0] REG_LOST = 16'h0004;
   localparam logic [15:0] REG_POST_DELAY = 16'h0005;
+  localparam logic [15:0] REG_FREEZE_LIMIT = 16'h0009;
   localparam logic [15:0] REG_THRESHOLD = 16'h000A;
   localparam logic [15:0] REG_PPS_COUNT = 16'h0020;
   localparam logic [15:0] REG_LAST_SECOND = 16'h0021;

@@ -242,6 +242,57 @@
     if (name == "shape") begin
       shape_decision_hold();
     end
+    if (name == "baseline") begin
+      freeze_across_reset();
+    end
+  endtask
+
+  // FREEZE ACROSS A RESET
+  // The first PMT is pulsed past a written FREEZE_LIMIT of 40, and rst_n falls while it is still over
+  // threshold, 60 samples into the pulse. After the release the pulse is on again from sample 2, the
+  // first whose x can be over, and FREEZE_LIMIT is back at 256. The baseline must then stay frozen for
+  // samples 2 to 257, counted from the reset and not from the pulse before it, and follow from 258.
+  // One PMT alone never triggers, so the pins stay low.
+  localparam int FREEZE_WRITTEN = 40;
+  localparam int FREEZE_PULSE = 10;
+  localparam int FREEZE_RESET_VALUE = 256;
+
+  task automatic baseline_compare(input int last_sample, input int freeze_limit, input string what);
+    logic [23:0] expected [6];
+    pattern_baselines(last_sample, freeze_limit, expected);
+    spi_frame(SPI_READ, REG_BASELINE, 6, -1);
+    for (int channel = 0; channel < 6; channel++) begin
+      check_equal($sformatf("%s: BASELINE_%0d_%0d after sample %0d", what, channel / 2, channel % 2, last_sample),
+                  spi_data[channel], {8'h0, expected[channel]}, 32'hFFFFFFFF);
+    end
+  endtask
+
+  task automatic freeze_across_reset();
+    int last;
+    watchdog_ns = $realtime + 5.0e5;
+
+    // pulse past the written limit
+    pattern_start(0);
+    reg_write(REG_FREEZE_LIMIT, 32'(FREEZE_WRITTEN));
+    for (int sample = FREEZE_PULSE; sample < PATTERN_SAMPLES; sample++) begin
+      pattern_add_pulse(sample, 3'b001);
+    end
+    // the hold leaves the last sample waiting in the sample register
+    last = FREEZE_PULSE + FREEZE_WRITTEN + 20;
+    pattern_run(last);
+    baseline_compare(last - 1, FREEZE_WRITTEN, "baseline: pulse past a written FREEZE_LIMIT");
+    pattern_finish("baseline: pulse before the reset");
+
+    // reset in mid-pulse, pulse again from sample 2
+    pattern_start(0);
+    for (int sample = 2; sample < PATTERN_SAMPLES; sample++) begin
+      pattern_add_pulse(sample, 3'b001);
+    end
+    pattern_run(FREEZE_RESET_VALUE + 2);
+    baseline_compare(FREEZE_RESET_VALUE + 1, FREEZE_RESET_VALUE, "baseline: last frozen sample after the reset");
+    pattern_run(FREEZE_RESET_VALUE + 3);
+    baseline_compare(FREEZE_RESET_VALUE + 2, FREEZE_RESET_VALUE, "baseline: first sample followed after the reset");
+    pattern_finish("baseline: pulse after the reset");
   endtask
 
   // SHAPE DECISION ACROSS A STOP

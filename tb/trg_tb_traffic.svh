@@ -246,6 +246,46 @@
     end
   endtask
 
+  // PATTERN BASELINES
+  // The six baselines after the given sample, by the update and freeze rules of Peel-TRG interface,
+  // Processing, with BASE_SHIFT at its reset value. No high gain saturates here, so x is dh.
+  localparam int PATTERN_BASE_SHIFT = 6;
+
+  function automatic void pattern_baselines(input int last_sample, input int freeze_limit,
+                                            output logic [23:0] value [6]);
+    longint base [6];
+    longint high_after [3][$];             // BH after each sample
+    int run [3];                           // samples over in a row before this one
+    int merged;
+    bit over;
+    bit frozen;
+    longint raw;
+    run = '{0, 0, 0};
+    for (int sample = 0; sample <= last_sample; sample++) begin
+      for (int pmt = 0; pmt < 3; pmt++) begin
+        over = 1'b0;
+        if (sample >= 2 && sample >= pattern_config_from) begin
+          merged = int'(pattern_high(pmt, sample)) - int'(high_after[pmt][sample - 2] >>> 12);
+          over = merged > PATTERN_THRESHOLD;
+        end
+        frozen = over && run[pmt] < freeze_limit;
+        run[pmt] = over ? run[pmt] + 1 : 0;
+        for (int gain = 0; gain < 2; gain++) begin
+          raw = longint'(gain == 0 ? pattern_high(pmt, sample) : pattern_low(pmt, sample)) << 12;
+          if (sample == 0) begin
+            base[2 * pmt + gain] = raw;
+          end else if (!frozen) begin
+            base[2 * pmt + gain] += (raw - base[2 * pmt + gain]) >>> PATTERN_BASE_SHIFT;
+          end
+        end
+        high_after[pmt].push_back(base[2 * pmt]);
+      end
+    end
+    foreach (value[channel]) begin
+      value[channel] = 24'(base[channel]);
+    end
+  endfunction
+
   function automatic logic [31:0] pattern_status();
     return {24'h0, 1'b0, 1'b1, 1'b0, 2'(pattern_target), 3'(pattern_full)};
   endfunction
