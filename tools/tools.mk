@@ -10,6 +10,8 @@ STA_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 # The simulator takes a file list, a top module and plusargs. The own checks read SIM_RUN from the environment.
 SIM_TOOL := poppy
 export SIM_RUN := bash $(CURDIR)/tools/sim.sh
+# The timed replay takes an SDF from SIM_SDF for the instance path SIM_SDF_SCOPE.
+export SIM_TIMED_RUN := bash $(CURDIR)/tools/sim_timed.sh
 
 # The GDS is merged by a Python script on the layout viewer's module, and the kit's seal ring and fill scripts run in
 # the viewer itself, in batch with the kit's technology.
