@@ -116,8 +116,22 @@ def transition_list(design, cells):
             item.sites = flop_output_sites(model, flops[fault.instance], fault.value)
         item.flops, item.plain = frozenset(), True
         if item.kind == "clock":
+            # An input pin's delay reaches only what lies behind its own cell, an output pin's the whole net.
             net = model.net_index.get(design.netlist_pins.get((fault.instance, fault.pin)))
-            if net is not None:
+            if net is not None and cell.kind == "ff":
+                flop = flops.get(fault.instance)
+                item.flops = frozenset([model.flop_number[fault.instance]]) if flop is not None else frozenset()
+            elif net is not None and fault.pin in cell.inputs:
+                gates = [gate for gate in gates_of[fault.instance] if model.gates[gate].role in
+                         ("cell", "pad", "icg_clock")]
+                below, plain = set(), True
+                for gate in gates:
+                    inverted = model_module.single_input_kind(model, model.gates[gate]) < 0
+                    found, straight = clock_flops(model, clocks, model.gates[gate].output, inverted, memo)
+                    below |= found
+                    plain = plain and straight
+                item.flops, item.plain = frozenset(below), plain
+            elif net is not None:
                 item.flops, item.plain = clock_flops(model, clocks, net, False, memo)
             item.net = net
             item.sites = []
