@@ -102,9 +102,64 @@ def write_patterns(path, header_lines, protocol, patterns):
 
 
 class PatternFile:
+    """protocol keeps the last line of each key, entries every protocol line in file order with its line number."""
+
     def __init__(self):
         self.protocol = {}
+        self.entries = []
         self.patterns = []
+
+
+def read_ns(text, where):
+    """A time in ns as an integer number of ps. A time finer than 1 ps cannot be replayed and is refused."""
+    if not re.fullmatch(r"-?\d+(\.\d{1,3})?", text):
+        raise ValueError(f"{where}: {text!r} is not a time in ns with at most three decimals")
+    whole, _, fraction = text.lstrip("-").partition(".")
+    picoseconds = int(whole) * 1000 + int(fraction.ljust(3, "0"))
+    return -picoseconds if text.startswith("-") else picoseconds
+
+
+class Procedure:
+    """A capture procedure: the pin it pulses and its edges as (rise|fall, ps), ps from the start of the second
+    capture cycle. The procedure none has no pin and no edges."""
+
+    def __init__(self, name, pin, edges, where):
+        self.name = name
+        self.pin = pin
+        self.edges = edges
+        self.where = where
+
+
+def parse_procedure(words, where):
+    if not words:
+        raise ValueError(f"{where}: procedure line without a name")
+    name = words[0]
+    if len(words) == 1:
+        return Procedure(name, None, [], where)
+    pin, rest = words[1], words[2:]
+    if not rest or len(rest) % 2:
+        raise ValueError(f"{where}: procedure {name} needs edges as pairs of rise|fall and a time")
+    edges = []
+    for kind, text in zip(rest[0::2], rest[1::2]):
+        if kind not in ("rise", "fall"):
+            raise ValueError(f"{where}: procedure {name}: edge {kind!r} is not rise or fall")
+        edges.append((kind, read_ns(text, where)))
+    return Procedure(name, pin, edges, where)
+
+
+CAPTURE_WAVEFORM_KEYS = ("inputs", "scan_enable_fall", "scan_enable_rise")
+
+
+def parse_capture_waveform(words, where):
+    """The waveform_capture line as a dict of its three times in ps."""
+    if len(words) != 2 * len(CAPTURE_WAVEFORM_KEYS):
+        raise ValueError(f"{where}: waveform_capture needs {' '.join(CAPTURE_WAVEFORM_KEYS)} with a time each")
+    times = {}
+    for key, text in zip(words[0::2], words[1::2]):
+        if key not in CAPTURE_WAVEFORM_KEYS or key in times:
+            raise ValueError(f"{where}: waveform_capture key {key!r} is unknown or repeated")
+        times[key] = read_ns(text, where)
+    return times
 
 
 def read_patterns(path):
@@ -130,6 +185,7 @@ def read_patterns(path):
                     finished = True
                 else:
                     result.protocol[words[0]] = words[1:]
+                    result.entries.append((words[0], words[1:], where))
                 continue
             if words[0] == "inputs" and len(words) == 2:
                 current["inputs"] = words[1]

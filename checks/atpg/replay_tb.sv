@@ -55,17 +55,25 @@ module replay_tb;
     .scan_enable       (scan_enable)
   );
 
-  // The include gives PATTERNS, CYCLES, CHAINS and INPUTS, and the tasks that map the pattern file's pins onto
-  // the ports: shift_pins, capture_pins, set_scan_in and scan_out.
+  // The include gives PATTERNS, CYCLES, CHAINS, INPUTS, PROCEDURE_BITS and the VCD settings, the tasks that map the
+  // pattern file's pins onto the ports (shift_pins, capture_pins, set_scan_in, scan_out) and capture_procedure, which
+  // runs the three capture cycles of each procedure with the file's times.
   `include "replay_pins.svh"
 
   logic [CYCLES-1:0] load_bits [PATTERNS * CHAINS];
   logic [CYCLES-1:0] unload_bits [PATTERNS * CHAINS];
-  logic [INPUTS + 1:0] capture [PATTERNS];
+  logic [INPUTS + PROCEDURE_BITS - 1:0] capture [PATTERNS];
 
   int errors = 0;
   int compared = 0;
   int shifted = 0;
+
+  // High from just before the launch edge to just after the capture pulse of a launch-on-capture procedure, and
+  // launch_sample counts the moments in it where a slow pin takes the value it then holds. Injected transition faults
+  // read both by their hierarchical names.
+  logic launch_window = 1'b0;
+  int launch_sample = 0;
+  realtime window_start;
 
   // SHIFT
   // Inputs change at 0 ns, the scan-outs are strobed at 5 ns, the clocks rise at 10 ns and fall at 30 ns.
@@ -95,29 +103,47 @@ module replay_tb;
     shifted++;
   endtask
 
+  // LAUNCH WINDOW
+  task automatic launch_window_open(int pattern);
+    launch_window = 1'b1;
+    launch_sample++;
+    if (pattern == VCD_PATTERN) begin
+      window_start = $realtime;
+      $dumpfile(VCD_FILE);
+      $dumpvars(0, dut);
+    end
+  endtask
+
+  // The VCD run ends here, so the file stops just before the capture edge and its pattern is never unloaded.
+  task automatic launch_window_end(int pattern);
+    if (pattern == VCD_PATTERN) begin
+      $dumpflush;
+      $display("REPLAY VCD pattern %0d from %0.3f ns to %0.3f ns", pattern, window_start, $realtime);
+      report();
+      $finish;
+    end
+  endtask
+
+  task automatic launch_window_sample();
+    launch_sample++;
+  endtask
+
+  task automatic launch_window_close();
+    launch_window = 1'b0;
+  endtask
+
   // CAPTURE
-  // Three 40 ns cycles: scan_enable falls and the inputs take the pattern's values, the procedure pulses its pin at
-  // 10 ns and 30 ns of the second cycle, and the third raises scan_enable again with the inputs back at shift values.
   task automatic capture_cycles(int pattern);
-    automatic logic [1:0] procedure = capture[pattern][INPUTS + 1:INPUTS];
-    scan_enable = 1'b0;
-    capture_pins(capture[pattern][INPUTS - 1:0]);
-    #40;
-    #10;
-    case (procedure)
-      2'd1: core_clk = 1'b1;
-      2'd2: adc_clk = 1'b1;
-      2'd3: rst_n = 1'b0;
-      default: ;
-    endcase
-    #20;
-    core_clk = 1'b0;
-    adc_clk = 1'b0;
-    rst_n = 1'b1;
-    #10;
-    scan_enable = 1'b1;
-    shift_pins();
-    #40;
+    capture_procedure(pattern, capture[pattern][INPUTS +: PROCEDURE_BITS], capture[pattern][INPUTS - 1:0]);
+  endtask
+
+  task automatic report();
+    $display("REPLAY patterns %0d, shift cycles %0d, bits compared %0d, mismatches %0d", PATTERNS, shifted, compared,
+             errors);
+    if (errors == 0 && compared > 0)
+      $display("REPLAY PASS");
+    else
+      $display("REPLAY FAIL: %0d mismatches", errors);
   endtask
 
   initial begin
@@ -129,15 +155,10 @@ module replay_tb;
     for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
       for (int cycle = 0; cycle < CYCLES; cycle++)
         shift_cycle(pattern < PATTERNS ? pattern : -1, pattern > 0 ? pattern - 1 : -1, cycle);
-      if (pattern < PATTERNS && capture[pattern][INPUTS + 1:INPUTS] != 2'd0)
+      if (pattern < PATTERNS && capture[pattern][INPUTS +: PROCEDURE_BITS] != '0)
         capture_cycles(pattern);
     end
-    $display("REPLAY patterns %0d, shift cycles %0d, bits compared %0d, mismatches %0d", PATTERNS, shifted, compared,
-             errors);
-    if (errors == 0 && compared > 0)
-      $display("REPLAY PASS");
-    else
-      $display("REPLAY FAIL: %0d mismatches", errors);
+    report();
     $finish;
   end
 
