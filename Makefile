@@ -63,6 +63,9 @@ include tools/tools.mk
 -include flow/power.mk
 include checks/checks.mk
 include checks/atpg/atpg.mk
+include checks/atpg/transition.mk
+include checks/capture_ir/capture_ir.mk
+include checks/atpg_timed/atpg_timed.mk
 include checks/tap_edge/tap_edge.mk
 include checks/power/power.mk
 include checks/gating/gating.mk

@@ -79,8 +79,9 @@ pad-currents-bad:
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad atpg-replay atpg-replay-bad \
-		atpg-inject atpg-units atpg-units-bad floorplan-check-final floorplan-check-final-bad \
-		CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+		atpg-inject atpg-units atpg-units-bad atpg-transition-replay atpg-transition-replay-bad \
+		atpg-transition-inject atpg-transition-units atpg-transition-timed capture-ir capture-ir-bad \
+		floorplan-check-final floorplan-check-final-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory tap-edge-final mbist-twice spi-miso CHECK_NETLIST=$(FINAL_NETLIST)
 
 signoff: own-checks-final

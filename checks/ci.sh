@@ -41,6 +41,8 @@ step own-checks-cases make own-checks-bad
 step atpg-sample make atpg-sample
 step atpg-sample-cases make atpg-sample-bad
 step atpg-spare-cases make atpg-spare-bad
+step atpg-transition-sample make atpg-transition-sample
+step atpg-transition-sample-cases make atpg-transition-sample-bad
 step tap-edge make tap-edge-rtl
 step tap-edge-cases make tap-edge-rtl-bad
 step mbist-twice make mbist-twice-rtl

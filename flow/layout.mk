@@ -217,7 +217,8 @@ LAYOUT_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pins.tsv chain
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
 MBIST_VIEWS := $(DESIGN)_mbist_operations.tsv $(DESIGN)_mbist_vectors.tsv
-SCAN_VIEWS := $(DESIGN)_scan_patterns.txt $(DESIGN)_scan_report.txt
+SCAN_VIEWS := $(DESIGN)_scan_patterns.txt $(DESIGN)_scan_report.txt $(DESIGN)_transition_patterns.txt \
+	$(DESIGN)_transition_report.txt $(DESIGN)_transition_units.tsv
 VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS) $(SCAN_VIEWS)
 LAYOUT_VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) \
 	constraints/trg_chip.sdc flow/setup.tcl flow/abstract.tcl flow/views_extract.tcl flow/views.tcl \

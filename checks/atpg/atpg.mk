@@ -133,10 +133,16 @@ atpg-spare-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
 # HAND-OFF
 # The stuck-at patterns of the final netlist and the generator's report go into the hand-off views. The sign-off
 # target replays them.
-$(VIEWS)/scan.done: $(call stamp,views_scan,$(FINAL_NETLIST) $(LAYOUT)/chains.tsv $(ATPG_SOURCES))
+# The transition patterns, their report and their faults by unit go beside them.
+$(VIEWS)/scan.done: $(call stamp,views_scan,$(FINAL_NETLIST) $(LAYOUT)/chains.tsv $(ATPG_SOURCES) \
+		checks/atpg/transition.py checks/atpg/unit_faults.py checks/netlist_units.py)
 	@rm -f $@
 	@mkdir -p $(VIEWS)
-	$(MAKE) --no-print-directory atpg CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory atpg atpg-transition atpg-transition-units CHECK_NETLIST=$(FINAL_NETLIST) \
+		CHECK_DEF=$(FINAL_DEF)
 	cp $(CHECKS)/atpg/patterns.txt $(VIEWS)/$(DESIGN)_scan_patterns.txt
 	cp $(CHECKS)/atpg/report.txt $(VIEWS)/$(DESIGN)_scan_report.txt
+	cp $(CHECKS)/atpg_transition/patterns.txt $(VIEWS)/$(DESIGN)_transition_patterns.txt
+	cp $(CHECKS)/atpg_transition/report.txt $(VIEWS)/$(DESIGN)_transition_report.txt
+	cp $(CHECKS)/atpg_transition/units.tsv $(VIEWS)/$(DESIGN)_transition_units.tsv
 	cd $(VIEWS) && sha256sum $(SCAN_VIEWS) > scan.done
