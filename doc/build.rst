@@ -97,14 +97,17 @@ It runs the reference model's unit tests, the sign-off command's lock, design, b
 synthesis, the layout through placement with the scan chains stitched, and a check of the layout reports for
 unconstrained endpoints, unmatched constraints, illegal placement and unconnected supplies. Then come the equivalence
 of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check,
-the own scripts on the placed netlist, and a bounded run of the stuck-at pattern generator with a replay of its first
-patterns and its spare-cell cases. The dependency check's bad cases run first. Each check written here also runs on
+the own scripts on the placed netlist, a bounded run of the stuck-at pattern generator with a replay of its first
+patterns and its spare-cell cases, and a bounded run of the transition pattern generator with a replay of its first
+patterns and the replay's timing and flipped-bit cases. The dependency check's bad cases run first. Each check written here also runs on
 a bad input that it must reject. The command ends with a line ``N passed, N failed``, and CI runs it through
 ``.ci/run``.
 
 ``make signoff`` is the release run, and it runs outside CI. It builds the layout to the GDS, the hand-off views with
-the stuck-at patterns, and runs the own scripts on the final netlist, DEF and GDS (the pattern replay and its faults
-by unit, the memory test twice after one reset, the ``spi_miso`` check and the TAP edge bench among them). Then
+the stuck-at and transition patterns, and runs the own scripts on the final netlist, DEF and GDS (the replay of both
+pattern sets with their injected faults and faults by unit, the timed replay of a transition sample, the drop in the
+worst launch-to-capture window, the memory test twice after one reset, the ``spi_miso`` check and the TAP edge bench
+among them). Then
 comes the whole sign-off run with ``--release``, and last the report of each supply pad's current from its drop run.
 The project needs the installed ``signoff`` command, which is the sign-off, and the tools of Tools, which also says
 which tool runs each step. Only ``tools/`` names them.
@@ -117,8 +120,9 @@ signs off 1.1 as well, and 59 minutes 30 seconds for release 1.3 (``48a9aa0``).
 Earlier releases
 ----------------
 
-Releases 1.0 to 1.2 are built the same way from their own commits: a fresh clone, ``git checkout`` of the release
-commit, then ``make deps`` and ``make signoff``. Release 1.2's commit builds 1.1 first and applies its ECO stage from
+Releases 1.0 to 1.3 are built the same way from their own commits: a fresh clone, ``git checkout`` of the release
+commit, then ``make deps`` and ``make signoff``. Release 1.3 (``48a9aa0``) carries the same locked limits as 1.4 and
+the locked testbench of its time, which the present lock no longer holds. Release 1.2's commit builds 1.1 first and applies its ECO stage from
 ``eco/`` on the 1.1 database, and its release run signs off both. Each commit carries the copy of the locked files
 of its own time. Against the present lock, which adds the workload power goal of 39.9 mW and the 1.2 testbench,
 their sign-off fails: their copies no longer equal the lock, and their measured power (1.0: 44.21 mW, 1.1 and 1.2:
@@ -140,8 +144,8 @@ Make targets
      - clock trees, routing and the final stage, the GDS with seal ring and fill, and the flow's ECO round
    * - ``make views``
      - the hand-off views in ``build/views``: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC by mode, pin
-       list, chain map and chain ends, the memory-test sequence for the tester, and the stuck-at patterns with their
-       report (Peel-TRG hand-off notes, Hand-off views, lists each with its command)
+       list, chain map and chain ends, the memory-test sequence for the tester, and the stuck-at and transition
+       patterns with their reports (Peel-TRG hand-off notes, Hand-off views, lists each with its command)
    * - ``make equiv``
      - the placed netlist proved equal to the RTL
    * - ``make early``
@@ -167,6 +171,11 @@ Make targets
      - the TAP edge bench, the memory test twice after one reset, the ``spi_miso`` check and the clock-gate check on
        the RTL; each has a ``-bad`` target that must fail, and the first three run on the final netlist in
        ``make own-checks-final``
+   * - ``make atpg-transition``, ``make atpg-transition-replay``, ``make atpg-transition-inject``,
+       ``make atpg-transition-timed``, ``make capture-ir``
+     - the transition patterns of ``CHECK_NETLIST`` in ``build/checks/atpg_transition``, their replay, the injected
+       transition faults, the timed replay of a sample with the slow corner's SDF, and the drop in the worst
+       launch-to-capture window; the replay and the drop have ``-bad`` targets that must fail
    * - ``make signoff``
      - the layout, the views, the own scripts on the final design, the whole sign-off with ``--release`` and the pad
        currents

@@ -8,6 +8,7 @@ the specification now carries the fix. A second round on the corrected plan foun
 first signed-off layout, its scripts and its run records found R16 to R20. A mask-assembly and hand-off review of
 release 1.0 found R21 to R24. R25 is the TAP's update edge, listed as a known limitation up to 1.1 and fixed in
 release 1.2. The plan for release 1.3, power recovery by clock gating, was reviewed before its RTL and gave P1 to P5.
+The plan for release 1.4, at-speed transition patterns, was reviewed before its scripts and gave T1 to T4.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
 Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
@@ -259,3 +260,44 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - a read whose next word has bit 31 set, with ``spi_miso`` checked low while ``spi_cs_n`` is high, on the RTL and
        the final netlist, and its failure on a copy with ``spi_miso`` gated (``make spi-miso-rtl spi-miso
        spi-miso-rtl-bad``)
+   * - T1
+     - The stuck-at pattern file has one cycle length and one pulse per capture procedure, and the replay bench pulsed
+       at fixed times of 10 and 30 ns. Two pulses 8.51 ns apart could not be written. Put into the first or third
+       capture cycle they come 10 ns after a ``scan_enable`` change, whose tree is timed only at 40 ns in shift, so far
+       flops shift while near ones capture and a good die fails. A spacing of 40 ns is no longer at speed, and the
+       zero-delay replay shows none of it.
+     - serious
+     - Both pulses lie in the second capture cycle (rise 10, fall 14.255, rise 18.51, fall 22.765 ns). A procedure line
+       lists several pulses, and the replay takes every edge from the file. It fails a file whose launch and capture
+       edges are not 8.51 ns apart or whose pulses come within 40 ns after a ``scan_enable`` change.
+     - replay of every transition pattern on the final netlist with the file's edges (``make
+       atpg-transition-replay``), and its failure on copies with the pair 40 ns apart, with the pulses 10 ns after the
+       ``scan_enable`` change and with one expected bit flipped (``make atpg-transition-replay-bad``)
+   * - T2
+     - The only collapse routine joined a cell's faults of equal stuck-at function. On an AND2 with A held at 1 while B
+       rises, the slow-to-rise faults at the output and at B are detected and the one at A is not, yet A/0, B/0 and
+       the output's /0 form one stuck-at class, so A would count as detected. Every multi-input cell would gain such
+       credit, and the coverage would be overstated by an unknown amount.
+     - serious
+     - Transition faults are collapsed only across nets with one driver and one reader and along buffers and
+       inverters.
+     - the transition fault count and coverage in the generator's report, and injected transition faults on inputs of
+       multi-input cells in the replay, each counted detected one showing a mismatch (``make
+       atpg-transition-inject``)
+   * - T3
+     - The plan allowed an ``adc_clk`` pulse pair for faults that only an ADC-domain launch excites. The bank input of
+       the S0 multiplexer changes only on an ``adc_clk`` edge and only S0 (on ``core_clk``) observes it, so no such
+       pair detects it, and the crossing has only an 8 ns max-delay bound and no period to run at. The generator would
+       file these faults as redundant, which drops them from the denominator.
+     - medium
+     - No ``adc_clk`` pair. These faults form the class "not testable by launch on capture", kept in the denominator,
+       and the report gives fault coverage beside test coverage.
+     - the classes of the transition report, with this class counted and named
+   * - T4
+     - The worst capture path has +0.939 ns at the slow corner, about 7.2 ns of path. At 1.20 V and 25 C it takes
+       about 4.6 ns, so with edges 8.51 ns apart only a defect over about 3.8 ns fails, while one over about 0.65 ns
+       fails in the field at the slow corner.
+     - medium
+     - The hand-off notes give the test conditions (1.08 V, hot where the tester allows) and the capture-mode slack
+       at the slow and typical corners.
+     - hand-off notes, Test program, with the capture-mode slack of the release's sign-off

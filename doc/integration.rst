@@ -377,10 +377,12 @@ Scan patterns
 -------------
 
 The stuck-at patterns of the final netlist are ``build/views/trg_chip_scan_patterns.txt``, with the generator's
-report of fault classes and coverage in ``trg_chip_scan_report.txt``. ``make views`` writes them with the project's
-own generator (``checks/atpg/generate.py``), and ``make signoff`` replays every pattern in the simulator on the final
-netlist through all four chains, with no mismatch allowed. The coverage and pattern count of the release are in the
-README.
+report of fault classes and coverage in ``trg_chip_scan_report.txt``. The launch-on-capture transition patterns of
+``core_clk`` are ``trg_chip_transition_patterns.txt`` beside them, with ``trg_chip_transition_report.txt`` and the
+faults by unit in ``trg_chip_transition_units.tsv``. ``make views`` writes them with the project's own generators
+(``checks/atpg/generate.py`` and ``checks/atpg/transition.py``), and ``make signoff`` replays every pattern of both
+files in the simulator on the final netlist through all four chains, with no mismatch allowed. The coverage and
+pattern counts of the release are in the README.
 
 The spare cells are a fault class of their own in the report, outside both coverage figures, since their inputs are
 tied and their outputs open: 3,078 collapsed faults (3,306 in all) on 855 instances in release 1.1. The generator
@@ -404,6 +406,8 @@ The first lines each hold a key and its values.
      - values
    * - ``design``
      - the top module
+   * - ``fault_model``
+     - ``stuck_at``, or ``transition launch_on_capture``
    * - ``shift_period_ns``
      - length of every tester cycle, shift and capture alike (40, which is 25 MHz)
    * - ``shift_cycles``
@@ -423,9 +427,14 @@ The first lines each hold a key and its values.
      - ``port=S`` for a scan-out, ``port=X`` for an output that is never strobed
    * - ``waveform_shift``
      - times in ns within a shift cycle: inputs change, scan-outs are strobed, the clocks rise and fall
+   * - ``waveform_capture``
+     - times in ns from the start of the second capture cycle at which the inputs take the pattern's values,
+       ``scan_enable`` falls and ``scan_enable`` rises (``inputs -40 scan_enable_fall -40 scan_enable_rise 40``)
+   * - ``launch_capture_ns``
+     - transition file only: the time from the launch edge to the capture edge (8.51, the core clock period)
    * - ``procedure``
-     - one line per capture procedure: its name, the pin it pulses and the times of the pulse's edges within the
-       second capture cycle
+     - one line per capture procedure: its name, then the pin and the time of each edge that it gives in the second
+       capture cycle, as ``PIN rise T fall T ...``, for one pulse or several
 
 Both clocks pulse in every shift cycle, from one tester source and in phase. During shift ``test_mode`` is 1,
 ``scan_enable`` is 1, ``rst_n`` is 1 and ``trst_n`` is 0, so the TAP stays in reset with ``tck`` at 0.
@@ -435,7 +444,8 @@ Capture takes three tester cycles, none of which strobes an output:
 1. ``scan_enable`` falls and the inputs marked ``P`` take the pattern's values at 0 ns.
 2. The procedure's pin pulses: ``core`` pulses ``core_clk`` (rise at 10 ns, fall at 30 ns), ``adc`` pulses ``adc_clk``
    the same way, so its rising-edge flops capture before its falling-edge flops, and ``reset`` pulses ``rst_n`` low
-   from 10 ns to 30 ns with both clocks stopped.
+   from 10 ns to 30 ns with both clocks stopped. The transition file's ``loc`` pulses ``core_clk`` twice (rise at 10,
+   fall at 14.255, rise at 18.51, fall at 22.765 ns): the first pulse launches and the second captures.
 3. ``scan_enable`` rises and the inputs return to their shift values at 0 ns.
 
 The procedure ``none`` has no capture cycles, and the unload follows the load directly.
@@ -464,6 +474,81 @@ its load is ``0011`` repeated, and its unload is the same bits in unload order.
 
 An expected bit is ``X`` where the flop captures an unknown value, for example from an SRAM output, which is a black
 box in the generator.
+
+Test program
+------------
+
+A production test runs the sets below in this order, at 25 MHz for every scan set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - set
+     - file
+     - tester cycles
+     - time
+   * - 1
+     - chain test, pattern 0 of the stuck-at file
+     - ``trg_chip_scan_patterns.txt``
+     - 
+     - 
+   * - 2
+     - stuck-at, 622 patterns with one capture pulse, in the same load as the chain test
+     - ``trg_chip_scan_patterns.txt``
+     - 1,004,010 with the chain test
+     - 40.16 ms
+   * - 3
+     - transition, 1,454 launch-on-capture patterns of ``core_clk`` after their own chain test
+     - ``trg_chip_transition_patterns.txt``
+     - 2,342,698
+     - 93.71 ms
+   * - 4
+     - memory test through the TAP
+     - ``trg_chip_mbist_vectors.tsv``
+     - 4,362 TCK at 100 ns
+     - 0.44 ms
+   * - 5
+     - IDCODE after a TAP reset, expecting ``0x17261001``
+     - 
+     - about 45 TCK
+     - under 0.01 ms
+
+A scan set of N capture patterns with C shift cycles takes N (C + 3) + 2 C tester cycles, since each unload overlaps
+the next load and the chain test has no capture. Both files have C = 1,606. The transition file begins with its own
+chain test, which the tester may skip once the first set has passed.
+
+The scan sets use two timing sets. Shift is a 40 ns cycle with the scan inputs applied at 0 ns, the scan-outs strobed
+at 5 ns and both clocks rising at 10 ns and falling at 30 ns. Capture is three 40 ns cycles with ``scan_enable``
+changing only at the starts of the first and third. The stuck-at procedures pulse once at 10 and 30 ns of the second
+cycle. The transition procedure ``loc`` gives ``core_clk`` two pulses in that same cycle, rising at 10 and 18.51 ns and
+falling at 14.255 and 22.765 ns, so its edges need a tester that places edges to 1 ps within one cycle. Both pulses
+must come from one clean source, since the 8.51 ns between their rising edges is the at-speed interval.
+
+The transition set is applied at 1.08 V, the supply of the slow corner, and hot where the tester allows. The
+defect size that it screens is the slack of the capture mode at the test's conditions, from the release's sign-off
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - capture-mode setup slack at 8.51 ns
+     - worst capture path, about
+   * - slow, 1.08 V, 125 C
+     - +0.939 ns
+     - 7.3 ns
+   * - typical, 1.20 V, 25 C
+     - +3.689 ns
+     - 4.6 ns
+   * - fast, 1.32 V, -40 C
+     - +5.285 ns
+     - 3.0 ns
+
+The path figures are the period less the slack and the 255 ps of setup uncertainty. A tester adds little jitter, so
+on the worst path the set fails a delay defect over about the slack plus the uncertainty: 3.9 ns at 1.20 V and 25 C,
+but 1.2 ns at 1.08 V and 125 C. In the field at the slow corner a defect over about 0.9 ns breaks that path, which
+is why the conditions matter.
 
 Memory test
 -----------
@@ -603,8 +688,12 @@ Known limitations
 - The stuck-at patterns leave 3,456 collapsed faults that act only during shift (mostly scan-enable pins of flops
   whose functional input equals their scan predecessor) and 315 whose test would need an SRAM output's value
   undetected. 12,897 detected faults are counted from the chain test's structure and were checked by a sample of
-  injected faults, not one by one. Capture is one slow pulse per pattern, outputs are not strobed in capture, and there
-  are no transition-fault patterns.
+  injected faults, not one by one. Stuck-at capture is one slow pulse per pattern, and outputs are not strobed in
+  capture.
+- The transition patterns cover ``core_clk`` only, launch on capture. 2,572 collapsed faults need an ``adc_clk``
+  launch or an input change between the pulses, and 13,077 were not tried by SAT within its limit of 3,000 faults
+  (``runs/transition14.rst``). They screen gross delays; no path-delay patterns are given, and the timed replay's
+  sample does not sensitize the worst capture path.
 - The kit's extra DRC deck, which the release leaves out above 10,000 cells, is not part of ``make signoff``. It was
   run by hand on the final GDS of release 1.3 (``runs/drc_extra.rst``); release 1.0 had 744 markers of the
   recommended pad rules Pad.kR and Pad.d1R, from the flow platform's bond pad, which 1.1 replaces with its own.

@@ -571,6 +571,95 @@ every ``A_BIST_EN`` is ``sram_bist_en`` in ``u_core/u_mbist``, which the ``mbist
 counters, the operation registers and the compare pipeline run on a clock gated by ``mbist_mode``, and the sequence
 on the free-running clock (see Clocks). A second request after the first has ended runs the test again.
 
+Transition test
+~~~~~~~~~~~~~~~
+
+The stuck-at patterns capture with one slow pulse, so a delay defect on a core path passes them. From release 1.4 the
+production test also holds launch-on-capture (broadside) transition patterns for the ``core_clk`` domain. We aim at
+85% transition test coverage of that domain, with the stuck-at test coverage held at 98.00% or more.
+
+The fault model is the gross delay: a slow-to-rise or slow-to-fall fault at a pin holds the pin at its value from
+before the launch edge through the capture edge. Both faults sit on every pin of every core-domain cell and flop, the
+pins of the stuck-at fault list, with the spare cells a class apart. Faults are collapsed only across a net with one
+driver pin and one reader pin and along buffers and inverters. A multi-input cell's input and output faults are never
+joined, because on an AND gate whose input A stays at 1 while B rises, the slow-to-rise faults at B and at the output
+are detected and the one at A is not.
+
+A pattern runs as follows, in 40 ns tester cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pins
+   * - load
+     - ``test_mode`` 1, ``scan_enable`` 1, ``rst_n`` 1, ``trst_n`` 0, both clocks pulsing in phase, as for stuck-at
+   * - first capture cycle
+     - ``scan_enable`` falls and the free inputs take the pattern's values at 0 ns, with the clocks stopped
+   * - second capture cycle
+     - ``core_clk`` rises at 10 ns, falls at 14.255 ns, rises at 18.51 ns and falls at 22.765 ns, so the launch and
+       capture edges are one core period (8.51 ns) apart; ``adc_clk`` and ``tck`` stay at 0
+   * - third capture cycle
+     - ``scan_enable`` rises and the inputs return to their shift values at 0 ns
+   * - unload
+     - shifted out while the next load shifts in; no output is strobed in capture
+
+``scan_enable`` is a slow net that is timed only at 40 ns in shift. Its changes therefore stay at the starts of the
+first and third capture cycles, so that every pulse comes at least 40 ns after the fall, and launch on shift is not
+used. Each pulse is high for half the core period, as capture mode times it, since the clock gates' latches are open
+while the clock is low.
+
+In the two pulses:
+
+- The clock gates take their functional enables, since their test enable is ``test_mode & scan_enable``. The enable
+  that a gate holds for the capture edge comes from the state after the launch edge, so the generator models each
+  gate's latch in both frames.
+- The SRAMs are neither read nor written, and their read registers load the SRAM input bus through their open gate.
+  That path is timed in capture mode.
+- The ADC-domain flops do not launch, because ``adc_clk`` is stopped, and the inputs are held. The crossing has only a
+  max-delay bound and no period to run at, so no ``adc_clk`` pair is used.
+- The resets stay released.
+- Every core path that a pattern can launch and capture is timed in capture mode at 8.51 ns with the slow corner, 5%
+  OCV and 255 ps of setup uncertainty. There is no multicycle or false path inside ``core_clk``, so no capture is
+  masked. A new exception inside ``core_clk`` would need its captures masked in these patterns.
+
+A slow clock pin is graded as a gross delay too. Slow to rise, the flops below it see neither pulse and keep the loaded
+state. Slow to fall, the two pulses merge and the flops keep the launched state. A pattern detects it when one of
+those flops captures another value in the good machine.
+
+The generator's report gives each class with its count. Test coverage is detected faults over all faults less the
+untestable ones, and fault coverage is detected faults over all faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - examples
+     - test coverage
+   * - detected
+     - by a launch-on-capture pattern
+     - counted as detected
+   * - untestable
+     - tied by a constant cell, held constant by the test-mode pins (scan enables, test-mode multiplexers), observed
+       only through pins that test mode blocks or only at SRAM inputs, the TAP domain, proved redundant in the capture
+       frame
+     - left out of the denominator
+   * - not testable by launch on capture
+     - a site that only an ``adc_clk`` flop or an input can change (the holding banks' side of the S0 multiplexer,
+       the D pins of the crossing's synchronizers, the ``pps`` and SPI synchronizers), the ``adc_clk`` tree, and faults
+       that SAT proves no launch from a loaded state reaches
+     - in the denominator, not detected
+   * - not detected
+     - observed only at an output port, an inverted clock branch, a SAT test aborted, over the limit of faults tried,
+       or in need of an unknown value
+     - in the denominator, not detected
+
+Don't-care bits are filled so that the switching between the two pulses stays near the workload's. In an average core
+cycle of the workload 11.7% of the ``core_clk`` flops change (activity of the sign-off power run of release 1.3).
+Random patterns are kept only if at most twice that share changes at their launch edge, and deterministic patterns use
+adjacent fill along each chain. The worst patterns' power in the launch-to-capture window, read with extracted
+parasitics at the typical corner, must give a static drop within 2% per rail at 1.25 times that power.
+
 Floorplan
 ---------
 

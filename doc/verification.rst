@@ -172,6 +172,16 @@ Results
        while ``spi_cs_n`` is high, and the TAP edge bench passes; each fails on its bad case
      - ``make gate-leak-rtl mbist-twice-rtl spi-miso-rtl tap-edge-rtl`` and their ``-bad`` targets, the last three
        also on the final netlist of ``aece9aa``
+   * - release 1.4: sign-off bench, coverage, mutants
+     - bench 17 of 17 with the reset in the middle of a long pulse; 99.16% of lines and 98.44% of branches; mutants
+       28 of 30 and 19 of 20 caught, the same survivors, which change no output (below)
+     - ``signoff run --only design,bench,coverage,mutants`` on the bench of ``eac3de8``
+   * - release 1.4: transition patterns
+     - 1,442 patterns, 92.02% transition test coverage; all replay with no mismatch; 20 of 20 injected detected
+       faults seen and the one counted not detected unseen; each timing and flipped-bit case fails; the timed sample
+       passes at 8.51 ns and fails at 5.0 ns; capture-window drop 1.296% VDD and 1.011% VSS
+     - ``make atpg-transition-replay atpg-transition-replay-bad atpg-transition-inject atpg-transition-timed
+       capture-ir`` on the 1.3 final netlist (``runs/transition14.rst``)
 
 Workload power
 ~~~~~~~~~~~~~~
@@ -229,7 +239,14 @@ Known weaknesses
   crossing. The pins alone cannot separate the load of S0 from the output path, so the six-cycle bound from S0 is
   also held by assertions in the RTL.
 - ``scan_enable`` stays low in every run. The chains are tested by the scan shift simulation and by the replay of the
-  stuck-at patterns on the final netlist.
+  stuck-at and transition patterns on the final netlist.
+- The transition replay runs without delays, so it checks the two frames' logic and the file's edges, not path
+  delays. The timed replay of a five-pattern sample with the slow corner's SDF passes at 8.51 ns and fails when the
+  capture edge comes 5.0 ns after the launch edge, but an earlier sample still passed at 6.0 ns. The samples do not
+  sensitize the worst capture path, so the timed run does not show that a small delay on that path is caught.
+- The transition generator tries at most 3,000 faults by SAT, and 13,077 collapsed faults left after it stay not
+  detected in the denominator. Clock pins are graded as gross delays only: a small delay on a clock branch moves an
+  edge, which the two-frame model cannot see.
 - The TAP's update edge (from release 1.2) is checked by an own bench, ``tb/trg_tap_edge_tb.sv``, because the
   sign-off bench may not reach inside the chip. ``make tap-edge-rtl tap-edge-final`` runs it on the RTL and the final
   netlist. It follows one fixed JTAG sequence with one
