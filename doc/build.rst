@@ -115,7 +115,8 @@ which tool runs each step. Only ``tools/`` names them.
 A release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty HOME
 after ``make deps``. On eight threads this took 46 minutes 39 seconds for release 1.0 (``89494d8``) and 47 minutes
 53 seconds for release 1.1 (``7055d1c``), 91 minutes 21 seconds for release 1.2 (``d6e5b93``), which builds and
-signs off 1.1 as well, and 59 minutes 30 seconds for release 1.3 (``48a9aa0``).
+signs off 1.1 as well, 59 minutes 30 seconds for release 1.3 (``48a9aa0``), and 1 hour 57 minutes 10 seconds for release 1.4
+(``7725e32``), whose transition generation alone takes about 27 minutes at four threads.
 
 Earlier releases
 ----------------

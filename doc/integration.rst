@@ -499,10 +499,10 @@ A production test runs the sets below in this order, at 25 MHz for every scan se
      - 1,004,010 with the chain test
      - 40.16 ms
    * - 3
-     - transition, 1,454 launch-on-capture patterns of ``core_clk`` after their own chain test
+     - transition, 1,441 launch-on-capture patterns of ``core_clk`` after their own chain test
      - ``trg_chip_transition_patterns.txt``
-     - 2,342,698
-     - 93.71 ms
+     - 2,321,781
+     - 92.87 ms
    * - 4
      - memory test through the TAP
      - ``trg_chip_mbist_vectors.tsv``

@@ -319,3 +319,23 @@ Records of the runs are in this folder.
      - 0
      - 790,021
      - release13.rst
+   * - 1.4 transition patterns on the 1.3 final netlist
+     - ``3a8b629``
+     - 1,442 patterns, 92.02% transition test coverage; replay, injection, timed sample and capture-window drop pass
+     - +0.654
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 790,021
+     - transition14.rst
+   * - release 1.4, make signoff from a fresh clone
+     - ``7725e32``
+     - SIGNOFF PASS with ``--release``, record 18 of 18, power 34.10 mW, own scripts and pad-current report pass
+     - +0.654
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 790,021
+     - release14.rst
