@@ -138,8 +138,8 @@ simulator applied all 165,336 cell delays and reported 5,454 SDF entries it did 
 
 Tried by hand on an earlier sample, the replay still passed at 7.0 and 6.0 ns and failed at 5.5 ns. The sample
 therefore does not sensitize the worst capture path, which needs 7.931 ns in this script's timing (slack 0.579 ns).
-That slack reads worse than sign-off's capture-mode +0.939 ns because the hand-off slow SPEF scales capacitance by
-1.12. The failing spacing was set to 5.0 ns for that reason. The timed replay shows that the patterns pass with real
+That slack reads worse than sign-off's capture-mode +0.939 ns. The likely cause is the hand-off slow SPEF, which
+scales capacitance by 1.12, but this was not checked. The failing spacing was set to 5.0 ns for that reason. The timed replay shows that the patterns pass with real
 delays at speed; it does not show that they catch a small delay on the worst path.
 
 What was not run
