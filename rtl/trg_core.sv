@@ -25,6 +25,12 @@ module trg_core #(
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
+  output logic       tdo_enable,
+  output logic       boundary_capture,
+  output logic       boundary_shift,
+  output logic       boundary_update,
+  output logic       extest_select,
+  input  logic       boundary_out,
 
   output logic       trigger_threshold,
   output logic       trigger_shape,
@@ -350,15 +356,21 @@ module trg_core #(
   );
 
   trg_tap u_tap (
-    .tck           (tck),
-    .rst_n         (tck_rst_n),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .mbist_request (mbist_request),
-    .mbist_busy    (mbist_busy),
-    .mbist_done    (mbist_done),
-    .mbist_result  (mbist_result)
+    .tck              (tck),
+    .rst_n            (tck_rst_n),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .tdo_enable       (tdo_enable),
+    .boundary_capture (boundary_capture),
+    .boundary_shift   (boundary_shift),
+    .boundary_update  (boundary_update),
+    .extest_select    (extest_select),
+    .boundary_out     (boundary_out),
+    .mbist_request    (mbist_request),
+    .mbist_busy       (mbist_busy),
+    .mbist_done       (mbist_done),
+    .mbist_result     (mbist_result)
   );
 
   // OUTPUT REGISTERS

@@ -1,10 +1,17 @@
-// IEEE 1149.1 test access port with IDCODE, BYPASS and the MBIST register.
+// IEEE 1149.1 test access port with the boundary-scan, IDCODE, BYPASS and MBIST registers.
 module trg_tap (
   input  logic        tck,
   input  logic        rst_n,             // trst_n after its synchronizer
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_enable,
+
+  output logic        boundary_capture,  // rising tck
+  output logic        boundary_shift,    // rising tck
+  output logic        boundary_update,   // falling tck
+  output logic        extest_select,
+  input  logic        boundary_out,      // cell 0
 
   output logic        mbist_request,
   input  logic        mbist_busy,        // core clock
@@ -33,7 +40,9 @@ module trg_tap (
     UPDATE_IR        = 4'hD
   } tap_state_t;
 
+  localparam logic [3:0] INSTRUCTION_EXTEST = 4'b0000;
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
+  localparam logic [3:0] INSTRUCTION_SAMPLE = 4'b0010;
   localparam logic [3:0] INSTRUCTION_MBIST = 4'b1000;
 
   tap_state_t state;
@@ -100,6 +109,29 @@ module trg_tap (
     end
   end
 
+  // EXTEST SELECT
+  // The output multiplexers take their select from this flop, never from a decode of the instruction, so a new
+  // instruction cannot glitch a pin, and any instruction loaded after EXTEST hands the pins back to the core.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      extest_select <= 1'b0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: extest_select <= 1'b0;
+        UPDATE_IR: extest_select <= instruction_shift == INSTRUCTION_EXTEST;
+        default: ;
+      endcase
+    end
+  end
+
+  // BOUNDARY REGISTER CONTROL
+  logic boundary_selected;
+
+  assign boundary_selected = instruction == INSTRUCTION_EXTEST || instruction == INSTRUCTION_SAMPLE;
+  assign boundary_capture = boundary_selected && state == CAPTURE_DR;
+  assign boundary_shift = boundary_selected && state == SHIFT_DR;
+  assign boundary_update = boundary_selected && state == UPDATE_DR;
+
   // STATUS CROSSING
   // Busy and done pass synchronizers. The result bits are stable before done rises and are
   // taken only while the synchronized done is 1.
@@ -162,8 +194,18 @@ module trg_tap (
     case (instruction)
       INSTRUCTION_IDCODE: data_out = idcode_shift[0];
       INSTRUCTION_MBIST: data_out = mbist_shift[0];
+      INSTRUCTION_EXTEST, INSTRUCTION_SAMPLE: data_out = boundary_out;
       default: data_out = bypass_shift;
     endcase
+  end
+
+  // tdo is driven only in Shift-IR and Shift-DR and released elsewhere, where the board's pull-up holds it high.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      tdo_enable <= 1'b0;
+    end else begin
+      tdo_enable <= state == SHIFT_IR || state == SHIFT_DR;
+    end
   end
 
   always_ff @(negedge tck or negedge rst_n) begin
