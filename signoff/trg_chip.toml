@@ -52,6 +52,15 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# BOUNDARY SCAN
+# The boundary-scan register comes first, so that its observe flops on rst_n, pps and the SPI pins are not taken for
+# new synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_bsr_*"]
+reason = "the boundary-scan cells capture pins and core outputs on tck only in Capture-DR under SAMPLE/PRELOAD or EXTEST, where SAMPLE takes the pins as they come and EXTEST takes values that the tester holds; every wire into them is bounded"
+
 # RESETS
 # The test modes take every reset pin straight from its pad, so there the raw resets reach ordinary flops.
 [[crossing]]
