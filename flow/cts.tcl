@@ -27,12 +27,29 @@ foreach name $srams {
 }
 puts "SRAM clock pins off net [$core_clock_net getName]: [llength $sram_clock_pins]"
 
+# CLOCK OBSERVE BUFFERS
+# The boundary-scan buffers on the clock pad nets drive data pins only, but the tree builder takes every load of a
+# clock net for a sink and hangs it on a leaf. They leave their nets while the trees are built and return to the pad
+# nets after.
+set observe_pins {}
+foreach inst [insts_matching u_bsr_*_clk_buffer] {
+  set iterm [$inst findITerm A]
+  lappend observe_pins $iterm [$iterm getNet]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+}
+
 # REGISTER TREES
 # The kit's cells allow a fanout of 8, which binds the leaves of the tree too. The leaf slew of 0.25 ns at the slow
 # corner keeps the clock pins under 0.15 ns at the typical one.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
   -max_slew 0.25 -max_skew 0.3 -apply_ndr none
+foreach {iterm net} $observe_pins {
+  $iterm connect $net
+  [$iterm getInst] setDoNotTouch 1
+  puts "clock observe buffer [[$iterm getInst] getName] back on pad net [$net getName]"
+}
 
 # EARLY SRAM BRANCH
 # The branch starts at the pad, runs in repeaters to the middle of the SRAM farm and splits there into one buffer
@@ -128,12 +145,56 @@ proc sram_lead {} {
   return [list [expr {$read - $sram}] $sram $read]
 }
 
+# The register tree's root is the load on the pad net that clocks registers. The boundary-scan observe buffer on the
+# same net drives only a data pin, and a pick by place in the pin list could take it instead.
+proc register_clock_pins {net depth} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_buf_* - sg13g2_dlygate* { set output X }
+      sg13g2_inv_* { set output Y }
+      sg13g2_*lgcp_* { set output [expr {$pin eq "CLK" ? "GCLK" : ""}] }
+      default { set output [expr {$pin eq "CLK" ? "sink" : ""}] }
+    }
+    if {$output eq "sink"} {
+      incr count
+    } elseif {$output ne "" && $depth < 32} {
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        incr count [register_clock_pins $next [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $count
+}
+
 set root_pin {}
+set root_sinks 0
 foreach iterm [$core_clock_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_sram_clock_root"} {
-    set root_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "u_sram_clock_root"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set output [lindex [lmap mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] ne "OUTPUT"} continue
+    $mterm getName
+  }] 0]
+  set sinks [expr {$output eq "" ? 0 : [register_clock_pins [[$inst findITerm $output] getNet] 0]}]
+  puts "core clock pad net load [$inst getName]/[[$iterm getMTerm] getName]: $sinks register clock pins"
+  if {$sinks > $root_sinks} {
+    set root_pin [$inst getName]/[[$iterm getMTerm] getName]
+    set root_sinks $sinks
   }
 }
+if {$root_pin eq {}} {
+  error "no load on the core clock pad net reaches a register clock pin"
+}
+puts "register tree root: $root_pin with $root_sinks register clock pins"
 lassign [pin_center [$core_clock_net getFirstOutput]] root_x
 set delay_stages 0
 while {[lindex [sram_lead] 0] < 0.95} {

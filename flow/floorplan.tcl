@@ -119,6 +119,7 @@ source flow/macros.tcl
 source flow/scan_swap.tcl
 source flow/regions.tcl
 source flow/spares.tcl
+source flow/boundary.tcl
 source flow/pdn.tcl
 
 save_stage 2_floorplan

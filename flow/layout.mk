@@ -14,7 +14,7 @@ $(BONDPAD_LEF) $(BONDPAD_GDS) &: $(call stamp,bondpad,flow/bondpad.py)
 	$(LAYOUT_PYTHON) flow/bondpad.py --out $(BONDPAD_DIR)
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/scan_lib.tcl flow/floorplan.tcl flow/pads.tcl \
-	flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(BONDPAD_LEF)
+	flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/spares.tcl flow/boundary.tcl flow/pdn.tcl $(BONDPAD_LEF)
 PLACE1_INPUTS := $(LAYOUT)/2_floorplan.def $(FLOW_SDC) constraints/trg_chip.sdc flow/setup.tcl flow/place1.tcl
 SCAN_INPUTS := $(LAYOUT)/3_place1.def flow/setup.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(LAYOUT)/3_scan.def $(FLOW_SDC) constraints/trg_chip.sdc flow/setup.tcl flow/place.tcl
@@ -80,7 +80,13 @@ floorplan-check-bad:
 		"signal wires in the keep-out" "pads off the side" "ports off their side" "pin edge not west" \
 		"without a lockup latch" "u_lockup_2/D is not on the previous Q" "chain 3 ends on u_core_3" \
 		"chain lengths" "signal ports only" "signal routing Metal2 to TopMetal1" "TopMetal2 lines side by side" \
-		"core supply pads without their own strap to the ring: 9 of 10"; do \
+		"core supply pads without their own strap to the ring: 9 of 10" \
+		"boundary cells not fixed: 1 .*u_bsr_pps" "signal pads without a boundary cell: 1 .*u_pad_s_pmt3_low_1" \
+		"from their pads: 1 .*pps" "facing the halo over 25 um from its edge: 1 .*pmt1_high_1" \
+		"boundary cells in the keep-out or its halo: 1 .*u_bsr_pmt1_high_0" "boundary chain .* holds 46 of 46 cells" \
+		"boundary chain ends on spi_sck, which reaches the TAP" "comes pmt2_high_3 where the ring has pmt2_high_2" \
+		"ring order by placement, steps back: 1 .*pmt2_high_3 before pmt2_high_2" \
+		"shift wires over .*trigger_threshold to pps"; do \
 		grep -q "^FAIL.*$$miss" $(LAYOUT)/floorplan_check_bad.txt || { echo "bad case not reported: $$miss"; exit 1; }; \
 	done
 	grep -q "u_pad_s_vss_0: VSS joins the ring on TopMetal2" $(LAYOUT)/floorplan_check_bad.txt

@@ -10,10 +10,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # SYNTHESIS BUFFERS
-# Buffers chosen before the cells had places only lengthen wires, so every one is removed. The pads and the
-# scan-out muxes and ties are held first.
+# Buffers chosen before the cells had places only lengthen wires, so every one is removed. The pads, the
+# scan-out muxes and ties and the boundary-scan clock observe buffers are held first.
 set_dont_touch [lmap inst [insts_matching u_pad_*] {$inst getName}]
 set_dont_touch [lmap inst [insts_matching u_scan_*] {$inst getName}]
+set_dont_touch [lmap inst [insts_matching u_bsr_*_buffer] {$inst getName}]
 remove_buffers
 
 # ADC PAD NETS
