@@ -8,7 +8,8 @@ the specification now carries the fix. A second round on the corrected plan foun
 first signed-off layout, its scripts and its run records found R16 to R20. A mask-assembly and hand-off review of
 release 1.0 found R21 to R24. R25 is the TAP's update edge, listed as a known limitation up to 1.1 and fixed in
 release 1.2. The plan for release 1.3, power recovery by clock gating, was reviewed before its RTL and gave P1 to P5.
-The plan for release 1.4, at-speed transition patterns, was reviewed before its scripts and gave T1 to T4.
+The plan for release 1.4, at-speed transition patterns, was reviewed before its scripts and gave T1 to T4. The plan for
+release 1.5, IEEE 1149.1 boundary scan, was reviewed before its RTL and gave B1 to B5.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
 Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
@@ -301,3 +302,53 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
      - The hand-off notes give the test conditions (1.08 V, hot where the tester allows) and the capture-mode slack
        at the slow and typical corners.
      - hand-off notes, Test program, with the capture-mode slack of the release's sign-off
+   * - B1
+     - The plan timed the boundary pins with ``tck``-relative delays added by ``-add_delay``. A PMT pin launched at the
+       falling TCK edge with 40 ns of input delay was timed against the next ``adc_clk`` edge, about -27 ns on all 36
+       pins, and the 8 ns bound on ``rst_n``, ``pps`` and the SPI inputs counted the 40 ns (about -32 ns). Nothing
+       bounded ``adc_clk`` to ``tck``.
+     - serious
+     - No ``tck``-relative delay on a functional pin. ``adc_clk`` to ``tck`` gets the 8 ns maximum delay without hold
+       check, and the specification derives that the existing crossing bounds meet the 40% rule (PMT pin to observe
+       flop within 8 - 4.5 ns, update flop to pin within 11.49 ns plus the tree latency). Sign-off's crossing list
+       names the boundary flops before the reset and synchronizer entries.
+     - sign-off ``slack``, ``constrained`` and ``crossings`` in all four modes on the 1.5 layout, and the reported
+       paths from ``pmt1_high[0]`` and ``rst_n`` to their observe flops and from an update flop to
+       ``trigger_threshold`` in the boundary-scan run record of release 1.5 (runs/)
+   * - B2
+     - The plan asked the board for a pull-up on ``trst_n``. With the JTAG header open in the field and ``tck`` tied,
+       the TAP never resets, so the EXTEST select, the instruction and the MBIST request power up at random. The
+       trigger pins then show the update flops' random values, or a memory test blocks triggers, until a power cycle.
+     - serious
+     - ``trst_n`` is pulled low on the board and driven high only by a probe, and pull-ups go on ``tms``, ``tdi`` and
+       ``tdo`` only. The select is not cleared from ``rst_n``, because the tester drives ``rst_n`` as a boundary input
+       in EXTEST.
+     - the four-state reset check (``make reset-xcheck``) from X with ``trst_n`` low and ``rst_n`` pulsed alone on the
+       1.5 netlist, and a gate-level start from all ones with the same sequence
+   * - B3
+     - The select was set in Update-IR when the instruction was EXTEST and cleared only in Test-Logic-Reset. Loading
+       BYPASS, IDCODE or SAMPLE after EXTEST left it at 1, so the trigger pins kept the update values, which the
+       standard does not allow under those instructions.
+     - medium
+     - The select flop takes "the new instruction is EXTEST" on every falling edge in Update-IR, and 0 in
+       Test-Logic-Reset.
+     - ``+test=boundary`` (EXTEST, then BYPASS, IDCODE and SAMPLE, with the trigger pins following the core after each
+       Update-IR), and the same sequence in the BSDL replay
+   * - B4
+     - With ``tdo`` released outside the shift states, the four-state reset check (every output known after reset) and
+       the bench's check of ``tdo`` at 0 read z and fail on a correct design.
+     - medium
+     - ``tdo`` is high-impedance outside Shift-IR and Shift-DR in the interface. The bench and the reset check model the
+       board's pull-up and expect 1 while ``tdo`` is released.
+     - the reset check on the 1.5 netlist with the pull-up modelled (``make reset-xcheck``), and its bad case with the
+       ``tdo`` enable flop's reset removed
+   * - B5
+     - The clock stage took the register tree's root as the last input pin on the ``core_clk`` pad net other than the
+       SRAM root buffer. With an observe buffer on that net, the pin order made the observe buffer the root, the delay
+       stages went in front of it, the SRAM lead stayed at about 0.83 ns and the stage gave up after 16 tries. CI ends
+       at global placement and would not see it.
+     - medium
+     - The clock stage finds each tree's root by what it drives (register clock pins), never by its place in the net's
+       pin list.
+     - the clock stage's log of the 1.5 layout, with the SRAM lead of at least 0.95 ns and its stage count, in the
+       boundary-scan run record of release 1.5 (runs/)

@@ -16,32 +16,44 @@ Pads
 ----
 
 Every signal has its own pad. Inputs use ``sg13g2_IOPadIn``, which has no pull resistor, so every input must be
-driven or tied on the board. Outputs use ``sg13g2_IOPadOut30mA``. There are no bidirectional pins.
+driven or tied on the board. Outputs use ``sg13g2_IOPadOut30mA``, except ``tdo``, which uses the kit's tri-state
+``sg13g2_IOPadTriOut30mA`` on the same site from release 1.5. It has no pull resistor either. There are no
+bidirectional pins.
 
 .. list-table::
    :header-rows: 1
 
    * - side
      - signals
+     - boundary cells
      - supplies
      - pads
    * - west
      - ``pmt1_high[5:0]``, ``pmt1_low[5:0]``, ``adc_clk`` in the middle
+     - ``pmt1_high[5:0]`` 24 to 29, ``adc_clk`` 23, ``pmt1_low[5:0]`` 17 to 22, bit 5 on the lowest number
      - VDD, VSS, IOVDD, IOVSS
      - 17
    * - north
      - ``pmt2_high[5:0]``, ``pmt2_low[5:0]``, ``core_clk`` in the middle
+     - ``pmt2_high[5:0]`` 11 to 16, ``core_clk`` 10, ``pmt2_low[5:0]`` 4 to 9, bit 5 on the lowest number
      - VDD, VSS, IOVDD, IOVSS
      - 17
    * - east
      - ``rst_n``, ``test_mode``, ``scan_enable``, ``pps``, ``trigger_threshold``, ``trigger_shape``, ``interrupt``,
        ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - ``rst_n`` 42, ``pps`` 43, ``trigger_threshold`` 44, ``trigger_shape`` 45, ``interrupt`` 46, ``spi_sck`` 0,
+       ``spi_cs_n`` 1, ``spi_mosi`` 2, ``spi_miso`` 3. None on ``test_mode``, ``scan_enable``, ``tck``, ``tms``,
+       ``tdi``, ``tdo`` and ``trst_n``.
      - VDD, VSS, IOVDD, IOVSS
      - 20
    * - south
      - ``pmt3_high[5:0]``, ``pmt3_low[5:0]``
+     - ``pmt3_high[5:0]`` 30 to 35, ``pmt3_low[5:0]`` 36 to 41, bit 0 on the lowest number
      - 2 VDD, 2 VSS, IOVDD, IOVSS
      - 18
+
+The boundary cells are numbered from ``tdo`` (cell 0) as in the BSDL, and Peel-TRG interface, JTAG, gives each cell's
+function. Supply pads have no cell.
 
 The pin list of the hand-off gives each pad's side, its order along the side, the pad instance and cell, the port or
 supply net and the centre of its bond pad. Coordinates are in um from the die's lower-left corner. The order counts
@@ -224,7 +236,7 @@ Clocks
      - 10 MHz at most
      - the JTAG connector
      - ``tms`` and ``tdi`` may change up to 40 ns after TCK rises. ``tdo`` changes on the falling edge and is valid
-       40 ns before the next rising edge.
+       40 ns before the next rising edge. It is high-impedance outside Shift-IR and Shift-DR.
 
 The board routing must keep the ADC data inside that window at the chip, since the capture flops see each data bit for
 half an ADC period. Bits 11..6 of a sample are driven after the rising edge and bits 5..0 after the falling edge
@@ -245,15 +257,16 @@ Resets
      - 100 ns, with ``core_clk`` and ``adc_clk`` running
      - two-flop synchronizer in each domain
    * - ``trst_n``
-     - the TAP and the MBIST request
+     - the TAP, the EXTEST select and the MBIST request
      - 200 ns, with ``core_clk`` running
      - two-flop synchronizer on ``tck``, so the TAP follows ``tms`` from the third rising edge
 
 - At power-up, hold ``rst_n`` low until both supplies are stable, then keep it low for its minimum length.
 - The two resets are independent and may come in either order.
-- Where the board does not use JTAG, tie ``trst_n`` low, so that the TAP stays in Test-Logic-Reset. MBIST is then not
-  available.
-- Tie ``test_mode`` and ``scan_enable`` low. Only the tester drives them high.
+- Pull ``trst_n`` low on the board, and let only a JTAG probe drive it high (see JTAG). Without a probe the TAP stays in
+  Test-Logic-Reset, and MBIST is not available.
+- Tie ``test_mode`` and ``scan_enable`` low. Only the tester drives them high. They are the compliance-enable pins,
+  0 for IEEE 1149.1 operation.
 - After ``rst_n`` rises, the core accepts ADC vectors within a few ADC cycles, and ``STATUS`` bit 6 shows it. A SPI
   frame whose ``spi_cs_n`` was already low when the reset ended is ignored until ``spi_cs_n`` rises.
 - ``rst_n`` does not reset the TAP. If the MBIST request is still set when ``rst_n`` ends, a new MBIST run starts.
@@ -301,10 +314,49 @@ with their enables. The pins, registers and timing at the pins are unchanged.
 JTAG
 ----
 
-The TAP has a 4-bit instruction register that captures ``0001``, IDCODE ``0x17261001`` after reset, BYPASS and a 26-bit
-MBIST register (Peel-TRG interface, JTAG). The MBIST code is ``1000``, and every code other than IDCODE and MBIST
-selects BYPASS. The chip has no boundary-scan register, and the hand-off holds no BSDL file. Tools that place the chip
-in a board chain need its instruction length (4), its IDCODE and the fact that only IDCODE, BYPASS and MBIST exist.
+The TAP has a 4-bit instruction register that captures ``0001``, the 47-cell boundary-scan register and these
+instructions (Peel-TRG interface, JTAG):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - EXTEST
+     - ``0000``
+     - boundary register, 47 bits
+   * - IDCODE (after reset)
+     - ``0001``
+     - 32 bits, ``0x17261001``
+   * - SAMPLE/PRELOAD
+     - ``0010``
+     - boundary register, 47 bits
+   * - MBIST
+     - ``1000``
+     - 26 bits
+   * - BYPASS
+     - ``1111`` and every other code
+     - 1 bit
+
+Up to release 1.4 the codes ``0000`` and ``0010`` selected BYPASS, and there was no boundary register. From release
+1.5 the hand-off holds a BSDL file, written from the final netlist's boundary order and the pin list, which board
+tools take for the instruction length, codes, IDCODE and register.
+
+A board interconnect test loads the wanted output values with SAMPLE/PRELOAD first, because the update flops have no
+reset, and then loads EXTEST. Under EXTEST the four output pins (``trigger_threshold``, ``trigger_shape``,
+``interrupt``, ``spi_miso``) take the boundary register's values, and the core keeps running on its input pads. Any
+other instruction, Test-Logic-Reset or ``trst_n`` low hands the pins back to the core. ``rst_n`` does not, since it is
+a boundary input like the others.
+
+The board follows these rules:
+
+- ``trst_n`` is pulled low and driven high only by a JTAG probe. It is the TAP's only power-up reset. With ``trst_n``
+  pulled high and ``tck`` tied, the EXTEST select, the instruction and the MBIST request would power up at random and
+  could hold the trigger pins or start a memory test until the next power cycle.
+- ``tms``, ``tdi`` and ``tdo`` have pull-ups. The pads have no pull resistors, and ``tdo`` is high-impedance outside
+  Shift-IR and Shift-DR, so its pull-up holds it at 1 there.
+- ``test_mode`` and ``scan_enable`` are tied low, as IEEE 1149.1 operation needs.
 
 Scan test
 ---------
@@ -366,12 +418,13 @@ and neither end of a chain inverts.
      - ``core_clk`` 8.51 ns and ``adc_clk`` 25 ns, as in functional mode
 
 While ``test_mode`` is 1, ``rst_n`` reaches every core and ADC reset pin directly, so it must stay high during shift,
-and a pattern may use it in capture. ``trst_n`` stays low, which holds the TAP, whose flops are on no chain, in
-Test-Logic-Reset. The scan inputs may change 0 to 10 ns after the rising shift edge, since the first flop of each chain
-catches on the falling edge at 20 ns, and the scan outputs are valid within 12 ns of the rising edge. The scan shift
-script counts a latency of 1,603 shift cycles from scan-in to scan-out in every chain (its run on the final netlist of
-``156041b``). The SRAMs are neither read nor written while ``test_mode`` is 1, and their read registers capture the
-SRAM inputs, so that the chains observe the logic in front of the macros.
+and a pattern may use it in capture. ``trst_n`` stays low, which holds the TAP in Test-Logic-Reset, so the boundary
+cells neither capture nor shift. The TAP and the boundary cells are on no chain, and ``test_mode`` forces the EXTEST
+select off, so the scan-outs reach their pins. The scan inputs may change 0 to 10 ns after the rising shift edge, since
+the first flop of each chain catches on the falling edge at 20 ns, and the scan outputs are valid within 12 ns of the
+rising edge. The scan shift script counts a latency of 1,603 shift cycles from scan-in to scan-out in every chain (its
+run on the final netlist of ``156041b``). The SRAMs are neither read nor written while ``test_mode`` is 1, and their
+read registers capture the SRAM inputs, so that the chains observe the logic in front of the macros.
 
 Scan patterns
 -------------
@@ -670,8 +723,8 @@ which would be counted into every arc.
 Known limitations
 -----------------
 
-- There is no boundary-scan register, so the TAP is not fully compliant with IEEE 1149.1. EXTEST and SAMPLE/PRELOAD
-  select BYPASS, board interconnect test cannot reach the chip's pins, and there is no BSDL file.
+- The boundary register's input cells are observe-only, so there is no INTEST, and the core keeps running on its input
+  pads during EXTEST.
 - One mutant of the memory test survives the bench (Verification, Known weaknesses): the SRAM wrappers' idle flag in
   the two cycles in which the test hands the SRAMs back, which no pin shows. The two that survived in the failing-SRAM
   priority are caught by the fault bench since ``50b042d``. The final-netlist memory test runs with a stuck bit in

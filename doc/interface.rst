@@ -9,7 +9,8 @@ Ports
 -----
 
 Every signal goes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg13g2_IOPadIn``, outputs
-``sg13g2_IOPadOut30mA``, which drives the 10 pF board load within the output budget. There are no bidirectional pins.
+``sg13g2_IOPadOut30mA``, which drives the 10 pF board load within the output budget. ``tdo`` uses the kit's tri-state
+``sg13g2_IOPadTriOut30mA`` on the same pad site, so that it can be released. There are no bidirectional pins.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +89,18 @@ Every signal goes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg13
      - out
      - east
      - ``tck`` falling
-     - test data out, 0 outside Shift-IR and Shift-DR
+     - test data out, high-impedance outside Shift-IR and Shift-DR
    * - ``test_mode``
      - in
      - east
      - static
-     - 1 selects scan: resets bypass their synchronizers and the scan-outs drive their pins
+     - 1 selects scan: resets bypass their synchronizers and the scan-outs drive their pins. Compliance-enable pin,
+       0 for IEEE 1149.1 operation.
    * - ``scan_enable``
      - in
      - east
      - static in capture
-     - 1 shifts the scan chains while ``test_mode`` is 1
+     - 1 shifts the scan chains while ``test_mode`` is 1. Compliance-enable pin, 0 for IEEE 1149.1 operation.
 
 The supply pads are five VDD, five VSS, four IOVDD and four IOVSS, at least one of each per side.
 
@@ -106,7 +108,8 @@ Clocks and resets
 -----------------
 
 ``core_clk`` clocks all processing, the SRAMs, the SPI slave and the MBIST. ``adc_clk`` clocks only the capture flops and
-the holding banks of the crossing. ``tck`` clocks only the TAP. The three are asynchronous to each other.
+the holding banks of the crossing. ``tck`` clocks the TAP and the boundary-scan register. The three are asynchronous
+to each other.
 
 ``rst_n`` resets the core and ADC domains together. It asserts asynchronously and is released through one reset
 synchronizer per domain (two flops each), so each domain leaves reset on its second clock edge after ``rst_n`` rises. The
@@ -128,8 +131,8 @@ A reset in mid-traffic has these effects:
 
 - ``rst_n`` clears every register of the core and ADC domains to its reset value below, discards the vector in flight and
   any SPI frame. A frame whose ``spi_cs_n`` was already low when the core left reset is ignored until ``spi_cs_n`` rises.
-- ``trst_n`` clears the TAP, its instruction (IDCODE) and the MBIST request. The core domain does not see ``trst_n``
-  except through that request.
+- ``trst_n`` clears the TAP, its instruction (IDCODE), the EXTEST select and the MBIST request, and releases ``tdo``.
+  The core domain does not see ``trst_n`` except through that request.
 
 ADC capture
 -----------
@@ -424,16 +427,21 @@ either value, and a window in flight with any mix of old and new bounds (the ord
 JTAG
 ----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``. There is no boundary-scan
-register, so the chip is not fully compliant with the standard, and the board must not run EXTEST or SAMPLE. Capture
-and shift act on the rising ``tck`` edge and ``tdo`` changes on the falling edge. The instruction register takes its
-new value on the falling ``tck`` edge in Update-IR, and returns to IDCODE on the falling edge in Test-Logic-Reset. The
-MBIST request takes bit 0 of the MBIST register on the falling edge in Update-DR.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, the boundary-scan register and the standard's mandatory
+instructions. Capture-IR loads ``0001``, and the instruction register shifts least significant bit first from ``tdi``.
+Capture and shift act on the rising ``tck`` edge. The instruction register takes its new value on the falling ``tck``
+edge in Update-IR and returns to IDCODE on the falling edge in Test-Logic-Reset. The boundary register's update stage
+and the MBIST request load on the falling edge in Update-DR.
+
+``tdo`` data and enable change on the falling ``tck`` edge. The pad drives from the falling edge in Shift-IR or
+Shift-DR to the falling edge in the state that follows, and is high-impedance at every other time. The pad has no pull
+resistor, and the board holds ``tdo`` at 1 with a pull-up while it is released. ``test_mode`` and ``scan_enable`` are
+the compliance-enable pins: both must be 0 for IEEE 1149.1 operation.
 
 Up to release 1.1 the instruction and the request were updated on the rising edge that leaves those states, half a
 cycle late. The instruction is only used from the next Capture, so no sequence can tell the two apart. The request
 reaches the core half a TCK period earlier than in 1.1 (50 ns at 10 MHz), so the memory test starts and ends that much
-sooner.
+sooner. Up to release 1.4 there was no boundary register, and the codes ``0000`` and ``0010`` selected BYPASS.
 
 .. list-table::
    :header-rows: 1
@@ -441,15 +449,157 @@ sooner.
    * - instruction
      - code
      - data register
+     - output pins
+   * - EXTEST
+     - ``0000``
+     - boundary register, 47 bits
+     - driven by the update stage
    * - IDCODE (after reset)
      - ``0001``
      - 32 bits, ``0x17261001`` (version 1, part ``0x7261``, manufacturer field 0)
+     - follow the core
+   * - SAMPLE/PRELOAD
+     - ``0010``
+     - boundary register, 47 bits
+     - follow the core
    * - MBIST
      - ``1000``
      - 26 bits, below
+     - follow the core
    * - BYPASS
      - ``1111`` and every other code
      - 1 bit, captures 0
+     - follow the core
+
+Boundary register. Every signal pin has a cell except the five TAP pins and the two compliance-enable pins. Cell 0 is
+next to ``tdo``. Shift-DR moves each cell's value into the cell below it, ``tdi`` feeds cell 46 and cell 0 feeds
+``tdo``, so cell 0 is the first bit out after Capture-DR. The cells capture, shift and update only while EXTEST or
+SAMPLE/PRELOAD is the current instruction, and hold otherwise. The order follows the pad ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - pin
+     - function (BSDL)
+     - Capture-DR loads
+     - update stage drives
+   * - 0
+     - ``spi_sck``
+     - observe-only input (BC_4, input)
+     - the pin, as the core sees it
+     - none
+   * - 1
+     - ``spi_cs_n``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 2
+     - ``spi_mosi``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 3
+     - ``spi_miso``
+     - output (BC_1, output2)
+     - the value presented to the pin (the core's output while ``test_mode`` is 0)
+     - the pin under EXTEST
+   * - 4 .. 9
+     - ``pmt2_low[5]`` .. ``pmt2_low[0]``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 10
+     - ``core_clk``
+     - clock observe (BC_4, clock)
+     - the clock pin's level
+     - none
+   * - 11 .. 16
+     - ``pmt2_high[5]`` .. ``pmt2_high[0]``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 17 .. 22
+     - ``pmt1_low[5]`` .. ``pmt1_low[0]``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 23
+     - ``adc_clk``
+     - clock observe (BC_4, clock)
+     - the clock pin's level
+     - none
+   * - 24 .. 29
+     - ``pmt1_high[5]`` .. ``pmt1_high[0]``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 30 .. 35
+     - ``pmt3_high[0]`` .. ``pmt3_high[5]``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 36 .. 41
+     - ``pmt3_low[0]`` .. ``pmt3_low[5]``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 42
+     - ``rst_n``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 43
+     - ``pps``
+     - observe-only input (BC_4, input)
+     - the pin
+     - none
+   * - 44
+     - ``trigger_threshold``
+     - output (BC_1, output2)
+     - the value presented to the pin
+     - the pin under EXTEST
+   * - 45
+     - ``trigger_shape``
+     - output (BC_1, output2)
+     - the value presented to the pin
+     - the pin under EXTEST
+   * - 46
+     - ``interrupt``
+     - output (BC_1, output2)
+     - the value presented to the pin
+     - the pin under EXTEST
+
+A range such as 4 .. 9 lists its pins in cell order, so cell 4 is ``pmt2_low[5]`` and cell 9 ``pmt2_low[0]``. The input
+cells have one flop and no update stage, and the core always sees the input pads directly. An output cell has a
+capture and shift flop, an update flop that loads it on the falling edge in Update-DR, and a multiplexer in front of
+the pad that drives the update flop's value while the EXTEST select (below) is 1. None of the boundary flops has a
+reset.
+
+The instructions act on the pins and the core as follows.
+
+- EXTEST. The four output pins take their update flops' values from the falling edge in Update-IR that loads EXTEST,
+  and change at each falling edge in Update-DR. The core keeps running and sees its input pads as always. Its output
+  values are what the output cells capture, but they do not reach the pins.
+- SAMPLE/PRELOAD. The pins follow the core. Capture-DR samples every pin, and Update-DR loads the update flops
+  without driving the pins.
+- IDCODE, BYPASS and MBIST. The pins follow the core, and the boundary register holds.
+
+The output multiplexers take their select from one flop, the EXTEST select. On every falling ``tck`` edge in Update-IR
+it loads whether the new instruction is EXTEST, and on the falling edge in Test-Logic-Reset it loads 0. Loading any
+other instruction after EXTEST therefore hands the pins back to the core at the falling edge of that Update-IR, and an
+instruction that is still shifting never reaches the pins. The select is forced off while ``test_mode`` is 1, so that
+the scan-outs always reach their pins in the scan modes.
+
+The update flops power up at random, so a board test first loads the wanted pin values with SAMPLE/PRELOAD (Shift-DR,
+then Update-DR) and only then loads EXTEST. Leaving EXTEST in mid-test acts as follows.
+
+- ``trst_n`` low clears the select at once, so the pins return to the core as soon as ``trst_n`` falls. The TAP goes to
+  Test-Logic-Reset with IDCODE, the MBIST request is cleared and ``tdo`` is released.
+- Test-Logic-Reset reached through ``tms`` clears the select on the falling edge in that state, and the pins return to
+  the core at that edge.
+- ``rst_n`` does not touch the TAP or the select. Under EXTEST it is a boundary input like any other, and it resets the
+  core as usual.
 
 MBIST data register. Update-DR takes bit 0 as the MBIST request. Capture-DR loads the status:
 

@@ -5,7 +5,7 @@ Peel-TRG is the trigger and trace-buffer chip of a surface-detector station. It 
 station's three photomultipliers (PMTs) at 40 MSa/s, merges high and low gain, removes the baseline and drives two
 trigger pins, one for the threshold and time-over-threshold triggers and one for the shape trigger. The last 512 samples
 of every channel stay in SRAM, so that the station controller can read an event over SPI after a trigger. Production
-test is built in, with four scan chains, a JTAG TAP and a March C- memory BIST.
+test is built in, with four scan chains, a JTAG TAP with boundary scan and a March C- memory BIST.
 
 We build it as one flat level, ``trg_chip``, in IHP SG13G2 with the kit's I/O pads. It has about 32,000 cells (an
 estimate that the lane parameter sets), nine 512 x 32 single-port SRAMs and 72 pads, and the core runs at 117.5 MHz.
@@ -36,13 +36,17 @@ Clocks
    * - ``tck``
      - 100 ns (10 MHz)
      - east
-     - the TAP
+     - the TAP and the 47 boundary-scan cells round the pad ring
 
 The three clocks are asynchronous to each other. Every signal that crosses between them, and every asynchronous input
 (``rst_n``, ``trst_n``, ``pps``, ``spi_*``), goes through a two-flop synchronizer behind the ``trg_sync`` or
-``trg_reset_sync`` wrapper. There are two exceptions. The ADC vector crosses through holding banks (see Data flow), and
-the MBIST status bits cross beside a synchronized done flag that qualifies them. Timing uses 255 ps of setup and 50 ps of hold uncertainty and a 5% derate on cells and wires, early and
-late.
+``trg_reset_sync`` wrapper. There are three exceptions. The ADC vector crosses through holding banks (see Data flow),
+the MBIST status bits cross beside a synchronized done flag that qualifies them, and the boundary-scan cells sample
+their pins and the core's outputs on ``tck`` in Capture-DR with no synchronizer. A captured value is used half a TCK
+period later at the earliest (cell 0 into the ``tdo`` flop), so a capture that goes metastable has 50 ns to resolve.
+Sign-off's crossing list names the boundary flops before its reset and synchronizer entries, so that the observe cells
+on ``rst_n``, ``pps`` and the SPI pins are not taken for synchronizers. Timing uses 255 ps of setup and 50 ps of hold
+uncertainty and a 5% derate on cells and wires, early and late.
 
 The ADC clock enters on the west side but clocks capture flops beside the west, north and south pads. It is built as
 one balanced tree from its pad to the three capture strips. The ADC clock pad passes a falling edge about 1.2 ns
@@ -53,6 +57,14 @@ their leaf nets until the two groups' mean arrivals lie within 0.5 ns. Their hol
 The core clock tree puts the SRAM clock pins on an early
 branch, about 1 ns ahead of their interface registers at the slow corner, with the slew at those pins bounded (see
 Memories).
+
+The ``tck`` tree spans the pad ring, about 8 mm, with the 47 boundary cells and the TAP as its sinks. A tree that long
+can put the clock edges of neighbouring cells far apart, so the shift hold from each cell to the next is checked at the
+fast corner in every mode (``tck`` is defined in all four). The observe cells of ``core_clk`` and ``adc_clk`` hang
+behind their own buffer on the clock pad's net and are no sinks of that clock's tree. The clock stage finds each tree's
+root by what it drives (register clock pins), never by its place in a net's pin list, so these observe buffers are never
+taken for a register tree's root. The observe cells add one flop input on each PMT pin's pad net, beside the pad, so the
+ADC capture window and the setup and hold of the PMT pins are checked again on the layout of release 1.5.
 
 Every core register bank of eight flops or more that has a load enable is clocked through ``trg_clock_gate``
 (``sg13g2_slgcp_1``), with that enable as the gate's enable. The test enable of every gate is ``test_mode &
@@ -139,7 +151,7 @@ through a two-flop reset synchronizer of the domain it clears.
        seen the ADC domain's release through a further synchronizer.
      - 100 ns, with ``core_clk`` and ``adc_clk`` running
    * - ``trst_n``
-     - the TAP and its MBIST request
+     - the TAP, its MBIST request, the EXTEST select and the ``tdo`` enable
      - synchronizer on ``tck``. The TAP leaves Test-Logic-Reset on the second rising ``tck`` edge.
      - 200 ns, with ``core_clk`` running
 
@@ -161,10 +173,12 @@ Each reset acts alone as follows.
 - ``rst_n`` alone returns every core and ADC register to its reset value (Peel-TRG interface, Registers). The trace
   buffer is empty, with no segment full and all word counts at 0, so SRAM contents from before the reset are never
   taken for an event. A SPI frame in progress is dropped, and a frame whose ``spi_cs_n`` is already low when the core
-  leaves reset is ignored until ``spi_cs_n`` rises. The TAP keeps its state, its instruction and the MBIST request. A
-  request that is still 1 when the core leaves reset puts the core into MBIST mode again, and a new test runs.
-- ``trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected and clears the MBIST request. A core in MBIST
-  mode leaves it, and the trace buffer starts empty. Otherwise the core is not disturbed.
+  leaves reset is ignored until ``spi_cs_n`` rises. The TAP keeps its state, its instruction, the EXTEST select and the
+  MBIST request. A request that is still 1 when the core leaves reset puts the core into MBIST mode again, and a new
+  test runs.
+- ``trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected, clears the EXTEST select, so that the output
+  pins return to the core at once, releases ``tdo`` and clears the MBIST request. A core in MBIST mode leaves it, and
+  the trace buffer starts empty. Otherwise the core is not disturbed. The boundary cells have no reset.
 - No port accepts a transfer while the logic behind it is in reset. The core takes no vector before it has seen the ADC
   release, the SPI slave takes no frame that began before its release, and the TAP stays in Test-Logic-Reset until its
   synchronizer releases it.
@@ -402,7 +416,12 @@ Units
    * - TAP
      - ``tck``
      - ``trg_tap``
-     - IEEE 1149.1 state machine, IDCODE, BYPASS and MBIST registers
+     - IEEE 1149.1 state machine, instruction register, IDCODE, BYPASS and MBIST registers, EXTEST select, boundary
+       register control, ``tdo`` enable
+   * - boundary register
+     - ``tck``
+     - ``trg_bsr_input`` (x43), ``trg_bsr_output`` (x4)
+     - observe cells beside the input pads and output cells in front of the output pads, in ``trg_chip``
    * - MBIST
      - ``core_clk``
      - ``trg_mbist``
@@ -476,7 +495,8 @@ rule of one idle cycle, with both enables low, before and after ``A_BIST_EN`` ch
 Pads
 ----
 
-Every signal has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. The supply pads are
+Every signal has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``, except ``tdo``, which
+uses the kit's tri-state ``sg13g2_IOPadTriOut30mA`` on the same 80 x 180 um site from release 1.5. The supply pads are
 five VDD and five VSS for the core, and four IOVDD and four IOVSS for the pad ring, with at least one of each on every
 side. The pinout is kept from the previous station chip, so the board stays unchanged.
 
@@ -546,19 +566,53 @@ placement after a first global placement, four of them, with lengths within 2% o
   enable, and switches the SRAM read registers to capture the SRAM inputs, with their gate held open.
 - In capture the clock gates take their functional enables, so the stuck-at patterns cover the enable logic and the
   gates' enable pins.
-- The TAP flops stay off the chains. ``trst_n`` holds the TAP in Test-Logic-Reset during scan, and JTAG patterns test
-  it.
+- The TAP flops and the boundary cells stay off the chains. ``trst_n`` holds the TAP in Test-Logic-Reset during scan,
+  and JTAG patterns test them.
 
 The flow writes the chain map (chain, position, instance, clock and edge) with the placed design.
 
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE after reset, BYPASS and a 26-bit MBIST register.
-``tdo`` changes on the falling edge of ``tck``, and so do the instruction register (in Update-IR and Test-Logic-Reset)
-and the MBIST request (in Update-DR). There is no boundary-scan register, so the chip is not fully compliant
-with the standard. EXTEST and SAMPLE/PRELOAD are not implemented, and their codes select BYPASS. The codes and the
-MBIST register are in Peel-TRG interface, JTAG.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE after reset, BYPASS, SAMPLE/PRELOAD, EXTEST
+and a 26-bit MBIST register. ``tdo`` and its enable change on the falling edge of ``tck``, and so do the instruction
+register (in Update-IR and Test-Logic-Reset), the EXTEST select (in the same states) and the MBIST request and the
+boundary update flops (in Update-DR). The codes, the register order and what each instruction does at the pins are
+in Peel-TRG interface, JTAG.
+
+Boundary scan
+~~~~~~~~~~~~~
+
+Release 1.5 adds a boundary-scan register of 47 cells on every signal pin except the five TAP pins and the two
+compliance-enable pins (``test_mode`` and ``scan_enable``, both 0 for IEEE 1149.1 operation).
+
+- An input cell is one flop on the rising ``tck`` edge. It loads the pad's core-side pin in Capture-DR and the cell
+  nearer ``tdi`` in Shift-DR, and holds otherwise. It has no update stage, so the input path of the design is
+  untouched. The observe cells of ``core_clk`` and ``adc_clk`` sit behind their own buffer (see Clocks).
+- An output cell has the same capture and shift flop, which loads the value presented to the pad, an update flop on
+  the falling edge in Update-DR, and a multiplexer right before the pad that drives the update flop's value while the
+  EXTEST select is 1. The scan-out multiplexers stay in front of it, so the capture sees the scan-out in test mode.
+- The order from ``tdi`` to ``tdo`` follows the pad ring: the east pins south of the TAP, then the south, west and
+  north sides, and the east pins north of the TAP last. Each shift wire then spans about one pad pitch, except at the
+  corners and round the keep-out.
+
+The output multiplexers' select comes from one flop on the falling ``tck`` edge. It takes "the new instruction is
+EXTEST" on every falling edge in Update-IR and 0 in Test-Logic-Reset, and ``trst_n`` clears it. It is never decoded
+from the instruction bits, so an instruction change cannot glitch a trigger pin. A select that was only set in
+Update-IR and cleared in Test-Logic-Reset would stay at 1 after EXTEST when BYPASS, IDCODE or SAMPLE/PRELOAD is
+loaded, and the pins would keep the update values, which the standard does not allow under those instructions
+(Design review, B3). The select is forced off at the multiplexers while ``test_mode`` is 1, so that the scan-outs
+reach their pins in the scan modes even when the TAP is not held in reset.
+
+The boundary flops and the select are in the TAP's domain. They stay off the scan chains, and in the scan modes
+``trst_n`` holds the TAP in Test-Logic-Reset, so the boundary cells neither capture nor shift and the select stays 0.
+Their faults join the untestable TAP-domain class of the stuck-at and transition reports, and the boundary-scan set
+of the test program exercises them (Peel-TRG hand-off notes, Test program). The update flops have no reset, so a board
+runs PRELOAD before EXTEST.
+
+The BSDL file of the hand-off is written by a script from the netlist's boundary order and the pin list. A replay
+derived from the BSDL alone (codes, IR capture value, IDCODE, register length, each cell's pin and function) runs on
+the final netlist, and it must fail on a BSDL with two cells swapped, one cell missing or a wrong code.
 
 MBIST
 ~~~~~
@@ -704,6 +758,9 @@ Floorplan
   window registers, so that the fan-out wires of the 48 window registers stay short. Merge and thresholds sit between
   the capture strips and that block.
 - The ADC clock pad is in the middle of the west side and the core clock pad in the middle of the north side.
+- The boundary cells sit in the core's edge beside their pads, placed and fixed by query from the pad instances, in
+  the strips that already hold the capture flops on the west, north and south sides and along the east edge. A pad in
+  front of the keep-out gets its cell at the halo's edge, so the boundary chain runs round the halo, never inside it.
 
 Spare cells for metal-only changes stand in 57 clusters. A square grid of 8 x 8 points, 208.4 um apart, covers the
 core. A point in the keep-out or an SRAM halo is moved to the nearest free place, and one that then lies within half
@@ -854,6 +911,12 @@ edges at clock slews up to 0.5 ns, and a clock-to-Q of about 0.45 ns at a typica
        on the falling edge (50 ns) and is needed 40 ns before the next rising edge.
      - 60 ns of setup room at the TAP. 10 ns for ``tdo``, of which the output pad takes about 4.2 ns. The minimum
        input delay is 0, so hold on ``tms`` and ``tdi`` is mended on the data side.
+   * - boundary pins
+     - The same 40% rule: an EXTEST output valid within 40 ns of the falling update edge into 10 pF, and an input
+       settled 40 ns after the falling edge before which it is captured, which leaves 10 ns to the capture edge.
+       These paths are crossings under the existing 8 ns bounds (below).
+     - PMT pin to observe flop 8 - 4.5 = 3.5 ns, other inputs 8 ns, update flop to pin 8 + 3.49 = 11.49 ns plus
+       the ``tck`` tree latency, against 10 and 40 ns
    * - shift I/O
      - 40 ns shift period. Scan inputs change 0 to 10 ns after the shift edge, and the first flop of a chain
        catches on the falling edge at 20 ns. Scan outputs must be valid within 12 ns.
@@ -864,6 +927,31 @@ edges at clock slews up to 0.5 ns, and a clock-to-Q of about 0.45 ns at a typica
    * - MBIST time
      - 6 backgrounds x 10 operations x 512 addresses
      - 30,720 cycles plus a few for switching, under 50,000. It takes 261 us at 117.5 MHz.
+
+No ``tck``-relative delay is set on a functional pin, and no mode is added. EXTEST and SAMPLE/PRELOAD act with
+``test_mode`` at 0, so their paths are timed in func and mbist with ``tck`` at 100 ns, and in capture where
+``test_mode`` at 1 leaves the update path out. Each boundary path is a crossing that an existing bound covers, and
+each bound meets the 40% rule:
+
+- A PMT pin carries its input delays on ``adc_clk``, so the timer sees the path to its observe flop as ``adc_clk`` to
+  ``tck``. That crossing gets the 8 ns maximum delay with no hold check, as ``adc_clk`` to ``core_clk``, so the pin
+  reaches its observe flop within 8 - 4.5 = 3.5 ns after its ``adc_clk`` window, whatever drives the pin.
+- ``rst_n``, ``pps`` and the SPI inputs reach their observe flops within their 8 ns bound as asynchronous inputs. The
+  clock pins' observe cells take their clock as data, under the bound of that clock to ``tck``.
+- The output capture flops take ``core_clk`` data within the 8 ns ``core_clk`` to ``tck`` bound.
+- An update flop reaches its pin within 8 + 3.49 = 11.49 ns of its ``tck`` edge plus the tree latency, since the 8 ns
+  ``tck`` to ``core_clk`` bound counts the pin's output delay of -3.49 ns. That is far inside the 40 ns of the rule.
+
+The inputs' 3.5 and 8 ns lie inside the 10 ns that the rule leaves before the capture edge, and the tree latency at
+the capture flop only adds to it. A tester changes an input only after a falling edge, half a TCK period after the
+capture edge, so these paths need no hold check.
+
+Input and output delays relative to ``tck``, added with ``-add_delay``, would be wrong. The timer would time a PMT pin
+launched at the falling TCK edge (50 ns) with 40 ns of input delay against the next ``adc_clk`` edge, at 62.5 ns,
+about -27 ns on all 36 pins. The 8 ns bound on ``rst_n``, ``pps`` and the SPI inputs would count the 40 ns (about
+-32 ns), and a core output with a ``tck`` output delay under the 8 ns ``core_clk`` to ``tck`` bound would need its
+value before its launch edge. A wider bound or a false path on a crossing is not allowed, so the boundary paths stay
+under the bounds above (Design review, B1).
 
 Power and area
 ~~~~~~~~~~~~~~
