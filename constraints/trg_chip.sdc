@@ -70,11 +70,12 @@ if {$sdc_mode ne "shift"} {
 
 # The boundary-scan register samples the ADC pins on tck only in Capture-DR, where SAMPLE takes them as they come and
 # EXTEST takes values that the tester holds. Only the wire from each pin to its observe flop is bounded, as into the
-# core domain, which puts every PMT pin within 3.5 ns of its ADC window at its observe flop.
+# core domain, which puts every PMT pin within 3.5 ns of its ADC window at its observe flop. In shift mode the pins
+# carry the tester's 10 ns of input delay and keep the period check, and the TAP is held in reset there.
 if {$sdc_mode ne "shift"} {
     set_max_delay 8.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks tck]
-    set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks tck]
 }
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks tck]
 
 # The MBIST request reaches the core, and its status the TAP, through two-flop synchronizers, and the status is
 # held while it is captured. Only the wires between the two domains are bounded.

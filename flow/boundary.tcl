@@ -28,11 +28,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc boundary_row {y} {
+# The SRAM stack splits rows into segments, so a row is found by both coordinates.
+proc boundary_row {x y} {
+  set dbu_x [$::block micronsToDbu $x]
   set dbu_y [$::block micronsToDbu $y]
   foreach row [$::block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] == $dbu_y} {
+    if {[$box yMin] == $dbu_y && [$box xMin] <= $dbu_x && $dbu_x < [$box xMax]} {
       return $row
     }
   }
@@ -41,7 +43,7 @@ proc boundary_row {y} {
 
 # A free run of sites for all members of a cell, in the row at y, starting at x and growing in x.
 proc boundary_fits {x y width} {
-  set row [boundary_row $y]
+  set row [boundary_row $x $y]
   if {$row eq {}} {
     return 0
   }
@@ -95,8 +97,8 @@ dict for {pin members} $cells {
     set y [expr {$core_top - ($boundary_inset_rows + 1) * $row_height}]
     set step {-1 0}
   }
-  set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
-  set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height) * $row_height}]
+  set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height - 1e-6) * $row_height}]
   set tries 0
   while {![boundary_fits $x $y $width]} {
     if {[incr tries] > 400} {
@@ -107,7 +109,7 @@ dict for {pin members} $cells {
     set y [expr {$y + $dy * $row_height}]
   }
 
-  set orient [[boundary_row $y] getOrient]
+  set orient [[boundary_row $x $y] getOrient]
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
     $inst setOrient $orient
     $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]

@@ -2,15 +2,17 @@
 # Clusters of spare gates and flops for metal-only changes, on a square grid over the core. Each is placed and
 # fixed before global placement. Inputs are tied through the cluster's own tie cells (flop clocks, data and scan
 # enable low, resets high) and outputs stay open. The names all start with spare_, and the scan stitch leaves them out.
+# A cluster has 14 cells, which keeps the spares within 2% of the placed cells. The inverter of drive 4 was left out,
+# since the inverter of drive 2 followed by the buffer of drive 4 serves where one is needed.
 set spare_grid 8
 set spare_rows {
-  {inv_2 inv_4 nand2_2 nor2_2 and2_2 a21oi_2 mux2_2 xor2_1 buf_4 tielo tiehi}
+  {inv_2 nand2_2 nor2_2 and2_2 a21oi_2 mux2_2 xor2_1 buf_4 tielo tiehi}
   {dfrbp_1 sdfrbp_1 tielo tiehi}
 }
 
 # Tie nets of a cluster. Each keeps within the kit's fanout limit of 8.
 set spare_ties {
-  lo_0 {inv_2/A inv_4/A nor2_2/A nor2_2/B xor2_1/A xor2_1/B}
+  lo_0 {inv_2/A nor2_2/A nor2_2/B xor2_1/A xor2_1/B}
   hi_0 {nand2_2/A nand2_2/B and2_2/A and2_2/B a21oi_2/A1 a21oi_2/A2 a21oi_2/B1 buf_4/A}
   lo_1 {dfrbp_1/D dfrbp_1/CLK sdfrbp_1/D sdfrbp_1/SCD sdfrbp_1/SCE sdfrbp_1/CLK mux2_2/A0 mux2_2/A1}
   hi_1 {dfrbp_1/RESET_B sdfrbp_1/RESET_B mux2_2/S}
