@@ -34,6 +34,18 @@ SUPPLY_MASTERS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IO
                   "sg13g2_IOPadIOVss": "IOVSS"}
 SUPPLY_TOTALS = {"VDD": 5, "VSS": 5, "IOVDD": 4, "IOVSS": 4}
 MIDDLE_PADS = {"adc_clk": "w", "core_clk": "n"}
+BOUNDARY_CELLS = 47
+BOUNDARY_MEMBER = re.compile(r"u_bsr_(\w+?)(?:\.(capture_shift|update_stage)(?:\$\S*)?|\.(u_extest_mux)|(_buffer))$")
+NO_CELL_PINS = {"tck", "tms", "tdi", "trst_n", "tdo", "test_mode", "scan_enable"}
+BOUNDARY_ALONG = 44.0  # half the 88 um pad pitch of the east side, the tightest of the ring
+BOUNDARY_DEPTH = 40.0  # an output cell's three members stand side by side from the edge inward, 34 um with their gaps
+HALO_ALONG = 25.0  # the cells of the pads in front of the halo queue along its edge, a row or a flop width each
+SHIFT_SLACK = 44.0  # half a pad pitch over the ring distance between the places of the wire's two cells
+CONE_DEPTH = 6  # gates searched from a boundary flop, where the last cell reaches the TAP's tdo flop through three
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
+# Buffers, inverters and delay cells that repair puts on a path count for no gate of the cone, because hold repair
+# can chain five delay cells on one shift wire.
+REPAIR_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
 
 def port_side(port):
@@ -766,6 +778,261 @@ def check_spares(findings, design, floorplan, macros, chains_path):
                      f"(aimed at {100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%)", "spare share")
 
 
+# BOUNDARY SCAN
+def netlist(design, macros):
+    """Pin to net, net to driver and net to sinks, from the DEF's connections."""
+    pin_net = {}
+    drivers = {}
+    sinks = defaultdict(list)
+    components = design["components"]
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+            master = components.get(instance, {}).get("master")
+            direction = macros.get(master, {}).get("pins", {}).get(pin, {}).get("direction")
+            if direction == "OUTPUT":
+                drivers[net] = (instance, pin)
+            elif direction is not None:
+                sinks[net].append((instance, pin))
+    return pin_net, drivers, sinks
+
+
+def logic_pins(macros, master, direction):
+    return [pin for pin, data in macros[master]["pins"].items()
+            if data["use"] == "SIGNAL" and data["direction"] == direction]
+
+
+def sources(net, design, macros, pin_net, drivers):
+    """Pad and flop outputs that start the logic cone of a net, within CONE_DEPTH gates."""
+    found = {}
+    reached = {}
+    stack = [(net, 0)]
+    while stack:
+        current, depth = stack.pop()
+        if current not in drivers or depth > CONE_DEPTH or reached.get(current, CONE_DEPTH + 1) <= depth:
+            continue
+        reached[current] = depth
+        instance, _ = drivers[current]
+        master = design["components"][instance]["master"]
+        if master.startswith("sg13g2_IOPad"):
+            found[current] = ("pad", instance)
+        elif SEQUENTIAL.match(master) or master.startswith("RM_IHPSG13"):
+            found[current] = ("flop", instance)
+        else:
+            step = 0 if REPAIR_CELLS.match(master) else 1
+            stack += [(pin_net.get((instance, pin)), depth + step) for pin in logic_pins(macros, master, "INPUT")]
+    return found
+
+
+def loads(net, design, macros, pin_net, sinks):
+    """Pads and flops that a net reaches within CONE_DEPTH gates."""
+    found = set()
+    reached = {}
+    stack = [(net, 0)]
+    while stack:
+        current, depth = stack.pop()
+        if current is None or depth > CONE_DEPTH or reached.get(current, CONE_DEPTH + 1) <= depth:
+            continue
+        reached[current] = depth
+        for instance, pin in sinks.get(current, []):
+            master = design["components"][instance]["master"]
+            if master.startswith("sg13g2_IOPad") or SEQUENTIAL.match(master) or master.startswith("RM_IHPSG13"):
+                found.add((instance, pin))
+            else:
+                step = 0 if REPAIR_CELLS.match(master) else 1
+                stack += [(pin_net.get((instance, out)), depth + step) for out in logic_pins(macros, master, "OUTPUT")]
+    return found
+
+
+def pad_side(box, core):
+    if box[2] <= core[0]:
+        return "w"
+    if box[0] >= core[2]:
+        return "e"
+    if box[3] <= core[1]:
+        return "s"
+    if box[1] >= core[3]:
+        return "n"
+    return None
+
+
+def ring_position(core, x, y, side=None):
+    """Place of a point on the core's perimeter, clockwise from its north-east corner, on the nearest edge."""
+    width, height = core[2] - core[0], core[3] - core[1]
+    if side is None:
+        gaps = {"e": core[2] - x, "s": y - core[1], "w": x - core[0], "n": core[3] - y}
+        side = min(gaps, key=gaps.get)
+    x = min(max(x, core[0]), core[2])
+    y = min(max(y, core[1]), core[3])
+    return {"e": core[3] - y, "s": height + core[2] - x, "w": height + width + y - core[1],
+            "n": 2 * height + width + x - core[0]}[side]
+
+
+def check_boundary(findings, design, macros):
+    """Boundary cells in the core's edge in front of their own pads, and their chain from tdi round the pad ring."""
+    core = core_box(design)
+    halo = (core[0], core[1], core[0] + KEEPOUT + KEEPOUT_HALO, core[1] + KEEPOUT + KEEPOUT_HALO)
+    inner = (halo[0], halo[1], halo[2] - 0.001, halo[3] - 0.001)
+    perimeter = 2 * (core[2] - core[0] + core[3] - core[1])
+    components = design["components"]
+    pin_net, drivers, sinks = netlist(design, macros)
+
+    cells = defaultdict(dict)
+    for name, component in components.items():
+        match = BOUNDARY_MEMBER.match(name)
+        if match:
+            pin, flop, mux, buffer = match.groups()
+            cells[pin][flop or mux or "buffer"] = name
+    if not cells:
+        findings.fail("no boundary cells (u_bsr_*) in the layout")
+        return
+    loose = sorted(name for members in cells.values() for name in members.values()
+                   if not components[name]["placed"] or components[name]["status"] != "FIXED")
+    findings.require(not loose, f"boundary cells not fixed: {len(loose)} {loose[:5]}")
+    headless = sorted(pin for pin, members in cells.items() if "capture_shift" not in members)
+    if headless:
+        findings.fail(f"boundary cells without a capture flop: {headless}")
+
+    # Pads by connectivity
+    pads = {}
+    for pin, members in sorted(cells.items()):
+        found = set()
+        if "u_extest_mux" in members:
+            net = pin_net.get((members["u_extest_mux"], "X"))
+            found = {instance for instance, pad_pin in loads(net, design, macros, pin_net, sinks)
+                     if pad_pin == "c2p"}
+        elif "capture_shift" in members:
+            # The first cell's cone also holds tdi's pad, so the pads of the TAP and compliance pins are left out.
+            net = pin_net.get((members["capture_shift"], "D"))
+            found = {instance for kind, instance in sources(net, design, macros, pin_net, drivers).values()
+                     if kind == "pad" and not any(instance.endswith("_" + other) for other in NO_CELL_PINS)}
+        if len(found) != 1:
+            findings.fail(f"boundary cell of {pin}: {len(found)} pads found by connectivity {sorted(found)}")
+            continue
+        pads[pin] = found.pop()
+    signal_pads = {name for name, component in components.items()
+                   if component["master"].startswith("sg13g2_IOPad") and component["master"] not in SUPPLY_MASTERS
+                   and not any(name.endswith("_" + pin) for pin in NO_CELL_PINS)}
+    bare = sorted(signal_pads - set(pads.values()))
+    findings.require(not bare, f"signal pads without a boundary cell: {len(bare)} {bare}")
+
+    # Distance from the pad, or from the halo's edge for a pad in front of it
+    targets = {}
+    far = []
+    off_halo = []
+    inside = []
+    worst = (0.0, None)
+    for pin, pad in sorted(pads.items()):
+        box = placed_box(components[pad], macros)
+        side = pad_side(box, core)
+        if side is None:
+            findings.fail(f"pad {pad} of boundary cell {pin} is not outside the core")
+            continue
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        point = (min(max(centre[0], core[0]), core[2]) if side in "ns" else core[0] if side == "w" else core[2],
+                 min(max(centre[1], core[1]), core[3]) if side in "we" else core[1] if side == "s" else core[3])
+        facing = (side == "w" and point[1] < halo[3]) or (side == "s" and point[0] < halo[2])
+        target = ((core[0], halo[3]) if side == "w" else (halo[2], core[1])) if facing else point
+        targets[pin] = (side, target, ring_position(core, *point, side))
+        along_axis = 1 if side in "we" else 0
+        depth_of = {"w": lambda x, y: x - core[0], "e": lambda x, y: core[2] - x,
+                    "s": lambda x, y: y - core[1], "n": lambda x, y: core[3] - y}[side]
+        figures = []
+        for name in cells[pin].values():
+            member = placed_box(components[name], macros)
+            x, y = (member[0] + member[2]) / 2, (member[1] + member[3]) / 2
+            along = abs((x, y)[along_axis] - target[along_axis])
+            depth = depth_of(x, y)
+            to_pad = abs((x, y)[along_axis] - point[along_axis]) + depth
+            figures.append((along + depth, along, depth, to_pad, name))
+            if overlaps(member, inner):
+                inside.append(name)
+        distance, along, depth, to_pad, name = max(figures)
+        limit = HALO_ALONG if facing else BOUNDARY_ALONG
+        if along > limit or depth > BOUNDARY_DEPTH:
+            (off_halo if facing else far).append(f"{pin} {along:.1f} um along, {depth:.1f} um deep")
+        if facing:
+            findings.note(f"keep-out case {pad}: pad faces the halo, its cell {along:.1f} um along from the halo's "
+                          f"edge and {depth:.1f} um deep, {to_pad:.1f} um from the pad")
+        else:
+            findings.note(f"boundary cell {pin}: {along:.1f} um along and {depth:.1f} um deep from {pad}")
+            if distance > worst[0]:
+                worst = (distance, pin)
+    findings.note(f"farthest boundary cell from its pad, the keep-out cases aside: {worst[1]}, {worst[0]:.1f} um")
+    findings.require(not far, f"boundary cells over {BOUNDARY_ALONG:.0f} um along or {BOUNDARY_DEPTH:.0f} um deep "
+                              f"from their pads: {len(far)} {far}")
+    findings.require(not off_halo, f"boundary cells of pads facing the halo over {HALO_ALONG:.0f} um from its edge: "
+                                   f"{len(off_halo)} {off_halo}")
+    findings.require(not inside, f"boundary cells in the keep-out or its halo: {len(inside)} {inside}")
+
+    # Chain from tdi
+    tdi = [name for name, component in components.items()
+           if re.match(r"u_pad_[nsew]_tdi$", name) and component["master"].startswith("sg13g2_IOPad")]
+    if len(tdi) != 1:
+        findings.fail(f"boundary chain: {len(tdi)} tdi pads")
+        return
+    capture = {pin: members["capture_shift"] for pin, members in cells.items() if "capture_shift" in members}
+    cones = {pin: sources(pin_net.get((name, "D")), design, macros, pin_net, drivers) for pin, name in capture.items()}
+    net = pin_net.get((tdi[0], "p2c"))
+    chain = []
+    while True:
+        following = [pin for pin in capture if net in cones[pin] and (not chain or pin != chain[-1])]
+        if len(following) != 1 or following[0] in chain:
+            if following:
+                findings.fail(f"boundary chain after {chain[-1] if chain else tdi[0]} goes on to {sorted(following)}")
+            break
+        chain.append(following[0])
+        net = pin_net.get((capture[chain[-1]], "Q"))
+    ends = sorted(instance for instance, _ in loads(net, design, macros, pin_net, sinks)
+                  if instance.startswith("u_core.u_tap.")) if chain else []
+    findings.require(len(chain) == BOUNDARY_CELLS and len(chain) == len(capture),
+                     f"boundary chain from {tdi[0]} holds {len(chain)} of {len(capture)} cells "
+                     f"({BOUNDARY_CELLS} expected)")
+    findings.require(bool(ends), f"boundary chain ends on {chain[-1] if chain else None}, which reaches the TAP "
+                                 f"at {ends[:2]}")
+    if not chain:
+        return
+
+    # Ring order, from tdi clockwise
+    tdi_box = placed_box(components[tdi[0]], macros)
+    tdi_side = pad_side(tdi_box, core)
+    origin = ring_position(core, (tdi_box[0] + tdi_box[2]) / 2, (tdi_box[1] + tdi_box[3]) / 2, tdi_side)
+    chained = [pin for pin in chain if pin in targets]
+    ring = sorted(chained, key=lambda pin: (targets[pin][2] - origin) % perimeter)
+    mismatch = next((index for index, (a, b) in enumerate(zip(chain, ring)) if a != b), None)
+    findings.require(chained == chain and mismatch is None,
+                     f"boundary chain follows the pad ring from {tdi[0]} clockwise, starting on side "
+                     f"{targets[chain[0]][0] if chain[0] in targets else None} with {chain[0]}"
+                     + ("" if mismatch is None else f": after {chain[mismatch - 1] if mismatch else tdi[0]} comes "
+                        f"{chain[mismatch]} where the ring has {ring[mismatch]}"))
+    places = []
+    for pin in chain:
+        box = placed_box(components[capture[pin]], macros)
+        places.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    steps = [(ring_position(core, *place) - origin) % perimeter for place in places]
+    back = [f"{chain[index]} before {chain[index + 1]}" for index in range(len(chain) - 1)
+            if steps[index + 1] <= steps[index]]
+    findings.require(not back, f"boundary chain in ring order by placement, steps back: {len(back)} {back[:4]}")
+
+    # Shift wires
+    wires = []
+    for index in range(len(chain) - 1):
+        a, b = chain[index], chain[index + 1]
+        length = abs(places[index][0] - places[index + 1][0]) + abs(places[index][1] - places[index + 1][1])
+        if a in targets and b in targets:
+            ring_distance = abs(ring_position(core, *targets[a][1], targets[a][0])
+                                - ring_position(core, *targets[b][1], targets[b][0]))
+            ring_distance = min(ring_distance, perimeter - ring_distance)
+            wires.append((length, ring_distance + SHIFT_SLACK, a, b))
+    over = [f"{a} to {b} {length:.1f} um (limit {limit:.1f})" for length, limit, a, b in wires if length > limit]
+    if wires:
+        length, limit, a, b = max(wires)
+        findings.note(f"longest shift wire {a} to {b}: {length:.1f} um (limit {limit:.1f} um, the ring distance of "
+                      f"their places and {SHIFT_SLACK:.0f} um)")
+    findings.require(wires and not over, f"shift wires over the ring distance of their cells' places and "
+                                         f"{SHIFT_SLACK:.0f} um: {len(over)} {over[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -796,6 +1063,7 @@ def main():
         check_layers(findings, placed, options.flow)
         check_topmetal2(findings, placed)
         check_spares(findings, placed, floorplan, macros, options.chains)
+        check_boundary(findings, placed, macros)
     except (OSError, ValueError, KeyError) as error:
         findings.fail(f"cannot check: {error!r}")
     for item in findings.pending:

@@ -82,7 +82,7 @@ floorplan-check-bad:
 		"chain lengths" "signal ports only" "signal routing Metal2 to TopMetal1" "TopMetal2 lines side by side" \
 		"core supply pads without their own strap to the ring: 9 of 10" \
 		"boundary cells not fixed: 1 .*u_bsr_pps" "signal pads without a boundary cell: 1 .*u_pad_s_pmt3_low_1" \
-		"from their pads: 1 .*pps" "facing the halo over 25 um from its edge: 1 .*pmt1_high_1" \
+		"from their pads: 2 .*interrupt.*pps" "facing the halo over 25 um from its edge: 1 .*pmt1_high_1" \
 		"boundary cells in the keep-out or its halo: 1 .*u_bsr_pmt1_high_0" "boundary chain .* holds 46 of 46 cells" \
 		"boundary chain ends on spi_sck, which reaches the TAP" "comes pmt2_high_3 where the ring has pmt2_high_2" \
 		"ring order by placement, steps back: 1 .*pmt2_high_3 before pmt2_high_2" \

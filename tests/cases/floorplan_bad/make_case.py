@@ -22,30 +22,106 @@ def rows():
     ]
 
 
+# Pad origins along each side, from its west or south end. The keep-out's halo ends at 667.68 um in x and 669.06 um
+# in y, so pmt3_high_0, pmt1_high_0 and pmt1_high_1 face it.
+RING = {
+    "w": [("vdd_0", 340), ("pmt1_high_0", 430), ("vss_0", 520), ("pmt1_high_1", 610), ("pmt1_high_2", 700),
+          ("iovdd_0", 790), ("pmt1_high_3", 880), ("pmt1_high_4", 970), ("pmt1_high_5", 1060), ("adc_clk", 1198.5),
+          ("pmt1_low_0", 1300), ("pmt1_low_1", 1390), ("pmt1_low_2", 1480), ("iovss_0", 1570), ("pmt1_low_3", 1660),
+          ("pmt1_low_4", 1750), ("pmt1_low_5", 1840)],
+    "n": [("vdd_0", 340), ("pmt2_high_0", 430), ("vss_0", 520), ("pmt2_high_1", 610), ("pmt2_high_2", 700),
+          ("iovdd_0", 790), ("pmt2_high_3", 880), ("pmt2_high_4", 970), ("pmt2_high_5", 1060), ("core_clk", 1198.5),
+          ("pmt2_low_0", 1300), ("pmt2_low_1", 1390), ("pmt2_low_2", 1480), ("iovss_0", 1570), ("pmt2_low_3", 1660),
+          ("pmt2_low_4", 1750), ("pmt2_low_5", 1840)],
+    "s": [("vdd_0", 340), ("pmt3_high_0", 440), ("vss_0", 540), ("pmt3_high_1", 640), ("pmt3_high_2", 730),
+          ("iovss_0", 820), ("pmt3_high_3", 910), ("pmt3_high_4", 1000), ("pmt3_high_5", 1090), ("vdd_1", 1180),
+          ("pmt3_low_0", 1270), ("pmt3_low_1", 1360), ("pmt3_low_2", 1450), ("iovdd_0", 1540), ("pmt3_low_3", 1630),
+          ("pmt3_low_4", 1720), ("pmt3_low_5", 1810), ("vss_1", 1900)],
+    "e": [("vdd_0", 340), ("rst_n", 430), ("test_mode", 520), ("scan_enable", 610), ("pps", 700), ("iovss_0", 790),
+          ("trigger_threshold", 880), ("trigger_shape", 970), ("interrupt", 1060), ("vss_0", 1150), ("tck", 2000),
+          ("tms", 1330), ("tdi", 1420), ("tdo", 1510), ("trst_n", 1600), ("iovdd_0", 1690), ("spi_sck", 1780),
+          ("spi_cs_n", 1870), ("spi_mosi", 1960), ("spi_miso", 2050)],
+}
+OUTPUTS = ("interrupt", "trigger_shape", "trigger_threshold", "spi_miso")
+NO_CELL = ("tck", "tms", "tdi", "trst_n", "tdo", "test_mode", "scan_enable")
+SUPPLIES = {"vdd": "sg13g2_IOPadVdd", "vss": "sg13g2_IOPadVss", "iovdd": "sg13g2_IOPadIOVdd",
+            "iovss": "sg13g2_IOPadIOVss"}
+
+
 def pads():
     """Every supply pad on its side, and tck placed on the west although its name says east."""
     placed = []
-    sides = {
-        "w": ["vdd_0", "vss_0", "iovdd_0", "iovss_0", "pmt1_high_0", "pmt1_low_0", "adc_clk"],
-        "n": ["vdd_0", "vss_0", "iovdd_0", "iovss_0", "pmt2_high_0", "core_clk"],
-        "s": ["vdd_0", "vdd_1", "vss_0", "vss_1", "iovdd_0", "iovss_0", "pmt3_high_0"],
-        "e": ["vdd_0", "vss_0", "iovdd_0", "iovss_0", "scan_enable", "tck"],
-    }
-    masters = {"vdd": "sg13g2_IOPadVdd", "vss": "sg13g2_IOPadVss", "iovdd": "sg13g2_IOPadIOVdd",
-               "iovss": "sg13g2_IOPadIOVss"}
-    for side, names in sides.items():
-        for index, name in enumerate(names):
-            master = masters.get(name.rsplit("_", 1)[0], "sg13g2_IOPadIn")
-            along = 1238.5 - 40.0 if name in ("adc_clk", "core_clk") else 340.0 + 100.0 * index
-            if name == "tck":
-                side = "w"
-                along = 2000.0
+    for side, names in RING.items():
+        for name, along in names:
+            if name in OUTPUTS:
+                master = "sg13g2_IOPadOut30mA"
+            elif name == "tdo":
+                master = "sg13g2_IOPadTriOut30mA"
+            else:
+                master = SUPPLIES.get(name.rsplit("_", 1)[0], "sg13g2_IOPadIn")
+            where = "w" if name == "tck" else side
             position, orient = {
                 "w": ((140.0, along), "E"), "e": ((2157.0, along), "W"),
                 "s": ((along, 140.0), "N"), "n": ((along, 2157.0), "S"),
-            }[side]
-            placed.append((f"u_pad_{'e' if name == 'tck' else side}_{name}", master, position, orient))
+            }[where]
+            placed.append((f"u_pad_{side}_{name}", master, position, orient))
     return placed
+
+
+# BOUNDARY SCAN
+ROW = 3.78
+SITE = 0.48
+GAP = 0.96
+HALO_CORNER = (CORE[0] + 302.4, CORE[1] + 302.4)
+WIDTHS = {"sg13g2_dfrbpq_1": 12.96, "sg13g2_mux2_1": 4.8, "sg13g2_buf_1": 1.92}
+
+
+def boundary_pins(side):
+    return [(along, name) for name, along in RING[side]
+            if name not in NO_CELL and name.rsplit("_", 1)[0] not in SUPPLIES]
+
+
+def ring_order():
+    """Boundary pins from tdi clockwise round the ring to tdo."""
+    tdi = dict(RING["e"])["tdi"]
+    east = boundary_pins("e")
+    order = sorted((item for item in east if item[0] < tdi), reverse=True) + sorted(boundary_pins("s"), reverse=True)
+    order += sorted(boundary_pins("w")) + sorted(boundary_pins("n"))
+    order += sorted((item for item in east if item[0] > tdi), reverse=True)
+    return [name for _, name in order]
+
+
+def members(pin):
+    cell = [(f"u_bsr_{pin}.capture_shift$_DFFE_PP_", "sg13g2_dfrbpq_1")]
+    if pin in OUTPUTS:
+        cell += [(f"u_bsr_{pin}.u_extest_mux", "sg13g2_mux2_1"),
+                 (f"u_bsr_{pin}.update_stage$_DFFE_NP_", "sg13g2_dfrbpq_1")]
+    if pin in ("adc_clk", "core_clk"):
+        cell.append((f"u_bsr_{pin}_buffer", "sg13g2_buf_1"))
+    return cell
+
+
+def boundary_places():
+    """Lower-left corner of each cell's row of members, in the core's edge in front of its pad or at the halo."""
+    places = {}
+    queue = {"w": HALO_CORNER[1], "s": HALO_CORNER[0]}
+    for pin in ring_order():
+        side, along = next((side, along) for side, names in RING.items() for name, along in names if name == pin)
+        width = sum(WIDTHS[master] + GAP for _, master in members(pin))
+        centre = along + 40.0
+        if side == "w" and centre < HALO_CORNER[1]:
+            places[pin] = (CORE[0] + GAP, queue["w"])
+            queue["w"] += ROW
+        elif side == "s" and centre < HALO_CORNER[0]:
+            places[pin] = (queue["s"], CORE[1] + ROW)
+            queue["s"] += width
+        elif side in "we":
+            x = CORE[0] + GAP if side == "w" else CORE[2] - GAP - width
+            places[pin] = (x, CORE[1] + round((centre - ROW / 2 - CORE[1]) / ROW) * ROW)
+        else:
+            y = CORE[1] + ROW if side == "s" else CORE[3] - 2 * ROW
+            places[pin] = (CORE[0] + round((centre - width / 2 - CORE[0]) / SITE) * SITE, y)
+    return places
 
 
 def main():
@@ -75,20 +151,88 @@ def main():
     for index in range(4):
         components.append((f"u_scan_mux_{index}", "sg13g2_mux2_1", (2000.0, 1000.0 + 10.0 * index), "N"))
 
-    nets = []
+    nets = {}
+
+    def connect(name, *pins):
+        """Join the pins to the net that already holds the first of them, or to a new net of that name."""
+        for existing in nets.values():
+            if pins[0] in existing:
+                existing.extend(pins[1:])
+                return
+        nets[name] = list(pins)
+
     scan_in = {0: "u_pad_w_pmt1_high_0", 1: "u_pad_n_pmt2_high_0", 2: "u_pad_s_pmt3_high_0", 3: "u_pad_w_pmt1_low_0"}
     # The lockup latch of chain 2 takes the scan-in pad instead of the ADC flop before it.
     for chain, cells in chains.items():
         previous = (scan_in[chain], "p2c")
         for index, (name, clock, edge) in enumerate(cells):
             if name == "u_lockup_2":
-                nets[-1][1].append((name, "D"))
+                connect(f"scan_{chain}_{index}", (scan_in[chain], "p2c"), (name, "D"))
             else:
-                nets.append((f"scan_{chain}_{index}", [previous, (name, "D" if edge == "latch" else "SCD")]))
+                connect(f"scan_{chain}_{index}", previous, (name, "D" if edge == "latch" else "SCD"))
             previous = (name, "Q")
-        nets.append((f"scan_{chain}_out", [previous, (f"u_scan_mux_{chain}", "A1")]))
+        connect(f"scan_{chain}_out", previous, (f"u_scan_mux_{chain}", "A1"))
     # Chain 3 ends on a flop that samples an input pad, the first stage of a synchronizer.
-    nets.append(("tck_core", [("u_pad_e_tck", "p2c"), ("u_core_3", "D")]))
+    connect("tck_core", ("u_pad_e_tck", "p2c"), ("u_core_3", "D"))
+
+    # Boundary register: pps lies 180 um south of its pad and is not fixed, interrupt lies 58 um deep in the core,
+    # pmt1_high_0 sits in the keep-out's halo, pmt1_high_1 faces the halo but lies 30 um up from its edge,
+    # pmt2_high_3 comes before pmt2_high_2 in the chain, pmt3_low_1 has no cell, and the last cell feeds a core
+    # flop instead of the TAP.
+    boundary_chain = [pin for pin in ring_order() if pin != "pmt3_low_1"]
+    first, second = boundary_chain.index("pmt2_high_2"), boundary_chain.index("pmt2_high_3")
+    boundary_chain[first], boundary_chain[second] = boundary_chain[second], boundary_chain[first]
+    places = boundary_places()
+    places["pps"] = (places["pps"][0], places["pps"][1] - 48 * ROW)
+    places["interrupt"] = (places["interrupt"][0] - 30.0, places["interrupt"][1])
+    places["pmt1_high_0"] = (places["pmt1_high_0"][0], HALO_CORNER[1] - 1.8)
+    places["pmt1_high_1"] = (places["pmt1_high_1"][0], HALO_CORNER[1] + 8 * ROW)
+    status = {}
+    for pin in boundary_chain:
+        x, y = places[pin]
+        for name, master in members(pin):
+            components.append((name, master, (x, y), "N"))
+            status[name] = "PLACED" if pin == "pps" else "FIXED"
+            x += WIDTHS[master] + GAP
+    tap = {"shift": "u_core.u_tap.shift_enable$_DFF_PN0_", "select": "u_core.u_tap.extest_select$_DFFE_NN0P_",
+           "tdo": "u_core.u_tap.tdo$_DFF_NN0_"}
+    logic = [(name, "sg13g2_dfrbpq_1") for name in [*tap.values(), "u_core.u_spi.sck_sample$_DFF_P_"]]
+
+    previous = ("u_pad_e_tdi", "p2c")
+    for pin in boundary_chain:
+        side = next(side for side, names in RING.items() if pin in dict(names))
+        pad = f"u_pad_{side}_{pin}"
+        capture = f"u_bsr_{pin}.capture_shift$_DFFE_PP_"
+        select = f"_bsr_{pin}_select_"
+        logic.append((select, "sg13g2_mux2_1"))
+        connect(f"bsr_{pin}_d", (select, "X"), (capture, "D"))
+        if pin == "pmt1_low_3":
+            # Seven delay cells on this shift wire, as hold repair puts them.
+            for index in range(7):
+                delay = f"hold_{pin}_{index}"
+                logic.append((delay, "sg13g2_dlygate4sd2_1"))
+                connect(f"bsr_{pin}_hold_{index}", previous, (delay, "A"))
+                previous = (delay, "X")
+        connect(f"bsr_{pin}_shift_in", previous, (select, "A1"))
+        connect("bsr_shift_enable", (tap["shift"], "Q"), (select, "S"))
+        if pin in OUTPUTS:
+            system = f"u_core.u_outputs.{pin}$_DFF_P_"
+            logic.append((system, "sg13g2_dfrbpq_1"))
+            connect(f"{pin}_system", (system, "Q"), (select, "A0"), (f"u_bsr_{pin}.u_extest_mux", "A0"))
+            connect(f"u_bsr_{pin}.capture_shift", (capture, "Q"), (f"u_bsr_{pin}.update_stage$_DFFE_NP_", "D"))
+            connect(f"u_bsr_{pin}.update_stage", (f"u_bsr_{pin}.update_stage$_DFFE_NP_", "Q"),
+                    (f"u_bsr_{pin}.u_extest_mux", "A1"))
+            connect("bsr_extest_select", (tap["select"], "Q"), (f"u_bsr_{pin}.u_extest_mux", "S"))
+            connect(f"{pin}_c2p", (f"u_bsr_{pin}.u_extest_mux", "X"), (pad, "c2p"))
+        elif pin in ("adc_clk", "core_clk"):
+            connect(f"{pin}_p2c", (pad, "p2c"), (f"u_bsr_{pin}_buffer", "A"))
+            connect(f"bsr_{pin}_observe", (f"u_bsr_{pin}_buffer", "X"), (select, "A0"))
+        else:
+            connect(f"{pin}_p2c", (pad, "p2c"), (select, "A0"))
+        previous = (capture, "Q")
+    connect("bsr_out", previous, ("u_core.u_spi.sck_sample$_DFF_P_", "D"))
+    for index, (name, master) in enumerate(logic):
+        components.append((name, master, (1000.0 + 20.0 * (index % 20), 1600.0 + 5.0 * (index // 20)), "N"))
     # A signal wire on TopMetal1, over the keep-out.
     routed = {"scan_0_out": "+ ROUTED TopMetal1 ( 380000 380000 ) ( 380000 700000 )"}
 
@@ -115,7 +259,7 @@ def main():
     lines += rows()
     lines.append(f"COMPONENTS {len(components)} ;")
     for name, master, (x, y), orient in components:
-        lines.append(f"    - {name} {master} + PLACED ( {um(x)} {um(y)} ) {orient} ;")
+        lines.append(f"    - {name} {master} + {status.get(name, 'PLACED')} ( {um(x)} {um(y)} ) {orient} ;")
     lines.append("END COMPONENTS")
     lines.append("PINS 2 ;")
     lines.append("    - pmt3_high[0] + NET pmt3_high[0] + DIRECTION INPUT + USE SIGNAL")
@@ -136,7 +280,7 @@ def main():
         lines.append(f"    - {net} + ROUTED TopMetal1 0 + SHAPE STRIPE ( {x} {y} ) {via} ;")
     lines.append("END SPECIALNETS")
     lines.append(f"NETS {len(nets)} ;")
-    for name, pins in nets:
+    for name, pins in nets.items():
         joined = " ".join(f"( {instance} {pin} )" for instance, pin in pins)
         lines.append(f"    - {name} {joined} + USE SIGNAL {routed.get(name, '')} ;")
     lines.append("END NETS")
