@@ -69,6 +69,7 @@ include checks/atpg_timed/atpg_timed.mk
 include checks/tap_edge/tap_edge.mk
 include checks/power/power.mk
 include checks/gating/gating.mk
+include checks/bsdl/bsdl.mk
 
 # DEPENDENCIES
 # make deps installs the Debian and Python packages, make deps-check lists what the flow needs and fails on a gap.

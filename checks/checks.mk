@@ -83,6 +83,7 @@ own-checks-final:
 		atpg-transition-inject atpg-transition-units atpg-transition-timed capture-ir capture-ir-bad \
 		floorplan-check-final floorplan-check-final-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory tap-edge-final mbist-twice spi-miso CHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory bsdl-replay-bad BSDL_NETLIST=$(FINAL_NETLIST) BSDL_PINS=$(VIEWS)/$(DESIGN)_pins.tsv
 
 signoff: own-checks-final
 
@@ -102,12 +103,22 @@ scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
 		tail -n 1 $(CHECKS)/bad/scan_$$kind.txt; \
 	done
 
+# One copy has the trigger_threshold register's reset removed, the other the tdo enable's. The enable then stays
+# unknown from X, and from ones it keeps driving the cleared tdo data, so tdo reads 0 under the pull-up.
 reset-xcheck-bad: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS)/bad
-	$(PYTHON) checks/reset_xcheck/make_bad.py $(CHECK_NETLIST) --out $(CHECKS)/bad/reset.v
-	! $(PYTHON) checks/reset_xcheck/run.py $(CHECKS)/bad/reset.v --out $(CHECKS)/bad/reset > $(CHECKS)/bad/reset.txt
-	grep -q "^RESET X: trigger_threshold" $(CHECKS)/bad/reset.txt
-	tail -n 1 $(CHECKS)/bad/reset.txt
+	for case in threshold:u_core.trigger_threshold tdo:u_core.u_tap.tdo_enable; do \
+		name=$${case%%:*}; \
+		$(PYTHON) checks/reset_xcheck/make_bad.py $(CHECK_NETLIST) --register $${case#*:} \
+			--out $(CHECKS)/bad/reset_$$name.v || exit 1; \
+		! $(PYTHON) checks/reset_xcheck/run.py $(CHECKS)/bad/reset_$$name.v --out $(CHECKS)/bad/reset_$$name \
+			> $(CHECKS)/bad/reset_$$name.txt || exit 1; \
+		tail -n 1 $(CHECKS)/bad/reset_$$name.txt; \
+	done
+	grep -q "^RESET X: trigger_threshold is x" $(CHECKS)/bad/reset_threshold.txt
+	grep -q "^RESET TDO: tdo is x .* expected 1 from the pull-up" $(CHECKS)/bad/reset_tdo.txt
+	grep -q "^RESET TDO: tdo is 0 .* expected 1 from the pull-up" $(CHECKS)/bad/reset_tdo.txt
+	grep -q "^RESET CONTROL: tdo_enable is x" $(CHECKS)/bad/reset_tdo.txt
 
 mbist-sim-bad: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS)/bad

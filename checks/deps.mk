@@ -1,7 +1,7 @@
 # PACKAGES
 # .ci/run installs through make deps as well, so CI and a new machine get the same packages and pins.
 APT_PACKAGES := make bash coreutils diffutils sed grep mawk bc python3 g++
-PIP_PACKAGES := pytest python-sat==1.9.dev27
+PIP_PACKAGES := pytest python-sat==1.9.dev27 bsdl-parser==0.1.1
 
 .PHONY: deps deps-check deps-check-bad
 

@@ -533,6 +533,10 @@ Test program
 
 A production test runs the sets below in this order, at 25 MHz for every scan set.
 
+The boundary-scan set comes first, so that an open bond or a faulty TAP is found before the chains are loaded. Its
+figures come from the BSDL replay on the synthesized netlist of release 1.5 (``make bsdl-replay`` with
+``BSDL_NETLIST=build/synth/trg_chip.v``) and must be measured again on the final netlist.
+
 .. list-table::
    :header-rows: 1
 
@@ -542,26 +546,32 @@ A production test runs the sets below in this order, at 25 MHz for every scan se
      - tester cycles
      - time
    * - 1
+     - boundary scan: TAP reset by ``trst_n`` and by ``tms``, IR capture, IDCODE, BYPASS, a 0 and 1 flush of the
+       boundary register, EXTEST with every input driven and every output strobed
+     - ``trg_chip_boundary_patterns.txt``
+     - 1,683 TCK at 100 ns
+     - 0.17 ms
+   * - 2
      - chain test, pattern 0 of the stuck-at file
      - ``trg_chip_scan_patterns.txt``
      - 
      - 
-   * - 2
+   * - 3
      - stuck-at, 622 patterns with one capture pulse, in the same load as the chain test
      - ``trg_chip_scan_patterns.txt``
      - 1,004,010 with the chain test
      - 40.16 ms
-   * - 3
+   * - 4
      - transition, 1,441 launch-on-capture patterns of ``core_clk`` after their own chain test
      - ``trg_chip_transition_patterns.txt``
      - 2,321,781
      - 92.87 ms
-   * - 4
+   * - 5
      - memory test through the TAP
      - ``trg_chip_mbist_vectors.tsv``
      - 4,362 TCK at 100 ns
      - 0.44 ms
-   * - 5
+   * - 6
      - IDCODE after a TAP reset, expecting ``0x17261001``
      - 
      - about 45 TCK
@@ -577,6 +587,14 @@ changing only at the starts of the first and third. The stuck-at procedures puls
 cycle. The transition procedure ``loc`` gives ``core_clk`` two pulses in that same cycle, rising at 10 and 18.51 ns and
 falling at 14.255 and 22.765 ns, so its edges need a tester that places edges to 1 ps within one cycle. Both pulses
 must come from one clean source, since the 8.51 ns between their rising edges is the at-speed interval.
+
+The boundary-scan set has one timing set of 100 ns (TCK at 10 MHz). TCK falls at 0 ns and rises at 50 ns, ``tms``,
+``tdi``, ``trst_n`` and the signal inputs change at 10 ns, and ``tdo`` and the four outputs are strobed at 45 ns.
+``test_mode`` and ``scan_enable`` stay at 0. Each cycle line of the file gives ``tms``, ``tdi``, ``trst_n``, the
+expected ``tdo``, the value of every driven input and the expected value of every output, with ``X`` where nothing is
+compared. A ``tdo`` of ``Z`` must read as released, which the tester sees as 1 through a pull-up. Where the core's
+outputs are expected, the file holds ``rst_n`` at 0 and ``spi_cs_n`` at 1, so that every output of the core is 0. The
+file was generated from the BSDL alone, and the replay found every strobe as expected on the netlist.
 
 The transition set is applied at 1.08 V, the supply of the slow corner, and hot where the tester allows. The
 defect size that it screens is the slack of the capture mode at the test's conditions, from the release's sign-off
@@ -683,7 +701,8 @@ In the commands, ``$(PNR_RUN)`` is the router and ``$(STA_RUN)`` OpenROAD, as
      - outline, pins, every used layer blocked over the die
      - ``$(PNR_RUN) flow/abstract.tcl``
    * - ``trg_chip_pins.tsv``
-     - every pad with side, order, pad instance and cell, port or supply net, direction and bond-pad centre
+     - every pad with side, order, pad instance and cell, port or supply net, direction, bond-pad centre and
+       boundary cell (``none`` for a pad without one)
      - ``$(PNR_RUN) flow/abstract.tcl``, by query of the final DEF
    * - ``chains.tsv``
      - every chain element in shift order with its clock and edge
@@ -707,6 +726,13 @@ In the commands, ``$(PNR_RUN)`` is the router and ``$(STA_RUN)`` OpenROAD, as
    * - ``trg_chip_mbist_operations.tsv``, ``trg_chip_mbist_vectors.tsv``
      - the memory-test sequence by operation and by TCK
      - ``python3 checks/mbist_sim/run.py NETLIST --wait 50000 --sequence PREFIX``
+   * - ``trg_chip.bsd``
+     - BSDL of IEEE 1149.1-2001: ports, pin map, TAP, instructions, IDCODE, MBIST register and the 47 boundary cells
+     - ``make bsdl``, by ``checks/bsdl/write_bsdl.py`` from the boundary register traced in the netlist and the pad
+       order
+   * - ``trg_chip_boundary_patterns.txt``
+     - the boundary-scan set of the test program, one line a TCK
+     - ``make bsdl-replay``, by ``checks/bsdl/replay.py`` from the BSDL alone, replayed on the netlist
 
 The SPEFs are extracted as sign-off extracts, by OpenROAD from the final DEF read with the kit's LEFs and with the
 kit's rules, and they scale only the capacitance unit, by 1.12 at the slow corner for maximum RC and by 0.88 at the
@@ -719,6 +745,14 @@ the fast model takes the slow corner's clock-to-output, which hides hold misses 
 check holds the fast model's clock-to-output below the slow one's on every output: ``trigger_threshold`` runs 2.267 to
 4.072 ns at fast against 6.050 to 9.375 ns at slow. The functional SDC is read without its ``set_driving_cell`` lines,
 which would be counted into every arc.
+
+The BSDL names each pin by the first letter of its side and its order in the pin list (``W2`` is ``pmt1_high[0]``),
+and lists each supply as a linkage port with all its pads. Its boundary register is traced in the netlist from the
+``tdi`` pad through each cell's capture flop to the TAP, and each cell's function follows from what its flop captures.
+``make bsdl-replay`` reads the file with the ``bsdl-parser`` package under the standard's grammar, compares what it
+reads with what the replay reads, and then replays the file on the netlist. ``make bsdl-replay-bad`` shows that the
+replay fails on copies with two cells swapped, one cell missing, and EXTEST and SAMPLE/PRELOAD codes exchanged, and
+that the parser rejects a copy with a missing semicolon.
 
 Known limitations
 -----------------

@@ -225,7 +225,8 @@ LAYOUT_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pins.tsv chain
 MBIST_VIEWS := $(DESIGN)_mbist_operations.tsv $(DESIGN)_mbist_vectors.tsv
 SCAN_VIEWS := $(DESIGN)_scan_patterns.txt $(DESIGN)_scan_report.txt $(DESIGN)_transition_patterns.txt \
 	$(DESIGN)_transition_report.txt $(DESIGN)_transition_units.tsv
-VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS) $(SCAN_VIEWS)
+BSDL_VIEWS := $(DESIGN).bsd $(DESIGN)_boundary_patterns.txt
+VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS) $(SCAN_VIEWS) $(BSDL_VIEWS)
 LAYOUT_VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) \
 	constraints/trg_chip.sdc flow/setup.tcl flow/abstract.tcl flow/views_extract.tcl flow/views.tcl \
 	flow/views_read.tcl flow/chain_ends.py flow/spare_map.py
@@ -282,11 +283,19 @@ $(VIEWS)/mbist.done: $(call stamp,views_mbist,$(MBIST_VIEWS_INPUTS))
 		--sequence $(VIEWS)/$(DESIGN)_mbist 2>&1 | tee $(VIEWS)/logs/mbist.log
 	cd $(VIEWS) && sha256sum $(MBIST_VIEWS) > mbist.done
 
+# The BSDL takes its boundary order from the final netlist and its pad order from the hand-off pin list, and the
+# boundary-scan test set comes from the replay of the BSDL on the final netlist.
+$(VIEWS)/bsdl.done: $(call stamp,views_bsdl,$(VIEWS)/layout.done $(FINAL_NETLIST) $(wildcard checks/bsdl/*.py) \
+		checks/bsdl/bsdl.mk)
+	@rm -f $@
+	$(MAKE) --no-print-directory bsdl-replay BSDL_NETLIST=$(FINAL_NETLIST) BSDL_PINS=$(VIEWS)/$(DESIGN)_pins.tsv
+	cd $(VIEWS) && sha256sum $(BSDL_VIEWS) > bsdl.done
+
 # The GDS is also searched for devices, routing and fill inside the process monitor keep-out of the final DEF.
 KEEPOUT_CHECK = $(LAYOUT_PYTHON) checks/views/keepout_gds.py --def $(FINAL_DEF) --map $(PLATFORM)/sg13g2.map \
 	--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(VIEWS)/done: $(call stamp,views_check,$(VIEWS)/layout.done $(VIEWS)/mbist.done $(VIEWS)/scan.done \
+$(VIEWS)/done: $(call stamp,views_check,$(VIEWS)/layout.done $(VIEWS)/mbist.done $(VIEWS)/scan.done $(VIEWS)/bsdl.done \
 		checks/views_check.py checks/views/keepout_gds.py)
 	@rm -f $@
 	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
