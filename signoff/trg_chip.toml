@@ -54,12 +54,20 @@ sdc = ["constraints/mbist.sdc"]
 
 # BOUNDARY SCAN
 # The boundary-scan register comes first, so that its observe flops on rst_n, pps and the SPI pins are not taken for
-# new synchronizers.
+# new synchronizers. The core's registers stand for the output values that the output cells capture, which the scan
+# modes take from the chain ends.
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = ["pmt1_high", "pmt1_low", "pmt2_high", "pmt2_low", "pmt3_high", "pmt3_low", "adc_clk", "core_clk", "rst_n", "pps",
+        "spi_sck", "spi_cs_n", "spi_mosi", "u_core.*"]
 to = ["u_bsr_*"]
 reason = "the boundary-scan cells capture pins and core outputs on tck only in Capture-DR under SAMPLE/PRELOAD or EXTEST, where SAMPLE takes the pins as they come and EXTEST takes values that the tester holds; every wire into them is bounded"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bsr_*", "u_core.u_tap.extest_select"]
+to = ["trigger_threshold", "trigger_shape", "interrupt", "spi_miso"]
+reason = "under EXTEST the output pins take the update stages' values, which the board's tester strobes against tck, and the select changes only on an Update-IR or a TAP reset; the wires to the pins are bounded by the tck to core_clk bound"
 
 # RESETS
 # The test modes take every reset pin straight from its pad, so there the raw resets reach ordinary flops.
