@@ -7,3 +7,8 @@ endmodule
 module sg13g2_IOPadOut30mA (input c2p, output pad, input iovdd, input iovss, input vdd, input vss);
   assign pad = c2p;
 endmodule
+
+// The job refuses three-state logic, so a released pad reads 1, as the board's pull-up on tdo makes it.
+module sg13g2_IOPadTriOut30mA (input c2p, input c2p_en, output pad, input iovdd, input iovss, input vdd, input vss);
+  assign pad = c2p_en ? c2p : 1'b1;
+endmodule
