@@ -252,15 +252,16 @@ def scan_ports(design, constant):
     return scan_in, scan_out
 
 
-def classify_structure(design, faults, representatives, constants, log):
-    """Marks faults that no mode can activate or observe. Returns the modes in which each can act."""
+def classify_structure(design, faults, representatives, constants, strobed, log):
+    """Marks faults that no mode can activate or observe. Returns the modes in which each can act. strobed holds the
+    nets of the scan-out ports, the only outputs that the tester compares."""
     model = design.model
     scan_states = [flop.state for flop in model.flops]
     observed = {}
     for mode, constant in constants.items():
         roots = [model.gates[flop.next_gate].output for flop in model.flops] + scan_states
         if mode == "shift":
-            roots += list(model.outputs.values())
+            roots += strobed
         observed[mode] = fault_module.observable_pins(model, constant, roots)
     tied = mode_constants_free(design)
     reach = forward_reach(design)
@@ -323,11 +324,11 @@ def shift_masks(design, constant, observed_net, observed_pin):
     return base, observable
 
 
-def shift_reach(design, sites, observed_pin):
+def shift_reach(design, sites, observed_pin, strobed):
     """The chain elements and scan-outs whose shift behaviour a fault can change, through pins that shift mode does
     not block."""
     model = design.model
-    outputs = set(model.outputs.values())
+    outputs = set(strobed)
     found = set()
     stack = []
     seen = set()
@@ -376,6 +377,11 @@ def forward_reach(design):
         reach[flop.state] = "scan"
     for net in model.outputs.values():
         reach[net] = "scan"
+    # The pins of the flops off the chains are marked first, so that the logic in front of them is TAP domain too.
+    for flop in model.nonscan:
+        for pin, net in flop.pins.items():
+            if rank[reach[net]] < rank["tap"]:
+                reach[net] = "tap"
     for index in reversed(model.order):
         gate = model.gates[index]
         if gate.role == "next":
@@ -387,10 +393,6 @@ def forward_reach(design):
         for net in gate.inputs:
             if rank[here] > rank[reach[net]]:
                 reach[net] = here
-    for flop in model.nonscan:
-        for pin, net in flop.pins.items():
-            if rank[reach[net]] < rank["tap"]:
-                reach[net] = "tap"
     return reach
 
 
@@ -801,8 +803,9 @@ def main():
     constants = {mode: mode_constants(design, engine, mode) for mode in ("core", "adc", "reset", "shift")}
     scan_in, scan_out = scan_ports(design, constants["shift"])
     log(f"chains: scan-in {scan_in}, scan-out {scan_out}")
+    strobed = [model.outputs[port] for port in scan_out]
     status, acting, (shift_nets, shift_observed) = classify_structure(design, faults, representatives, constants,
-                                                                       log)
+                                                                       strobed, log)
     base, observable = shift_masks(design, constants["shift"], shift_nets, shift_observed)
     log(f"shift mode needs {sum(base)} of {len(model.gates)} gates")
     capture_active = [engine_index[fault] for fault in representatives
@@ -870,7 +873,7 @@ def main():
                          model.gates[site[1]].pins[site[2]] == "@capture" for site in sites):
             hold.add(index)
             continue
-        reach = shift_reach(design, sites, shift_observed)
+        reach = shift_reach(design, sites, shift_observed, strobed)
         reaches[index] = reach
         if len(reach) == 1:
             kind, where = next(iter(reach))

@@ -293,11 +293,18 @@ def read_cell(group, types):
             cell.outputs.extend(names)
         elif direction == "inout":
             cell.inouts.extend(names)
-        if "three_state" in pin.attrs:
+        three_state = "three_state" in pin.attrs
+        pad_output = pin.attrs.get("is_pad", "").strip('"') == "true" and direction == "output"
+        if three_state and not pad_output:
             cell.inouts.extend(names)
         if "function" in pin.attrs and direction == "output":
             for name in names:
                 cell.functions[name] = parse_function(pin.attrs["function"].strip('"'))
+                # A released pad drives nothing the tester may strobe, so it reads as X.
+                if three_state and pad_output:
+                    released = parse_function(pin.attrs["three_state"].strip('"'))
+                    cell.functions[name] = ("or", [("and", [("not", released), cell.functions[name]]),
+                                                   ("and", [released, ("unknown",)])])
         if "state_function" in pin.attrs:
             cell.icg_output = names[0]
             cell.functions[names[0]] = parse_function(pin.attrs["state_function"].strip('"'))

@@ -231,6 +231,7 @@ def classify_structure(design, engine, faults, representatives, log):
     reach = generate.forward_reach(design)
     launched = launch_reach(design)
     flop_reach, port_reach = capture_reach(design)
+    port_seen, _ = fault_module.observable_pins(model, constant, list(model.outputs.values()))
     status = {}
     core = {index for index, flop in enumerate(model.flops) if (flop.root, flop.edge) == ("core_clk", "rise")}
     for representative in representatives:
@@ -256,7 +257,9 @@ def classify_structure(design, engine, faults, representatives, log):
             status[representative] = ("untestable", "held constant by the test-mode pins")
             continue
         if not any(fault_module.effective(site, constant, observed_net, observed_pin, model) for site in fault.sites):
-            if not flop_reach[net] and port_reach[net]:
+            # A path to an output that the frame's constants block, as the EXTEST select blocks an update flop's,
+            # is no path the pair could strobe.
+            if not flop_reach[net] and port_reach[net] and port_seen[net]:
                 status[representative] = ("not detected", OUTPUTS_ONLY)
             else:
                 status[representative] = ("untestable", {

@@ -16,6 +16,8 @@ module mbist_tb;
   wire        interrupt;
   wire        tdo;
 
+  pullup (tdo);                                     // board pull-up
+
   trg_chip dut (
     .pmt1_high         (6'd0),
     .pmt1_low          (6'd0),
@@ -91,11 +93,23 @@ module mbist_tb;
   bit     compare_shift = 1'b0;
   longint tck_count = 0;
 
+  // TDO is driven only from Shift-IR and Shift-DR, so every other step must read the pull-up's 1.
+  bit     shifting = 1'b0;
+  int     released_errors = 0;
+  int     errors = 0;
+
   task automatic step(input logic mode, input logic data_in, output logic data_out);
     tms = mode;
     tdi = data_in;
     @(posedge tck);
     data_out = tdo;
+    if (!shifting && tdo !== 1'b1) begin
+      released_errors++;
+      errors++;
+      if (released_errors <= 5)
+        $display("MBIST FAIL: tdo is %b at TCK %0d outside Shift-IR and Shift-DR, expected 1 from the pull-up", tdo,
+                 tck_count);
+    end
     if (vectors != 0)
       $fwrite(vectors, "%0d\t%b\t%b\t%b\t%b\t%s\n", tck_count, trst_n, rst_n, mode, data_in,
               compare ? $sformatf("%b", data_out) : "X");
@@ -114,10 +128,12 @@ module mbist_tb;
     capture_cycle = core_cycles;
     data_out = '0;
     compare = compare_shift;
+    shifting = 1'b1;
     for (int index = 0; index < length; index++) begin
       step(index == length - 1, data_in[index], out_bit);
       data_out[index] = out_bit;
     end
+    shifting = 1'b0;
     compare = 1'b0;
     step(1'b1, 1'b0, out_bit);
     update_cycle = core_cycles;
@@ -138,7 +154,6 @@ module mbist_tb;
   longint done_cycle = -1;
   longint last_busy_cycle = 0;
   int     polls = 0;
-  int     errors = 0;
 
   initial begin
     logic [63:0] ignored;
