@@ -7,6 +7,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 CLOCKED = ("rising_edge", "falling_edge")
+BOUNDARY_CELLS = 47
+NO_BOUNDARY_CELL = {"tck", "tms", "tdi", "trst_n", "tdo", "test_mode", "scan_enable"}
 
 
 def clock_to_output(lib_path):
@@ -123,7 +125,7 @@ def read_table(path):
 def check_pins(path, netlist, pad_count, supplies, failures):
     rows = read_table(path)
     ports, pads = netlist_ports(netlist)
-    columns = {"side", "order", "pad", "cell", "net", "direction", "x", "y"}
+    columns = {"side", "order", "pad", "cell", "net", "direction", "x", "y", "boundary"}
     if not rows or set(rows[0]) != columns:
         failures.append(f"pin list: {path} has no columns {sorted(columns)}")
         return {}
@@ -145,6 +147,16 @@ def check_pins(path, netlist, pad_count, supplies, failures):
     for port, direction in sorted(ports.items()):
         if nets[port] != 1:
             failures.append(f"pin list: port {port} is listed {nets[port]} times")
+
+    cells = sorted(int(row["boundary"]) for row in rows if row["boundary"].isdigit())
+    if cells != list(range(BOUNDARY_CELLS)):
+        failures.append(f"pin list: boundary cells {len(cells)} of {BOUNDARY_CELLS}, or not numbered 0 to "
+                        f"{BOUNDARY_CELLS - 1} once each")
+    for row in rows:
+        if row["boundary"] != "none" and not row["boundary"].isdigit():
+            failures.append(f"pin list: {row['net']} has boundary cell {row['boundary']}")
+        elif row["boundary"] != "none" and (row["net"] in supplies or row["net"] in NO_BOUNDARY_CELL):
+            failures.append(f"pin list: {row['net']} has boundary cell {row['boundary']}, which it must not have")
 
     sides = defaultdict(list)
     for row in rows:
@@ -216,6 +228,50 @@ def check_chain_ends(path, chains_path, directions, failures):
 
 
 # MEMORY TEST
+# Each TAP state's successor with tms 0 and with tms 1.
+TAP_NEXT = {
+    "Test-Logic-Reset": ("Run-Test/Idle", "Test-Logic-Reset"),
+    "Run-Test/Idle": ("Run-Test/Idle", "Select-DR-Scan"),
+    "Select-DR-Scan": ("Capture-DR", "Select-IR-Scan"),
+    "Capture-DR": ("Shift-DR", "Exit1-DR"),
+    "Shift-DR": ("Shift-DR", "Exit1-DR"),
+    "Exit1-DR": ("Pause-DR", "Update-DR"),
+    "Pause-DR": ("Pause-DR", "Exit2-DR"),
+    "Exit2-DR": ("Shift-DR", "Update-DR"),
+    "Update-DR": ("Run-Test/Idle", "Select-DR-Scan"),
+    "Select-IR-Scan": ("Capture-IR", "Test-Logic-Reset"),
+    "Capture-IR": ("Shift-IR", "Exit1-IR"),
+    "Shift-IR": ("Shift-IR", "Exit1-IR"),
+    "Exit1-IR": ("Pause-IR", "Update-IR"),
+    "Pause-IR": ("Pause-IR", "Exit2-IR"),
+    "Exit2-IR": ("Shift-IR", "Update-IR"),
+    "Update-IR": ("Run-Test/Idle", "Select-DR-Scan"),
+}
+TRST_SYNC_EDGES = 2
+
+
+def released_compares(vectors):
+    """The TCK rows that compare TDO although the TAP, walked from TMS and trst_n, was in neither Shift-IR nor
+    Shift-DR at the falling edge before, and a fault of the file or None. tdo is released in those states, and a
+    tester would read only the board's pull-up."""
+    state = "Test-Logic-Reset"
+    held = TRST_SYNC_EDGES
+    found = []
+    for row in vectors:
+        if row["tdo"] != "X" and state not in ("Shift-IR", "Shift-DR"):
+            found.append((row["tck"], state))
+        # The synchronizer holds the TAP in Test-Logic-Reset for two rising edges after trst_n rises.
+        if row["trst_n"] == "0":
+            state, held = "Test-Logic-Reset", TRST_SYNC_EDGES
+        elif held:
+            held -= 1
+        elif row["tms"] in ("0", "1"):
+            state = TAP_NEXT[state][int(row["tms"])]
+        else:
+            return found, f"TMS {row['tms']!r} at TCK {row['tck']} is neither 0 nor 1"
+    return found, None
+
+
 def check_memory_test(operations_path, vectors_path, failures):
     text = operations_path.read_text()
     operations = read_table(operations_path)
@@ -234,6 +290,12 @@ def check_memory_test(operations_path, vectors_path, failures):
     expected_tck = sum(int(row["tck"]) for row in operations)
     if expected_tck != len(vectors):
         failures.append(f"memory test: operations take {expected_tck} TCK, the vector file has {len(vectors)}")
+    released, unreadable = released_compares(vectors)
+    if unreadable:
+        failures.append(f"memory test: {unreadable}")
+    if released:
+        failures.append(f"memory test: TDO compared at TCK {released[0][0]} in {released[0][1]}, where tdo is "
+                        f"released ({len(released)} such vectors)")
     read_backs = [row for row in operations if row["tdo"] != "-"]
     if [row["operation"] for row in read_backs] != ["ir", "dr"]:
         failures.append(f"memory test: compared operations {[row['operation'] for row in read_backs]}, "
@@ -258,8 +320,9 @@ def check_memory_test(operations_path, vectors_path, failures):
                             f"{len(compared)} TDO bits giving 0x{shifted:x}, the operation expects {bits} bits "
                             f"0x{value:x}")
     if not any(failure.startswith("memory test") for failure in failures):
-        print(f"ok       memory test: {len(vectors)} TCK, read-back 0x{status:07x} after {replay.group(1)} core "
-              f"cycles, done seen {done.group(1)} to {done.group(2)} in the polling run")
+        print(f"ok       memory test: {len(vectors)} TCK, TDO compared only in Shift-IR and Shift-DR, read-back "
+              f"0x{status:07x} after {replay.group(1)} core cycles, done seen {done.group(1)} to {done.group(2)} in "
+              f"the polling run")
 
 
 def check_spare_map(map_path, netlist_path, failures):

@@ -86,16 +86,23 @@ def main():
 
     # SCAN-OUT MULTIPLEXERS
     # Each output pad is traced back to its driver. Where that is a multiplexer whose A1 input comes from the last
-    # element of a chain, the pad is that chain's scan-out and the select is the test mode.
+    # element of a chain, the pad is that chain's scan-out and the select is the test mode. The boundary-scan
+    # multiplexer right before the pad passes the scan-out on its A0 input.
+    chain_lasts = {elements[-1][1] for elements in chains.values()}
     outputs = {}
     for pad, cell in cells.items():
         if not cell.startswith("sg13g2_IOPadOut"):
             continue
         mux, out_inversions = source_of(pins[pad]["c2p"], cells, pins, drivers)
-        if mux is None or not cells[mux].startswith("sg13g2_mux2"):
-            continue
-        last, inversions = source_of(pins[mux]["A1"], cells, pins, drivers)
-        outputs[last] = (pins[pad]["pad"], pad, mux, (out_inversions + inversions) % 2)
+        for _ in range(2):
+            if mux is None or not cells[mux].startswith("sg13g2_mux2"):
+                break
+            last, inversions = source_of(pins[mux]["A1"], cells, pins, drivers)
+            if last in chain_lasts:
+                outputs[last] = (pins[pad]["pad"], pad, mux, (out_inversions + inversions) % 2)
+                break
+            mux, inversions = source_of(pins[mux]["A0"], cells, pins, drivers)
+            out_inversions += inversions
 
     rows = []
     for chain, elements in chains.items():

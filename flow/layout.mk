@@ -229,7 +229,7 @@ BSDL_VIEWS := $(DESIGN).bsd $(DESIGN)_boundary_patterns.txt
 VIEW_FILES := $(LAYOUT_VIEWS) $(MBIST_VIEWS) $(SCAN_VIEWS) $(BSDL_VIEWS)
 LAYOUT_VIEWS_INPUTS := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT)/chains.tsv $(MODE_SDCS) \
 	constraints/trg_chip.sdc flow/setup.tcl flow/abstract.tcl flow/views_extract.tcl flow/views.tcl \
-	flow/views_read.tcl flow/chain_ends.py flow/spare_map.py
+	flow/views_read.tcl flow/chain_ends.py flow/spare_map.py checks/bsdl/pin_cells.py checks/bsdl/boundary_trace.py
 MBIST_VIEWS_INPUTS := $(FINAL_NETLIST) checks/mbist_sim/run.py checks/mbist_sim/mbist_tb.sv checks/simrun.py
 
 # The specification's 72 pads, with each supply on every side.
@@ -263,6 +263,8 @@ $(VIEWS)/layout.done: $(call stamp,views_layout,$(LAYOUT_VIEWS_INPUTS),$(VIEW_CA
 			> $(VIEWS)/$(DESIGN)_$$mode.sdc; \
 	done
 	$(VIEWS_ENV) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+	$(PYTHON) checks/bsdl/pin_cells.py $(VIEWS)/$(DESIGN)_pins.tsv --netlist $(FINAL_NETLIST) --lib $(LIB_SLOW) \
+		| tee $(VIEWS)/logs/pin_cells.log
 	$(VIEWS_ENV) RCX_RULES=$(RCX_RULES) $(STA_RUN) flow/views_extract.tcl 2>&1 | tee $(VIEWS)/logs/extract.log
 	for item in $(VIEW_CAP_SCALE); do \
 		CORNER=$${item%%:*} CAP_SCALE=$${item#*:} $(VIEWS_ENV) $(PNR_RUN) flow/views.tcl 2>&1 \

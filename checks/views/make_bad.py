@@ -39,7 +39,8 @@ def main():
     findings = []
 
     # PIN LIST
-    # One output port loses its line, one input port gets a second one, and the north side's VSS pad is named VDD.
+    # One output port loses its line, one input port gets a second one, the north side's VSS pad is named VDD and
+    # tck claims a boundary cell.
     comments, rows = read(args.views / f"{design}_pins.tsv")
     dropped = next(row for row in rows if row["direction"] == "output")
     doubled = next(row for row in rows if row["direction"] == "input")
@@ -47,10 +48,13 @@ def main():
     rows.remove(dropped)
     rows.append(dict(doubled))
     renamed["net"] = "VDD"
+    tck = next(row for row in rows if row["net"] == "tck")
+    tck["boundary"] = "7"
     write(args.out / f"{design}_pins.tsv", comments, rows)
     findings += [f"pin list: port {dropped['net']} is listed 0 times",
                  f"pin list: port {doubled['net']} is listed 2 times",
-                 "pin list: no VSS pad on the north side", f"pin list: supply VDD on {renamed['pad']}"]
+                 "pin list: no VSS pad on the north side", f"pin list: supply VDD on {renamed['pad']}",
+                 "pin list: tck has boundary cell 7, which it must not have", "or not numbered 0 to 46 once each"]
 
     # PARASITICS
     # The fast corner's SPEF is the slow one's.
