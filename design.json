@@ -3,6 +3,8 @@
   "files": [
     "rtl/trg_pkg.sv",
     "rtl/trg_baseline.sv",
+    "rtl/trg_bsr_input.sv",
+    "rtl/trg_bsr_output.sv",
     "rtl/trg_capture.sv",
     "rtl/trg_chip.sv",
     "rtl/trg_clock_gate.sv",
