@@ -59,3 +59,20 @@ bsdl-replay-bad: bsdl
 	! $(PYTHON) checks/bsdl/parse.py $(BSDL_DIR)/bad/syntax.bsd > $(BSDL_DIR)/bad/syntax.txt
 	grep -E -q "^BSDL PARSE FAIL: $(BSDL_BAD_SYNTAX)" $(BSDL_DIR)/bad/syntax.txt
 	tail -n 1 $(BSDL_DIR)/bad/syntax.txt
+
+# BOUNDARY PATHS
+# The paths that the crossing bounds stand in for at the boundary pins at the slow corner, and the hold along the
+# boundary chain at the fast corner, in the functional mode on the final layout with the views' extraction.
+BOUNDARY_PATHS := $(CHECKS)/boundary_paths
+
+.PHONY: boundary-paths
+
+boundary-paths: $(FINAL_DEF) $(VIEWS)/layout.done checks/boundary_paths/paths.tcl
+	@mkdir -p $(BOUNDARY_PATHS)
+	PATHS_CORNER=slow PATHS_LIBS="$(LIB_SLOW)" PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+		$(STA_RUN) checks/boundary_paths/paths.tcl > $(BOUNDARY_PATHS)/slow.rpt 2>&1 \
+		|| { tail -n 20 $(BOUNDARY_PATHS)/slow.rpt; exit 1; }
+	PATHS_CORNER=fast PATHS_LIBS="$(LIB_FAST)" PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(VIEWS)/$(DESIGN)_fast.spef \
+		$(STA_RUN) checks/boundary_paths/paths.tcl > $(BOUNDARY_PATHS)/fast.rpt 2>&1 \
+		|| { tail -n 20 $(BOUNDARY_PATHS)/fast.rpt; exit 1; }
+	grep -h "^BOUNDARY PATH" $(BOUNDARY_PATHS)/slow.rpt $(BOUNDARY_PATHS)/fast.rpt
