@@ -84,6 +84,7 @@ own-checks-final:
 		floorplan-check-final floorplan-check-final-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory tap-edge-final mbist-twice spi-miso CHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory bsdl-replay-bad BSDL_NETLIST=$(FINAL_NETLIST) BSDL_PINS=$(VIEWS)/$(DESIGN)_pins.tsv
+	$(MAKE) --no-print-directory boundary-paths
 
 signoff: own-checks-final
 
