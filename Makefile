@@ -70,6 +70,7 @@ include checks/tap_edge/tap_edge.mk
 include checks/power/power.mk
 include checks/gating/gating.mk
 include checks/bsdl/bsdl.mk
+include checks/boundary_mutants/boundary_mutants.mk
 
 # DEPENDENCIES
 # make deps installs the Debian and Python packages, make deps-check lists what the flow needs and fails on a gap.

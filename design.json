@@ -78,9 +78,9 @@
       "+test=events",
       "+test=baseline",
       "+test=gap",
-      "+test=spi",
-      "+test=pps",
+      "+test=spi+pps",
       "+test=jtag",
+      "+test=boundary",
       "+test=resets",
       "+test=resets +seed=2"
     ]

@@ -49,6 +49,8 @@ step mbist-twice make mbist-twice-rtl
 step mbist-twice-cases make mbist-twice-rtl-bad
 step spi-miso make spi-miso-rtl
 step spi-miso-cases make spi-miso-rtl-bad
+step boundary-mutants make boundary-mutants
+step boundary-mutants-cases make boundary-mutants-bad
 step gate-leak make gate-leak-rtl
 step gate-leak-cases make gate-leak-rtl-bad
 

@@ -57,9 +57,10 @@ Testbench
 double data rate with data changing 1.5 to 4.5 ns after each ``adc_clk`` edge, an SPI master in mode 0 at 10 MHz and a
 JTAG master at 10 MHz, and takes the core clock's period from ``+period_ns``. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. ``tb/run.sh`` builds this bench and the memory-test fault bench below in the
-simulator and runs the twelve runs and the three fault runs. ``tb/lanes.sh`` regenerates the cases at 12 and 16
-lanes, builds a copy of the RTL with that lane count and runs the seven case runs against it, since the bench itself
-may not override a parameter.
+simulator and runs the twelve runs and the three fault runs. Sign-off takes at most twelve runs of a bench, so ``spi``
+and ``pps`` run one after the other in one simulation (``+test=spi+pps``). ``tb/lanes.sh`` regenerates the cases at 12
+and 16 lanes, builds a copy of the RTL with that lane count and runs the seven case runs against it, since the bench
+itself may not override a parameter.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,12 @@ may not override a parameter.
    * - ``pps``
      - ``PPS_COUNT``, ``LAST_SECOND``, ``CYCLE_COUNT``, event stamps and the 1PPS flag in the trace
    * - ``jtag``
-     - TAP reset, IDCODE, BYPASS, every instruction code, a memory test to done and pass in under 50,000 cycles,
-       trace and triggers blocked during it, a full segment reading as not full after it, ``trst_n`` aborting it
+     - TAP reset, IDCODE, BYPASS, every instruction code with the length of the register it selects, ``tdo``
+       released outside Shift-IR and Shift-DR, a memory test to done and pass in under 50,000 cycles, trace and
+       triggers blocked during it, a full segment reading as not full after it, ``trst_n`` aborting it
+   * - ``boundary``
+     - SAMPLE/PRELOAD and EXTEST on all 47 cells, the pins handed back to the core by every other instruction,
+       ``trst_n`` in mid-EXTEST, ``test_mode`` under EXTEST and ``tdo`` in every TAP state (below)
    * - ``resets``, ``resets +seed=2``
      - ``rst_n`` and ``trst_n`` alone and together at their minimum lengths, in each phase of the ADC period, in
        mid-traffic and from a random start, the first vector after reset read back from the trace, an SPI frame and a
@@ -102,6 +107,159 @@ may not override a parameter.
 The case runs compare the trigger pins in every cycle. Except ``events``, which compares every trace word, they read
 the first 16 and the last 48 words of each SRAM and every word within two samples of a flag change, so that all twelve
 runs stay under 40 s in the simulator.
+
+Boundary scan
+~~~~~~~~~~~~~
+
+The ``boundary`` run keeps its own copy of the TAP state, the instruction, the EXTEST select and both stages of the
+boundary register, and steps it on the TCK edges that Peel-TRG interface, JTAG gives. Every bit that leaves ``tdo`` in
+Shift-DR under EXTEST or SAMPLE/PRELOAD is compared with that copy, and a mismatch names the cell's pin. The four
+output pins are compared 1 ns after every TCK edge. Under EXTEST they must show the update stage, while ``test_mode``
+is 1 the scan-outs, and otherwise the core's outputs wherever the run has put the core in a known state.
+
+The board's pull-up is a weak driver on ``tdo``, so a released ``tdo`` reads 1. The runs that check ``tdo``
+(``jtag``, ``resets`` and ``boundary``) reverse it for 1 ns, 25 ns after every TCK edge. A driven ``tdo`` keeps its
+level against both pulls, and a released one follows them. ``tdo`` must be driven from the falling edge in Shift-IR or
+Shift-DR to the falling edge in the next state and released at all other times, so the probe after a rising edge
+expects the drive of the state before. We did not use a ``pullup`` primitive, because no driver could then reverse
+the pull and still lose against the pad.
+
+The core is held in three states. In the quiet state it has just left reset with ``adc_clk`` stopped, and every output
+is 0. In the busy state a held ramp on the high gains of PMTs 1 and 2 keeps both triggers high, its event fills
+segment 0 so that ``interrupt`` is high, and a read of ``CHIP_ID`` that rests after its second data bit holds
+``spi_miso`` at 1. In the running state the ADC stream sends random data with the thresholds at their reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core
+     - what must hold
+   * - length and flush
+     - quiet
+     - A 112-bit scan under SAMPLE/PRELOAD comes out 47 bits late. Ones, then zeros, and the reverse pass through
+       every cell. A DR scan resting in Pause-DR and an IR load resting in Pause-IR give the same results.
+   * - SAMPLE/PRELOAD
+     - quiet, running, busy
+     - Every captured bit equals its pin at Capture-DR. Before each of three scans in the quiet and busy states the PMT
+       pins and ``pps`` take new random values, and four scans run while the ADC stream changes the pins.
+   * - PRELOAD, then EXTEST
+     - quiet, busy
+     - The complement of the core's outputs, preloaded, reaches the pins at the falling edge in the Update-IR that
+       loads EXTEST. Ten scans then drive 0000, 1111, a walking 1 and a walking 0, each with new random inputs, and
+       every output pin is compared at every edge.
+   * - hand-back
+     - quiet, busy
+     - After EXTEST, each of BYPASS, IDCODE, SAMPLE/PRELOAD and MBIST gives the pins back to the core at the falling
+       edge in its Update-IR, and the register it selects reads right. An IR path that skips Shift-IR (IDCODE from
+       Capture-IR) and Test-Logic-Reset reached through ``tms`` do the same.
+   * - ``trst_n`` in mid-EXTEST
+     - busy
+     - ``trst_n`` falls six bits into an EXTEST Shift-DR. The pins return to the core within 0.5 ns and ``tdo`` is
+       released. IDCODE is read in the first access after the release, and EXTEST loaded again shows the update
+       stage as it was, since the cut scan never reached Update-DR.
+   * - ``test_mode`` under EXTEST
+     - in reset
+     - With 1111 in the update stage, ``test_mode`` rises. The pins take the scan-outs and keep them through an
+       EXTEST scan that loads 0000 and through a new EXTEST load. After ``test_mode`` falls they show 0000.
+   * - every input at random
+     - unknown
+     - ``rst_n``, both clocks and the SPI inputs are random too, in four scans under SAMPLE/PRELOAD and three under
+       EXTEST.
+
+The run fails unless every cell has captured both values, every output pin has shown both values from its update
+stage and ``tdo`` has been probed after a falling edge in all 16 TAP states. The output cells count only captures
+under EXTEST, where they take the core's value behind the multiplexer.
+
+Boundary-scan mutants
+~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-mutants`` runs ``checks/boundary_mutants/run.py``. For each patch in ``tests/cases/boundary_mutants/``
+it copies ``rtl/``, applies the patch, builds ``trg_tb`` on the copy and runs ``boundary`` and ``jtag``. A mutant is
+caught when either run fails or passes its 120 s limit. The unmutated RTL must pass both runs first, and the check
+fails on a survivor, on a patch that does not apply and on a build that fails. A mutant that no zero-delay
+simulation can tell from the RTL is listed with its reason in ``tests/cases/boundary_mutants/equivalent.tsv``. It
+must survive, and the check fails if it is caught, so that the list stays true. ``make boundary-mutants-bad`` gives
+it a patch that changes only a comment in the output cell, which must survive and fail the check. The bench is
+compiled with ``-O0`` here, the cheapest setting, and a mutant then takes 27 to 43 s with its build and both
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - failing runs
+     - first failure
+   * - ``cells_swapped``
+     - the ``rst_n`` and ``pps`` cells swapped in the chain
+     - ``boundary``
+     - the length probe differs at bits 42 (``rst_n``) and 43 (``pps``)
+   * - ``input_captures_scan_in``
+     - input cells capture the next cell instead of the pin
+     - ``boundary``
+     - the length probe differs at 21 bits
+   * - ``opcodes_swapped``
+     - codes of EXTEST and SAMPLE/PRELOAD exchanged
+     - ``boundary``
+     - ``spi_miso`` shows the update stage with 0010 loaded
+   * - ``output_captures_pad``
+     - output cells capture the pin behind the EXTEST multiplexer
+     - ``boundary``
+     - the four output bits differ in the first EXTEST scan
+   * - ``select_decoded_instruction``
+     - the select decoded from the instruction register
+     - none
+     - survives (see Known weaknesses)
+   * - ``select_decoded_shift``
+     - the select decoded from the instruction shift stage
+     - ``boundary``, ``jtag``
+     - ``trigger_threshold`` follows a shifting instruction in Shift-IR
+   * - ``select_ignores_test_mode``
+     - the select not forced off while ``test_mode`` is 1
+     - ``boundary``
+     - ``spi_miso`` follows the update stage with ``test_mode`` high
+   * - ``select_kept_in_reset``
+     - the select not cleared in Test-Logic-Reset
+     - ``boundary``
+     - ``spi_miso`` keeps the update stage in Test-Logic-Reset
+   * - ``select_no_reset``
+     - the select without the ``trst_n`` reset
+     - ``boundary``
+     - the pins stay with the update stage just after ``trst_n`` falls
+   * - ``select_set_only``
+     - the select only set in Update-IR
+     - ``boundary``
+     - ``spi_miso`` keeps the update stage after BYPASS is loaded
+   * - ``tdo_data_rising_edge``
+     - ``tdo`` data on the rising TCK edge
+     - ``boundary``, ``jtag``
+     - the first IDCODE reads ``2e4c2002``
+   * - ``tdo_enable_no_reset``
+     - the ``tdo`` enable without the ``trst_n`` reset
+     - ``boundary``
+     - ``tdo`` still driven just after ``trst_n`` falls in Shift-DR
+   * - ``tdo_enable_rising_edge``
+     - the ``tdo`` enable on the rising edges into and out of the shift states
+     - ``boundary``, ``jtag``
+     - ``tdo`` driven after the rising edge from Capture-DR into Shift-DR
+   * - ``tdo_enable_stuck``
+     - the ``tdo`` enable stuck at 1 after reset
+     - ``boundary``, ``jtag``
+     - ``tdo`` driven in Run-Test/Idle
+   * - ``tdo_from_cell_1``
+     - ``tdo`` taken from cell 1
+     - ``boundary``, ``jtag``
+     - the length probe differs at 50 bits, and code 0000 selects 46 bits
+   * - ``update_rising_edge``
+     - the update stage loading on the rising TCK edge
+     - ``boundary``
+     - ``spi_miso`` has not changed at the falling edge in Update-DR under EXTEST
+   * - ``update_unqualified``
+     - the update stage loading in every Update-DR
+     - ``boundary``
+     - after ``trst_n`` cuts an EXTEST scan, the IDCODE access loads the update stage, and EXTEST then shows it on
+       ``spi_miso``
 
 Memory test with faulty SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,6 +341,37 @@ Results
      - ``make atpg-transition-replay atpg-transition-replay-bad atpg-transition-inject atpg-transition-timed
        capture-ir`` on the 1.3 final netlist (``runs/transition14.rst``)
 
+Release 1.5 adds the ``boundary`` run and the boundary-scan mutants. We measured them on the RTL of commit
+``3ee5e57`` (unchanged at ``f890e15``) with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - bench
+     - 15 of 15 runs pass. The twelve runs of ``trg_tb`` take 19.1 s together (``boundary`` 0.4 s, ``jtag`` 1.3 s,
+       ``spi+pps`` 3.7 s), and the whole script 3 min 6 s with both builds.
+     - ``PDK_ROOT=/opt/pdk THREADS=4 sh tb/run.sh``
+   * - ``boundary`` run
+     - 51 boundary scans with 2,503 bits compared on ``tdo``, the output pins compared at 8,316 TCK edges, each cell
+       captured each value at least 4 times, 62 cell values changed between the four captures with the ADC stream
+       running, ``tdo`` probed in all 16 states
+     - same run
+   * - boundary-scan mutants
+     - 16 of 17 caught, and ``select_decoded_instruction`` survives as listed. 672 s in all, 27 to 43 s for
+       each mutant.
+     - ``make boundary-mutants BOUNDARY_MUTANT_THREADS=4``
+   * - bad case of the mutant check
+     - the comment-only patch survives and the check fails, as it must, in 80 s
+     - ``make boundary-mutants-bad``
+   * - sign-off lock, design, bench, coverage, mutants
+     - All five pass. Bench 17 of 17 items, 99.19% of lines and 98.71% of branches, mutants 28 of 30 over all
+       modules and 19 of 20 in control logic caught, with the same survivors as in release 1.4. With the main bench
+       alone 90.0% and 95.0% of the mutants are caught.
+     - ``make signoff-bench THREADS=4``, 5 min 14 s
+
 Workload power
 ~~~~~~~~~~~~~~
 
@@ -247,6 +436,23 @@ Known weaknesses
 - The transition generator tries at most 3,000 faults by SAT, and 13,077 collapsed faults left after it stay not
   detected in the denominator. Clock pins are graded as gross delays only: a small delay on a clock branch moves an
   edge, which the two-frame model cannot see.
+- A select decoded from the instruction register survives the boundary-scan mutants. The instruction and the select
+  load on the same falling edges and are cleared together, so in a simulation without delays the pins are the same at
+  every moment. Only the decode's glitches in silicon differ, and no run of this bench can show them. The mutant stays
+  in the set as a listed equivalent, which must survive. No timed gate-level run of it was made.
+- Every boundary scan starts with Capture-DR, so no run can see whether the capture and shift stage holds under
+  IDCODE, BYPASS or MBIST. Only the update stage's hold is checked.
+- The RTL ties the scan-outs to 0, so the ``boundary`` run sees only 0 from a scan-out at the pins with ``test_mode``
+  high. It takes the scan-outs' values from the pins as ``test_mode`` rises, which a select that is not forced off
+  would also pass, and it relies on the update stage changing under it afterwards.
+- The output pins are compared 1 ns after each TCK edge and at a few fixed points, not continuously, so a glitch
+  between edges is not seen. ``trst_n`` is asserted in mid-EXTEST once, in Shift-DR.
+- The ``boundary`` run and the boundary-scan mutants have run on the RTL only. The gate-level check of sign-off has
+  not yet run the ``boundary`` run on the 1.5 netlists.
+- Until release 1.5 the bench seeded the ADC stream's generator at its declaration. The simulator made the variable
+  a local of the one process that used it and dropped the initial value, so the generator stayed at 0. Every run
+  changed the ADC data 1.5 ns after each ``adc_clk`` edge and drove 0 where no case gave a sample. The generator is
+  now seeded inside that process. Every result above from before release 1.5 was measured with the old stream.
 - The TAP's update edge (from release 1.2) is checked by an own bench, ``tb/trg_tap_edge_tb.sv``, because the
   sign-off bench may not reach inside the chip. ``make tap-edge-rtl tap-edge-final`` runs it on the RTL and the final
   netlist. It follows one fixed JTAG sequence with one

@@ -5,29 +5,35 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BENCH_BUILD:-/var/cache/peel-trg/build/tb}
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 PERIOD=${PERIOD_NS:-8.51}
+# The mutant check points RTL_DIR at a patched copy of the RTL, builds trg_tb alone (BENCH_TOPS) and compiles with
+# -O0 (BENCH_CFLAGS). BENCH_RUN_SECONDS bounds each run, so that a run that hangs fails.
+RTL=${RTL_DIR:-rtl}
+TOPS=${BENCH_TOPS:-"trg_tb trg_mbist_fault_tb"}
 mkdir -p "$BUILD"
 cd "$ROOT" || exit 1
+[ -f "$RTL/trg_pkg.sv" ] || { echo "build of the bench failed: no RTL in $RTL"; echo "0 passed, 1 failed"; exit 2; }
 
 build() {
-  verilator --binary --timing -j "${THREADS:-4}" --output-split 3000 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  verilator --binary --timing -j "${THREADS:-4}" --output-split 3000 -CFLAGS "${BENCH_CFLAGS:--O1}" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --top-module "$1" +define+FUNCTIONAL -Itb --Mdir "$BUILD/$1" -o "$1" \
-    rtl/trg_pkg.sv $(ls rtl/*.sv | grep -v trg_pkg.sv) \
+    "$RTL/trg_pkg.sv" $(ls "$RTL"/*.sv | grep -v trg_pkg.sv) \
     "$KIT/sg13g2_io/verilog/sg13g2_io.v" \
     "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "tb/$1.sv" > "$BUILD/$1.build.log" 2>&1 || { tail -30 "$BUILD/$1.build.log"; echo "0 passed, 1 failed"; exit 1; }
+    "tb/$1.sv" > "$BUILD/$1.build.log" 2>&1 || { tail -30 "$BUILD/$1.build.log"; echo "build of $1 failed"; echo "0 passed, 1 failed"; exit 2; }
 }
 
 # BUILDS
-build trg_tb
-build trg_mbist_fault_tb
+for top in $TOPS; do
+  build "$top"
+done
 
 # RUNS
 # Each run is TOP:PLUSARGS, plusargs joined by commas. The fault runs are the [[extra_bench]] of the
 # sign-off configuration.
 RUNS=${BENCH_RUNS:-"trg_tb:test=workload trg_tb:test=threshold trg_tb:test=tot trg_tb:test=shape trg_tb:test=events
-  trg_tb:test=baseline trg_tb:test=gap trg_tb:test=spi trg_tb:test=pps trg_tb:test=jtag trg_tb:test=resets
+  trg_tb:test=baseline trg_tb:test=gap trg_tb:test=spi+pps trg_tb:test=jtag trg_tb:test=boundary trg_tb:test=resets
   trg_tb:test=resets,seed=2 trg_mbist_fault_tb:fault=6:100:5:0
   trg_mbist_fault_tb:fault=6:300:9:0,second_fault=8:300:9:0
   trg_mbist_fault_tb:fault=2:40:21:1,second_fault=6:100:5:0"}
@@ -39,7 +45,7 @@ for entry in $RUNS; do
   args=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
   log="$BUILD/$top.$(echo "$run" | tr '=,:' '___').log"
   start=$(date +%s.%N)
-  "$BUILD/$top/$top" $args +period_ns=$PERIOD > "$log" 2>&1
+  timeout "${BENCH_RUN_SECONDS:-600}" "$BUILD/$top/$top" $args +period_ns=$PERIOD > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # the simulator's own closing report lines begin with "- "

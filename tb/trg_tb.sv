@@ -63,9 +63,24 @@ module trg_tb;
   `include "trg_tb_checks.svh"
   `include "trg_tb_traffic.svh"
   `include "trg_tb_runs.svh"
+  `include "trg_tb_boundary.svh"
+
+  // Runs joined by '+' (+test=spi+pps) share one simulation, because sign-off takes at most twelve runs of a bench.
+  function automatic void split_runs(input string text, output string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == "+") begin
+        names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
 
   // RUN SELECTION
   initial begin
+    string names [$];
     rst_n = 1'b1;
     trst_n = 1'b1;
     tms = 1'b1;
@@ -90,15 +105,19 @@ module trg_tb;
       trst_n = 1'b0;
     end
     #0.5;
-    case (test_name)
-      "workload", "threshold", "tot", "shape", "events", "baseline", "gap":
-        run_case_test(test_name, test_name == "workload");
-      "spi": run_spi_test();
-      "pps": run_pps_test();
-      "jtag": run_jtag_test();
-      "resets": run_reset_test();
-      default: report_error($sformatf("unknown run '+test=%s'", test_name));
-    endcase
+    split_runs(test_name, names);
+    foreach (names[index]) begin
+      case (names[index])
+        "workload", "threshold", "tot", "shape", "events", "baseline", "gap":
+          run_case_test(names[index], names[index] == "workload");
+        "spi": run_spi_test();
+        "pps": run_pps_test();
+        "jtag": run_jtag_test();
+        "resets": run_reset_test();
+        "boundary": run_boundary_test();
+        default: report_error($sformatf("unknown run '%s' in '+test=%s'", names[index], test_name));
+      endcase
+    end
     finish_run();
   end
 

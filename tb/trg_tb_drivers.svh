@@ -2,7 +2,7 @@
   // The bench draws from its xorshift generators, so that both simulators see the same run. The ADC
   // stream has a generator of its own, so that neither depends on how the two processes are ordered.
   int unsigned rng_state = 32'h2545_f491;
-  int unsigned adc_rng_state = 32'h6a09_e667;
+  int unsigned adc_rng_state;
 
   function automatic int unsigned xorshift(inout int unsigned state);
     state = state ^ (state << 13);
@@ -123,6 +123,9 @@
     real delay;
     logic [71:0] vector;
     int sample;
+    // Seeded here and not at its declaration, because the simulator makes a variable that only this process uses
+    // a local of the process and drops its initial value, which left the generator at 0.
+    adc_rng_state = 32'h6a09_e667;
     adc_clk = 1'b0;
     drive_adc_bits('0, 1'b1);
     drive_adc_bits('0, 1'b0);
@@ -316,7 +319,7 @@
 
   // JTAG MASTER
   // TMS and TDI change 10 ns after TCK rises and TDO is taken on the rising edge. A copy of the TAP
-  // state shows where TDO must be 0 (outside Shift-IR and Shift-DR).
+  // state shows where TDO must be released, which reads 1 through the board's pull-up.
   typedef enum int {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
     TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
@@ -324,6 +327,7 @@
   } tap_state_t;
 
   tap_state_t tap_state = TAP_RESET;
+  tap_state_t tap_previous = TAP_RESET;  // state before the last rising TCK edge
   realtime    tap_capture_time;
   int         tap_release_edges = 0;
   bit         tdo_check = 1'b0;
@@ -354,16 +358,68 @@
   always @(posedge tck or negedge trst_n) begin
     if (trst_n !== 1'b1) begin
       tap_state <= TAP_RESET;
+      tap_previous <= TAP_RESET;
       tap_release_edges <= 0;
     end else begin
-      if (tdo_check && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0) begin
-        report_error($sformatf("jtag: TDO is %b in state %s", tdo, tap_state.name()));
+      tap_previous <= tap_state;
+      if (tdo_check && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b1) begin
+        report_error($sformatf("jtag: TDO is %b in state %s, expected 1 from the pull-up", tdo, tap_state.name()));
       end
       if (tap_release_edges < 2) begin
         // still held in Test-Logic-Reset by the synchronizer, TMS high
         tap_release_edges <= tap_release_edges + 1;
       end else begin
         tap_state <= tap_next(tap_state, tms);
+      end
+    end
+  end
+
+  // BOARD PULL-UP ON TDO
+  // A weak driver stands for the pull-up. The probe turns it into a pull-down for 1 ns, 25 ns after each TCK edge,
+  // because only a level that holds against both pulls shows that the pad drives tdo. The enable changes on the
+  // falling edge, so in the first half of a state tdo is driven only if the state before was Shift-IR or Shift-DR.
+  logic tdo_pull = 1'b1;
+
+  assign (weak0, weak1) tdo = tdo_pull;
+
+  task automatic tdo_drive_check(input bit driven, input string where);
+    logic with_pull_up;
+    logic with_pull_down;
+    with_pull_up = tdo;
+    tdo_pull = 1'b0;
+    #1.0;
+    with_pull_down = tdo;
+    tdo_pull = 1'b1;
+    if (driven && with_pull_up !== with_pull_down) begin
+      report_error($sformatf("jtag: TDO released %s, expected driven", where));
+    end else if (!driven && (with_pull_up !== 1'b1 || with_pull_down !== 1'b0)) begin
+      report_error($sformatf("jtag: TDO driven to %b %s, expected released", with_pull_down, where));
+    end
+  endtask
+
+  bit tdo_probed [16];                   // TAP states in which the probe ran after the falling edge
+
+  function automatic bit tap_shifting(input tap_state_t state);
+    return state == TAP_SHIFT_DR || state == TAP_SHIFT_IR;
+  endfunction
+
+  always @(negedge tck) begin
+    if (tdo_check) begin
+      #25.0;
+      if (tdo_check) begin
+        tdo_probed[int'(tap_state)] = 1'b1;
+        tdo_drive_check(tap_shifting(tap_state), $sformatf("after the falling TCK edge in state %s",
+                                                           tap_state.name()));
+      end
+    end
+  end
+
+  always @(posedge tck) begin
+    if (tdo_check) begin
+      #25.0;
+      if (tdo_check && trst_n === 1'b1) begin
+        tdo_drive_check(tap_shifting(tap_previous), $sformatf("after the rising TCK edge from %s into %s",
+                                                              tap_previous.name(), tap_state.name()));
       end
     end
   end
@@ -398,14 +454,16 @@
 
   // From Run-Test/Idle through a scan back to Run-Test/Idle; bits go LSB first. One engine process
   // runs the scans.
-  bit          jtag_request = 1'b0;
-  bit          jtag_request_instruction;
-  int          jtag_request_length;
-  logic [63:0] jtag_request_in;
-  logic [63:0] jtag_result;
+  localparam int JTAG_MAX_BITS = 128;
 
-  task automatic jtag_scan(input bit instruction, input int length, input logic [63:0] data_in,
-                           output logic [63:0] data_out);
+  bit                       jtag_request = 1'b0;
+  bit                       jtag_request_instruction;
+  int                       jtag_request_length;
+  logic [JTAG_MAX_BITS-1:0] jtag_request_in;
+  logic [JTAG_MAX_BITS-1:0] jtag_result;
+
+  task automatic jtag_scan_wide(input bit instruction, input int length, input logic [JTAG_MAX_BITS-1:0] data_in,
+                                output logic [JTAG_MAX_BITS-1:0] data_out);
     wait (!jtag_request);
     jtag_request_instruction = instruction;
     jtag_request_length = length;
@@ -413,6 +471,13 @@
     jtag_request = 1'b1;
     wait (!jtag_request);
     data_out = jtag_result;
+  endtask
+
+  task automatic jtag_scan(input bit instruction, input int length, input logic [63:0] data_in,
+                           output logic [63:0] data_out);
+    logic [JTAG_MAX_BITS-1:0] wide;
+    jtag_scan_wide(instruction, length, {64'h0, data_in}, wide);
+    data_out = wide[63:0];
   endtask
 
   initial begin : jtag_engine

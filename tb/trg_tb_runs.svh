@@ -515,7 +515,7 @@
   task automatic run_spi_test();
     logic [31:0] data;
     logic [7:0] commands [7] = '{8'h00, 8'h01, 8'h04, 8'h82, 8'h83, 8'hFF, 8'h12};
-    watchdog_ns = 6.0e6;
+    watchdog_ns = $realtime + 6.0e6;
     reset_and_hold(200.0);
     shadow_reset();
 
@@ -639,7 +639,7 @@
     longint low;
     longint stamp;
     int events [2] = '{100, 200};
-    watchdog_ns = 4.0e6;
+    watchdog_ns = $realtime + 4.0e6;
     pattern_start(20);
     pps_edge.delete();
     pattern_add_pulse(events[0], 3'b011);
@@ -722,6 +722,52 @@
     check_equal(what, {24'h0, captured[7:0]}, {24'h0, 8'hB5 << 1}, 32'hFF);
   endtask
 
+  // REGISTER LENGTHS
+  // 48 random bits followed by zeros are shifted through the register and come out delayed by its length. The zeros
+  // left in it request no memory test, and under EXTEST they set the output pins to 0.
+  localparam int PROBE_BITS = 48;
+  localparam int PROBE_SCAN = 112;
+
+  task automatic register_probe(output int length, output logic [JTAG_MAX_BITS-1:0] captured);
+    logic [JTAG_MAX_BITS-1:0] pattern;
+    pattern = '0;
+    pattern[PROBE_BITS-1:0] = {16'(random_word()), random_word()};
+    jtag_scan_wide(1'b0, PROBE_SCAN, pattern, captured);
+    length = -1;
+    for (int offset = 1; offset <= PROBE_SCAN - PROBE_BITS; offset++) begin
+      if (captured[offset +: PROBE_BITS] === pattern[PROBE_BITS-1:0]) begin
+        length = offset;
+        break;
+      end
+    end
+  endtask
+
+  function automatic int register_length_of(input logic [3:0] code);
+    case (code)
+      4'b0000, 4'b0010: return 47;
+      4'b0001: return 32;
+      4'b1000: return 26;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic register_check(input logic [3:0] code);
+    int length;
+    logic [JTAG_MAX_BITS-1:0] captured;
+    register_probe(length, captured);
+    if (length != register_length_of(code)) begin
+      report_error($sformatf("jtag: code %04b selects a register of %0d bits, expected %0d", code, length,
+                             register_length_of(code)));
+    end
+    case (code)
+      4'b0000, 4'b0010: ;
+      4'b0001: check_equal("jtag: IDCODE instruction", captured[31:0], IDCODE_VALUE, 32'hFFFFFFFF);
+      4'b1000: mbist_status_check(captured[25:0], 26'h0, "jtag: MBIST status before any request");
+      default: check_equal($sformatf("jtag: BYPASS captures 0 with code %04b", code), {31'h0, captured[0]}, 32'h0,
+                           32'h1);
+    endcase
+  endtask
+
   // The TAP reset ends on the second rising TCK edge after trst_n rises (as the ADC domain's does on
   // its second edge), so TMS is first taken on the third: it is low there, the first cycle after the
   // reset ends.
@@ -765,14 +811,7 @@
     check_idcode("jtag: IDCODE after trst_n");
     for (int code = 0; code < 16; code++) begin
       jtag_instruction(4'(code));
-      if (code == 1) begin
-        check_idcode("jtag: IDCODE instruction");
-      end else if (code == 8) begin
-        mbist_scan(1'b0, status);
-        mbist_status_check(status, 26'h0, "jtag: MBIST status before any request");
-      end else begin
-        check_bypass($sformatf("jtag: BYPASS with code %04b", code));
-      end
+      register_check(4'(code));
     end
     jtag_instruction(4'hF);
     jtag_reset_by_tms();

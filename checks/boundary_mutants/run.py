@@ -1,0 +1,183 @@
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+RUNS = ["trg_tb:test=boundary", "trg_tb:test=jtag"]
+BUILD_SECONDS = 1800
+RUN_SECONDS = 120
+
+
+def stop(message):
+    print(f"BOUNDARY MUTANTS FAIL: {message}")
+    sys.exit(1)
+
+
+def first_error(log_path):
+    if not os.path.isfile(log_path):
+        return "no log"
+    with open(log_path, errors="replace") as log:
+        for line in log:
+            match = re.search(r"report_error: (.*)", line)
+            if match:
+                return match.group(1).strip()
+    return "no BENCH PASS, no error message"
+
+
+def run_bench(root, source, build, threads, cflags):
+    """Builds trg_tb on one copy of the RTL and runs RUNS. Gives {run: (passed, first error)}, or None."""
+    environment = dict(os.environ, RTL_DIR=os.path.join(source, "rtl"), BENCH_TOPS="trg_tb", BENCH_BUILD=build,
+                       BENCH_RUNS=" ".join(RUNS), BENCH_CFLAGS=cflags, THREADS=str(threads),
+                       BENCH_RUN_SECONDS=str(RUN_SECONDS))
+    try:
+        result = subprocess.run(["sh", os.path.join(root, "tb", "run.sh")], env=environment, capture_output=True,
+                                text=True, timeout=BUILD_SECONDS)
+    except subprocess.TimeoutExpired:
+        print(f"  the bench script passed its {BUILD_SECONDS} s limit")
+        return None
+    lines = result.stdout.splitlines()
+    if result.returncode not in (0, 1) or any(line.startswith("build of") for line in lines):
+        for line in lines[-12:]:
+            print("  " + line)
+        return None
+
+    verdicts = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) >= 2 and fields[0] in RUNS and fields[1] in ("pass", "FAIL"):
+            log = re.search(r"\((\S+\.log)\)", line)
+            detail = first_error(log.group(1)) if log else ""
+            verdicts[fields[0]] = (fields[1] == "pass", detail)
+    if sorted(verdicts) != sorted(RUNS):
+        for line in lines[-12:]:
+            print("  " + line)
+        return None
+    return verdicts
+
+
+def read_equivalent(path):
+    """Mutant names with the reason that no zero-delay simulation can tell each from the RTL."""
+    if not os.path.isfile(path):
+        stop(f"missing list of equivalent mutants {path}")
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[1].strip():
+                stop(f"{path}:{number}: expected a name and a reason separated by a tab")
+            listed[fields[0]] = fields[1].strip()
+    return listed
+
+
+def prepare(root, work, label, patch):
+    """A fresh copy of rtl/ under work/label with the patch applied. Gives the copy's folder, or None."""
+    source = os.path.join(work, label)
+    shutil.rmtree(source, ignore_errors=True)
+    shutil.copytree(os.path.join(root, "rtl"), os.path.join(source, "rtl"))
+    if patch:
+        with open(patch) as handle:
+            result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", source],
+                                    stdin=handle, capture_output=True, text=True)
+        if result.returncode != 0:
+            print(f"  {patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+            return None
+    return source
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", required=True, help="folder of mutant patches, each with a description line")
+    parser.add_argument("--work", required=True, help="folder for the RTL copies, builds and logs")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--cflags", default="-O0")
+    parser.add_argument("--equivalent", help="mutants that no zero-delay simulation can tell apart, name and reason")
+    args = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    for tool in ("verilator", "patch", "timeout", "bc"):
+        if shutil.which(tool) is None:
+            stop(f"{tool} is not on the PATH")
+    if not os.environ.get("PDK_ROOT"):
+        stop("PDK_ROOT is not set")
+    patches = sorted(glob.glob(os.path.join(args.cases, "*.patch")))
+    if not patches:
+        stop(f"no mutant patches in {args.cases}")
+    names = {os.path.splitext(os.path.basename(patch))[0] for patch in patches}
+    equivalent = read_equivalent(args.equivalent) if args.equivalent else {}
+    unknown = sorted(set(equivalent) - names)
+    if unknown:
+        stop(f"{args.equivalent} lists mutants with no patch: {', '.join(unknown)}")
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    started = time.monotonic()
+
+    # UNMUTATED RTL
+    begin = time.monotonic()
+    source = prepare(root, work, "unmutated", None)
+    verdicts = run_bench(root, source, os.path.join(work, "unmutated", "build"), args.threads, args.cflags)
+    if verdicts is None:
+        stop("the bench cannot run on the unmutated RTL")
+    failing = [run for run, (passed, _) in verdicts.items() if not passed]
+    if failing:
+        stop("the unmutated RTL fails " + ", ".join(f"{run} ({verdicts[run][1]})" for run in failing))
+    print(f"unmutated   {' and '.join(run.split(':')[1] for run in RUNS)} pass ({time.monotonic() - begin:.0f} s)",
+          flush=True)
+
+    # MUTANTS
+    caught = []
+    survived = []
+    broken = []
+    for patch in patches:
+        begin = time.monotonic()
+        name = os.path.splitext(os.path.basename(patch))[0]
+        with open(patch) as handle:
+            description = handle.readline().strip()
+        build = os.path.join(work, name, "build")
+        source = prepare(root, work, name, patch)
+        verdicts = run_bench(root, source, build, args.threads, args.cflags) if source else None
+        shutil.rmtree(os.path.join(build, "trg_tb"), ignore_errors=True)
+        seconds = time.monotonic() - begin
+        if verdicts is None:
+            broken.append(name)
+            print(f"NO RUN      {name}: {description} ({seconds:.0f} s)", flush=True)
+            continue
+        failing = [run for run, (passed, _) in verdicts.items() if not passed]
+        if failing:
+            caught.append(name)
+            killers = "; ".join(f"{run.split(':')[1]} fails: {verdicts[run][1]}" for run in failing)
+            print(f"caught      {name}: {description} {killers} ({seconds:.0f} s)", flush=True)
+        else:
+            survived.append(name)
+            print(f"SURVIVED    {name}: {description} ({seconds:.0f} s)", flush=True)
+
+    # A listed equivalent mutant must survive, so that the list stays true; every other mutant must be caught.
+    total = len(patches)
+    elapsed = time.monotonic() - started
+    unexpected = [name for name in survived if name not in equivalent]
+    expected = [name for name in survived if name in equivalent]
+    wrongly_listed = [name for name in caught if name in equivalent]
+    for name in expected:
+        print(f"listed      {name} survives as listed: {equivalent[name]}")
+    if unexpected or broken or wrongly_listed:
+        problems = []
+        if unexpected:
+            problems.append(f"{len(unexpected)} survived ({', '.join(unexpected)})")
+        if broken:
+            problems.append(f"{len(broken)} could not run ({', '.join(broken)})")
+        if wrongly_listed:
+            problems.append(f"{len(wrongly_listed)} listed as equivalent but caught ({', '.join(wrongly_listed)})")
+        print(f"BOUNDARY MUTANTS FAIL: {len(caught)} of {total} caught, " + "; ".join(problems) +
+              f", {elapsed:.0f} s")
+        sys.exit(1)
+    print(f"BOUNDARY MUTANTS PASS: {len(caught)} of {total} caught, {len(expected)} listed as equivalent survived, "
+          f"{elapsed:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
