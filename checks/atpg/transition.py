@@ -282,7 +282,8 @@ def differ(a, b):
 class Frames:
     """Good simulation of both frames for up to 64 patterns, and fault simulation in the capture frame. A slow
     clock pin is graded as a gross delay: slow to rise, the flops below it see neither pulse and keep the loaded
-    state; slow to fall, the pulses merge and the flops keep the launched state."""
+    state; slow to fall, the pulses merge and the flops keep the launched state. A slow fall acts only where the pin
+    pulses at the launch edge, so every clock gate above the pin must be enabled in the launch frame."""
 
     def __init__(self, design, engine, faults, indices, engine_of):
         self.design = design
@@ -295,7 +296,13 @@ class Frames:
         self.site_net = {index: faults[index].net for index in indices if faults[index].kind == "logic"}
         self.clock_flops = {index: sorted(faults[index].flops & self.core) for index in indices
                             if faults[index].kind == "clock"}
-        self.all_site_nets = sorted(set(self.site_net.values()))
+        self.launch_enables = {}
+        for index in self.clock_flops:
+            fault = faults[index]
+            _, _, gates, _ = model_module.trace_clock(model, fault.net, fault.instance)
+            self.launch_enables[index] = [model.clock_gates[name][1] for name in gates]
+        enable_nets = {net for nets in self.launch_enables.values() for net in nets}
+        self.all_site_nets = sorted(set(self.site_net.values()) | enable_nets)
 
     def run(self, patterns, sources=None, nets=None):
         """Loaded, launched and captured states as (h, l) words, and the site values before the launch edge."""
@@ -322,7 +329,10 @@ class Frames:
     def detect(self, patterns, todo, sources=None, valid=None):
         """Detection words of the faults in todo for one batch, the engine's good values left on the capture
         frame."""
-        nets = None if len(todo) > 64 else sorted({self.site_net[fault] for fault in todo if fault in self.site_net})
+        nets = None
+        if len(todo) <= 64:
+            nets = {self.site_net[fault] for fault in todo if fault in self.site_net}
+            nets = sorted(nets | {net for fault in todo for net in self.launch_enables.get(fault, [])})
         states, launch, captured, before = self.run(patterns, sources, nets)
         if valid is None:
             valid = (1 << len(patterns)) - 1
@@ -342,6 +352,9 @@ class Frames:
             word = 0
             for flop in self.clock_flops[fault]:
                 word |= change[flop]
+            if self.faults[fault].value:
+                for net in self.launch_enables[fault]:
+                    word &= before[net][0]
             result.append(word & valid)
         return result, (states, launch, captured)
 
@@ -862,7 +875,9 @@ def write_outputs(args, design, faults, representatives, members, classes_of, de
             "multi-input cell are never joined.",
             "A slow clock pin is graded as a gross delay. Slow to rise, the flops below it see neither pulse and keep "
             "the loaded state; slow to fall, the two pulses merge and the flops keep the launched state. Such a fault "
-            "is detected by a pattern in which one of those flops captures another value in the good machine.",
+            "is detected by a pattern in which one of those flops captures another value in the good machine. A slow "
+            "fall acts only where the pin pulses at the launch edge, so it needs every clock gate above the pin "
+            "enabled in the launch frame.",
             "The classes that begin with 'not testable by launch on capture' need an adc_clk edge or an input change "
             "between the pulses, which the protocol does not give. They stay in the test coverage's denominator.",
             "Test coverage is detected over all faults less the untestable ones; fault coverage is detected over all "
