@@ -49,8 +49,10 @@ detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 # open (RCX-0570 on the 54 signal ports). Those faults are let through, and every other net still gets its wires.
 # Hold gets 0.12 ns in hand, since 0.1 left one raw-slot path at 0.0997 ns at the fast corner in sign-off. Sign-off's
 # extraction gave an A_DOUT net 10% more load than this one (66.2 fF for 59.9), so capacitance keeps 12% in hand.
+# The repair ended in an internal error of the router in its third round on one 1.5 layout, after the second had
+# been undone. The first round already holds both margins there, so two rounds are the most.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults]
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.12 -extract_args $extraction \
+repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.12 -extract_args $extraction \
   -design_args {-cap_margin 12} -route_args [list -output_drc $reports/6_route_drc.rpt]
 
 # LIMITS

@@ -123,6 +123,19 @@ foreach entry $by_height {
   lappend core_parts $chain [lmap item $keyed {lindex $item 2}]
 }
 
+# The memory-test mode flop clears the trace registers while it is 1, so it leads the core part of its chain. A
+# flop whose scan enable is stuck at 0 then still loads known values through that clear in the chain test. With the
+# mode flop behind it on the same chain, the flop's unknown value would shift into the mode flop and keep both unknown.
+foreach chain [dict keys $core_parts] {
+  set part [dict get $core_parts $chain]
+  set index [lsearch -glob [lmap flop $part {[lindex $flop 0] getName}] u_core.u_mbist.mbist_mode*]
+  if {$index > 0} {
+    set leader [lindex $part $index]
+    dict set core_parts $chain [concat [list $leader] [lreplace $part $index $index]]
+    puts "chain $chain: [[lindex $leader 0] getName] leads the core part"
+  }
+}
+
 # Synchronizer first stages must not end a chain or its ADC part, since the scan-out path or the lockup latch would
 # then read a metastable flop, and the crossing check takes that extra load as a broken synchronizer.
 proc first_stage {flop} {
