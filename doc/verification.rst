@@ -102,7 +102,10 @@ itself may not override a parameter.
    * - ``resets``, ``resets +seed=2``
      - ``rst_n`` and ``trst_n`` alone and together at their minimum lengths, in each phase of the ADC period, in
        mid-traffic and from a random start, the first vector after reset read back from the trace, an SPI frame and a
-       JTAG scan across the release, an access in the first cycle after each reset, the test-mode reset bypass
+       JTAG scan across the release, an access in the first cycle after each reset, the test-mode reset bypass. The
+       random start holds ``trst_n`` low, as the board's pull-down does (Peel-TRG hand-off notes, JTAG), so the TAP
+       must ignore random TMS and TDI there and keep ``tdo`` released. A probe then takes the TAP on a random walk
+       with ``trst_n`` high, ``trst_n`` falls wherever the walk ends, and the first reset releases both resets.
 
 The case runs compare the trigger pins in every cycle. Except ``events``, which compares every trace word, they read
 the first 16 and the last 48 words of each SRAM and every word within two samples of a flag change, so that all twelve
@@ -447,6 +450,16 @@ Known weaknesses
   would also pass, and it relies on the update stage changing under it afterwards.
 - The output pins are compared 1 ns after each TCK edge and at a few fixed points, not continuously, so a glitch
   between edges is not seen. ``trst_n`` is asserted in mid-EXTEST once, in Shift-DR.
+- Until release 1.5 the ``resets`` run left ``trst_n`` high from power-up, so that its first reset met the TAP in a
+  random state. A TAP that never saw ``trst_n`` low can now power up in EXTEST and drive the output pins from update
+  stages that have no reset, which the board rule of Peel-TRG hand-off notes, JTAG excludes. The gate-level check of
+  sign-off failed the run that way from all ones and from some random starts (``spi_miso`` high in the first SPI
+  frame), so the run now holds ``trst_n`` low from power-up like every other run. A probe's random walk after the
+  SPI frames of the random start stands in for the unknown state, and ``trst_n`` falls where it ends (Exit1-DR with
+  seed 1 and Update-IR with seed 2, in the RTL bench run). No run therefore lets a TAP whose instruction, EXTEST
+  select or MBIST request powered up at random see TCK edges before ``trst_n``, and the bench does not check whether
+  a walk loaded EXTEST or set the MBIST request. Apart from the walk's end, ``trst_n`` falls after power-up only in
+  Run-Test/Idle and Shift-DR.
 - The ``boundary`` run and the boundary-scan mutants have run on the RTL only. The gate-level check of sign-off has
   not yet run the ``boundary`` run on the 1.5 netlists.
 - Until release 1.5 the bench seeded the ADC stream's generator at its declaration. The simulator made the variable

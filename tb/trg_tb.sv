@@ -98,12 +98,10 @@ module trg_tb;
       rng_state = 32'h1;
     end
     // Both resets fall after time 0, because a simulator may apply an asynchronous reset only on an
-    // edge. The resets run leaves trst_n high, so that the TAP starts in an unknown state.
+    // edge. trst_n then stays low as the board's pull-down holds it, until a run drives it high.
     #0.5;
     rst_n = 1'b0;
-    if (test_name != "resets") begin
-      trst_n = 1'b0;
-    end
+    trst_n = 1'b0;
     #0.5;
     split_runs(test_name, names);
     foreach (names[index]) begin

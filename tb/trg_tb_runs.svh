@@ -1020,7 +1020,7 @@
     adc_hold = 1'b0;
     wait_core_cycles(30);
     if (index == 0) begin
-      // the TAP state is unknown after the random start, so it is left as it is
+      // TAP still held by trst_n after the probe walk
       tms = 1'b1;
     end else if ((mode & MODE_TRST) != 0) begin
       jtag_instruction(4'hF);
@@ -1117,8 +1117,12 @@
     pattern_finish(what);
   endtask
 
-  // Power-up: rst_n low from the start, trst_n high, random inputs on every interface, so the TAP and
-  // every flop without a reset begin in an unknown state.
+  // Power-up: both resets low from the start and random inputs on every interface, so every flop without a
+  // reset begins in an unknown state. trst_n is low, as the board's pull-down holds it until a probe drives it
+  // (Peel-TRG hand-off notes, JTAG), so the TAP must ignore TMS and TDI and keep tdo released. Before release
+  // 1.5 this run left trst_n high to start the TAP in an unknown state, but a TAP that never saw trst_n can now
+  // power up in EXTEST with random update stages on the output pins, which the board rule excludes. A probe's
+  // random walk after the frames brings the TAP to an arbitrary state instead, before trst_n falls again.
   task automatic random_start();
     logic unused;
     logic [31:0] frame_data [6];
@@ -1127,7 +1131,7 @@
     logic [1:0] jtag_bits [120];
     int pps_wait [6];
     spi_quiet_check = 1'b0;
-    tdo_check = 1'b0;
+    tdo_check = 1'b1;
     session_clear();
     adc_hold = 1'b0;
     // drawn before the fork, so the order of the branches does not matter
@@ -1156,6 +1160,17 @@
         pps = 1'b0;
       end
     join
+
+    // probe walk, then trst_n wherever it ends
+    // No SPI frame runs meanwhile, because the walk may load EXTEST, and spi_miso then shows its update stage.
+    jtag_align();
+    trst_n = 1'b1;
+    foreach (jtag_bits[step]) begin
+      jtag_step(jtag_bits[step][1], jtag_bits[step][0], unused);
+    end
+    $display("resets: probe walk ends in %s", tap_state.name());
+    trst_n = 1'b0;
+    tms = 1'b1;
   endtask
 
   // trst_n alone while the core records events: nothing of the core may notice.
@@ -1246,7 +1261,7 @@
                       MODE_JTAG_IN_FLIGHT, MODE_TRST};
     watchdog_ns = 4.0e6;
     random_start();
-    // the first reset takes the TAP too, since its state is unknown
+    // the first reset releases trst_n too, still low after the probe walk
     for (int index = 0; index < 8; index++) begin
       if (seed == 1) begin
         phase = 0.9 + 3.0 * index;
@@ -1267,7 +1282,6 @@
       reset_iteration(index, phase, length, mode, index % 4 == 0 ? 3'b111 : 3'b001);
       if (index == 0) begin
         spi_quiet_check = 1'b1;
-        tdo_check = 1'b1;
       end
     end
     trst_in_traffic();
