@@ -6,7 +6,9 @@
 ATPG_TIMED := $(CHECKS)/atpg_timed
 ATPG_TIMED_ATPG ?= $(CHECKS)/atpg_transition
 ATPG_TIMED_COUNT := 5
-ATPG_TIMED_PATH_COUNT := 20
+# On the final 1.5 layout the 32 worst capture paths, from the DCT's PMT registers into the window sums, are all
+# false in capture mode, so the search takes up to 200.
+ATPG_TIMED_PATH_COUNT := 200
 ATPG_TIMED_REPLAY ?= checks/atpg/replay.py
 ATPG_TIMED_SDF := $(ATPG_TIMED)/$(DESIGN)_slow.sdf
 ATPG_TIMED_STA = TIMED_DEF=$(FINAL_DEF) TIMED_SPEF=$(VIEWS)/$(DESIGN)_slow.spef $(STA_RUN) checks/atpg_timed/sdf.tcl
@@ -28,7 +30,7 @@ $(ATPG_TIMED_SDF): $(FINAL_DEF) $(VIEWS)/layout.done $(FLOW_SDC) constraints/trg
 		|| { tail -n 20 $(ATPG_TIMED)/sdf.log; exit 1; }
 	grep "^TIMED SDF" $(ATPG_TIMED)/sdf.log
 
-$(ATPG_TIMED)/path.txt: $(FINAL_DEF) $(VIEWS)/layout.done constraints/capture.sdc constraints/trg_chip.sdc \
+$(ATPG_TIMED)/path.txt: $(FINAL_DEF) $(VIEWS)/layout.done constraints/capture.sdc constraints/trg_chip.sdc checks/atpg_timed/atpg_timed.mk \
 		checks/atpg_timed/sdf.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
