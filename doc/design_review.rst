@@ -324,7 +324,9 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
        ``tdo`` only. The select is not cleared from ``rst_n``, because the tester drives ``rst_n`` as a boundary input
        in EXTEST.
      - the four-state reset check (``make reset-xcheck``) from X with ``trst_n`` low and ``rst_n`` pulsed alone on the
-       1.5 netlist, and a gate-level start from all ones with the same sequence
+       1.5 netlist, and a gate-level start from all ones with the same sequence; sign-off's gate-level runs of the
+       bench from random starts and from all ones, whose ``resets`` run holds ``trst_n`` low from power-up as the
+       board does (it failed on ``spi_miso`` while it left ``trst_n`` high)
    * - B3
      - The select was set in Update-IR when the instruction was EXTEST and cleared only in Test-Logic-Reset. Loading
        BYPASS, IDCODE or SAMPLE after EXTEST left it at 1, so the trigger pins kept the update values, which the

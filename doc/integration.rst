@@ -533,9 +533,9 @@ Test program
 
 A production test runs the sets below in this order, at 25 MHz for every scan set.
 
-The boundary-scan set comes first, so that an open bond or a faulty TAP is found before the chains are loaded. Its
-figures come from the BSDL replay on the synthesized netlist of release 1.5 (``make bsdl-replay`` with
-``BSDL_NETLIST=build/synth/trg_chip.v``) and must be measured again on the final netlist.
+The boundary-scan set comes first, so that an open bond or a faulty TAP is found before the chains are loaded. The
+figures come from the hand-off views of the release 1.5 final netlist (``make views``), where the BSDL replay ran
+the boundary-scan set with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -557,15 +557,15 @@ figures come from the BSDL replay on the synthesized netlist of release 1.5 (``m
      - 
      - 
    * - 3
-     - stuck-at, 622 patterns with one capture pulse, in the same load as the chain test
+     - stuck-at, 633 patterns with one capture pulse, in the same load as the chain test
      - ``trg_chip_scan_patterns.txt``
-     - 1,004,010 with the chain test
-     - 40.16 ms
+     - 1,021,709 with the chain test
+     - 40.87 ms
    * - 4
-     - transition, 1,441 launch-on-capture patterns of ``core_clk`` after their own chain test
+     - transition, 1,397 launch-on-capture patterns of ``core_clk`` after their own chain test
      - ``trg_chip_transition_patterns.txt``
-     - 2,321,781
-     - 92.87 ms
+     - 2,250,985
+     - 90.04 ms
    * - 5
      - memory test through the TAP
      - ``trg_chip_mbist_vectors.tsv``
@@ -597,8 +597,9 @@ outputs are expected, the file holds ``rst_n`` at 0 and ``spi_cs_n`` at 1, so th
 file was generated from the BSDL alone, and the replay found every strobe as expected on the netlist.
 
 The transition set is applied at 1.08 V, the supply of the slow corner, and hot where the tester allows. The
-defect size that it screens is the slack of the capture mode at the test's conditions, from the release's sign-off
-run:
+defect size that it screens is the slack of the capture mode's ``core_clk`` paths at the test's conditions. The
+figures come from the final layout of release 1.5 with the kit's cell Liberty, which the layout flow and the timed
+replay read (``checks/atpg_timed/sdf.tcl``, and the same query at each corner):
 
 .. list-table::
    :header-rows: 1
@@ -607,18 +608,20 @@ run:
      - capture-mode setup slack at 8.51 ns
      - worst capture path, about
    * - slow, 1.08 V, 125 C
-     - +0.939 ns
-     - 7.3 ns
+     - +0.353 ns (sign-off +0.682 ns)
+     - 7.9 ns
    * - typical, 1.20 V, 25 C
-     - +3.689 ns
-     - 4.6 ns
+     - +3.345 ns
+     - 4.9 ns
    * - fast, 1.32 V, -40 C
-     - +5.285 ns
-     - 3.0 ns
+     - +5.050 ns
+     - 3.2 ns
 
-The path figures are the period less the slack and the 255 ps of setup uncertainty. A tester adds little jitter, so
-on the worst path the set fails a delay defect over about the slack plus the uncertainty: 3.9 ns at 1.20 V and 25 C,
-but 1.2 ns at 1.08 V and 125 C. In the field at the slow corner a defect over about 0.9 ns breaks that path, which
+The path figures are the period less the slack and the 255 ps of setup uncertainty. Sign-off reads the flow
+platform's copy of the cell Liberty, whose input pins have no capacitance range, and gives the same slow path about
+0.3 ns more (``runs/bscan15.rst``), so the figures above are the cautious ones. A tester adds little jitter, so on
+the worst path the set fails a delay defect over about the slack plus the uncertainty: 3.6 ns at 1.20 V and 25 C,
+but 0.6 ns at 1.08 V and 125 C. In the field at the slow corner a defect over about 0.35 ns breaks that path, which
 is why the conditions matter.
 
 Memory test
@@ -772,15 +775,18 @@ Known limitations
   for them, as in sign-off's. Resistance is the same at every corner.
 - The LEF gives each signal pin on Metal5 over its pad cell's pad pin, the layer that the router's port pins use,
   while the bond pad itself is on TopMetal2. Supply pins are the bond pads on TopMetal2.
-- The stuck-at patterns leave 3,456 collapsed faults that act only during shift (mostly scan-enable pins of flops
-  whose functional input equals their scan predecessor) and 315 whose test would need an SRAM output's value
-  undetected. 12,897 detected faults are counted from the chain test's structure and were checked by a sample of
-  injected faults, not one by one. Stuck-at capture is one slow pulse per pattern, and outputs are not strobed in
+- The stuck-at patterns of release 1.5 leave 3,291 collapsed faults that act only during shift and 323 whose test
+  would need an SRAM output's value undetected. Most of the first are scan enables stuck at 0 on flops whose
+  functional input reads flops behind them on their own chain, so that in the chain test's three-valued simulation
+  the faulty flop's unknown value comes back to it and never clears. 12,914 detected faults are counted from the
+  chain test's structure and were checked by a sample of injected faults, not one by one. Stuck-at capture is one slow pulse per pattern, and outputs are not strobed in
   capture.
-- The transition patterns cover ``core_clk`` only, launch on capture. 2,572 collapsed faults need an ``adc_clk``
-  launch or an input change between the pulses, and 13,077 were not tried by SAT within its limit of 3,000 faults
-  (``runs/transition14.rst``). They screen gross delays; no path-delay patterns are given, and the timed replay's
-  sample does not sensitize the worst capture path.
+- The transition patterns cover ``core_clk`` only, launch on capture. In release 1.5, 2,559 collapsed faults need an
+  ``adc_clk`` launch or an input change between the pulses, 626 slow clock pins have no pattern in which a flop below
+  them captures a new value (most of them behind a clock gate that is closed at the launch edge), and 13,463 were
+  not tried by SAT within its limit of 3,000 faults (``runs/transition14.rst``, ``runs/bscan15.rst``). They screen gross delays. The timed replay's sample holds one path-delay pattern, for
+  the worst capture path that can be sensitized (the four worse ones are false in capture mode), and no path-delay
+  set is given for the tester.
 - The kit's extra DRC deck, which the release leaves out above 10,000 cells, is not part of ``make signoff``. It was
   run by hand on the final GDS of release 1.3 (``runs/drc_extra.rst``); release 1.0 had 744 markers of the
   recommended pad rules Pad.kR and Pad.d1R, from the flow platform's bond pad, which 1.1 replaces with its own.

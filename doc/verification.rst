@@ -374,6 +374,10 @@ Release 1.5 adds the ``boundary`` run and the boundary-scan mutants. We measured
        modules and 19 of 20 in control logic caught, with the same survivors as in release 1.4. With the main bench
        alone 90.0% and 95.0% of the mutants are caught.
      - ``make signoff-bench THREADS=4``, 5 min 14 s
+   * - sign-off bench, coverage, mutants and gate-level simulation after the ``resets`` run holds ``trst_n`` low
+     - bench 17 of 17, 99.19% of lines and 98.71% of branches, mutants 28 of 30 and 19 of 20 caught with the same
+       survivors, gate-level 24 of 24 on the synthesized and final netlists
+     - whole sign-off without ``--release`` on the layout of ``0ab5a2e`` (``runs/bscan15.rst``)
 
 Workload power
 ~~~~~~~~~~~~~~
@@ -433,11 +437,15 @@ Known weaknesses
 - ``scan_enable`` stays low in every run. The chains are tested by the scan shift simulation and by the replay of the
   stuck-at and transition patterns on the final netlist.
 - The transition replay runs without delays, so it checks the two frames' logic and the file's edges, not path
-  delays. The timed replay of a five-pattern sample with the slow corner's SDF passes at 8.51 ns and fails when the
-  capture edge comes 5.0 ns after the launch edge, but an earlier sample still passed at 6.0 ns. The samples do not
-  sensitize the worst capture path, so the timed run does not show that a small delay on that path is caught.
-- The transition generator tries at most 3,000 faults by SAT, and 13,077 collapsed faults left after it stay not
-  detected in the denominator. Clock pins are graded as gross delays only: a small delay on a clock branch moves an
+  delays. The timed replay with the slow corner's SDF holds one path-delay pattern, for the worst capture path that
+  can be sensitized (the 33rd on the release 1.5 layout, need 7.189 ns), and five transition patterns. It passes at
+  8.51 ns and fails at 6.9 ns on that path's end flop. The 32 worse paths are false in capture mode by SAT, so a
+  small delay on them is not tested, and the five transition patterns are still chosen by faults on the worst path,
+  which is one of them. Only the slow corner is replayed.
+- The transition generator tries at most 3,000 faults by SAT, and 13,463 collapsed faults left after it stay not
+  detected in the denominator (release 1.5). Until release 1.5 a slow fall on a clock pin was counted detected even
+  where a clock gate above the pin was closed at the launch edge, where it does nothing; 1.4's 92.02% counted such
+  faults. Clock pins are graded as gross delays only: a small delay on a clock branch moves an
   edge, which the two-frame model cannot see.
 - A select decoded from the instruction register survives the boundary-scan mutants. The instruction and the select
   load on the same falling edges and are cleared together, so in a simulation without delays the pins are the same at
@@ -460,8 +468,8 @@ Known weaknesses
   select or MBIST request powered up at random see TCK edges before ``trst_n``, and the bench does not check whether
   a walk loaded EXTEST or set the MBIST request. Apart from the walk's end, ``trst_n`` falls after power-up only in
   Run-Test/Idle and Shift-DR.
-- The ``boundary`` run and the boundary-scan mutants have run on the RTL only. The gate-level check of sign-off has
-  not yet run the ``boundary`` run on the 1.5 netlists.
+- The boundary-scan mutants run on the RTL only. The ``boundary`` run also passes in sign-off's gate-level check on
+  the synthesized and final 1.5 netlists, from random starts and from all ones, without delays.
 - Until release 1.5 the bench seeded the ADC stream's generator at its declaration. The simulator made the variable
   a local of the one process that used it and dropped the initial value, so the generator stayed at 0. Every run
   changed the ADC data 1.5 ns after each ``adc_clk`` edge and drove 0 where no case gave a sample. The generator is
