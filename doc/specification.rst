@@ -560,6 +560,9 @@ placement after a first global placement, four of them, with lengths within 2% o
   (``sg13g2_dllrq_1``, ``RESET_B`` tied high) follows at the change to ``core_clk``, and the core flops come after it
   in place order towards the east.
 - No chain ends on the first stage of a synchronizer.
+- The memory-test mode flop (``u_core.u_mbist.mbist_mode``) leads the core part of its chain. Its value clears the
+  trace registers, so a flop whose scan enable is stuck at 0 still takes known values in the chain test and is seen
+  there. Behind such a flop on the same chain it would take the flop's unknown value and keep both unknown.
 - The scan-out muxes (``u_scan_mux_0`` to ``_3``, ``sg13g2_mux2_1``) are in the RTL with their scan input on a tie
   cell, and the flow connects the chain ends to them. ``test_mode`` selects the scan output at the pin.
 - ``test_mode`` also routes the resets around their synchronizers, lets ``scan_enable`` drive the clock gates' test
