@@ -99,35 +99,74 @@ unconstrained endpoints, unmatched constraints, illegal placement and unconnecte
 of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check,
 the own scripts on the placed netlist, a bounded run of the stuck-at pattern generator with a replay of its first
 patterns and its spare-cell cases, and a bounded run of the transition pattern generator with a replay of its first
-patterns and the replay's timing and flipped-bit cases. The dependency check's bad cases run first. Each check written here also runs on
+patterns and the replay's timing and flipped-bit cases, and the boundary-scan mutants with their bad case. The
+dependency check's bad cases run first. Each check written here also runs on
 a bad input that it must reject. The command ends with a line ``N passed, N failed``, and CI runs it through
 ``.ci/run``.
 
 ``make signoff`` is the release run, and it runs outside CI. It builds the layout to the GDS, the hand-off views with
 the stuck-at and transition patterns, and runs the own scripts on the final netlist, DEF and GDS (the replay of both
 pattern sets with their injected faults and faults by unit, the timed replay of a transition sample, the drop in the
-worst launch-to-capture window, the memory test twice after one reset, the ``spi_miso`` check and the TAP edge bench
-among them). Then
-comes the whole sign-off run with ``--release``, and last the report of each supply pad's current from its drop run.
+worst launch-to-capture window, the memory test twice after one reset, the ``spi_miso`` check, the TAP edge bench,
+the BSDL replay with its bad BSDLs and the boundary path report among them). Then comes the whole sign-off run with ``--release``, and last the report of each supply pad's current from its drop run.
 The project needs the installed ``signoff`` command, which is the sign-off, and the tools of Tools, which also says
 which tool runs each step. Only ``tools/`` names them.
 
-A release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty HOME
-after ``make deps``. On eight threads this took 46 minutes 39 seconds for release 1.0 (``89494d8``) and 47 minutes
-53 seconds for release 1.1 (``7055d1c``), 91 minutes 21 seconds for release 1.2 (``d6e5b93``), which builds and
-signs off 1.1 as well, 59 minutes 30 seconds for release 1.3 (``48a9aa0``), and 1 hour 57 minutes 10 seconds for release 1.4
-(``7725e32``), whose transition generation alone takes about 27 minutes at four threads.
+A release is built with ``make signoff`` in a fresh clone of its commit (Releases, below).
 
-Earlier releases
-----------------
+Releases
+--------
 
-Releases 1.0 to 1.3 are built the same way from their own commits: a fresh clone, ``git checkout`` of the release
-commit, then ``make deps`` and ``make signoff``. Release 1.3 (``48a9aa0``) carries the same locked limits as 1.4 and
-the locked testbench of its time, which the present lock no longer holds. Release 1.2's commit builds 1.1 first and applies its ECO stage from
-``eco/`` on the 1.1 database, and its release run signs off both. Each commit carries the copy of the locked files
-of its own time. Against the present lock, which adds the workload power goal of 39.9 mW and the 1.2 testbench,
-their sign-off fails: their copies no longer equal the lock, and their measured power (1.0: 44.21 mW, 1.1 and 1.2:
-44.30 mW) lies above the goal. Those runs were not made again under the present lock.
+Every release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty
+HOME after ``make deps``, on eight threads. Each gave **SIGNOFF PASS** under ``--release`` with every own script
+passing, except 1.5, whose sign-off fails on the pending load of ``tdo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what changed
+     - release run
+   * - 1.5
+     - ``0ab5a2e``
+     - boundary-scan register (47 cells), EXTEST and SAMPLE/PRELOAD, ``tdo`` on a tri-state pad released outside
+       Shift-IR and Shift-DR, BSDL and its replay, layout rebuilt on the 1.4 floorplan with re-sized spare clusters,
+       stuck-at and transition patterns regenerated
+     - 1 h 15 min 2 s, every own script passing, sign-off failed on ``tdo``'s load alone (``runs/release15.rst``)
+   * - 1.4
+     - ``7725e32``
+     - launch-on-capture transition patterns for ``core_clk`` (1,442 patterns, 92.02%), replayed with the file's
+       edges, injected faults, a timed sample and the capture-window drop; RTL, floorplan and layout of 1.3
+     - 1 h 57 min 10 s, with a CI run sharing the machine (``runs/release14.rst``)
+   * - 1.3
+     - ``48a9aa0``
+     - clock gates on every core bank of eight flops or more that loads under an enable (66 gates), chosen by a
+       per-instance breakdown of 1.2 (``runs/power12.rst``): workload power 34.10 mW from 44.30 mW; layout rebuilt on
+       the 1.1 floorplan
+     - 59 min 30 s (``runs/release13.rst``)
+   * - 1.2
+     - ``d6e5b93``
+     - metal-only ECO on the 1.1 masks: the TAP's instruction register and MBIST request update on the falling TCK
+       edge (Metal2, Metal3, Via1 and Via2, no cell added or moved); its commit builds 1.1 and applies the ECO stage
+       from ``eco/``
+     - 91 min 21 s, 1.1 included (``runs/eco12.rst``)
+   * - 1.1
+     - ``7055d1c``
+     - 57 spare-cell clusters (855 cells), a 2.40 um halo round the keep-out, an own bond pad, balanced ADC capture
+       buffers; setup +0.366 ns (1.0: +0.958)
+     - 47 min 53 s (``runs/release11.rst``)
+   * - 1.0
+     - ``89494d8``
+     - first release, with no spare cells, NWell and pSD inside the keep-out and 744 extra-deck markers at the bond
+       pads
+     - 46 min 39 s (``runs/release.rst``)
+
+An earlier release is built from its own commit: a fresh clone, ``git checkout`` of the release commit, then ``make
+deps`` and ``make signoff``. Each commit carries the copy of the locked files of its own time. Against the present
+lock, which adds the workload power goal of 39.9 mW and the 1.2 testbench, the sign-off of 1.0 to 1.2 fails: their
+copies no longer equal the lock, and their measured power (1.0: 44.21 mW, 1.1 and 1.2: 44.30 mW) lies above the
+goal. Those runs, and 1.3 and 1.4 under the 1.5 commit's machine, were not made again.
 
 Make targets
 ------------
@@ -177,6 +216,15 @@ Make targets
      - the transition patterns of ``CHECK_NETLIST`` in ``build/checks/atpg_transition``, their replay, the injected
        transition faults, the timed replay of a sample with the slow corner's SDF, and the drop in the worst
        launch-to-capture window; the replay and the drop have ``-bad`` targets that must fail
+   * - ``make bsdl``, ``make bsdl-replay``, ``make bsdl-replay-bad``
+     - the BSDL from the netlist's boundary order and the pin list, read by the BSDL parser package, its replay on
+       ``BSDL_NETLIST`` as the boundary-scan set, and the swapped, missing, wrong-code and syntax cases that must fail
+   * - ``make boundary-mutants``, ``make boundary-mutants-bad``
+     - the boundary-scan mutants against the ``boundary`` and ``jtag`` runs, and a comment-only patch that must
+       survive and fail the check
+   * - ``make boundary-paths``
+     - the boundary pins' paths at the slow corner and the hold along the boundary chain at the fast corner, on the
+       final layout (a report)
    * - ``make signoff``
      - the layout, the views, the own scripts on the final design, the whole sign-off with ``--release`` and the pad
        currents
@@ -187,8 +235,9 @@ be a plain folder or a link to a cache.
 Targets
 -------
 
-The figures come from the recorded whole sign-off run on the release 1.3 layout (commit ``aece9aa``, recorded in
-``e1e59ec``, ``runs/power13.rst``) and from the own scripts on the same layout, unless the row names another run.
+The figures come from the whole sign-off run on the release 1.5 layout of ``0ab5a2e`` (``runs/bscan15.rst``) and
+from the own scripts on the same layout, which the release run repeated (``runs/release15.rst``), unless the row
+names another run.
 
 .. list-table::
    :header-rows: 1
@@ -199,29 +248,30 @@ The figures come from the recorded whole sign-off run on the release 1.3 layout 
      - run and commit
    * - workload power
      - 39.9 mW at most, func, typical corner, over the workload's stimulus window
-     - 34.10 mW (1.2: 44.30 mW); sequential 17.41, combinational 9.11, clock tree 6.29, macros 0.99, pads 0.31 mW
-     - whole sign-off (goal), ``aece9aa``
+     - 34.39 mW (1.4: 34.10 mW); sequential 17.54, combinational 9.25, clock tree 6.30, macros 0.99, pads 0.31 mW
+     - whole sign-off (goal)
    * - core clock, setup at the slow corner
      - 8.51 ns, 255 ps uncertainty, 5% derates; +0.30 ns in func, capture and mbist
-     - +0.654 ns in func and mbist, +0.939 in capture, +2.922 in shift (40 ns)
-     - whole sign-off, ``aece9aa``
+     - +0.604 ns in func and mbist, +0.682 in capture, +2.472 in shift (40 ns)
+     - whole sign-off
    * - hold at slow and fast
      - 50 ps uncertainty; +0.10 ns
-     - +0.121 ns at fast and +0.346 ns at slow, every mode
-     - whole sign-off, ``aece9aa``
+     - +0.120 ns at fast and +0.376 ns at slow, every mode; the boundary chain +0.134 ns at fast
+     - whole sign-off, ``make boundary-paths``
    * - ADC clock 40 MHz, TCK 10 MHz, asynchronous; crossings
      - 8 ns bound on every crossing
-     - every crossing item passes, 16 exceptions each with its reason
-     - whole sign-off, ``aece9aa``
+     - every crossing item passes (20), 18 exceptions each with its reason; ``adc_clk`` to ``tck`` worst +1.491 ns
+     - whole sign-off, ``make boundary-paths``
    * - core outputs within 12 ns into 10 pF, JTAG at 40% of TCK, ADC data 1.5 to 4.5 ns
      - port budgets of the specification
      - met in every mode at all corners (sign-off slack, sdc and clocks checks); ADC capture registers within
-       0.59 ns of their mean arrival (0.75 allowed); clock-pin slew 136 ps at most (150 allowed)
-     - whole sign-off, ``aece9aa``
+       0.614 ns of their mean arrival (0.75 allowed); clock-pin slew 121 ps at most (150 allowed); an EXTEST output
+       valid 7.2 ns after its falling TCK edge; ``tdo``'s load 10.35 pF over its pad's 10 pF tables (pending)
+     - whole sign-off, ``make boundary-paths``
    * - throughput
      - one vector per 2.94 core cycles at most
      - 2.9376 cycles per vector
-     - whole sign-off (goal), ``aece9aa``
+     - whole sign-off (goal)
    * - threshold trigger latency
      - at the pin within 8 core cycles of S0
      - output register 6 cycles after S0, held by RTL assertions; pins change on the 9th core edge after the ADC edge
@@ -231,62 +281,74 @@ The figures come from the recorded whole sign-off run on the release 1.3 layout 
      - March C- on all nine SRAMs in under 50,000 cycles, passing on the final netlist
      - done and pass after 30,646 to 31,010 core cycles on the final netlist, twice after one reset; a stuck bit in
        SRAM 0, 4, 5, 6 or 7 is each found with its SRAM and address
-     - ``make own-checks-final`` and ``make views``, ``aece9aa``
+     - ``make own-checks-final`` and ``make views``
    * - scan chains
      - four, placement-ordered, within 2%, lockup latches at clock changes, shift at 25 MHz
      - 1,606, 1,605, 1,605 and 1,605 flops, one lockup latch each; flush and random pattern through every chain on
-       the final netlist with no mismatch; the spare flops stay off the chains
-     - ``make own-checks-final``, ``aece9aa``
+       the final netlist with no mismatch; the spare flops stay off the chains; the memory-test mode flop leads the
+       core part of chain 0
+     - ``make own-checks-final``
    * - stuck-at scan patterns (hand-off)
      - patterns checked on the final netlist, 95% test coverage aimed at, not below 1.2's
-     - 198,837 collapsed stuck-at faults, the gates' enable logic among them: 98.00% test coverage (1.2: 97.82%),
-       93.13% fault coverage, 623 patterns of 1,606 shift cycles; the replay of all 623 on the final netlist has no
-       mismatch and sees all 16 injected faults; the SRAM wrapper's coverage is 92.89% (1.2: 92.87%); the spare
-       cells' 3,078 collapsed faults are a class of their own, outside both figures
-     - ``make views`` and ``make own-checks-final``, ``aece9aa``
+     - 200,764 collapsed stuck-at faults: 98.09% test coverage (1.2: 97.82%, 1.4: 98.00%), 92.70% fault coverage,
+       634 patterns of 1,606 shift cycles; the replay of all 634 on the final netlist has no mismatch and sees all 16
+       injected faults; the SRAM wrapper's coverage is 93.62% (1.2: 92.87%); the spare cells' 2,964 collapsed faults
+       are a class of their own, outside both figures
+     - ``make views`` and ``make own-checks-final``
+   * - transition patterns (hand-off)
+     - ``core_clk`` launch on capture, 85% test coverage aimed at
+     - 248,988 collapsed faults: 91.52% test coverage, 72.35% fault coverage, 1,398 patterns; all replayed with no
+       mismatch, 20 of 20 injected detected faults seen; the timed sample with a path-delay pattern passes at 8.51 ns
+       and fails at 6.9 ns on that path's end flop; capture-window drop 0.982% VDD and 0.888% VSS
+     - ``make views`` and ``make own-checks-final``
+   * - boundary scan and BSDL
+     - IEEE 1149.1 SAMPLE/PRELOAD, EXTEST, ``tdo`` released outside the shift states, BSDL in the hand-off
+     - 47 cells; the bench's ``boundary`` run passes on the RTL and both netlists; 16 of 17 mutants caught and one
+       listed equivalent; the BSDL passes the parser and its replay on the final netlist (41 steps, 1,683 TCK), and
+       the swapped, missing and wrong-code BSDLs fail
+     - bench, ``make boundary-mutants``, ``make views``, ``make bsdl-replay-bad``
    * - starting utilization, outline
      - 53%; outline fixed at RTL freeze
-     - 51.94% (52.53% with the spare cells) on the outline frozen at 52.93%, pending; die 2,398 x 2,398 um
+     - 52.07% (52.60% with the spare cells) on the outline frozen at 52.93%; die 2,398 x 2,398 um
        (5,750,404 um2, the limits' goal, met)
-     - ``make floorplan``, ``aece9aa``; sign-off goals
+     - ``make floorplan-check``; sign-off goals
    * - hold buffers
      - under 8% of cell area, 2.5% at SRAM inputs
-     - 2.54%, 0.00% at the SRAM inputs
-     - ``make own-checks-final`` (hold share), ``aece9aa``
+     - 2.64%, 0.02% at the SRAM inputs
+     - ``make own-checks-final`` (hold share)
    * - static IR drop at 1.25 x functional peak
      - 2% per rail, so 1.6% at the workload's power
-     - 0.253% (3.03 mV) on VDD and 0.198% on VSS at 34.10 mW, fed at the ten core supply pads, each of which feeds
-       its rail (VDD 4.1 to 39.5% a pad, VSS 12.2 to 27.3%)
-     - whole sign-off and ``make pad-currents``, ``aece9aa``
+     - 0.240% (2.88 mV) on VDD and 0.193% on VSS at 34.39 mW, fed at the ten core supply pads
+     - whole sign-off and ``make pad-currents``
    * - static IR drop at 1.25 x scan-shift power
      - 2% per rail
-     - 0.531% on VDD (6.37 mV), 0.433% on VSS (5.20 mV), at 1.25 times the scan flush's power, fed at the bond pads
-     - ``make shift-ir``, ``aece9aa``
+     - 0.587% on VDD (7.05 mV), 0.386% on VSS (4.63 mV), at 1.25 times the scan flush's power, fed at the bond pads
+     - ``make shift-ir``
    * - TopMetal2 spacing (TM2.bR) on the final GDS
      - 5 um beside lines over 5 um wide for over 50 um
      - no pair under 5 um among the wide TopMetal2 polygons, pads, ring, straps and seal ring included
-     - ``make tm2-spacing``, ``aece9aa``
+     - ``make tm2-spacing``
    * - DRC, LVS, antennas, density
      - clean, no waiver
-     - 0 markers of the kit's main and density rules with the own bond pad checked inside, LVS 23 of 23, no antenna
-       fault; the kit's extra rules, run by hand on the final GDS: 0 markers in all 292 rules (release 1.0 had 744,
-       Pad.kR 576 and Pad.d1R 168)
-     - whole sign-off, ``aece9aa``; extra rules in ``runs/drc_extra.rst``
+     - 0 markers of the kit's main and density rules with the own bond pad checked inside, LVS 24 of 24, no antenna
+       fault; the kit's extra rules, run by hand on the final GDS: 0 markers in all 292 rules on the
+       1.5 GDS (release 1.0 had 744, Pad.kR 576 and Pad.d1R 168)
+     - whole sign-off; extra rules in ``runs/drc_extra.rst``
    * - cell count
      - about 32,000 (estimate), set by ``LANES``
-     - 34,328 synthesized cells at 8 lanes, 45,738 placed, 855 of them spare
-     - whole sign-off, ``aece9aa``
+     - 34,279 synthesized cells at 8 lanes, 45,063 placed, 798 of them spare
+     - whole sign-off
    * - spare cells
      - a cluster within about 150 um of every logic cell, 1 to 2% of the placed cells, kept by every stage
-     - 57 clusters, 855 cells, 1.87% of the final cells and 2.07% at placement (pending); every cell outside the SRAM
-       pin channels within 147.0 um of a cluster centre, cells in the channels within 259.2 um (no place clear of the
-       channels, halos and keep-out lies nearer than 210.6 um to the farthest); all 855 fixed where the floorplan put
-       them, tied off, off the chains
-     - ``make floorplan-check-final``, ``aece9aa``
+     - 57 clusters of 14 cells, 798 cells, 1.77% of the final cells and 1.94% at placement; every cell outside the
+       SRAM pin channels within 147.0 um of a cluster centre, cells in the channels within 260.1 um (no place clear of
+       the channels, halos and keep-out lies nearer than 210.6 um to the farthest); all 798 fixed where the floorplan
+       put them, tied off, off the chains
+     - ``make floorplan-check-final``
    * - process-monitor keep-out
      - no cells or routing; no drawn layer inside and NWell 1.8 um off (NW.b1)
      - nothing of the block inside on any drawn layer; nearest NWell 2.11 um
-     - keep-out search of ``make views``, ``aece9aa``
+     - keep-out search of ``make views``
    * - bond pads against the kit's recommended pad rules
      - opening 11.2 um from I/O Activ (Pad.d1R), no TopVia2 under it (Pad.kR)
      - own bond pad: opening 15.15 um from the I/O cells' Activ, 28.75 um from the seal ring, TopMetal2 only
@@ -294,4 +356,4 @@ The figures come from the recorded whole sign-off run on the release 1.3 layout 
        ``runs/drc_extra.rst``)
 
 No SDC limits the slew on clock paths with ``set_max_transition -clock_path``, so no own clock-slew check is needed.
-The sign-off command holds the clock-pin slew at the typical corner (136 ps against 150).
+The sign-off command holds the clock-pin slew at the typical corner (121 ps against 150).

@@ -265,7 +265,6 @@ two read +0.353 and +0.682 ns for the capture mode at the slow corner. Which Lib
 What was not run
 ----------------
 
-- The kit's extra DRC deck on the release GDS, whose run is recorded in ``runs/drc_extra.rst``.
 - No timed gate-level run of the boundary register, so the decoded-select mutant, which only glitches tell apart,
   stays a listed equivalent.
 - The timed replay ran at the slow corner only, and its five transition patterns are still chosen by the faults on

@@ -90,3 +90,12 @@ the release build of ``48a9aa0``, the deck ran on four threads in deep mode, in 
 20 minutes (11.0 GB). All 292 rule lines of its log read 0::
 
     Number of DRC errors for maximum rule set: 0
+
+Release 1.5
+-----------
+
+On ``build/layout/6_final.gds`` of the development build of ``0ab5a2e``, which ``strmcmp`` finds equal to the GDS of
+the release build of the same commit, the deck ran on one thread in deep mode, in its own folder, and took 1 hour
+47 minutes (4.7 GB). All 292 rule lines of its log read 0::
+
+    Number of DRC errors for maximum rule set: 0

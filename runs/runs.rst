@@ -339,3 +339,36 @@ Records of the runs are in this folder.
      - 0
      - 790,021
      - release14.rst
+   * - 1.5 boundary scan, first layout
+     - ``564ddf9``
+     - whole layout and views; sign-off with ``--only`` 21 passed, ``electrical`` open on ``tdo``; stuck-at units and
+       transition injection failed
+     - +0.872
+     - 0
+     - +0.126
+     - 
+     - 0
+     - 795,199
+     - bscan15.rst
+   * - 1.5 boundary scan, mode flop first in its chain
+     - ``0ab5a2e``
+     - whole sign-off without ``--release``: 28 passed, ``electrical`` open, ``record`` failed before its update;
+       every own script passes
+     - +0.604
+     - 0
+     - +0.120
+     - 
+     - 0
+     - 787,883
+     - bscan15.rst
+   * - release 1.5, make signoff from a fresh clone
+     - ``0ab5a2e``
+     - SIGNOFF FAIL with ``--release`` on ``electrical`` alone (``tdo``'s pad load, pending), 29 passed, record 18 of
+       18, power 34.39 mW; every own script and the pad-current report pass
+     - +0.604
+     - 0
+     - +0.120
+     - 
+     - 0
+     - 787,883
+     - release15.rst
