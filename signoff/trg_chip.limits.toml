@@ -63,11 +63,12 @@ modes = ["func", "shift", "capture", "mbist"]
 input_ns = [0.0, 40.0]
 against = "pin"
 
+# The tri-state pad's tables end at 10 pF of net capacitance, its own pin included, so the board gets 9.6 pF.
 [[timing.port]]
 name = "tdo"
 modes = ["func", "shift", "capture", "mbist"]
 output_ns = [0.0, 40.0]
-load_ff = 10000
+load_ff = 9600
 against = "pin"
 
 [[timing.port]]
