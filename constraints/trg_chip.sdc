@@ -22,6 +22,9 @@ set_timing_derate -late -net_delay 1.05
 # Every input has a pad, so the board's edge rate is given at the pin and no driving cell is named.
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
+# The tri-state pad's tables end at 10 pF of net capacitance with its own pin included, so the board rule gives tdo
+# 9.6 pF.
+set_load 9.6 [get_ports tdo]
 
 # ADC DATA
 set adc_data [get_ports {pmt1_high[*] pmt1_low[*] pmt2_high[*] pmt2_low[*] pmt3_high[*] pmt3_low[*]}]
