@@ -62,10 +62,11 @@ shift-ir: $(SHIFT_IR)/shift.vcd $(FINAL_DEF)
 own-checks: scan-shift reset-xcheck mbist-sim macro-grid
 
 # Each supply pad's share of its rail's current, from the sign-off drop run's current files. The sum over the pads
-# must equal the current that the cells draw at the supply voltage, so a wrong supply must fail.
+# must equal, within 1%, the current that the cells draw at the supply voltage, so a wrong supply must fail.
 SIGNOFF_IR := $(BUILD)/signoff/$(DESIGN)/ir
-PAD_CURRENTS = $(PYTHON) checks/pad_currents.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --bond-lef $(BONDPAD_LEF) \
-	--pad-lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+SIGNOFF_POWER := $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+PAD_CURRENTS = $(PYTHON) checks/pad_currents.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --power $(SIGNOFF_POWER) \
+	--bond-lef $(BONDPAD_LEF) --pad-lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 
 pad-currents:
 	@mkdir -p $(CHECKS)
@@ -78,15 +79,7 @@ pad-currents-bad:
 	tail -n 1 $(CHECKS)/bad/pad_currents.txt
 
 own-checks-final:
-	$(MAKE) --no-print-directory own-checks hold-share tm2-spacing shift-ir shift-ir-bad atpg-replay atpg-replay-bad \
-		atpg-inject atpg-units atpg-units-bad atpg-transition-replay atpg-transition-replay-bad \
-		atpg-transition-inject atpg-transition-units atpg-transition-timed capture-ir capture-ir-bad \
-		floorplan-check-final floorplan-check-final-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
-	$(MAKE) --no-print-directory tap-edge-final mbist-twice spi-miso CHECK_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory bsdl-replay-bad BSDL_NETLIST=$(FINAL_NETLIST) BSDL_PINS=$(VIEWS)/$(DESIGN)_pins.tsv
-	$(MAKE) --no-print-directory boundary-paths
-
-signoff: own-checks-final
+	bash checks/signoff.sh --own
 
 # BAD CASES
 # Each check must fail on a copy of its input with one fault put in by the script beside it.
