@@ -77,7 +77,8 @@ include checks/boundary_mutants/boundary_mutants.mk
 include checks/deps.mk
 
 # STAGES
-.PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff clean lanes flow-check flow-check-bad
+.PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff signoff-run clean lanes flow-check \
+	flow-check-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -129,10 +130,14 @@ check:
 # The release bars: nothing may be open, and the extra benches do not count.
 SIGNOFF_FLAGS ?= --release
 
-signoff: views
+# The release run builds the views, runs the command and every own check whatever each gives, and lists the failures
+# at its end. signoff-run is the command alone, on views that are already built.
+signoff:
+	bash checks/signoff.sh
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory pad-currents pad-currents-bad
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv* $(BUILD)/stamps $(BUILD)/signoff-* $(BUILD)/lanes-* $(BUILD)/checks \
-		$(BUILD)/ci $(BUILD)/flow_check_bad.txt $(BUILD)/views $(BUILD)/tap_edge
+		$(BUILD)/ci $(BUILD)/release $(BUILD)/flow_check_bad.txt $(BUILD)/views $(BUILD)/tap_edge

@@ -339,4 +339,3 @@ keepout-check-reference:
 	grep -q "^FAIL keep-out: pSD.drawing (14/0): .* inside" $(VIEWS)/keepout_reference.txt
 	grep "^FAIL" $(VIEWS)/keepout_reference.txt
 
-signoff: views-check-bad
