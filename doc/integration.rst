@@ -356,6 +356,9 @@ The board follows these rules:
   could hold the trigger pins or start a memory test until the next power cycle.
 - ``tms``, ``tdi`` and ``tdo`` have pull-ups. The pads have no pull resistors, and ``tdo`` is high-impedance outside
   Shift-IR and Shift-DR, so its pull-up holds it at 1 there.
+- The ``tdo`` net stays at or below 9.6 pF, with the probe, its cable and the connector included. The tri-state pad's
+  delay tables end at 10 pF with the pad's own pin, where the other outputs' reach 30 pF. An existing board must be
+  checked against this before the chip goes on it.
 - ``test_mode`` and ``scan_enable`` are tied low, as IEEE 1149.1 operation needs.
 
 Scan test

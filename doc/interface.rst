@@ -10,7 +10,8 @@ Ports
 
 Every signal goes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg13g2_IOPadIn``, outputs
 ``sg13g2_IOPadOut30mA``, which drives the 10 pF board load within the output budget. ``tdo`` uses the kit's tri-state
-``sg13g2_IOPadTriOut30mA`` on the same pad site, so that it can be released. There are no bidirectional pins.
+``sg13g2_IOPadTriOut30mA`` on the same pad site, so that it can be released, and drives a board load of at most
+9.6 pF, since the tri-state pad's tables end at 10 pF with its own pin. There are no bidirectional pins.
 
 .. list-table::
    :header-rows: 1

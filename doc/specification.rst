@@ -912,8 +912,16 @@ edges at clock slews up to 0.5 ns, and a clock-to-Q of about 0.45 ns at a typica
    * - JTAG
      - 40% of the TCK period on each side. ``tms`` and ``tdi`` change up to 40 ns after TCK rises. ``tdo`` leaves
        on the falling edge (50 ns) and is needed 40 ns before the next rising edge.
-     - 60 ns of setup room at the TAP. 10 ns for ``tdo``, of which the output pad takes about 4.2 ns. The minimum
-       input delay is 0, so hold on ``tms`` and ``tdi`` is mended on the data side.
+     - 60 ns of setup room at the TAP. 10 ns for ``tdo``, of which the output pad takes about 4.5 ns into its
+       9.6 pF. The minimum input delay is 0, so hold on ``tms`` and ``tdi`` is mended on the data side.
+   * - board loads
+     - The output pads' delay tables reach 30 pF, and the core-clocked outputs drive the required 10 pF. The
+       tri-state pad's tables end at 10 pF of net capacitance, and the timer adds its own pad pin to the board load:
+       0.345 pF at the slow corner, 0.332 pF typical and 0.321 pF fast. Every tri-state and bidirectional pad of the
+       kit has tables to 10 pF and a pad pin of 0.17 to 0.37 pF, and IEEE 1149.1 needs a ``tdo`` that can be
+       released. The requirements set no load for JTAG I/O, only its timing.
+     - ``tdo`` gets 10 - 0.345 = 9.655 pF, rounded down to 9.6 pF, which leaves its net at 9.945 pF or less at
+       every corner. The board rule in the integration notes holds the board to it.
    * - boundary pins
      - The same 40% rule: an EXTEST output valid within 40 ns of the falling update edge into 10 pF, and an input
        settled 40 ns after the falling edge before which it is captured, which leaves 10 ns to the capture edge.
