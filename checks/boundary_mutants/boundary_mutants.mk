@@ -1,11 +1,13 @@
 # BOUNDARY-SCAN MUTANTS
 # Each patch of tests/cases/boundary_mutants changes the boundary-scan RTL in one place, and the boundary or jtag run
 # must fail on it after the unmutated RTL has passed both. The bench is compiled with -O0, the cheapest setting,
-# because each mutant needs a build of its own and its two runs are short.
+# because each mutant needs a build of its own and its two runs are short. The mutants run side by side, two threads
+# each, as many as the machine's cores allow.
 BOUNDARY_MUTANTS := $(CHECKS)/boundary_mutants
-BOUNDARY_MUTANT_THREADS ?= 4
+BOUNDARY_MUTANT_THREADS ?= 2
+BOUNDARY_MUTANT_JOBS ?= $(shell echo $$(( $$(nproc) / $(BOUNDARY_MUTANT_THREADS) )))
 BOUNDARY_MUTANT_RUN = PDK_ROOT=$(PDK_ROOT) $(PYTHON) checks/boundary_mutants/run.py \
-	--threads $(BOUNDARY_MUTANT_THREADS) --cflags=-O0
+	--threads $(BOUNDARY_MUTANT_THREADS) --jobs $(BOUNDARY_MUTANT_JOBS) --cflags=-O0
 BOUNDARY_MUTANT_BAD_LINE := ^SURVIVED +comment_only:
 
 .PHONY: boundary-mutants boundary-mutants-bad

@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
@@ -28,8 +29,9 @@ def first_error(log_path):
     return "no BENCH PASS, no error message"
 
 
-def run_bench(root, source, build, threads, cflags):
-    """Builds trg_tb on one copy of the RTL and runs RUNS. Gives {run: (passed, first error)}, or None."""
+def run_bench(root, source, build, threads, cflags, notes):
+    """Builds trg_tb on one copy of the RTL and runs RUNS. Gives {run: (passed, first error)}, or None with the
+    reason in notes."""
     environment = dict(os.environ, RTL_DIR=os.path.join(source, "rtl"), BENCH_TOPS="trg_tb", BENCH_BUILD=build,
                        BENCH_RUNS=" ".join(RUNS), BENCH_CFLAGS=cflags, THREADS=str(threads),
                        BENCH_RUN_SECONDS=str(RUN_SECONDS))
@@ -37,12 +39,11 @@ def run_bench(root, source, build, threads, cflags):
         result = subprocess.run(["sh", os.path.join(root, "tb", "run.sh")], env=environment, capture_output=True,
                                 text=True, timeout=BUILD_SECONDS)
     except subprocess.TimeoutExpired:
-        print(f"  the bench script passed its {BUILD_SECONDS} s limit")
+        notes.append(f"  the bench script passed its {BUILD_SECONDS} s limit")
         return None
     lines = result.stdout.splitlines()
     if result.returncode not in (0, 1) or any(line.startswith("build of") for line in lines):
-        for line in lines[-12:]:
-            print("  " + line)
+        notes.extend("  " + line for line in lines[-12:])
         return None
 
     verdicts = {}
@@ -53,8 +54,7 @@ def run_bench(root, source, build, threads, cflags):
             detail = first_error(log.group(1)) if log else ""
             verdicts[fields[0]] = (fields[1] == "pass", detail)
     if sorted(verdicts) != sorted(RUNS):
-        for line in lines[-12:]:
-            print("  " + line)
+        notes.extend("  " + line for line in lines[-12:])
         return None
     return verdicts
 
@@ -75,7 +75,7 @@ def read_equivalent(path):
     return listed
 
 
-def prepare(root, work, label, patch):
+def prepare(root, work, label, patch, notes):
     """A fresh copy of rtl/ under work/label with the patch applied. Gives the copy's folder, or None."""
     source = os.path.join(work, label)
     shutil.rmtree(source, ignore_errors=True)
@@ -85,16 +85,31 @@ def prepare(root, work, label, patch):
             result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", source],
                                     stdin=handle, capture_output=True, text=True)
         if result.returncode != 0:
-            print(f"  {patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+            notes.append(f"  {patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
             return None
     return source
+
+
+def judge(root, work, patch, threads, cflags):
+    """Builds and runs one mutant. Gives its name, description, verdicts (None if it could not run), notes and time."""
+    begin = time.monotonic()
+    name = os.path.splitext(os.path.basename(patch))[0]
+    with open(patch) as handle:
+        description = handle.readline().strip()
+    notes = []
+    build = os.path.join(work, name, "build")
+    source = prepare(root, work, name, patch, notes)
+    verdicts = run_bench(root, source, build, threads, cflags, notes) if source else None
+    shutil.rmtree(os.path.join(build, "trg_tb"), ignore_errors=True)
+    return name, description, verdicts, notes, time.monotonic() - begin
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", required=True, help="folder of mutant patches, each with a description line")
     parser.add_argument("--work", required=True, help="folder for the RTL copies, builds and logs")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="threads of each build")
+    parser.add_argument("--jobs", type=int, default=1, help="mutants built and run side by side")
     parser.add_argument("--cflags", default="-O0")
     parser.add_argument("--equivalent", help="mutants that no zero-delay simulation can tell apart, name and reason")
     args = parser.parse_args()
@@ -119,9 +134,11 @@ def main():
 
     # UNMUTATED RTL
     begin = time.monotonic()
-    source = prepare(root, work, "unmutated", None)
-    verdicts = run_bench(root, source, os.path.join(work, "unmutated", "build"), args.threads, args.cflags)
+    notes = []
+    source = prepare(root, work, "unmutated", None, notes)
+    verdicts = run_bench(root, source, os.path.join(work, "unmutated", "build"), args.threads, args.cflags, notes)
     if verdicts is None:
+        print("\n".join(notes))
         stop("the bench cannot run on the unmutated RTL")
     failing = [run for run, (passed, _) in verdicts.items() if not passed]
     if failing:
@@ -130,19 +147,15 @@ def main():
           flush=True)
 
     # MUTANTS
+    # Each mutant has its own copy and build folder, so they run side by side. The lines come in the patches' order.
     caught = []
     survived = []
     broken = []
-    for patch in patches:
-        begin = time.monotonic()
-        name = os.path.splitext(os.path.basename(patch))[0]
-        with open(patch) as handle:
-            description = handle.readline().strip()
-        build = os.path.join(work, name, "build")
-        source = prepare(root, work, name, patch)
-        verdicts = run_bench(root, source, build, args.threads, args.cflags) if source else None
-        shutil.rmtree(os.path.join(build, "trg_tb"), ignore_errors=True)
-        seconds = time.monotonic() - begin
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = pool.map(lambda patch: judge(root, work, patch, args.threads, args.cflags), patches)
+    for name, description, verdicts, notes, seconds in results:
+        for note in notes:
+            print(note)
         if verdicts is None:
             broken.append(name)
             print(f"NO RUN      {name}: {description} ({seconds:.0f} s)", flush=True)
