@@ -71,6 +71,7 @@ include checks/power/power.mk
 include checks/gating/gating.mk
 include checks/bsdl/bsdl.mk
 include checks/boundary_mutants/boundary_mutants.mk
+include checks/liberty/liberty.mk
 
 # DEPENDENCIES
 # make deps installs the Debian and Python packages, make deps-check lists what the flow needs and fails on a gap.

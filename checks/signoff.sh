@@ -60,6 +60,9 @@ for target in atpg-replay atpg-replay-bad atpg-inject atpg-units atpg-units-bad 
     step "$target" make --no-print-directory "$target" "${final[@]}"
 done
 
+# CELL LIBERTY
+step liberty-slacks make --no-print-directory liberty-slacks
+
 # BOUNDARY SCAN
 step bsdl-replay-cases make --no-print-directory bsdl-replay-bad BSDL_NETLIST="$build/layout/6_final.v" \
     BSDL_PINS="$build/views/${design}_pins.tsv"
