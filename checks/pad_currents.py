@@ -165,6 +165,8 @@ def pad_currents(current_path, sources, terminals, polarity):
 
 def cell_draw(instances_path):
     """Power of every instance but the pads, whose own current the drop run leaves out."""
+    if not Path(instances_path).exists():
+        fail(f"missing {instances_path}")
     total = 0.0
     with open(instances_path) as table:
         rows = csv.DictReader(table, delimiter="\t")
