@@ -62,7 +62,8 @@ shift-ir: $(SHIFT_IR)/shift.vcd $(FINAL_DEF)
 own-checks: scan-shift reset-xcheck mbist-sim macro-grid
 
 # Each supply pad's share of its rail's current, from the sign-off drop run's current files. The sum over the pads
-# must equal, within 1%, the current that the cells draw at the supply voltage, so a wrong supply must fail.
+# must equal the current that the cells draw at the supply voltage, within 0.1% below and 2% above, so a wrong supply
+# must fail.
 SIGNOFF_IR := $(BUILD)/signoff/$(DESIGN)/ir
 SIGNOFF_POWER := $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
 PAD_CURRENTS = $(PYTHON) checks/pad_currents.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --power $(SIGNOFF_POWER) \
@@ -77,6 +78,9 @@ pad-currents-bad:
 	! $(PAD_CURRENTS) --supply 2.4 > $(CHECKS)/bad/pad_currents.txt
 	grep -q "^FAIL pad currents: VDD: the pads carry" $(CHECKS)/bad/pad_currents.txt
 	tail -n 1 $(CHECKS)/bad/pad_currents.txt
+	! $(PAD_CURRENTS) --supply 1.1 > $(CHECKS)/bad/pad_currents_low.txt
+	grep -q "^FAIL pad currents: VDD: the pads carry" $(CHECKS)/bad/pad_currents_low.txt
+	tail -n 1 $(CHECKS)/bad/pad_currents_low.txt
 
 own-checks-final:
 	bash checks/signoff.sh --own

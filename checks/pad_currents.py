@@ -6,13 +6,11 @@ import sys
 from pathlib import Path
 
 NETS = ("VDD", "VSS")
-POLARITY = {"VDD": 1, "VSS": -1}
 
-# A ring rail's far node lies on a neighbouring cell's edge, at most one filler or half a pad from its terminal.
-RING_REACH = 25.0
-
-# The drop run's current files conserve current to the last digit on a rail without ring inflow.
-TOLERANCE = 0.01
+# The rail's sum can exceed the cells' draw by the current that passes between supply pads (0.9% on VDD of 1.5.1),
+# and can fall short of it only by rounding.
+OVER = 0.02
+UNDER = 0.001
 
 
 def fail(message):
@@ -92,33 +90,16 @@ def imbalance(currents):
     return best
 
 
-def ring_voltages(voltage_path):
-    """Terminal voltages of the pad ring's cells, which the drop run joins to their rail nodes."""
-    terminals = []
-    with open(voltage_path) as table:
-        for row in csv.DictReader(table):
-            try:
-                name = row["Instance"]
-                if name.startswith(("u_pad_", "IO_FILL", "IO_CORNER")):
-                    terminals.append((name, float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
-            except (KeyError, ValueError):
-                fail(f"{voltage_path}: unreadable row {row}")
-    if not terminals:
-        fail(f"{voltage_path} holds no pad ring terminal")
-    return terminals
-
-
-def pad_currents(current_path, sources, terminals, polarity):
+def pad_currents(current_path, sources):
     """Current that each pad feeds into the grid.
 
     The drop run holds the bond pads at the supply and joins them to each pad cell's pin nodes; those joints are not
     listed among the segments. A pad cell holds no load, so every node in it obeys Kirchhoff's current law, except the
     pin nodes that the supply enters. They are found as the nodes whose segment currents cannot balance under any
-    signing. Most segments at a pin node carry current away from it (towards it for the ground rail). A ring rail
-    can also bring current in from a neighbouring cell that lies nearer the supply, such as a corner fed by the next
-    supply pad, and that current was counted once already at the pad that fed it. Such a segment is found from the
-    terminal voltages of the ring cells, which the drop run joins to their rail nodes, and is subtracted."""
-    pad_voltage = {name: volts for name, _, _, volts in terminals}
+    signing. A pin node lies next to the supply, so the segments at it carry current away from it (towards it for the
+    ground rail), and the pad's current is the sum over its pin nodes' segments. Current that passes from one supply
+    pad's cell through the ring or the grid into another's is counted at both, since the files give no direction, so a
+    pad's figure is an upper bound of its current and the rail's sum can exceed the cells' draw by that current."""
     nodes = {}
     rows = 0
     with open(current_path) as table:
@@ -130,37 +111,24 @@ def pad_currents(current_path, sources, terminals, polarity):
                 amps = abs(float(row["Current"]))
             except (KeyError, ValueError):
                 fail(f"{current_path}: unreadable row {row}")
-            for index, node in enumerate(ends):
+            for node in ends:
                 if any(inside(box, node[1], node[2]) for _, _, box in sources):
-                    nodes.setdefault(node, []).append((amps, ends[1 - index]))
+                    nodes.setdefault(node, []).append(amps)
     if rows == 0:
         fail(f"{current_path} holds no segments")
     flows = {pad: 0.0 for pad, _, _ in sources}
-    inflows = {pad: 0.0 for pad, _, _ in sources}
     pins = {pad: 0 for pad, _, _ in sources}
-    for node, segments in nodes.items():
-        currents = [amps for amps, _ in segments]
+    for node, currents in nodes.items():
         total = sum(currents)
         if total < 1e-9 or imbalance(currents) <= 0.01 * total:
             continue
-        pad, box = next((pad, box) for pad, _, box in sources if inside(box, node[1], node[2]))
-        if pad not in pad_voltage:
-            fail(f"no terminal voltage of {pad}")
-        for amps, far in segments:
-            neighbour = None
-            if not inside(box, far[1], far[2]):
-                neighbour = min(((far[1] - x) ** 2 + (far[2] - y) ** 2, volts) for name, x, y, volts in terminals
-                                if name != pad)
-            if neighbour and neighbour[0] <= RING_REACH ** 2 and polarity * (neighbour[1] - pad_voltage[pad]) > 0:
-                flows[pad] -= amps
-                inflows[pad] += amps
-            else:
-                flows[pad] += amps
+        pad = next(pad for pad, _, box in sources if inside(box, node[1], node[2]))
+        flows[pad] += total
         pins[pad] += 1
     for pad, count in pins.items():
         if count == 0:
             fail(f"{current_path}: no node of {pad} takes current from the supply")
-    return flows, inflows, pins
+    return flows, pins
 
 
 def cell_draw(instances_path):
@@ -207,31 +175,29 @@ def main():
     sources = read_def(options.def_path, bond_size(options.bond_lef), lef_sizes(options.pad_lef))
     watts = cell_draw(options.power)
     print(f"pad currents{' of ' + options.label if options.label else ''}: {options.ir}")
-    print("net\tpad\tpin_nodes\tcurrent_ma\tring_in_ma\tshare_pct")
+    print("net\tpad\tpin_nodes\tcurrent_ma\tshare_pct")
     for net in NETS:
         if not sources[net]:
             fail(f"no {net} ports on pads in {options.def_path}")
         current_path = Path(options.ir) / f"{net}.current.csv"
-        voltage_path = Path(options.ir) / f"{net}.voltage.csv"
         log_path = Path(options.ir) / f"{net}.log"
-        for path in (current_path, voltage_path, log_path):
+        for path in (current_path, log_path):
             if not path.exists():
                 fail(f"missing {path}")
-        flows, inflows, pins = pad_currents(current_path, sources[net], ring_voltages(voltage_path), POLARITY[net])
+        flows, pins = pad_currents(current_path, sources[net])
         figures = drop_figures(log_path)
         total = sum(flows.values())
         if total == 0:
             fail(f"{net}: no current leaves any bond pad in {current_path}")
         expected = watts / options.supply
         for pad in sorted(flows):
-            print(f"{net}\t{pad}\t{pins[pad]}\t{1000 * flows[pad]:.3f}\t{1000 * inflows[pad]:.3f}\t"
-                  f"{100 * flows[pad] / total:.1f}")
-        print(f"{net}\ttotal\t{sum(pins.values())}\t{1000 * total:.3f}\t{1000 * sum(inflows.values()):.3f}\t100.0")
+            print(f"{net}\t{pad}\t{pins[pad]}\t{1000 * flows[pad]:.3f}\t{100 * flows[pad] / total:.1f}")
+        print(f"{net}\ttotal\t{sum(pins.values())}\t{1000 * total:.3f}\t100.0")
         print(f"{net} drop: worst {1000 * figures['worst']:.2f} mV ({100 * figures['worst'] / options.supply:.3f}%), "
               f"average {1000 * figures['average']:.2f} mV, pads carry {1000 * total:.3f} mA of "
               f"{1000 * expected:.3f} mA ({watts * 1000:.3f} mW at {options.supply} V), "
               f"{100 * (total - expected) / expected:+.2f}%")
-        if abs(total - expected) > TOLERANCE * expected:
+        if total > (1 + OVER) * expected or total < (1 - UNDER) * expected:
             fail(f"{net}: the pads carry {1000 * total:.3f} mA, not the {1000 * expected:.3f} mA that the cells draw")
     return 0
 
