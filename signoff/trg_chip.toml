@@ -129,7 +129,7 @@ reason = "the result is stable before done rises and the TAP captures it only wh
 # PADS
 [[timing.macro_pin]]
 name = ["u_pad_e_trigger_threshold/pad", "u_pad_e_trigger_shape/pad", "u_pad_e_interrupt/pad", "u_pad_e_spi_miso/pad", "u_pad_e_tdo/pad"]
-reason = "the output pads drive the 10 pF board load, which lies above their Liberty limit but within their delay tables"
+reason = "the output pads drive the board loads (10 pF, and 9.6 pF on tdo), which lie above their Liberty limit but within their delay tables"
 
 # SCAN
 [[inserted]]
