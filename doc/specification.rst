@@ -964,6 +964,20 @@ about -27 ns on all 36 pins. The 8 ns bound on ``rst_n``, ``pps`` and the SPI in
 value before its launch edge. A wider bound or a false path on a crossing is not allowed, so the boundary paths stay
 under the bounds above (Design review, B1).
 
+Cell Liberty
+~~~~~~~~~~~~
+
+The kit and the flow platform carry two revisions of the standard cells' Liberty. The kit's (revision 0.1.4) gives
+most input pins a capacitance range, and the timer takes its upper end for late arrivals and its lower end for early
+ones. The platform's copy (revision 0.1.3) has ranges on fewer pins, and some of its delay tables differ. Sign-off reads
+the platform's copy. Synthesis, the layout flow and our own timed scripts read the kit's.
+
+The layout closes against the kit's Liberty. It is the later characterization of the cells we build with, and its
+ranges make late arrivals later and early arrivals earlier, so it is the more pessimistic of the two for setup and for
+hold alike. A layout that closes against it also meets sign-off's reading, with the difference as margin (about 0.3 ns
+on the worst capture path). ``make liberty-slacks`` times every mode at the slow and fast corners under both on the
+final layout, and the release's run record gives the table.
+
 Power and area
 ~~~~~~~~~~~~~~
 
