@@ -99,16 +99,21 @@ unconstrained endpoints, unmatched constraints, illegal placement and unconnecte
 of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check,
 the own scripts on the placed netlist, a bounded run of the stuck-at pattern generator with a replay of its first
 patterns and its spare-cell cases, and a bounded run of the transition pattern generator with a replay of its first
-patterns and the replay's timing and flipped-bit cases, and the boundary-scan mutants with their bad case. The
+patterns and the replay's timing and flipped-bit cases, and the boundary-scan mutants with their bad case, built and
+run side by side on two threads each. The
 dependency check's bad cases run first. Each check written here also runs on
 a bad input that it must reject. The command ends with a line ``N passed, N failed``, and CI runs it through
 ``.ci/run``.
 
-``make signoff`` is the release run, and it runs outside CI. It builds the layout to the GDS, the hand-off views with
-the stuck-at and transition patterns, and runs the own scripts on the final netlist, DEF and GDS (the replay of both
-pattern sets with their injected faults and faults by unit, the timed replay of a transition sample, the drop in the
-worst launch-to-capture window, the memory test twice after one reset, the ``spi_miso`` check, the TAP edge bench,
-the BSDL replay with its bad BSDLs and the boundary path report among them). Then comes the whole sign-off run with ``--release``, and last the report of each supply pad's current from its drop run.
+``make signoff`` is the release run, and it runs outside CI. It builds the layout to the GDS and the hand-off views
+with the stuck-at and transition patterns, runs the whole sign-off with ``--release`` and the report of each supply
+pad's current from its drop run, and then the own scripts on the final netlist, DEF and GDS (the replay of both pattern
+sets with their injected faults and faults by unit, the timed replay of a transition sample, the drop in the worst
+launch-to-capture window, the memory test twice after one reset, the ``spi_miso`` check, the TAP edge bench, the
+setup and hold under both cell Liberties, the BSDL replay with its bad BSDLs and the boundary path report among them).
+``checks/signoff.sh`` runs each of these steps whatever the steps before it gave, keeps each log in
+``build/release``, and ends with the list of failed steps, a failed sign-off by its failed checks, and a line
+``N passed, N failed``.
 The project needs the installed ``signoff`` command, which is the sign-off, and the tools of Tools, which also says
 which tool runs each step. Only ``tools/`` names them.
 
@@ -119,7 +124,7 @@ Releases
 
 Every release is built with ``make signoff`` in a fresh clone of its commit, with an empty build folder and an empty
 HOME after ``make deps``, on eight threads. Each gave **SIGNOFF PASS** under ``--release`` with every own script
-passing, except 1.5, whose sign-off fails on the pending load of ``tdo``.
+passing, except 1.5, whose sign-off failed on the load of ``tdo``.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +133,12 @@ passing, except 1.5, whose sign-off fails on the pending load of ``tdo``.
      - commit
      - what changed
      - release run
+   * - 1.5.1
+     - ``3776768``
+     - ``tdo``'s board load of 9.6 pF in the constraints (the layout differs from 1.5's from timing-driven placement
+       on), the kit's cell Liberty kept for the layout with both measured, the pad-current report against the cells'
+       exact draw, a release run that runs every step whatever the others give, boundary mutants side by side in CI
+     - 1 h 18 min 2 s, **SIGNOFF PASS** and 33 of 33 steps (``runs/release151.rst``)
    * - 1.5
      - ``0ab5a2e``
      - boundary-scan register (47 cells), EXTEST and SAMPLE/PRELOAD, ``tdo`` on a tri-state pad released outside
@@ -226,8 +237,16 @@ Make targets
      - the boundary pins' paths at the slow corner and the hold along the boundary chain at the fast corner, on the
        final layout (a report)
    * - ``make signoff``
-     - the layout, the views, the own scripts on the final design, the whole sign-off with ``--release`` and the pad
-       currents
+     - the layout, the views, the whole sign-off with ``--release``, the pad currents and the own scripts on the
+       final design, every step whatever the others gave, with the failures listed at the end
+   * - ``make signoff-run``
+     - the sign-off command alone on views already built, with ``SIGNOFF_FLAGS`` (``--release`` by default)
+   * - ``make liberty-slacks``
+     - setup and hold of each mode at the slow and fast corners on the final layout, under the kit's cell Liberty and
+       under the flow platform's copy, in ``build/checks/liberty/slacks.tsv``
+   * - ``make pad-currents``, ``make pad-currents-bad``
+     - each supply pad's current from the sign-off drop run, and a supply of twice and of 0.92 times the real one,
+       which must fail
 
 A stage is redone only when the content of one of its inputs, its settings or a tool version changes. ``build/`` may
 be a plain folder or a link to a cache.
@@ -235,9 +254,8 @@ be a plain folder or a link to a cache.
 Targets
 -------
 
-The figures come from the whole sign-off run on the release 1.5 layout of ``0ab5a2e`` (``runs/bscan15.rst``) and
-from the own scripts on the same layout, which the release run repeated (``runs/release15.rst``), unless the row
-names another run.
+The figures come from the release run of 1.5.1 (``3776768``, ``runs/release151.rst``), its whole sign-off with
+``--release`` and the own scripts on the same layout, unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -248,25 +266,27 @@ names another run.
      - run and commit
    * - workload power
      - 39.9 mW at most, func, typical corner, over the workload's stimulus window
-     - 34.39 mW (1.4: 34.10 mW); sequential 17.54, combinational 9.25, clock tree 6.30, macros 0.99, pads 0.31 mW
+     - 34.52 mW (1.5: 34.39 mW)
      - whole sign-off (goal)
    * - core clock, setup at the slow corner
      - 8.51 ns, 255 ps uncertainty, 5% derates; +0.30 ns in func, capture and mbist
-     - +0.604 ns in func and mbist, +0.682 in capture, +2.472 in shift (40 ns)
+     - +0.727 ns in func and mbist, +0.965 in capture, +5.209 in shift (40 ns); +0.675 in func, capture and mbist
+       under the kit's cell Liberty (``make liberty-slacks``)
      - whole sign-off
    * - hold at slow and fast
      - 50 ps uncertainty; +0.10 ns
-     - +0.120 ns at fast and +0.376 ns at slow, every mode; the boundary chain +0.134 ns at fast
+     - +0.134 ns at fast and +0.395 ns at slow, every mode; the boundary chain +0.144 ns at fast
      - whole sign-off, ``make boundary-paths``
    * - ADC clock 40 MHz, TCK 10 MHz, asynchronous; crossings
      - 8 ns bound on every crossing
-     - every crossing item passes (20), 18 exceptions each with its reason; ``adc_clk`` to ``tck`` worst +1.491 ns
+     - every crossing item passes (20), 18 exceptions each with its reason; ``adc_clk`` to ``tck`` worst +1.601 ns
      - whole sign-off, ``make boundary-paths``
-   * - core outputs within 12 ns into 10 pF, JTAG at 40% of TCK, ADC data 1.5 to 4.5 ns
+   * - core outputs within 12 ns into 10 pF, ``tdo`` into 9.6 pF, JTAG at 40% of TCK, ADC data 1.5 to 4.5 ns
      - port budgets of the specification
      - met in every mode at all corners (sign-off slack, sdc and clocks checks); ADC capture registers within
        0.614 ns of their mean arrival (0.75 allowed); clock-pin slew 121 ps at most (150 allowed); an EXTEST output
-       valid 7.2 ns after its falling TCK edge; ``tdo``'s load 10.35 pF over its pad's 10 pF tables (pending)
+       valid 7.5 ns after its falling TCK edge; ``tdo``'s net 9.95 pF with its pad pin, within the pad's 10 pF
+       tables, and +2.486 ns of its 40 ns budget
      - whole sign-off, ``make boundary-paths``
    * - throughput
      - one vector per 2.94 core cycles at most
@@ -279,7 +299,7 @@ names another run.
      - bench, ``50b042d``
    * - memory test
      - March C- on all nine SRAMs in under 50,000 cycles, passing on the final netlist
-     - done and pass after 30,646 to 31,010 core cycles on the final netlist, twice after one reset; a stuck bit in
+     - done and pass after 30,646 to 31,011 core cycles on the final netlist, twice after one reset; a stuck bit in
        SRAM 0, 4, 5, 6 or 7 is each found with its SRAM and address
      - ``make own-checks-final`` and ``make views``
    * - scan chains
@@ -290,16 +310,15 @@ names another run.
      - ``make own-checks-final``
    * - stuck-at scan patterns (hand-off)
      - patterns checked on the final netlist, 95% test coverage aimed at, not below 1.2's
-     - 200,764 collapsed stuck-at faults: 98.09% test coverage (1.2: 97.82%, 1.4: 98.00%), 92.70% fault coverage,
-       634 patterns of 1,606 shift cycles; the replay of all 634 on the final netlist has no mismatch and sees all 16
-       injected faults; the SRAM wrapper's coverage is 93.62% (1.2: 92.87%); the spare cells' 2,964 collapsed faults
-       are a class of their own, outside both figures
+     - 201,755 collapsed stuck-at faults: 98.09% test coverage (1.2: 97.82%, 1.5: 98.09%), 92.72% fault coverage,
+       640 patterns of 1,606 shift cycles; the replay of all 640 on the final netlist has no mismatch and sees all 16
+       injected faults; the spare cells' 2,964 collapsed faults are a class of their own, outside both figures
      - ``make views`` and ``make own-checks-final``
    * - transition patterns (hand-off)
      - ``core_clk`` launch on capture, 85% test coverage aimed at
-     - 248,988 collapsed faults: 91.52% test coverage, 72.35% fault coverage, 1,398 patterns; all replayed with no
-       mismatch, 20 of 20 injected detected faults seen; the timed sample with a path-delay pattern passes at 8.51 ns
-       and fails at 6.9 ns on that path's end flop; capture-window drop 0.982% VDD and 0.888% VSS
+     - 250,020 collapsed faults: 91.56% test coverage, 72.36% fault coverage, 1,390 patterns; all replayed with no
+       mismatch, 20 of 20 injected detected faults seen; the timed sample with a path-delay pattern on the 21st
+       capture path (the 20 worse are false) passes; capture-window drop 0.974% VDD and 0.665% VSS
      - ``make views`` and ``make own-checks-final``
    * - boundary scan and BSDL
      - IEEE 1149.1 SAMPLE/PRELOAD, EXTEST, ``tdo`` released outside the shift states, BSDL in the hand-off
@@ -314,15 +333,15 @@ names another run.
      - ``make floorplan-check``; sign-off goals
    * - hold buffers
      - under 8% of cell area, 2.5% at SRAM inputs
-     - 2.64%, 0.02% at the SRAM inputs
+     - 3.22%, 0.00% at the SRAM inputs (two cells)
      - ``make own-checks-final`` (hold share)
    * - static IR drop at 1.25 x functional peak
      - 2% per rail, so 1.6% at the workload's power
-     - 0.240% (2.88 mV) on VDD and 0.193% on VSS at 34.39 mW, fed at the ten core supply pads
+     - 0.248% (2.97 mV) on VDD and 0.195% on VSS at the workload's power, fed at the ten core supply pads
      - whole sign-off and ``make pad-currents``
    * - static IR drop at 1.25 x scan-shift power
      - 2% per rail
-     - 0.587% on VDD (7.05 mV), 0.386% on VSS (4.63 mV), at 1.25 times the scan flush's power, fed at the bond pads
+     - 0.570% on VDD (6.85 mV), 0.365% on VSS (4.38 mV), at 1.25 times the scan flush's power, fed at the bond pads
      - ``make shift-ir``
    * - TopMetal2 spacing (TM2.bR) on the final GDS
      - 5 um beside lines over 5 um wide for over 50 um
@@ -336,14 +355,13 @@ names another run.
      - whole sign-off; extra rules in ``runs/drc_extra.rst``
    * - cell count
      - about 32,000 (estimate), set by ``LANES``
-     - 34,279 synthesized cells at 8 lanes, 45,063 placed, 798 of them spare
+     - 34,279 synthesized cells at 8 lanes, 45,974 placed at the final stage, 798 of them spare
      - whole sign-off
    * - spare cells
      - a cluster within about 150 um of every logic cell, 1 to 2% of the placed cells, kept by every stage
-     - 57 clusters of 14 cells, 798 cells, 1.77% of the final cells and 1.94% at placement; every cell outside the
-       SRAM pin channels within 147.0 um of a cluster centre, cells in the channels within 260.1 um (no place clear of
-       the channels, halos and keep-out lies nearer than 210.6 um to the farthest); all 798 fixed where the floorplan
-       put them, tied off, off the chains
+     - 57 clusters of 14 cells, 798 cells, 1.74% of the final cells; every cell outside the SRAM pin channels within
+       147.2 um of a cluster centre, cells in the channels within 260.3 um; all 798 fixed where the floorplan put
+       them, tied off, off the chains
      - ``make floorplan-check-final``
    * - process-monitor keep-out
      - no cells or routing; no drawn layer inside and NWell 1.8 um off (NW.b1)

@@ -123,10 +123,10 @@ bridge under it. The ring builder adds its own pairs of narrower straps over the
 sides. The floorplan check traces each of the ten pads to its ring (``make floorplan-check``).
 
 Every supply pad must be bonded. The core's IR-drop budget (1.6% at the workload's power) assumes that all ten core
-supply pads feed the grid. The recorded whole sign-off run on the release 1.3 layout (``aece9aa``) measured 0.253%
-(3.03 mV) on VDD and 0.198% on VSS at 34.10 mW, the power of the peak workload. Each pad's current from that run's
-drop files (``make pad-currents``), which sum to 28.39 mA on VDD and 28.16 mA on VSS against the 28.17 mA that the
-cells draw:
+supply pads feed the grid. The release run of 1.5.1 (``3776768``) measured 0.248% (2.97 mV) on VDD and 0.195% on VSS
+at the workload's power. Each pad's current from that run's drop files (``make pad-currents``) is below. The cells
+draw 28.500 mA. The VSS pads carry exactly that, and the VDD figures sum to 28.746 mA, since current that passes from
+one VDD pad's cell into another's through the pad ring is counted at both, so each VDD figure is an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -136,25 +136,25 @@ cells draw:
      - pad
      - VSS (mA)
    * - ``u_pad_e_vdd_0``
-     - 7.49
+     - 7.73
      - ``u_pad_e_vss_0``
-     - 5.95
+     - 5.86
    * - ``u_pad_n_vdd_0``
-     - 11.22
+     - 10.32
      - ``u_pad_n_vss_0``
-     - 4.98
+     - 4.84
    * - ``u_pad_s_vdd_0``
-     - 1.18
+     - 1.33
      - ``u_pad_s_vss_0``
-     - 6.13
+     - 7.18
    * - ``u_pad_s_vdd_1``
-     - 2.78
+     - 3.02
      - ``u_pad_s_vss_1``
-     - 3.43
+     - 3.71
    * - ``u_pad_w_vdd_0``
-     - 5.73
+     - 6.35
      - ``u_pad_w_vss_0``
-     - 7.67
+     - 6.92
 
 Process monitor keep-out
 ------------------------

@@ -372,3 +372,14 @@ Records of the runs are in this folder.
      - 0
      - 787,883
      - release15.rst
+   * - release 1.5.1, make signoff from a fresh clone
+     - ``3776768``
+     - SIGNOFF PASS with ``--release``, 30 passed, record 18 of 18, power 34.52 mW; 33 of 33 steps of the release run
+       pass, the own scripts among them
+     - +0.727
+     - 0
+     - +0.134
+     - 
+     - 0
+     - 797,170
+     - release151.rst
