@@ -15,7 +15,7 @@ cp -rL "$(dirname "$SYNTH_NETLIST")/stages" "$folder/in/stages"
 libraries=$(printf '%s\n' $LIB_SLOW | grep -v sg13g2_io)
 
 # REFERENCE
-gatesyn ref --top "$DESIGN" -G "LANES=$LANES" $(printf -- '--lib %s ' $libraries) \
+gatesyn ref --top "$TOP" -G "LANES=$LANES" -D "TRACE_WORDS=$TRACE_WORDS" $(printf -- '--lib %s ' $libraries) \
     --findings "$folder/in/findings.txt" -o "$folder/in/reference.v" \
     $RTL_FILES tools/eqcheck_pads.v tools/eqcheck_supply_pads.v 2>&1 | tee "$folder/reference.log"
 
@@ -26,8 +26,8 @@ cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/pads.v', 'in/reference.v.boxes']
-verilog_design1_top: $DESIGN
-verilog_design2_top: $DESIGN
+verilog_design1_top: $TOP
+verilog_design2_top: $TOP
 liberty_files: [$(printf "'%s', " $libraries | sed 's/, $//')]
 mode: replace
 golden_x: free

@@ -15,7 +15,12 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top trg_chip -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# The trace depth comes from the build as a define, 512 words where the build gives none.
+set trace_words 512
+if {[info exists ::env(TRACE_WORDS)] && $::env(TRACE_WORDS) ne ""} {
+  set trace_words $::env(TRACE_WORDS)
+}
+read_rtl -top trg_chip -define TRACE_WORDS=$trace_words -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir constraints $::env(SYNTH_SDC_SOURCE)
 
 # KIT CELLS IN THE RTL

@@ -28,7 +28,7 @@ TOOL_PROGRAMS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad kl
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 
-$(SYNTH_NETLIST): $(call stamp,synth,$(RTL_FILES) $(SYNTH_SDC_SOURCES) tools/synth.tcl,LANES=$(LANES))
+$(SYNTH_NETLIST): $(call stamp,synth,$(RTL_FILES) $(SYNTH_SDC_SOURCES) tools/synth.tcl,LANES=$(LANES) TRACE_WORDS=$(TRACE_WORDS))
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	sed -e '/^source constraints\/trg_chip.sdc/{r constraints/trg_chip.sdc' -e 'd}' $(SYNTH_SDC_SOURCE) > $(SYNTH_SDC)
@@ -37,7 +37,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(RTL_FILES) $(SYNTH_SDC_SOURCES) tools/syn
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 
-$(EQUIV_DIR)/pass: $(call stamp,eqcheck,$(RTL_FILES) $(PLACED_NETLIST) tools/eqcheck.sh tools/eqcheck_pads.v tools/eqcheck_supply_pads.v,LANES=$(LANES))
+$(EQUIV_DIR)/pass: $(call stamp,eqcheck,$(RTL_FILES) $(PLACED_NETLIST) tools/eqcheck.sh tools/eqcheck_pads.v tools/eqcheck_supply_pads.v,LANES=$(LANES) TRACE_WORDS=$(TRACE_WORDS))
 	@rm -f $@
 	bash tools/eqcheck.sh $(PLACED_NETLIST) $(EQUIV_DIR)
 	touch $@
