@@ -1,5 +1,7 @@
 // Core of the trigger chip: clock domains, capture, datapath, trace buffer and test logic.
-module trg_core #(
+module trg_core
+  import trg_pkg::*;
+#(
   parameter int LANES = 8
 ) (
   input  logic       core_clk,
@@ -37,8 +39,6 @@ module trg_core #(
   output logic       interrupt
 );
 
-  import trg_pkg::*;
-
   // PARAMETER CHECK
   if (!(LANES == 8 || LANES == 12 || LANES == 16)) begin : g_lanes_check
     $error("LANES must be 8, 12 or 16");
@@ -46,6 +46,10 @@ module trg_core #(
 
   if (window_step(LANES) != ((LANES == 8) ? 7 : (LANES == 12) ? 5 : 4)) begin : g_step_check
     $error("window step does not match LANES");
+  end
+
+  if (!(TRACE_WORDS == 512 || TRACE_WORDS == 1024)) begin : g_depth_check
+    $error("TRACE_WORDS must be 512 or 1024");
   end
 
   // RESETS
@@ -134,7 +138,7 @@ module trg_core #(
   logic         thr_3of3;
   logic         shape_3of3;
   logic [1:0]   tot_pmts;
-  logic [8:0]   post_delay;
+  logic [TRACE_ADDR_BITS-1:0] post_delay;
   logic [11:0]  sat_level;
   logic [9:0]   gain_ratio;
   logic [3:0]   base_shift;
@@ -160,7 +164,7 @@ module trg_core #(
   logic [15:0]  lost;
   logic [95:0]  event_seconds;
   logic [80:0]  event_cycles;
-  logic [65:0]  event_info;
+  logic [SEGMENTS*EVENT_INFO_BITS-1:0] event_info;
   logic [143:0] baseline;
 
   logic         pps_edge;
@@ -283,7 +287,7 @@ module trg_core #(
   logic         bist_idle;
   logic         bist_write;
   logic         bist_read;
-  logic [8:0]   bist_address;
+  logic [TRACE_ADDR_BITS-1:0] bist_address;
   logic [31:0]  bist_data;
   logic [287:0] sram_read_data;
 
@@ -335,7 +339,7 @@ module trg_core #(
   logic        mbist_request;
   logic        mbist_busy;
   logic        mbist_done;
-  logic [22:0] mbist_result;
+  logic [MBIST_RESULT_BITS-1:0] mbist_result;
 
   trg_mbist u_mbist (
     .clk            (core_clk),

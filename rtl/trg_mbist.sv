@@ -1,5 +1,7 @@
 // March C- memory BIST of the nine trace SRAMs, run in parallel.
-module trg_mbist (
+module trg_mbist
+  import trg_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cg_test_enable,
@@ -10,13 +12,13 @@ module trg_mbist (
   output logic         bist_idle,
   output logic         bist_write,
   output logic         bist_read,
-  output logic [8:0]   bist_address,
+  output logic [TRACE_ADDR_BITS-1:0] bist_address,
   output logic [31:0]  bist_data,
   input  logic [287:0] sram_read_data,    // SRAM (p, s) at [32(3p + s) +: 32]
 
   output logic         busy,
   output logic         done,
-  output logic [22:0]  result             // {first address, first SRAM, fail flags, pass}
+  output logic [MBIST_RESULT_BITS-1:0] result   // {first address, first SRAM, fail flags, pass}
 );
 
   // REQUEST CROSSING
@@ -44,17 +46,22 @@ module trg_mbist (
     RESUME
   } mbist_state_t;
 
+  // The 1024-word build drops the last two backgrounds to stay under 50,000 cycles. The four it keeps still set
+  // every pair of bits up to seven positions apart to opposite values.
+  localparam int BACKGROUNDS = (TRACE_WORDS == 1024) ? 4 : 6;
+  localparam logic [TRACE_ADDR_BITS-1:0] LAST_ADDRESS = TRACE_ADDR_BITS'(TRACE_WORDS - 1);
+
   mbist_state_t state;
   logic [2:0]   background;
   logic [2:0]   element;
-  logic [8:0]   address_count;
+  logic [TRACE_ADDR_BITS-1:0] address_count;
   logic         second_op;
   logic [1:0]   drain_count;
   logic         last_op;
   logic         two_ops;
 
   assign two_ops = (element != 3'd0) && (element != 3'd5);
-  assign last_op = (background == 3'd5) && (element == 3'd5) && (address_count == 9'd511);
+  assign last_op = (background == 3'(BACKGROUNDS - 1)) && (element == 3'd5) && (address_count == LAST_ADDRESS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,19 +160,19 @@ module trg_mbist (
     if (!rst_n) begin
       background <= 3'd0;
       element <= 3'd0;
-      address_count <= 9'd0;
+      address_count <= '0;
       second_op <= 1'b0;
     end else if (state != RUN) begin
       background <= 3'd0;
       element <= 3'd0;
-      address_count <= 9'd0;
+      address_count <= '0;
       second_op <= 1'b0;
     end else if (two_ops && !second_op) begin
       second_op <= 1'b1;
     end else begin
       second_op <= 1'b0;
-      address_count <= address_count + 9'd1;
-      if (address_count == 9'd511) begin
+      address_count <= address_count + 1'b1;
+      if (address_count == LAST_ADDRESS) begin
         if (element == 3'd5) begin
           element <= 3'd0;
           background <= background + 3'd1;
@@ -202,7 +209,7 @@ module trg_mbist (
     if (!rst_n) begin
       bist_write <= 1'b0;
       bist_read <= 1'b0;
-      bist_address <= 9'd0;
+      bist_address <= '0;
       bist_data <= 32'd0;
     end else if (state == RUN) begin
       bist_write <= !op_read;
@@ -220,8 +227,8 @@ module trg_mbist (
   // read data is compared two cycles after the operation reached the macro.
   logic        compare_valid_macro;
   logic        compare_valid;
-  logic [8:0]  address_macro;
-  logic [8:0]  compare_address;
+  logic [TRACE_ADDR_BITS-1:0] address_macro;
+  logic [TRACE_ADDR_BITS-1:0] compare_address;
   logic [31:0] expected_macro;
   logic [31:0] expected;
   logic [8:0]  mismatch;
@@ -230,8 +237,8 @@ module trg_mbist (
     if (!rst_n) begin
       compare_valid_macro <= 1'b0;
       compare_valid <= 1'b0;
-      address_macro <= 9'd0;
-      compare_address <= 9'd0;
+      address_macro <= '0;
+      compare_address <= '0;
     end else begin
       compare_valid_macro <= bist_read & ~bist_idle;
       compare_valid <= compare_valid_macro;
@@ -252,7 +259,7 @@ module trg_mbist (
   // RESULT
   logic [8:0] fail_flags;
   logic [3:0] first_macro;
-  logic [8:0] first_address;
+  logic [TRACE_ADDR_BITS-1:0] first_address;
   logic       failed;
   logic [3:0] lowest_mismatch;
 
@@ -269,12 +276,12 @@ module trg_mbist (
     if (!rst_n) begin
       fail_flags <= 9'd0;
       first_macro <= 4'd0;
-      first_address <= 9'd0;
+      first_address <= '0;
       failed <= 1'b0;
     end else if (state == ENTER) begin
       fail_flags <= 9'd0;
       first_macro <= 4'd0;
-      first_address <= 9'd0;
+      first_address <= '0;
       failed <= 1'b0;
     end else if (|mismatch) begin
       fail_flags <= fail_flags | mismatch;

@@ -14,9 +14,18 @@ package trg_pkg;
   localparam int TOT_SAMPLES = 120;
 
   // TRACE BUFFER
-  localparam int SEGMENTS = 3;
-  localparam int TRACE_ADDR_BITS = 9;
+  // The build's design file gives the depth as a define, 512 or 1024 words.
+`ifdef TRACE_WORDS
+  localparam int TRACE_WORDS = `TRACE_WORDS;
+`else
   localparam int TRACE_WORDS = 512;
+`endif
+  localparam int SEGMENTS = 3;
+  localparam int TRACE_ADDR_BITS = $clog2(TRACE_WORDS);
+  localparam int TRACE_COUNT_BITS = TRACE_ADDR_BITS + 1;      // a count reaches TRACE_WORDS
+  localparam int EVENT_INFO_BITS = TRACE_ADDR_BITS + TRACE_COUNT_BITS + 3;
+  localparam int MBIST_RESULT_BITS = TRACE_ADDR_BITS + 14;    // {first address, first SRAM, fail flags, pass}
+  localparam int MBIST_REGISTER_BITS = MBIST_RESULT_BITS + 3;
 
   // WINDOW STEP
   // STEP = ceil((144 / LANES) * 40 / 117.5), in integers: ceil(144 * 400 / (LANES * 1175))
@@ -60,8 +69,15 @@ package trg_pkg;
   localparam logic [15:0] ADDR_CYCLE_COUNT = 16'h0022;
   localparam logic [15:0] ADDR_EVENT = 16'h0030;          // 4 per segment
   localparam logic [15:0] ADDR_BASELINE = 16'h0040;       // 2 per PMT
+  localparam logic [15:0] ADDR_TRACE = 16'h8000;          // {PMT, segment, word} in the low bits
 
-  localparam logic [31:0] CHIP_ID = 32'h5452_4731;
-  localparam logic [31:0] IDCODE = 32'h1726_1001;
+  // TRACE WINDOW
+  function automatic logic trace_window(input logic [15:0] address);
+    return address[15:TRACE_ADDR_BITS+4] == ADDR_TRACE[15:TRACE_ADDR_BITS+4];
+  endfunction
+
+  // IDENTITY OF EACH DEPTH
+  localparam logic [31:0] CHIP_ID = (TRACE_WORDS == 1024) ? 32'h5452_4732 : 32'h5452_4731;
+  localparam logic [31:0] IDCODE = (TRACE_WORDS == 1024) ? 32'h1726_2001 : 32'h1726_1001;
 
 endpackage

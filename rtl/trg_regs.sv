@@ -1,5 +1,7 @@
 // Register file behind the SPI slave.
-module trg_regs (
+module trg_regs
+  import trg_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cg_test_enable,
@@ -19,7 +21,7 @@ module trg_regs (
   output logic         thr_3of3,
   output logic         shape_3of3,
   output logic [1:0]   tot_pmts,
-  output logic [8:0]   post_delay,
+  output logic [TRACE_ADDR_BITS-1:0] post_delay,
   output logic [11:0]  sat_level,
   output logic [9:0]   gain_ratio,
   output logic [3:0]   base_shift,
@@ -46,11 +48,9 @@ module trg_regs (
   input  logic [26:0]  cycle_count,
   input  logic [95:0]  event_seconds,     // segment s at [32s +: 32]
   input  logic [80:0]  event_cycles,      // segment s at [27s +: 27]
-  input  logic [65:0]  event_info,        // segment s at [22s +: 22]
+  input  logic [SEGMENTS*EVENT_INFO_BITS-1:0] event_info,   // segment s at [EVENT_INFO_BITS * s +: EVENT_INFO_BITS]
   input  logic [143:0] baseline           // 2p + g at [24(2p + g) +: 24]
 );
-
-  import trg_pkg::*;
 
   // WRITE DECODE
   logic config_write;
@@ -98,7 +98,7 @@ module trg_regs (
       thr_3of3 <= 1'b0;
       shape_3of3 <= 1'b0;
       tot_pmts <= 2'd0;
-      post_delay <= 9'd0;
+      post_delay <= '0;
       sat_level <= 12'd4095;
       gain_ratio <= 10'd512;
       base_shift <= 4'd6;
@@ -118,7 +118,7 @@ module trg_regs (
           shape_3of3 <= bus_write_data[4];
           tot_pmts <= bus_write_data[6:5];
         end
-        ADDR_POST_DELAY: post_delay <= bus_write_data[8:0];
+        ADDR_POST_DELAY: post_delay <= bus_write_data[TRACE_ADDR_BITS-1:0];
         ADDR_SAT_LEVEL: sat_level <= bus_write_data[11:0];
         ADDR_GAIN_RATIO: gain_ratio <= bus_write_data[9:0];
         ADDR_BASE_SHIFT: base_shift <= bus_write_data[3:0];
@@ -163,7 +163,7 @@ module trg_regs (
     end else if (bus_address == ADDR_LOST) begin
       register_value[15:0] = lost;
     end else if (bus_address == ADDR_POST_DELAY) begin
-      register_value[8:0] = post_delay;
+      register_value[TRACE_ADDR_BITS-1:0] = post_delay;
     end else if (bus_address == ADDR_SAT_LEVEL) begin
       register_value[11:0] = sat_level;
     end else if (bus_address == ADDR_GAIN_RATIO) begin
@@ -210,13 +210,13 @@ module trg_regs (
       case (bus_address[3:0])
         4'h0: register_value = event_seconds[31:0];
         4'h1: register_value[26:0] = event_cycles[26:0];
-        4'h2: register_value[21:0] = event_info[21:0];
+        4'h2: register_value[EVENT_INFO_BITS-1:0] = event_info[0 +: EVENT_INFO_BITS];
         4'h4: register_value = event_seconds[63:32];
         4'h5: register_value[26:0] = event_cycles[53:27];
-        4'h6: register_value[21:0] = event_info[43:22];
+        4'h6: register_value[EVENT_INFO_BITS-1:0] = event_info[EVENT_INFO_BITS +: EVENT_INFO_BITS];
         4'h8: register_value = event_seconds[95:64];
         4'h9: register_value[26:0] = event_cycles[80:54];
-        4'hA: register_value[21:0] = event_info[65:44];
+        4'hA: register_value[EVENT_INFO_BITS-1:0] = event_info[2 * EVENT_INFO_BITS +: EVENT_INFO_BITS];
         default: ;
       endcase
     end else if (bus_address[15:3] == ADDR_BASELINE[15:3]) begin
@@ -248,7 +248,7 @@ module trg_regs (
       read_trace <= 1'b0;
     end else begin
       read_register <= register_value;
-      read_trace <= bus_address[15:13] == 3'b100;
+      read_trace <= trace_window(bus_address);
     end
   end
 

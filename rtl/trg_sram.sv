@@ -1,5 +1,8 @@
-// Trace SRAM of 512 words of 32 bits with its read register and BIST port.
-module trg_sram (
+// Trace SRAM of 32-bit words with its read register and BIST port.
+
+module trg_sram
+  import trg_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -8,7 +11,7 @@ module trg_sram (
   // FUNCTIONAL PORT
   input  logic        write_enable,
   input  logic        read_enable,
-  input  logic [8:0]  address,
+  input  logic [TRACE_ADDR_BITS-1:0] address,
   input  logic [31:0] write_data,
 
   // BIST PORT
@@ -16,7 +19,7 @@ module trg_sram (
   input  logic        bist_idle,          // both ports held off
   input  logic        bist_write,
   input  logic        bist_read,
-  input  logic [8:0]  bist_address,
+  input  logic [TRACE_ADDR_BITS-1:0] bist_address,
   input  logic [31:0] bist_data,
 
   output logic [31:0] read_data
@@ -34,25 +37,48 @@ module trg_sram (
   assign bist_memory_enable = (bist_write | bist_read) & bist_enable & ~bist_idle & ~test_mode;
 
   // MACRO
-  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
-    .A_MEN       (memory_enable),
-    .A_WEN       (write_enable),
-    .A_REN       (read_enable),
-    .A_ADDR      (address),
-    .A_DIN       (write_data),
-    .A_DLY       (1'b1),
-    .A_DOUT      (memory_out),
-    .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (bist_memory_enable),
-    .A_BIST_WEN  (bist_write),
-    .A_BIST_REN  (bist_read),
-    .A_BIST_ADDR (bist_address),
-    .A_BIST_DIN  (bist_data),
-    .A_BIST_BM   ({32{1'b1}})
-  );
+  // Both branches name their block g_macro, so that the macro is g_macro.u_macro at either depth.
+  if (TRACE_WORDS == 1024) begin : g_macro
+    RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (memory_enable),
+      .A_WEN       (write_enable),
+      .A_REN       (read_enable),
+      .A_ADDR      (address),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (memory_out),
+      .A_BM        ({32{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (bist_enable),
+      .A_BIST_MEN  (bist_memory_enable),
+      .A_BIST_WEN  (bist_write),
+      .A_BIST_REN  (bist_read),
+      .A_BIST_ADDR (bist_address),
+      .A_BIST_DIN  (bist_data),
+      .A_BIST_BM   ({32{1'b1}})
+    );
+  end else begin : g_macro
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (memory_enable),
+      .A_WEN       (write_enable),
+      .A_REN       (read_enable),
+      .A_ADDR      (address),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (memory_out),
+      .A_BM        ({32{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (bist_enable),
+      .A_BIST_MEN  (bist_memory_enable),
+      .A_BIST_WEN  (bist_write),
+      .A_BIST_REN  (bist_read),
+      .A_BIST_ADDR (bist_address),
+      .A_BIST_DIN  (bist_data),
+      .A_BIST_BM   ({32{1'b1}})
+    );
+  end
 
   // READ REGISTER
   // In scan the register folds the macro's input pins together, so the logic in front of the
@@ -64,7 +90,7 @@ module trg_sram (
   assign input_observe = write_data
                        ^ bist_data
                        ^ {write_enable, read_enable, bist_write, bist_read,
-                          bist_enable, bist_idle, 8'd0, bist_address, address};
+                          bist_enable, bist_idle, {(32 - 6 - 2 * TRACE_ADDR_BITS){1'b0}}, bist_address, address};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,3 +121,6 @@ module trg_sram (
     else $error("A_BIST_EN changed next to an active cycle");
 
 endmodule
+
+`undef TRG_SRAM_MACRO
+`undef TRG_SRAM_WORDS

@@ -1,5 +1,7 @@
 // IEEE 1149.1 test access port with the boundary-scan, IDCODE, BYPASS and MBIST registers.
-module trg_tap (
+module trg_tap
+  import trg_pkg::*;
+(
   input  logic        tck,
   input  logic        rst_n,             // trst_n after its synchronizer
   input  logic        tms,
@@ -16,10 +18,8 @@ module trg_tap (
   output logic        mbist_request,
   input  logic        mbist_busy,        // core clock
   input  logic        mbist_done,        // core clock
-  input  logic [22:0] mbist_result       // core clock, stable while done: {address, macro, flags, pass}
+  input  logic [MBIST_RESULT_BITS-1:0] mbist_result   // core clock, stable while done: {address, macro, flags, pass}
 );
-
-  import trg_pkg::*;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'hF,
@@ -151,16 +151,16 @@ module trg_tap (
   // DATA REGISTERS
   logic        bypass_shift;
   logic [31:0] idcode_shift;
-  logic [25:0] mbist_shift;
-  logic [25:0] mbist_status;
+  logic [MBIST_REGISTER_BITS-1:0] mbist_shift;
+  logic [MBIST_REGISTER_BITS-1:0] mbist_status;
 
-  assign mbist_status = {done_sync ? mbist_result : 23'd0, done_sync, busy_sync, mbist_request};
+  assign mbist_status = {done_sync ? mbist_result : MBIST_RESULT_BITS'(0), done_sync, busy_sync, mbist_request};
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       bypass_shift <= 1'b0;
       idcode_shift <= 32'd0;
-      mbist_shift <= 26'd0;
+      mbist_shift <= '0;
     end else begin
       case (state)
         CAPTURE_DR: begin
@@ -171,7 +171,7 @@ module trg_tap (
         SHIFT_DR: begin
           bypass_shift <= tdi;
           idcode_shift <= {tdi, idcode_shift[31:1]};
-          mbist_shift <= {tdi, mbist_shift[25:1]};
+          mbist_shift <= {tdi, mbist_shift[MBIST_REGISTER_BITS-1:1]};
         end
         default: ;
       endcase

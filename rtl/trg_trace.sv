@@ -1,5 +1,7 @@
 // Trace buffer: segment control, event records and the nine trace SRAMs.
-module trg_trace (
+module trg_trace
+  import trg_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -21,7 +23,7 @@ module trg_trace (
   input  logic         thr_en,
   input  logic         tot_en,
   input  logic         shape_en,
-  input  logic [8:0]   post_delay,
+  input  logic [TRACE_ADDR_BITS-1:0] post_delay,
   input  logic         pps_edge,
   input  logic [31:0]  pps_count,
   input  logic [26:0]  cycle_count,
@@ -40,7 +42,7 @@ module trg_trace (
   output logic [15:0]  lost,
   output logic [95:0]  event_seconds,     // segment s at [32s +: 32]
   output logic [80:0]  event_cycles,      // segment s at [27s +: 27]
-  output logic [65:0]  event_info,        // segment s at [22s +: 22]
+  output logic [SEGMENTS*EVENT_INFO_BITS-1:0] event_info,   // segment s at [EVENT_INFO_BITS * s +: EVENT_INFO_BITS]
 
   // MBIST
   input  logic         mbist_mode,
@@ -48,12 +50,10 @@ module trg_trace (
   input  logic         bist_idle,
   input  logic         bist_write,
   input  logic         bist_read,
-  input  logic [8:0]   bist_address,
+  input  logic [TRACE_ADDR_BITS-1:0] bist_address,
   input  logic [31:0]  bist_data,
   output logic [287:0] sram_read_data     // SRAM (p, s) at [32(3p + s) +: 32]
 );
-
-  import trg_pkg::*;
 
   // RAW SAMPLE DELAY
   // Three slots hold the raw vectors for the five cycles to S5, because vectors reach S0 at
@@ -113,10 +113,10 @@ module trg_trace (
   logic       event_start;
   logic       event_lost;
   logic       event_close;
-  logic [8:0] delay_remaining;
+  logic [TRACE_ADDR_BITS-1:0] delay_remaining;
   logic [TRACE_ADDR_BITS-1:0] write_address;
-  logic [9:0] target_words;              // words written since this segment became the target
-  logic [9:0] close_words;
+  logic [TRACE_COUNT_BITS-1:0] target_words;   // words written since this segment became the target
+  logic [TRACE_COUNT_BITS-1:0] close_words;
   logic [1:0] next_target;
   logic [2:0] close_mask;
   logic       pps_pending;
@@ -129,10 +129,12 @@ module trg_trace (
 
   assign event_start = sample & trig_rising & ~delay_running & ~two_full;
   assign event_lost = sample & trig_rising & ~delay_running & two_full;
-  assign event_close = (event_start & (post_delay == 9'd0))
-                     | (sample & delay_running & (delay_remaining == 9'd1));
+  assign event_close = (event_start & (post_delay == '0))
+                     | (sample & delay_running & (delay_remaining == TRACE_ADDR_BITS'(1)));
 
-  assign close_words = (target_words == 10'(TRACE_WORDS)) ? 10'(TRACE_WORDS) : target_words + 10'd1;
+  // The count is one bit wider than an address, so that it can hold TRACE_WORDS itself.
+  assign close_words = (target_words == TRACE_COUNT_BITS'(TRACE_WORDS)) ? TRACE_COUNT_BITS'(TRACE_WORDS)
+                                                                        : target_words + 1'b1;
   assign close_mask = event_close ? (3'b001 << write_target) : 3'b000;
 
   // Next target in the order 0, 1, 2, 0 that is not full, the closing segment counted full
@@ -169,32 +171,32 @@ module trg_trace (
     if (!rst_n) begin
       trig_last <= 1'b0;
       delay_running <= 1'b0;
-      delay_remaining <= 9'd0;
-      write_address <= 9'd0;
+      delay_remaining <= '0;
+      write_address <= '0;
       write_target <= 2'd0;
-      target_words <= 10'd0;
+      target_words <= '0;
     end else if (mbist_mode) begin
       trig_last <= 1'b0;
       delay_running <= 1'b0;
-      delay_remaining <= 9'd0;
-      write_address <= 9'd0;
+      delay_remaining <= '0;
+      write_address <= '0;
       write_target <= 2'd0;
-      target_words <= 10'd0;
+      target_words <= '0;
     end else begin
       trig_last <= trig;
-      write_address <= write_address + 9'd1;
+      write_address <= write_address + 1'b1;
 
       if (event_close) begin
         delay_running <= 1'b0;
         write_target <= next_target;
-        target_words <= 10'd0;
+        target_words <= '0;
       end else begin
         target_words <= close_words;
         if (event_start) begin
           delay_running <= 1'b1;
           delay_remaining <= post_delay;
         end else if (delay_running) begin
-          delay_remaining <= delay_remaining - 9'd1;
+          delay_remaining <= delay_remaining - 1'b1;
         end
       end
     end
@@ -203,8 +205,8 @@ module trg_trace (
   // EVENT RECORDS
   logic [31:0] record_seconds [3];
   logic [26:0] record_cycles [3];
-  logic [8:0]  record_end [3];
-  logic [9:0]  record_words [3];
+  logic [TRACE_ADDR_BITS-1:0]  record_end [3];
+  logic [TRACE_COUNT_BITS-1:0] record_words [3];
   logic [2:0]  record_types [3];
 
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_record
@@ -221,14 +223,14 @@ module trg_trace (
       if (!rst_n) begin
         record_seconds[segment] <= 32'd0;
         record_cycles[segment] <= 27'd0;
-        record_end[segment] <= 9'd0;
-        record_words[segment] <= 10'd0;
+        record_end[segment] <= '0;
+        record_words[segment] <= '0;
         record_types[segment] <= 3'd0;
       end else if (mbist_mode) begin
         record_seconds[segment] <= 32'd0;
         record_cycles[segment] <= 27'd0;
-        record_end[segment] <= 9'd0;
-        record_words[segment] <= 10'd0;
+        record_end[segment] <= '0;
+        record_words[segment] <= '0;
         record_types[segment] <= 3'd0;
       end else begin
         if (event_start) begin
@@ -247,7 +249,8 @@ module trg_trace (
 
     assign event_seconds[32 * segment +: 32] = record_seconds[segment];
     assign event_cycles[27 * segment +: 27] = record_cycles[segment];
-    assign event_info[22 * segment +: 22] = {record_types[segment], record_words[segment], record_end[segment]};
+    assign event_info[EVENT_INFO_BITS * segment +: EVENT_INFO_BITS] = {record_types[segment], record_words[segment],
+                                                                       record_end[segment]};
   end
 
   // LOST EVENTS
@@ -342,9 +345,9 @@ module trg_trace (
   end
 
   assign readable = full & full_last;
-  assign read_pmt = bus_address[12:11];
-  assign read_segment = bus_address[10:9];
-  assign trace_hit = bus_address[15:13] == 3'b100;
+  assign read_pmt = bus_address[TRACE_ADDR_BITS+3:TRACE_ADDR_BITS+2];
+  assign read_segment = bus_address[TRACE_ADDR_BITS+1:TRACE_ADDR_BITS];
+  assign trace_hit = trace_window(bus_address);
   assign read_index = {read_pmt, 1'b0} + {2'b00, read_pmt} + {2'b00, read_segment};
   always_comb begin
     case (read_segment)
@@ -372,11 +375,11 @@ module trg_trace (
     for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
       logic       sram_write;
       logic       sram_read;
-      logic [8:0] sram_address;
+      logic [TRACE_ADDR_BITS-1:0] sram_address;
 
       assign sram_write = write_enable & (write_segment == segment);
       assign sram_read = read_valid & (read_pmt == pmt) & (read_segment == segment);
-      assign sram_address = sram_write ? write_address_q : bus_address[8:0];
+      assign sram_address = sram_write ? write_address_q : bus_address[TRACE_ADDR_BITS-1:0];
 
       trg_sram u_sram (
         .clk            (clk),
