@@ -206,7 +206,6 @@ def test_tot_counting():
 class Stub:
     def __init__(self, n, trig):
         self.n = n
-        self.address = n % 512
         self.types = trig
         self.high = [n & 0xFFF] * 3
         self.low = [0] * 3
@@ -268,7 +267,7 @@ def test_types_are_ored_during_the_delay():
 
 
 def test_word_count_saturates():
-    buffer = model.TraceBuffer()
+    buffer = model.TraceBuffer(depth=model.Depth(512))
     triggers = [0] * 600 + [1] + [0] * 10
     play(buffer, 10, triggers)
     event = buffer.events[0]
@@ -278,10 +277,173 @@ def test_word_count_saturates():
     assert words[-1][1][0] & 0xFFF == 610 & 0xFFF
 
 
+def test_longest_delay_after_a_full_segment():
+    # POST_DELAY at its largest after more writes than the segment holds: the count reads the depth
+    for words in model.TRACE_DEPTHS:
+        depth = model.Depth(words)
+        buffer = model.TraceBuffer(depth=depth)
+        trigger_at = words + 76
+        play(buffer, words - 1, [0] * trigger_at + [1] + [0] * words)
+        event = buffer.events[0]
+        assert event.end == trigger_at + words - 1
+        assert event.word_count == words
+        assert event.end_address == (trigger_at - 1) % words
+        assert event.info(depth) >> depth.count_shift & (1 << depth.count_bits) - 1 == words
+
+
+def test_write_address_wraps_at_the_last_word():
+    depth = model.Depth(1024)
+    buffer = model.TraceBuffer(depth=depth)
+    play(buffer, 1023, [0] * 1200 + [1] + [0] * 1023)
+    words = buffer.valid_words(0)
+    addresses = [address for address, _ in words]
+    assert len(words) == 1024 and addresses.index(1023) + 1 == addresses.index(0)
+    after_wrap = addresses.index(0)
+    # the sample number sits in H, so the word after address 1023 holds the next sample
+    assert (words[after_wrap][1][0] - words[after_wrap - 1][1][0]) % 4096 == 1
+    assert buffer.memory[0][0][1023] & 0xFFF == 2047 and buffer.memory[0][0][0] & 0xFFF == 2048 % 4096
+
+
+# TRACE DEPTH
+
+def test_depth_widths():
+    assert [(d.address_bits, d.count_bits, d.mbist_bits) for d in map(model.Depth, (512, 1024))] == [
+        (9, 10, 26), (10, 11, 27)]
+    for bad in (256, 1000, 2048):
+        try:
+            model.Depth(bad)
+        except ValueError:
+            pass
+        else:
+            assert False, "%d words accepted" % bad
+
+
+def test_depth_from_environment(monkeypatch):
+    monkeypatch.delenv("TRACE_WORDS", raising=False)
+    assert model.Depth().words == 512
+    monkeypatch.setenv("TRACE_WORDS", "1024")
+    assert model.Depth().words == 1024
+    assert model.TriggerChip().read(model.CHIP_ID) == 0x54524732
+
+
+def test_identification():
+    assert model.Depth(512).chip_id == 0x54524731 and model.Depth(1024).chip_id == 0x54524732
+    assert model.Depth(512).idcode == 0x17261001 and model.Depth(1024).idcode == 0x17262001
+    assert (model.Depth(1024).idcode >> 12) & 0xFFFF == 0x7262 and model.Depth(1024).idcode >> 28 == 1
+
+
+def test_event_info_fields():
+    # [8:0] end, [18:9] count, [19] thr, [20] tot, [21] shape; then [9:0], [20:10], [21], [22], [23]
+    assert model.Depth(512).event_info(511, 512, 0) == 0x401FF
+    assert model.Depth(512).event_info(0, 0, 7) == 0x7 << 19
+    assert model.Depth(1024).event_info(1023, 1024, 0) == 0x1003FF
+    assert [model.Depth(1024).event_info(0, 0, 1 << k) for k in range(3)] == [1 << 21, 1 << 22, 1 << 23]
+
+
+def test_trace_window_fields():
+    wide = model.Depth(1024)
+    assert model.Depth(512).trace_address(2, 2, 511) == 0x95FF
+    assert wide.trace_address(2, 2, 1023) == 0xABFF
+    assert wide.trace_end == 0xB000 and model.Depth(512).trace_end == 0x9800
+    # software for the 512 map reads PMT 2, segment 1 at 0x9200 + w, which is PMT 1, segment 0 here
+    assert model.Depth(512).trace_fields(0x9200 + 7) == (2, 1, 7)
+    assert wide.trace_fields(0x9200 + 7) == (1, 0, 512 + 7)
+
+
+def test_post_delay_width():
+    for words in model.TRACE_DEPTHS:
+        chip = model.TriggerChip(trace_words=words)
+        chip.write(model.POST_DELAY, 0xFFFFFFFF)
+        assert chip.read(model.POST_DELAY) == words - 1
+
+
+def test_trace_read_of_the_last_word():
+    # the low gain carries the sample number, a pulse on PMTs 1 and 2 at sample 1030 starts the event
+    chip = model.TriggerChip(trace_words=1024)
+    for p in range(3):
+        chip.write(model.THRESHOLD + p, 100)
+    chip.write(model.CONTROL, model.THR_EN)
+    chip.write(model.POST_DELAY, 1023)
+    rows = [([4000 if n == 1030 else 5, 4000 if n == 1030 else 5, 5], [n % 4096] * 3, 0) for n in range(2100)]
+    _, results = model.run(None, rows, chip=chip)
+    assert [r.n for r in results if r.event] == [1030]
+    assert chip.buffer.full == [True, False, False]
+    depth = chip.depth
+    assert chip.read(depth.trace_address(2, 0, 1023)) >> 12 & 0xFFF == 2047
+    assert chip.read(depth.trace_address(2, 0, 0)) >> 12 & 0xFFF == 2048
+    assert chip.read(depth.trace_address(3, 0, 1023)) == 0
+    assert chip.read(model.EVENT + 2) == depth.event_info(2053 % 1024, 1024, model.TYPE_THR)
+
+
+# MEMORY TEST
+
+def test_march_fits_the_limit():
+    assert model.Depth(512).march_cycles == 30720 and model.Depth(1024).march_cycles == 40960
+    assert all(model.Depth(words).march_cycles < model.MBIST_LIMIT for words in model.TRACE_DEPTHS)
+    assert 6 * model.MARCH_OPERATIONS * 1024 > model.MBIST_LIMIT
+    assert sum(1 for _ in model.march_reads(model.Depth(1024))) == 4 * 5 * 1024
+
+
+def opposite_pairs(backgrounds, distance):
+    """Bit pairs at this distance that some background sets to opposite values."""
+    return {(i, i + distance) for i in range(32 - distance) for b in backgrounds
+            if (b >> i) & 1 != (b >> (i + distance)) & 1}
+
+
+def test_backgrounds_separate_near_bits():
+    four = model.Depth(1024).backgrounds
+    six = model.Depth(512).backgrounds
+    assert four == (0, 0x55555555, 0x33333333, 0x0F0F0F0F) and six[:4] == four and len(six) == 6
+    for distance in range(1, 8):
+        assert len(opposite_pairs(four, distance)) == 32 - distance
+    assert opposite_pairs(four, 8) == set()
+    for distance in range(1, 32):
+        assert len(opposite_pairs(six, distance)) == 32 - distance
+
+
+def test_mbist_status_with_faults():
+    narrow = model.Depth(512)
+    wide = model.Depth(1024)
+    assert model.mbist_status(narrow) == 0b1101 and model.mbist_status(wide) == 0b1101
+    # a stuck 0 is found by r0 of the first background, whose expected word is all ones
+    assert model.mbist_status(narrow, [(6, 100, 5, 0)]) == 0b0101 | 1 << (4 + 6) | 6 << 13 | 100 << 17
+    assert model.mbist_status(narrow, [(6, 300, 9, 0), (8, 300, 9, 0)]) == \
+        0b0101 | (1 << 10 | 1 << 12) | 6 << 13 | 300 << 17
+    # a stuck 1 waits for r1 of up(r1, w0), after SRAM 6 was found in up(r0, w1)
+    assert model.mbist_status(narrow, [(2, 40, 21, 1), (6, 100, 5, 0)]) == \
+        0b0101 | (1 << 6 | 1 << 10) | 6 << 13 | 100 << 17
+    # the failing address has ten bits in the derivative
+    status = model.mbist_status(wide, [(4, 700, 30, 1)])
+    assert status >> 17 == 700 and status >> 26 == 1 and (status >> 13) & 0xF == 4
+    assert status < 1 << wide.mbist_bits
+    # the derivative's fault run with two addresses of ten bits
+    assert model.mbist_status(wide, [(4, 1000, 17, 1), (8, 700, 3, 0)]) == \
+        0b0101 | (1 << 8 | 1 << 12) | 8 << 13 | 700 << 17
+    try:
+        model.mbist_status(narrow, [(4, 700, 30, 1)])
+    except ValueError:
+        pass
+    else:
+        assert False, "address 700 accepted in 512 words"
+
+
+def test_bridges_need_their_background():
+    # bits 1, 2 and 4 bridged to bit 0 are told apart only by 0x55555555, 0x33333333 and 0x0F0F0F0F
+    bridges = [(0, 10, 1, 0), (3, 20, 2, 0), (7, 30, 4, 0)]
+    for words in model.TRACE_DEPTHS:
+        depth = model.Depth(words)
+        assert model.mbist_status(depth, bridges=bridges) == 0b0101 | (1 << 4 | 1 << 7 | 1 << 11) | 0 << 13 | 10 << 17
+    for dropped in range(1, 4):
+        depth = model.Depth(1024)
+        depth.backgrounds = tuple(b for index, b in enumerate(depth.backgrounds) if index != dropped)
+        flags = (model.mbist_status(depth, bridges=bridges) >> 4) & 0x1FF
+        assert flags == (1 << 0 | 1 << 3 | 1 << 7) & ~(1 << (0, 3, 7)[dropped - 1])
+
+
 # REGISTERS
 
 def test_register_access():
-    chip = model.TriggerChip()
+    chip = model.TriggerChip(trace_words=512)
     assert chip.read(model.CHIP_ID) == 0x54524731
     assert chip.read(model.GAIN_RATIO) == 512 and chip.read(model.THRESHOLD + 2) == 262143
     chip.write(model.CHIP_ID, 0)

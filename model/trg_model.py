@@ -1,10 +1,10 @@
 import math
+import os
 
 # SIZES
 PMTS = 3
 GAINS = 2
 SEGMENTS = 3
-TRACE_WORDS = 512
 WINDOW = 16
 PAIRS = 8
 TOT_SAMPLES = 120
@@ -46,12 +46,70 @@ EVENT = 0x0030
 BASELINE = 0x0040
 TRACE = 0x8000
 
-CHIP_ID_VALUE = 0x54524731
 
-# Writable registers: address, width, reset value
+# TRACE DEPTH
+# The build sets TRACE_WORDS to 512 or 1024. Every width that holds a word address or a word count follows from it.
+TRACE_DEPTHS = (512, 1024)
+MBIST_BACKGROUNDS = {
+    512: (0x00000000, 0x55555555, 0x33333333, 0x0F0F0F0F, 0x00FF00FF, 0x0000FFFF),
+    1024: (0x00000000, 0x55555555, 0x33333333, 0x0F0F0F0F),
+}
+MBIST_LIMIT = 50000
+MARCH_OPERATIONS = 10
+
+
+def default_trace_words():
+    """TRACE_WORDS from the environment, as the build gives it, else 512."""
+    return int(os.environ.get("TRACE_WORDS", "512"))
+
+
+class Depth:
+    """Trace depth of one build and the widths, fields and codes that follow from it."""
+
+    def __init__(self, words=None):
+        words = default_trace_words() if words is None else int(words)
+        if words not in TRACE_DEPTHS:
+            raise ValueError("TRACE_WORDS must be 512 or 1024, got %d" % words)
+        self.words = words
+        self.address_bits = words.bit_length() - 1
+        self.count_bits = self.address_bits + 1
+        derivative = words == 1024
+
+        # EVENT_INFO_s: end address, word count, then the thr, tot and shape bits
+        self.count_shift = self.address_bits
+        self.types_shift = self.address_bits + self.count_bits
+
+        # trace window: word, segment and PMT fields above 0x8000
+        self.segment_shift = self.address_bits
+        self.pmt_shift = self.address_bits + 2
+        self.trace_end = TRACE + (PMTS << self.pmt_shift)
+
+        # identification; IDCODE is version 1, the part number and manufacturer field 0
+        self.chip_id = 0x54524732 if derivative else 0x54524731
+        self.part = 0x7262 if derivative else 0x7261
+        self.idcode = 1 << 28 | self.part << 12 | 1
+
+        # memory test: request, busy, done, pass, nine fail flags, first SRAM, first address
+        self.mbist_bits = 17 + self.address_bits
+        self.backgrounds = MBIST_BACKGROUNDS[words]
+        self.march_cycles = len(self.backgrounds) * MARCH_OPERATIONS * words
+
+    def event_info(self, end_address, word_count, types):
+        return end_address | word_count << self.count_shift | types << self.types_shift
+
+    def trace_address(self, pmt, segment, word):
+        return TRACE | pmt << self.pmt_shift | segment << self.segment_shift | word
+
+    def trace_fields(self, address):
+        offset = address - TRACE
+        return offset >> self.pmt_shift, (offset >> self.segment_shift) & 3, offset & (self.words - 1)
+
+
+# Writable registers: address, width, reset value. POST_DELAY is as wide as a word address, so its
+# width comes from writable().
 WRITABLE = {
     CONTROL: (7, 0),
-    POST_DELAY: (9, 0),
+    POST_DELAY: (None, 0),
     SAT_LEVEL: (12, 4095),
     GAIN_RATIO: (10, 512),
     BASE_SHIFT: (4, 6),
@@ -65,6 +123,13 @@ WRITABLE = {
 for _k in range(5):
     WRITABLE[SHAPE_LOWER + _k] = (10, 0)
     WRITABLE[SHAPE_UPPER + _k] = (10, 0)
+
+
+def writable(depth):
+    table = dict(WRITABLE)
+    table[POST_DELAY] = (depth.address_bits, 0)
+    return table
+    return table
 
 # CONTROL BITS
 THR_EN = 1 << 0
@@ -171,8 +236,8 @@ class Event:
     def fields(self):
         return (self.start, self.segment, self.types, self.end, self.end_address, self.word_count)
 
-    def info(self):
-        return self.end_address | (self.word_count << 9) | (self.types << 19)
+    def info(self, depth):
+        return depth.event_info(self.end_address, self.word_count, self.types)
 
 
 class Datapath:
@@ -213,7 +278,6 @@ class Datapath:
         n = self.n
         result = SampleResult()
         result.n = n
-        result.address = n % TRACE_WORDS
         result.gap = 1 if gap and n > 0 else 0
         result.high = list(high)
         result.low = list(low)
@@ -307,11 +371,12 @@ class Datapath:
 class TraceBuffer:
     """Segments, events and the lost count, acting once per sample."""
 
-    def __init__(self, keep_memory=True):
+    def __init__(self, keep_memory=True, depth=None):
+        self.depth = Depth() if depth is None else depth
         self.full = [False] * SEGMENTS
         self.target = 0
         self.word_count = [0] * SEGMENTS
-        self.memory = [[[None] * TRACE_WORDS for _ in range(SEGMENTS)] for _ in range(PMTS)] \
+        self.memory = [[[None] * self.depth.words for _ in range(SEGMENTS)] for _ in range(PMTS)] \
             if keep_memory else None
         self.records = [None] * SEGMENTS
         self.pending = None
@@ -321,7 +386,7 @@ class TraceBuffer:
 
     def clone(self):
         """Copy without the SRAM contents, which only the sample results decide."""
-        other = TraceBuffer(keep_memory=False)
+        other = TraceBuffer(keep_memory=False, depth=self.depth)
         other.full = list(self.full)
         other.target = self.target
         other.word_count = list(self.word_count)
@@ -346,6 +411,7 @@ class TraceBuffer:
     def sample(self, post_delay, result):
         n = result.n
         types = result.types
+        result.address = n % self.depth.words
 
         # event start, lost count, type accumulation
         rising = types and not self.previous_trig
@@ -377,7 +443,7 @@ class TraceBuffer:
             words.append(word)
             if self.memory is not None:
                 self.memory[p][segment][result.address] = word
-        self.word_count[segment] = min(self.word_count[segment] + 1, TRACE_WORDS)
+        self.word_count[segment] = min(self.word_count[segment] + 1, self.depth.words)
 
         # event close
         if self.pending is not None and n - self.pending.start >= post_delay:
@@ -408,7 +474,7 @@ class TraceBuffer:
         first = record.end_address - record.word_count + 1
         words = []
         for offset in range(record.word_count):
-            address = (first + offset) % TRACE_WORDS
+            address = (first + offset) % self.depth.words
             words.append((address, [self.memory[p][segment][address] for p in range(PMTS)]))
         return words
 
@@ -416,11 +482,13 @@ class TraceBuffer:
 class TriggerChip:
     """Sample-level model of trg_chip from reset on."""
 
-    def __init__(self, lanes=12, keep_memory=True):
+    def __init__(self, lanes=12, keep_memory=True, trace_words=None):
         self.lanes = lanes
-        self.registers = {address: reset for address, (_, reset) in WRITABLE.items()}
+        self.depth = Depth(trace_words)
+        self.writable = writable(self.depth)
+        self.registers = {address: reset for address, (_, reset) in self.writable.items()}
         self.path = Datapath(lanes)
-        self.buffer = TraceBuffer(keep_memory)
+        self.buffer = TraceBuffer(keep_memory, self.depth)
 
     @property
     def n(self):
@@ -429,6 +497,8 @@ class TriggerChip:
     def clone(self):
         other = TriggerChip.__new__(TriggerChip)
         other.lanes = self.lanes
+        other.depth = self.depth
+        other.writable = self.writable
         other.registers = dict(self.registers)
         other.path = self.path.clone()
         other.buffer = self.buffer.clone()
@@ -445,15 +515,16 @@ class TriggerChip:
             self.buffer.release(data & 7)
         elif address == LOST:
             self.buffer.lost = 0
-        elif address in WRITABLE:
-            width, _ = WRITABLE[address]
+        elif address in self.writable:
+            width, _ = self.writable[address]
             self.registers[address] = data & ((1 << width) - 1)
 
     def read(self, address):
         buffer = self.buffer
+        depth = self.depth
         if address == CHIP_ID:
-            return CHIP_ID_VALUE
-        if address in WRITABLE:
+            return depth.chip_id
+        if address in self.writable:
             return self.registers[address]
         if address == STATUS:
             value = sum(1 << s for s in range(SEGMENTS) if buffer.full[s])
@@ -465,16 +536,15 @@ class TriggerChip:
             return buffer.lost
         if EVENT <= address < EVENT + 4 * SEGMENTS and (address - EVENT) % 4 == 2:
             record = buffer.records[(address - EVENT) // 4]
-            return record.info() if record is not None else 0
+            return record.info(depth) if record is not None else 0
         if BASELINE <= address < BASELINE + PMTS * GAINS:
             index = address - BASELINE
             return self.path.baseline[index // 2][index % 2]
-        if TRACE <= address < TRACE + (PMTS << 11):
-            p = (address >> 11) & 3
-            s = (address >> 9) & 3
+        if TRACE <= address < depth.trace_end:
+            p, s, w = depth.trace_fields(address)
             if s >= SEGMENTS or not buffer.full[s]:
                 return 0
-            word = buffer.memory[p][s][address & 0x1FF]
+            word = buffer.memory[p][s][w]
             if word is None:
                 raise ValueError("trace word at 0x%04x was never written" % address)
             return word
@@ -489,11 +559,11 @@ class TriggerChip:
         return self.buffer.sample(self.registers[POST_DELAY], result)
 
 
-def run(config, stimulus, writes=(), lanes=12, chip=None, keep_memory=True):
+def run(config, stimulus, writes=(), lanes=12, chip=None, keep_memory=True, trace_words=None):
     """config: [(address, data)], stimulus: [(high[3], low[3], gap)],
     writes: [(sample, address, data)] applied before that sample."""
     if chip is None:
-        chip = TriggerChip(lanes, keep_memory)
+        chip = TriggerChip(lanes, keep_memory, trace_words)
         for address, data in config:
             chip.write(address, data)
     schedule = sorted(writes)
@@ -505,3 +575,47 @@ def run(config, stimulus, writes=(), lanes=12, chip=None, keep_memory=True):
             index += 1
         results.append(chip.sample(high, low, gap))
     return chip, results
+
+
+# MEMORY TEST
+# March C-: up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), where 1 stands for the
+# background and 0 for its complement. Only the reads matter for the result.
+MARCH_READS = ((1, "up", 0), (2, "up", 1), (3, "down", 0), (4, "down", 1), (5, "up", 0))
+SRAMS = PMTS * SEGMENTS
+
+
+def march_reads(depth):
+    """(background, element, address, expected word) of every read, in the order the test makes them."""
+    for background in depth.backgrounds:
+        for element, direction, value in MARCH_READS:
+            expected = background if value else ~background & 0xFFFFFFFF
+            addresses = range(depth.words) if direction == "up" else range(depth.words - 1, -1, -1)
+            for address in addresses:
+                yield background, element, address, expected
+
+
+def mbist_status(depth, faults=(), bridges=()):
+    """MBIST register when done with the request still 1. A fault (sram, address, bit, value) reads that bit
+    of that word as value, a bridge (sram, address, bit, source) reads bit source in bit as well. The first
+    failing read gives the first SRAM and address, the lowest SRAM number where several fail in it."""
+    by_address = {}
+    for sram, address, bit, value in faults:
+        if not (0 <= sram < SRAMS and 0 <= address < depth.words and 0 <= bit < 32 and value in (0, 1)):
+            raise ValueError("fault %r does not fit the %d-word build" % ((sram, address, bit, value), depth.words))
+        by_address.setdefault(address, []).append((sram, bit, lambda word, value=value: value))
+    for sram, address, bit, source in bridges:
+        if not (0 <= sram < SRAMS and 0 <= address < depth.words and 0 <= bit < 32 and 0 <= source < 32):
+            raise ValueError("bridge %r does not fit the %d-word build" % ((sram, address, bit, source), depth.words))
+        by_address.setdefault(address, []).append((sram, bit, lambda word, source=source: (word >> source) & 1))
+    flags = 0
+    first = None
+    for _, _, address, expected in march_reads(depth):
+        for sram, bit, read in sorted(by_address.get(address, ()), key=lambda fault: fault[0]):
+            if (expected >> bit) & 1 != read(expected):
+                flags |= 1 << sram
+                if first is None:
+                    first = (sram, address)
+    status = 0b0101
+    if first is None:
+        return status | 1 << 3
+    return status | flags << 4 | first[0] << 13 | first[1] << 17

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef TRACE_WORDS
+`define TRACE_WORDS 512
+`endif
+
 // Checks that the TAP's instruction and MBIST request change only on a falling TCK edge in their Update states.
 // EDGE_NETLIST selects the names of a flattened netlist, in which instruction[0] is held inverted on _00079_.
 module trg_tap_edge_tb;
@@ -116,7 +120,8 @@ module trg_tap_edge_tb;
   localparam logic [3:0] IDCODE_CODE = 4'b0001;
   localparam logic [3:0] MBIST_CODE = 4'b1000;
   localparam logic [3:0] BYPASS_CODE = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1726_1001;
+  localparam logic [31:0] IDCODE_VALUE = `TRACE_WORDS == 1024 ? 32'h1726_2001 : 32'h1726_1001;
+  localparam int          MBIST_BITS = 17 + $clog2(`TRACE_WORDS);
 
   // The copy of the state, the expected register values and the last TCK edge are all written by the TCK generator
   // just before it turns TCK, so that they are settled before any process of the chip sees the edge.
@@ -429,7 +434,7 @@ module trg_tap_edge_tb;
     logic [63:0] captured;
     logic        old_value;
     old_value = expect_request;
-    scan(1'b0, 26, 64'(value), detour, chain, captured);
+    scan(1'b0, MBIST_BITS, 64'(value), detour, chain, captured);
     if (expect_instruction == MBIST_CODE && captured[0] !== old_value)
       value_error($sformatf("%s: the MBIST register captured request %b, expected %b", what, captured[0], old_value));
     check_values(what);

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef TRACE_WORDS
+`define TRACE_WORDS 512
+`endif
+
 module trg_tb;
 
   // PINS

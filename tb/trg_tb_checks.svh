@@ -13,15 +13,24 @@
   localparam logic [15:0] REG_EVENT = 16'h0030;
   localparam logic [15:0] REG_BASELINE = 16'h0040;
   localparam logic [15:0] TRACE_BASE = 16'h8000;
-  localparam logic [31:0] CHIP_ID_VALUE = 32'h5452_4731;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1726_1001;
 
+  // Trace window: PMT, segment and word fields above TRACE_BASE.
   function automatic logic [15:0] trace_address(input int pmt, input int segment, input int address);
-    return TRACE_BASE | 16'(pmt << 11) | 16'(segment << 9) | 16'(address & 511);
+    return TRACE_BASE | 16'(pmt << (ADDRESS_BITS + 2)) | 16'(segment << ADDRESS_BITS) |
+           16'(address & (TRACE_WORDS - 1));
+  endfunction
+
+  // EVENT_INFO_s: end address, word count, then thr, tot and shape.
+  function automatic logic [31:0] event_info(input int end_address, input int words, input int types);
+    return 32'(end_address) | 32'(words) << ADDRESS_BITS | 32'(types) << (ADDRESS_BITS + COUNT_BITS);
   endfunction
 
   // CASE FILES
+  // The derivative's folder holds only the files of a case that differ from the 512-word build's, and the others
+  // are read from the case's own folder.
   string       case_root = "tests/cases";
+  string       case_depth_folder = TRACE_WORDS == 512 ? "" : "trace_words_1024";
+  string       case_sources;
   string       case_name;
   logic [15:0] config_address [$];
   logic [31:0] config_data [$];
@@ -47,6 +56,15 @@
   function automatic int case_open(input string file, input bit optional);
     int descriptor;
     string path;
+    descriptor = 0;
+    if (case_depth_folder != "") begin
+      path = {case_root, "/", case_depth_folder, "/", case_name, "/", file};
+      descriptor = $fopen(path, "r");
+      if (descriptor != 0) begin
+        case_sources = {case_sources, " ", case_depth_folder, "/", file};
+        return descriptor;
+      end
+    end
     path = {case_root, "/", case_name, "/", file};
     descriptor = $fopen(path, "r");
     if (descriptor == 0 && !optional) begin
@@ -95,6 +113,7 @@
     int fields [7];
     logic [31:0] word_fields [3];
     case_name = name;
+    case_sources = "";
     void'($value$plusargs("cases=%s", case_root));
     config_address.delete();
     config_data.delete();
@@ -255,6 +274,9 @@
     $display("case %s: %0d samples, %0d config writes, %0d events, %0d trace words, %0d final registers, %0d writes",
              name, stim_vector.size(), config_address.size(), event_start.size(), trace_word.size(),
              final_address.size(), write_sample.size());
+    if (case_sources != "") begin
+      $display("case %s: %0d words deep, from %s:%s", name, TRACE_WORDS, case_root, case_sources);
+    end
   endtask
 
   // TRIGGER PINS
@@ -497,10 +519,10 @@
     done = 0;
     trace_read_words.delete();
     while (done < count) begin
-      address = (first + done) & 511;
+      address = (first + done) % TRACE_WORDS;
       chunk = count - done;
-      if (chunk > 512 - address) begin
-        chunk = 512 - address;
+      if (chunk > TRACE_WORDS - address) begin
+        chunk = TRACE_WORDS - address;
       end
       if (chunk > 64) begin
         chunk = 64;

@@ -1,3 +1,22 @@
+  // TRACE DEPTH
+  // The build's define gives the words of each trace segment, and every address, count and code that differs between
+  // the two chips follows from it.
+  localparam int          TRACE_WORDS = `TRACE_WORDS;
+  localparam int          ADDRESS_BITS = $clog2(TRACE_WORDS);
+  localparam int          COUNT_BITS = ADDRESS_BITS + 1;
+  localparam int          MBIST_BITS = 17 + ADDRESS_BITS;       // request, busy, done, pass, 9 flags, SRAM, address
+  localparam int          BACKGROUNDS = TRACE_WORDS == 1024 ? 4 : 6;
+  localparam logic [31:0] CHIP_ID_VALUE = TRACE_WORDS == 1024 ? 32'h5452_4732 : 32'h5452_4731;
+  localparam logic [31:0] IDCODE_VALUE = TRACE_WORDS == 1024 ? 32'h1726_2001 : 32'h1726_1001;
+
+  initial begin
+    if (TRACE_WORDS != 512 && TRACE_WORDS != 1024) begin
+      $error("TRACE_WORDS is %0d, the chip is built with 512 or 1024", TRACE_WORDS);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
   // RANDOM NUMBERS
   // The bench draws from its xorshift generators, so that both simulators see the same run. The ADC
   // stream has a generator of its own, so that neither depends on how the two processes are ordered.

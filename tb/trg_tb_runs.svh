@@ -1,6 +1,7 @@
   // CASE RUNS
   localparam int CASE_REPEATS = 60;      // last line repeated before the ADC clock stops
   localparam int WRITE_SPAN = 400;       // a write of writes.txt may land in samples N + 1 .. N + 400
+  localparam real CYCLES_PER_VECTOR_LIMIT = 2.94;
 
   int          segment_settled [3];      // sample after which a segment full at the end no longer changes
   int          background_reads;
@@ -132,7 +133,7 @@
         for (int position = 0; position <= members.size(); position++) begin
           if (position < members.size() && chosen[position] &&
               (first < 0 || trace_word_address[members[position]] ==
-                            (trace_word_address[members[position - 1]] + 1) % 512)) begin
+                            (trace_word_address[members[position - 1]] + 1) % TRACE_WORDS)) begin
             if (first < 0) first = trace_word_address[members[position]];
             expected.push_back(trace_word[members[position]]);
             mask.push_back(32'hFFFFFFFF);
@@ -191,6 +192,10 @@
     $display("%s: %0d core cycles from the pin change of sample %0d to that of sample %0d", what,
              last_edge - first_edge, first_sample, last_sample);
     $display("FIGURE cycles_per_vector %0.4f", figure);
+    if (figure > CYCLES_PER_VECTOR_LIMIT) begin
+      report_error($sformatf("%s: %0.4f core cycles per vector, over the %0.2f of the line rate", what, figure,
+                             CYCLES_PER_VECTOR_LIMIT));
+    end
   endtask
 
   task automatic run_case_test(input string name, input bit busy_bus);
@@ -429,7 +434,7 @@
       'h02: begin kind = KIND_STATUS; mask = 32'hFF; end
       'h03: begin kind = KIND_RELEASE; mask = 32'h7; end
       'h04: begin kind = KIND_LOST; mask = 32'hFFFF; end
-      'h05: begin kind = KIND_WRITABLE; mask = 32'h1FF; end
+      'h05: begin kind = KIND_WRITABLE; mask = 32'(TRACE_WORDS - 1); end
       'h06: begin kind = KIND_WRITABLE; reset = 4095; mask = 32'hFFF; end
       'h07: begin kind = KIND_WRITABLE; reset = 512; mask = 32'h3FF; end
       'h08: begin kind = KIND_WRITABLE; reset = 6; mask = 32'hF; end
@@ -443,7 +448,7 @@
       'h22: begin kind = KIND_CYCLES; mask = 32'h7FFFFFF; end
       'h30, 'h34, 'h38: begin kind = KIND_READ_ONLY; mask = 32'hFFFFFFFF; end
       'h31, 'h35, 'h39: begin kind = KIND_READ_ONLY; mask = 32'h7FFFFFF; end
-      'h32, 'h36, 'h3A: begin kind = KIND_READ_ONLY; mask = 32'h3FFFFF; end
+      'h32, 'h36, 'h3A: begin kind = KIND_READ_ONLY; mask = 32'((1 << (ADDRESS_BITS + COUNT_BITS + 3)) - 1); end
       'h40, 'h41, 'h42, 'h43, 'h44, 'h45: begin kind = KIND_READ_ONLY; mask = 32'hFFFFFF; end
       default: begin end
     endcase
@@ -527,7 +532,7 @@
     reg_check(16'h7FFF, 32'h0, 32'hFFFFFFFF, "spi: unmapped 7fff");
     spi_frame(SPI_READ, trace_address(0, 0, 0), 2, -1);
     check_equal("spi: trace window of an empty segment", spi_data[0] | spi_data[1], 32'h0, 32'hFFFFFFFF);
-    reg_check(trace_address(2, 2, 511), 32'h0, 32'hFFFFFFFF, "spi: trace window of an empty segment");
+    reg_check(trace_address(2, 2, TRACE_WORDS - 1), 32'h0, 32'hFFFFFFFF, "spi: trace window of an empty segment");
 
     // writes of every register
     block_write('h00, 'h23, 32'hFFFFFFFF);
@@ -616,6 +621,56 @@
     pattern_check_segment(2, 3'b001, "spi: segment 2");
     reg_check(REG_CHIP_ID, CHIP_ID_VALUE, 32'hFFFFFFFF, "spi: CHIP_ID");
     pattern_finish("spi");
+    long_segments();
+  endtask
+
+  // LONG SEGMENTS
+  // POST_DELAY at its largest, TRACE_WORDS - 1, and every trigger more than TRACE_WORDS samples after its segment
+  // became the write target, so each record must count TRACE_WORDS words. A count only as wide as the address would
+  // read 0 there. Three events fill the three segments in turn, with a release before the third, and each SRAM's last
+  // word, the words on both sides of the write address's wrap and the oldest and newest words are read.
+  task automatic long_segment_check(input int segment);
+    string what;
+    int end_address;
+    what = $sformatf("spi: long segment %0d", segment);
+    if (pattern_record_words[segment] != TRACE_WORDS) begin
+      report_error($sformatf("%s: the bench's own model counts %0d words, the run needs %0d", what,
+                             pattern_record_words[segment], TRACE_WORDS));
+      return;
+    end
+    pattern_check_segment(segment, 3'b000, what);
+    for (int pmt = 0; pmt < 3; pmt++) begin
+      pattern_check_words(pmt, segment, TRACE_WORDS - 1, 1, $sformatf("%s, last word", what));
+    end
+    pattern_check_words(segment, segment, TRACE_WORDS - 4, 8, $sformatf("%s, wrap of the write address", what));
+    end_address = (pattern_record_end[segment] - pattern_address_base) % TRACE_WORDS;
+    pattern_check_words((segment + 1) % 3, segment, (end_address + TRACE_WORDS - 1) % TRACE_WORDS, 3,
+                        $sformatf("%s, newest and oldest", what));
+  endtask
+
+  task automatic long_segments();
+    int first_trigger;
+    int second_trigger;
+    int third_trigger;
+    first_trigger = TRACE_WORDS + 100;
+    second_trigger = first_trigger + TRACE_WORDS + 20;
+    third_trigger = second_trigger + TRACE_WORDS + 40;
+    pattern_start(TRACE_WORDS - 1);
+    reg_check(REG_POST_DELAY, 32'(TRACE_WORDS - 1), 32'hFFFFFFFF, "spi: POST_DELAY at its largest");
+    pattern_add_pulse(first_trigger, 3'b011);
+    pattern_add_pulse(second_trigger, 3'b110);
+    pattern_run(second_trigger + TRACE_WORDS + 10);
+    expect_status("spi: STATUS with two long segments full");
+    long_segment_check(0);
+    long_segment_check(1);
+
+    pattern_release(3'b001);
+    reg_check(trace_address(1, 0, TRACE_WORDS - 1), 32'h0, 32'hFFFFFFFF, "spi: last word of a released segment");
+    pattern_add_pulse(third_trigger, 3'b101);
+    pattern_run(third_trigger + TRACE_WORDS + 10);
+    expect_status("spi: STATUS with the third long segment full");
+    long_segment_check(2);
+    pattern_finish("spi: long segments");
   endtask
 
   // 1PPS
@@ -697,17 +752,17 @@
   endtask
 
   // JTAG AND MBIST
-  localparam int MBIST_CYCLES = 30720;   // March C-, ten operations per address, six backgrounds
+  localparam int MBIST_CYCLES = BACKGROUNDS * 10 * TRACE_WORDS;   // March C-, ten operations per address
   localparam int MBIST_LIMIT = 50000;
 
   task automatic jtag_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     jtag_scan(1'b0, length, data_in, data_out);
   endtask
 
-  task automatic mbist_scan(input bit request, output logic [25:0] status);
+  task automatic mbist_scan(input bit request, output logic [MBIST_BITS-1:0] status);
     logic [63:0] captured;
-    jtag_dr(26, {63'h0, request}, captured);
-    status = captured[25:0];
+    jtag_dr(MBIST_BITS, {63'h0, request}, captured);
+    status = captured[MBIST_BITS-1:0];
   endtask
 
   task automatic check_idcode(input string what);
@@ -746,7 +801,7 @@
     case (code)
       4'b0000, 4'b0010: return 47;
       4'b0001: return 32;
-      4'b1000: return 26;
+      4'b1000: return MBIST_BITS;
       default: return 1;
     endcase
   endfunction
@@ -762,7 +817,7 @@
     case (code)
       4'b0000, 4'b0010: ;
       4'b0001: check_equal("jtag: IDCODE instruction", captured[31:0], IDCODE_VALUE, 32'hFFFFFFFF);
-      4'b1000: mbist_status_check(captured[25:0], 26'h0, "jtag: MBIST status before any request");
+      4'b1000: mbist_status_check(captured[MBIST_BITS-1:0], 32'h0, "jtag: MBIST status before any request");
       default: check_equal($sformatf("jtag: BYPASS captures 0 with code %04b", code), {31'h0, captured[0]}, 32'h0,
                            32'h1);
     endcase
@@ -788,13 +843,14 @@
     trst_release();
   endtask
 
-  task automatic mbist_status_check(input logic [25:0] status, input logic [25:0] expected, input string what);
-    check_equal(what, {6'h0, status}, {6'h0, expected}, 32'h3FFFFFF);
+  task automatic mbist_status_check(input logic [MBIST_BITS-1:0] status, input logic [31:0] expected,
+                                   input string what);
+    check_equal(what, 32'(status), expected, 32'((64'd1 << MBIST_BITS) - 1));
   endtask
 
   task automatic run_jtag_test();
     logic [63:0] captured;
-    logic [25:0] status;
+    logic [MBIST_BITS-1:0] status;
     realtime request_time;
     realtime idle_capture;
     realtime done_capture;
@@ -827,7 +883,7 @@
     // MBIST request; entry clears the trace state, so interrupt falls
     jtag_instruction(4'b1000);
     mbist_scan(1'b1, status);
-    mbist_status_check(status, 26'h0, "jtag: MBIST status captured with the request");
+    mbist_status_check(status, 32'h0, "jtag: MBIST status captured with the request");
     request_time = tap_update_time;
     pattern_mbist_entry(tap_update_edges);
     idle_capture = request_time;
@@ -837,7 +893,7 @@
     mbist_scan(1'b1, status);
     idle_capture = tap_capture_time;
     // busy may not have crossed back yet
-    mbist_status_check(status | 26'h2, 26'h3, "jtag: MBIST status just after the request");
+    mbist_status_check(status | 32'h2, 32'h3, "jtag: MBIST status just after the request");
     busy_seen = status[1];
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS in MBIST mode");
     reg_check(trace_address(0, 0, 3), 32'h0, 32'hFFFFFFFF, "jtag: trace window in MBIST mode");
@@ -856,7 +912,7 @@
         done_capture = tap_capture_time;
         break;
       end
-      mbist_status_check(status, 26'h3, "jtag: MBIST status while running");
+      mbist_status_check(status, 32'h3, "jtag: MBIST status while running");
       busy_seen |= status[1];
       idle_capture = tap_capture_time;
       if (cycles_between(request_time, tap_capture_time) > 2 * MBIST_LIMIT) begin
@@ -865,7 +921,7 @@
       end
     end
     if (done_capture > 0) begin
-      mbist_status_check(status, 26'hD, "jtag: MBIST status when done");
+      mbist_status_check(status, 32'hD, "jtag: MBIST status when done");
       $display("jtag: MBIST done between %0d and %0d core cycles after the request (%0d polls)",
                cycles_between(request_time, idle_capture), cycles_between(request_time, done_capture), polls);
       if (cycles_between(request_time, done_capture) > MBIST_LIMIT) begin
@@ -873,21 +929,21 @@
       end
       // polls are about 380 core cycles apart, and the status crosses two synchronizers
       if (cycles_between(request_time, idle_capture) + 500 < MBIST_CYCLES) begin
-        report_error($sformatf("jtag: MBIST done within %0d core cycles, shorter than March C- over six backgrounds",
-                               cycles_between(request_time, idle_capture) + 500));
+        report_error($sformatf("jtag: MBIST done within %0d core cycles, shorter than March C- over %0d backgrounds",
+                               cycles_between(request_time, idle_capture) + 500, BACKGROUNDS));
       end
     end
     if (!busy_seen) begin
       report_error("jtag: MBIST never showed busy");
     end
     mbist_scan(1'b1, status);
-    mbist_status_check(status, 26'hD, "jtag: MBIST status stays done");
+    mbist_status_check(status, 32'hD, "jtag: MBIST status stays done");
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS after MBIST done");
 
     // request back to 0: functional mode and an empty trace buffer
     mbist_scan(1'b0, status);
     mbist_scan(1'b0, status);
-    mbist_status_check(status, 26'h0, "jtag: MBIST status after the request is cleared");
+    mbist_status_check(status, 32'h0, "jtag: MBIST status after the request is cleared");
     #2000.0;
     pattern_mbist_exit();
     expect_status("jtag: STATUS after MBIST");
@@ -902,7 +958,7 @@
     mbist_scan(1'b1, status);
     pattern_mbist_entry(tap_update_edges);
     mbist_scan(1'b1, status);
-    mbist_status_check(status, 26'h3, "jtag: second MBIST running");
+    mbist_status_check(status, 32'h3, "jtag: second MBIST running");
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS in the second MBIST");
     trst_pulse(200.0);
     check_idcode("jtag: IDCODE in the first access after trst_n");
@@ -912,7 +968,7 @@
       mbist_scan(1'b0, status);
       polls++;
     end while (status[1] && polls < 10);
-    mbist_status_check(status, 26'h0, "jtag: MBIST status after trst_n");
+    mbist_status_check(status, 32'h0, "jtag: MBIST status after trst_n");
     #2000.0;
     pattern_mbist_exit();
     expect_status("jtag: STATUS after MBIST ended by trst_n");
@@ -926,14 +982,14 @@
 
   // TEST MODE DURING MBIST
   // With test_mode high the read registers take the folded SRAM inputs, so every SRAM fails at the
-  // first read compared. test_mode rises 1000 core cycles after the last TCK edge of the request
-  // scan, in up(r0, w1), where address a is read in cycle 512 + 2a of the run. The run starts up to
-  // 20 core cycles after that edge (Update-DR, synchronizer, idle cycles), and the compare follows
-  // the read by two, so the first failing address lies up to ten below (1000 - 512) / 2.
-  localparam int FOLD_CYCLE = 1000;
+  // first read compared. test_mode rises TRACE_WORDS + 488 core cycles after the last TCK edge of the
+  // request scan, in up(r0, w1), where address a is read in cycle TRACE_WORDS + 2a of the run. The run
+  // starts up to 20 core cycles after that edge (Update-DR, synchronizer, idle cycles), and the compare
+  // follows the read by two, so the first failing address lies up to ten below 488 / 2.
+  localparam int FOLD_CYCLE = TRACE_WORDS + 488;
 
   task automatic mbist_in_test_mode();
-    logic [25:0] status;
+    logic [MBIST_BITS-1:0] status;
     realtime request_time;
     int polls;
     int highest;
@@ -943,7 +999,7 @@
     wait_until(request_time + FOLD_CYCLE * core_period);
     @(posedge core_clk);
     #2.0;
-    highest = (cycles_between(request_time, $realtime) - 512) / 2;
+    highest = (cycles_between(request_time, $realtime) - TRACE_WORDS) / 2;
     test_mode = 1'b1;
     #(5 * core_period);
     test_mode = 1'b0;
@@ -953,17 +1009,17 @@
       polls++;
     end while (!status[2] && polls < 200);
     $display("jtag: MBIST with test_mode high: status %07h, first failing SRAM %0d at address %0d (at most %0d)",
-             status, status[16:13], status[25:17], highest);
+             status, status[16:13], status[MBIST_BITS-1:17], highest);
     // request, not busy, done, no pass, nine fail flags, first failing SRAM 0
-    check_equal("jtag: MBIST with test_mode high fails on every SRAM", {6'h0, status},
-                {6'h0, 9'h0, 4'h0, 9'h1FF, 4'b0101}, 32'h1FFFF);
-    if (status[25:17] > highest || status[25:17] + 10 < highest) begin
+    check_equal("jtag: MBIST with test_mode high fails on every SRAM", 32'(status), {15'h0, 4'h0, 9'h1FF, 4'b0101},
+                32'h1FFFF);
+    if (status[MBIST_BITS-1:17] > highest || status[MBIST_BITS-1:17] + 10 < highest) begin
       report_error($sformatf("jtag: MBIST with test_mode high reports first failing address %0d, expected %0d to %0d",
-                             status[25:17], highest - 10, highest));
+                             status[MBIST_BITS-1:17], highest - 10, highest));
     end
     mbist_scan(1'b0, status);
     mbist_scan(1'b0, status);
-    mbist_status_check(status, 26'h0, "jtag: MBIST status after the failed test is cleared");
+    mbist_status_check(status, 32'h0, "jtag: MBIST status after the failed test is cleared");
   endtask
 
   // RESETS

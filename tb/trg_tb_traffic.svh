@@ -74,7 +74,7 @@
   // pattern on the low gains, which never saturate here, so every trace word tells its sample.
   localparam int PATTERN_THRESHOLD = 1000;
   localparam int PATTERN_AMPLITUDE = 2000;
-  localparam int PATTERN_SAMPLES = 2048;
+  localparam int PATTERN_SAMPLES = 4 * TRACE_WORDS + 512;
 
   int          pattern_pedestal [3] = '{384, 416, 448};
   int          pattern_salt;
@@ -186,7 +186,7 @@
           pattern_lost++;
         end
       end
-      if (pattern_count[pattern_target] < 512) begin
+      if (pattern_count[pattern_target] < TRACE_WORDS) begin
         pattern_count[pattern_target]++;
       end
       if (pattern_delay == 0) begin
@@ -328,6 +328,30 @@
     end
   endtask
 
+  // Word at one address of a full segment whose record counts every word of the SRAM.
+  function automatic logic [31:0] pattern_word_at(input int pmt, input int segment, input int address);
+    int end_address;
+    int sample;
+    logic [31:0] word;
+    end_address = (pattern_record_end[segment] - pattern_address_base) % TRACE_WORDS;
+    sample = pattern_record_end[segment] - (end_address - address + TRACE_WORDS) % TRACE_WORDS;
+    word = pattern_word(pmt, sample);
+    word[31] = pattern_gap(sample);
+    return word;
+  endfunction
+
+  // Consecutive words of one SRAM from the given address on, across the wrap of the address.
+  task automatic pattern_check_words(input int pmt, input int segment, input int first, input int count,
+                                     input string what);
+    logic [31:0] expected [$];
+    logic [31:0] mask [$];
+    for (int index = 0; index < count; index++) begin
+      expected.push_back(pattern_word_at(pmt, segment, (first + index) % TRACE_WORDS));
+      mask.push_back(32'hFFFFFFFF);
+    end
+    trace_compare(pmt, segment, first, count, expected, mask, what);
+  endtask
+
   // Compares one full segment with the pattern model: its record and every valid word of the given PMTs.
   // A hold after the assembly of sample k leaves vector k in the sample register until the clock
   // resumes, so k is the first vector to reach S0 after the stop and carries the gap flag.
@@ -364,12 +388,11 @@
     int flagged;
     int last_sample;
     reg_read(REG_EVENT + 16'(4 * segment + 2), info);
-    end_address = (pattern_record_end[segment] - pattern_address_base) % 512;
+    end_address = (pattern_record_end[segment] - pattern_address_base) % TRACE_WORDS;
     words = pattern_record_words[segment];
-    check_equal($sformatf("%s: EVENT_INFO_%0d", what, segment), info,
-                {10'h0, 3'b001, 10'(words), 9'(end_address)}, 32'hFFFFFFFF);
+    check_equal($sformatf("%s: EVENT_INFO_%0d", what, segment), info, event_info(end_address, words, 1), 32'hFFFFFFFF);
     last_sample = pattern_record_end[segment];
-    first = (end_address - words + 1 + 512) % 512;
+    first = (end_address - words + 1 + TRACE_WORDS) % TRACE_WORDS;
     for (int pmt = 0; pmt < 3; pmt++) begin
       if (((pmts >> pmt) & 1) == 0) continue;
       expected.delete();

@@ -11,10 +11,12 @@ import time
 RUNS = ["trg_tb:test=boundary", "trg_tb:test=jtag"]
 BUILD_SECONDS = 1800
 RUN_SECONDS = 120
+TRACE_WORDS = None
+LABEL = "BOUNDARY MUTANTS"
 
 
 def stop(message):
-    print(f"BOUNDARY MUTANTS FAIL: {message}")
+    print(f"{LABEL} FAIL: {message}")
     sys.exit(1)
 
 
@@ -30,11 +32,14 @@ def first_error(log_path):
 
 
 def run_bench(root, source, build, threads, cflags, notes):
-    """Builds trg_tb on one copy of the RTL and runs RUNS. Gives {run: (passed, first error)}, or None with the
-    reason in notes."""
-    environment = dict(os.environ, RTL_DIR=os.path.join(source, "rtl"), BENCH_TOPS="trg_tb", BENCH_BUILD=build,
+    """Builds the benches of RUNS on one copy of the RTL and runs RUNS. Gives {run: (passed, first error)}, or None
+    with the reason in notes."""
+    tops = " ".join(dict.fromkeys(run.split(":")[0] for run in RUNS))
+    environment = dict(os.environ, RTL_DIR=os.path.join(source, "rtl"), BENCH_TOPS=tops, BENCH_BUILD=build,
                        BENCH_RUNS=" ".join(RUNS), BENCH_CFLAGS=cflags, THREADS=str(threads),
                        BENCH_RUN_SECONDS=str(RUN_SECONDS))
+    if TRACE_WORDS is not None:
+        environment["TRACE_WORDS"] = str(TRACE_WORDS)
     try:
         result = subprocess.run(["sh", os.path.join(root, "tb", "run.sh")], env=environment, capture_output=True,
                                 text=True, timeout=BUILD_SECONDS)
@@ -100,11 +105,13 @@ def judge(root, work, patch, threads, cflags):
     build = os.path.join(work, name, "build")
     source = prepare(root, work, name, patch, notes)
     verdicts = run_bench(root, source, build, threads, cflags, notes) if source else None
-    shutil.rmtree(os.path.join(build, "trg_tb"), ignore_errors=True)
+    for top in dict.fromkeys(run.split(":")[0] for run in RUNS):
+        shutil.rmtree(os.path.join(build, top), ignore_errors=True)
     return name, description, verdicts, notes, time.monotonic() - begin
 
 
 def main():
+    global RUNS, TRACE_WORDS, LABEL
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", required=True, help="folder of mutant patches, each with a description line")
     parser.add_argument("--work", required=True, help="folder for the RTL copies, builds and logs")
@@ -112,7 +119,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="mutants built and run side by side")
     parser.add_argument("--cflags", default="-O0")
     parser.add_argument("--equivalent", help="mutants that no zero-delay simulation can tell apart, name and reason")
+    parser.add_argument("--runs", help="runs as tb/run.sh names them (TOP:PLUSARGS), separated by spaces")
+    parser.add_argument("--trace-words", type=int, choices=(512, 1024), help="trace depth of the build")
+    parser.add_argument("--label", default=LABEL, help="the verdict line's first words")
     args = parser.parse_args()
+    if args.runs:
+        RUNS = args.runs.split()
+    TRACE_WORDS = args.trace_words
+    LABEL = args.label
 
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     for tool in ("verilator", "patch", "timeout", "bc"):
@@ -143,7 +157,7 @@ def main():
     failing = [run for run, (passed, _) in verdicts.items() if not passed]
     if failing:
         stop("the unmutated RTL fails " + ", ".join(f"{run} ({verdicts[run][1]})" for run in failing))
-    print(f"unmutated   {' and '.join(run.split(':')[1] for run in RUNS)} pass ({time.monotonic() - begin:.0f} s)",
+    print(f"unmutated   {' and '.join(run.split(':', 1)[1] for run in RUNS)} pass ({time.monotonic() - begin:.0f} s)",
           flush=True)
 
     # MUTANTS
@@ -163,7 +177,7 @@ def main():
         failing = [run for run, (passed, _) in verdicts.items() if not passed]
         if failing:
             caught.append(name)
-            killers = "; ".join(f"{run.split(':')[1]} fails: {verdicts[run][1]}" for run in failing)
+            killers = "; ".join(f"{run.split(':', 1)[1]} fails: {verdicts[run][1]}" for run in failing)
             print(f"caught      {name}: {description} {killers} ({seconds:.0f} s)", flush=True)
         else:
             survived.append(name)
@@ -185,10 +199,9 @@ def main():
             problems.append(f"{len(broken)} could not run ({', '.join(broken)})")
         if wrongly_listed:
             problems.append(f"{len(wrongly_listed)} listed as equivalent but caught ({', '.join(wrongly_listed)})")
-        print(f"BOUNDARY MUTANTS FAIL: {len(caught)} of {total} caught, " + "; ".join(problems) +
-              f", {elapsed:.0f} s")
+        print(f"{LABEL} FAIL: {len(caught)} of {total} caught, " + "; ".join(problems) + f", {elapsed:.0f} s")
         sys.exit(1)
-    print(f"BOUNDARY MUTANTS PASS: {len(caught)} of {total} caught, {len(expected)} listed as equivalent survived, "
+    print(f"{LABEL} PASS: {len(caught)} of {total} caught, {len(expected)} listed as equivalent survived, "
           f"{elapsed:.0f} s")
 
 
