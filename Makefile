@@ -4,19 +4,50 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
 # DESIGN
-export DESIGN := trg_chip
+# DESIGN names the build: trg_chip, or trg_chip_1k for the 1024-sample derivative, each with its own design file,
+# sign-off configuration and build folder. Both have the top module trg_chip.
+export DESIGN ?= trg_chip
+export TOP := trg_chip
+# The IDCODE and the MBIST register's length are the interface's, for the BSDL.
+ifeq ($(DESIGN),trg_chip)
+DESIGN_FILE := design.json
+BUILD_FOLDER := build
+IDCODE := 0x17261001
+MBIST_BITS := 26
+export FROZEN_ROWS := 441
+export FROZEN_DIE := 2398
+export SPARE_GRID := 8
+export FIRST_PASS := no
+else ifeq ($(DESIGN),trg_chip_1k)
+DESIGN_FILE := design_1k.json
+BUILD_FOLDER := build/1k
+IDCODE := 0x17262001
+MBIST_BITS := 27
+export FROZEN_ROWS := 513
+export FROZEN_DIE := 2670
+export SPARE_GRID := 8
+# The derivative is in its first full pass, which routes with setup misses to show them all (flow/route.tcl).
+export FIRST_PASS := yes
+else
+$(error DESIGN is trg_chip or trg_chip_1k, not $(DESIGN))
+endif
+# A build folder given on the command line is kept; one from the environment belongs to the other chip.
+ifneq ($(origin BUILD),command line)
+BUILD := $(BUILD_FOLDER)
+endif
+export BUILD
 export LANES ?= 8
 export THREADS ?= 8
-export BUILD := build
 export PYTHON ?= python3
 
-# design.json lists the RTL once, for synthesis and sign-off alike.
-export RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The design file lists the RTL and the trace depth once, for synthesis and sign-off alike.
+export RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+export TRACE_WORDS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_FILE)'))['defines']['TRACE_WORDS'])")
 
 # KIT
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+export SRAM := RM_IHPSG13_1P_$(TRACE_WORDS)x32_c2_bm_bist
 export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
 	$(KIT)/sg13g2_sram/lef/$(SRAM).lef
@@ -72,13 +103,14 @@ include checks/gating/gating.mk
 include checks/bsdl/bsdl.mk
 include checks/boundary_mutants/boundary_mutants.mk
 include checks/liberty/liberty.mk
+include checks/depth_mutants/depth_mutants.mk
 
 # DEPENDENCIES
 # make deps installs the Debian and Python packages, make deps-check lists what the flow needs and fails on a gap.
 include checks/deps.mk
 
 # STAGES
-.PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff signoff-run clean lanes flow-check \
+.PHONY: synth floorplan place equiv early bench signoff-bench cases model-tests check signoff signoff-design signoff-run clean lanes flow-check \
 	flow-check-bad
 
 synth: $(SYNTH_NETLIST)
@@ -87,7 +119,7 @@ equiv: $(BUILD)/equiv/pass
 
 early: $(BUILD)/signoff-early/done
 
-$(BUILD)/signoff-early/done: $(call stamp,early,$(PLACED_DEF) $(SDC_FILES) $(SIGNOFF_CONFIG) design.json)
+$(BUILD)/signoff-early/done: $(call stamp,early,$(PLACED_DEF) $(SDC_FILES) $(SIGNOFF_CONFIG) $(DESIGN_FILE))
 	@rm -f $@
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 	touch $@
@@ -95,8 +127,10 @@ $(BUILD)/signoff-early/done: $(call stamp,early,$(PLACED_DEF) $(SDC_FILES) $(SIG
 bench:
 	bash tb/run.sh
 
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/signoff-bench
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -131,9 +165,17 @@ check:
 # The release bars: nothing may be open, and the extra benches do not count.
 SIGNOFF_FLAGS ?= --release
 
-# The release run builds the views, runs the command and every own check whatever each gives, and lists the failures
-# at its end. signoff-run is the command alone, on views that are already built.
+# The release run builds both chips in turn, each into its own folder. For each it builds the views, runs the command
+# and every own check whatever each gives, and lists the failures at its end. signoff-run is the command alone, on
+# views that are already built.
 signoff:
+	status=0; \
+	for design in trg_chip trg_chip_1k; do \
+		$(MAKE) --no-print-directory signoff-design DESIGN=$$design || status=1; \
+	done; \
+	exit $$status
+
+signoff-design:
 	bash checks/signoff.sh
 
 signoff-run:

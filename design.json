@@ -29,6 +29,9 @@
     "rtl/trg_window.sv"
   ],
   "inc": [],
+  "defines": {
+    "TRACE_WORDS": "512"
+  },
   "clocks": [
     {
       "port": "core_clk",
@@ -66,6 +69,9 @@
     "inc": [
       "tb"
     ],
+    "defines": {
+      "TRACE_WORDS": "512"
+    },
     "data": [
       "tests/cases"
     ],

@@ -129,7 +129,7 @@ macro-grid-bad: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)/bad
 	$(PYTHON) checks/macro_grid_bad.py $(CHECK_DEF) --lef $(MACRO_LEFS) --out $(CHECKS)/bad/macro_grid.def
 	! $(PYTHON) checks/macro_grid.py $(CHECKS)/bad/macro_grid.def --lef $(MACRO_LEFS) > $(CHECKS)/bad/macro_grid.txt
-	grep -q '^FAIL u_core.u_trace.g_pmt\\\[1\\\].g_segment\\\[1\\\].u_sram.u_macro VDD! stripe' $(CHECKS)/bad/macro_grid.txt
+	grep -q '^FAIL u_core.u_trace.g_pmt\\\[1\\\].g_segment\\\[1\\\].u_sram.g_macro.u_macro VDD! stripe' $(CHECKS)/bad/macro_grid.txt
 	tail -n 1 $(CHECKS)/bad/macro_grid.txt
 
 # Small constructed DEFs stand in for a routed design: one within both limits, one over each, one from before hold

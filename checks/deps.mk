@@ -25,8 +25,13 @@ KIT_MODELS := $(addprefix $(KIT)/,sg13g2_io/verilog/sg13g2_io.v sg13g2_stdcell/v
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/$(SRAM).v \
 	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
+# CI builds both chips, so both SRAMs' views are looked for whichever chip make builds.
+SRAM_VIEWS := $(foreach words,512 1024,$(addprefix $(KIT)/sg13g2_sram/,verilog/RM_IHPSG13_1P_$(words)x32_c2_bm_bist.v \
+	lef/RM_IHPSG13_1P_$(words)x32_c2_bm_bist.lef gds/RM_IHPSG13_1P_$(words)x32_c2_bm_bist.gds \
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,lib/RM_IHPSG13_1P_$(words)x32_c2_bm_bist_$(corner).lib)))
+
 # The bond pad's GDS among the merge's cells is built by the flow, so it is left out.
-DEPS_FILES := $(TECH_LEF) $(CELL_LEFS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYP) $(KIT_MODELS) \
+DEPS_FILES := $(TECH_LEF) $(CELL_LEFS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYP) $(KIT_MODELS) $(SRAM_VIEWS) \
 	$(filter-out $(BONDPAD_GDS),$(GDS_CELLS)) \
 	$(PLATFORM)/sg13g2.map $(RCX_RULES) $(KIT_SCRIPTS)/sealring.py \
 	$(KIT_SCRIPTS)/filler.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

@@ -7,7 +7,7 @@ from collections import defaultdict
 # TARGETS
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
-PENDING_ITEMS = {"utilization", "spare share"}
+PENDING_ITEMS = {"utilization", "spare share", "spare reach", "spare reach in channels"}
 KEEPOUT = 300.0
 KEEPOUT_HALO = 2.4
 SPARE_NAME = re.compile(r"spare_c(\d+)_")
@@ -745,10 +745,10 @@ def check_spares(findings, design, floorplan, macros, chains_path):
             reach[where] = (distance, name)
     findings.require(reach["outside"][0] <= SPARE_REACH,
                      f"every cell outside the pin channels within {SPARE_REACH:.0f} um of a spare cluster's centre: "
-                     f"farthest {reach['outside'][0]:.1f} um ({reach['outside'][1]})")
+                     f"farthest {reach['outside'][0]:.1f} um ({reach['outside'][1]})", "spare reach")
     findings.require(reach["channel"][0] <= SPARE_REACH_CHANNEL,
                      f"every cell in the pin channels within {SPARE_REACH_CHANNEL:.0f} um: farthest "
-                     f"{reach['channel'][0]:.1f} um ({reach['channel'][1]})")
+                     f"{reach['channel'][0]:.1f} um ({reach['channel'][1]})", "spare reach in channels")
     if reach["channel"][1] is not None:
         # How near a cluster could come to the farthest cell in a channel: the nearest centre, on a 1 um column grid,
         # whose cluster box lies in the core and clear of every barred area.

@@ -5,7 +5,6 @@ import re
 import sys
 from collections import defaultdict
 
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 HOLD_NAME = r"hold\d+"
 TOTAL_LIMIT = 0.08
 SRAM_LIMIT = 0.025
@@ -76,7 +75,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--name", default=HOLD_NAME, help="pattern of the hold repair's instance names")
     parser.add_argument("--allow-none", action="store_true", help="pass a design in which no hold cell was needed")
+    parser.add_argument("--macro", default=os.environ.get("SRAM"), help="the SRAM macro, by default the build's")
     args = parser.parse_args()
+    if not args.macro:
+        fail("no SRAM macro named: give --macro or set SRAM")
 
     macros = read_lefs(args.lef)
     components, nets = read_def(args.def_file)
@@ -117,10 +119,10 @@ def main():
             if instance in components and pin in macros[components[instance]]["outputs"]:
                 drivers[net] = instance
     at_sram = set()
-    srams = [name for name, master in components.items() if master == SRAM]
+    srams = [name for name, master in components.items() if master == args.macro]
     for sram in srams:
         for pin, net in pins_of[sram].items():
-            if pin not in macros[SRAM]["inputs"]:
+            if pin not in macros[args.macro]["inputs"]:
                 continue
             driver = drivers.get(net)
             while driver in hold and driver not in at_sram:

@@ -5,7 +5,6 @@ import re
 import sys
 from collections import defaultdict
 
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SUPPLY_PINS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
 PIN_LAYER = "Metal4"
 STRAP_LAYER = "TopMetal1"
@@ -204,8 +203,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--macro", default=SRAM)
+    parser.add_argument("--macro", default=os.environ.get("SRAM"), help="the SRAM macro, by default the build's")
     args = parser.parse_args()
+    if not args.macro:
+        fail("no SRAM macro named: give --macro or set SRAM")
 
     scale, components, wires, placed_vias = read_def(args.def_file)
     macro = read_macro(args.lef, args.macro)

@@ -12,7 +12,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--instance", default=r"u_core.u_trace.g_pmt\[1\].g_segment\[1\].u_sram.u_macro")
+    parser.add_argument("--instance", default=r"u_core.u_trace.g_pmt\[1\].g_segment\[1\].u_sram.g_macro.u_macro")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -9,8 +9,9 @@ KIT_MODELS = [
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
     "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
 ]
+# The build names its SRAM macro, whose model comes with the kit's behavioural core.
 SRAM_MODELS = [
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    f"sg13g2_sram/verilog/{os.environ.get('SRAM', '')}.v",
     "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 
@@ -40,6 +41,7 @@ def write_list(path, files, include_dirs=()):
     # The SRAM model is read in its functional form, as in the RTL testbench.
     with open(path, "w") as out:
         out.write("+define+FUNCTIONAL\n")
+        out.write(f"+define+TRACE_WORDS={os.environ.get('TRACE_WORDS', '512')}\n")
         for folder in include_dirs:
             out.write(f"+incdir+{os.path.abspath(folder)}\n")
         for file in files:

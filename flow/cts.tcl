@@ -15,7 +15,7 @@ set db [ord::get_db]
 # SRAM CLOCK PINS
 # The macros' clock pins leave the core clock net before the tree is built, so that they are not balanced with the
 # registers. They get their own early branch once the register tree stands.
-set srams [lsort [lmap inst [insts_matching *.u_sram.u_macro] {$inst getName}]]
+set srams [lsort [lmap inst [insts_matching *.u_sram.g_macro.u_macro] {$inst getName}]]
 set sram_clock_pins {}
 foreach name $srams {
   foreach pin {A_CLK A_BIST_CLK} {
@@ -140,7 +140,7 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 proc sram_lead {} {
-  set sram [mean_arrival [get_pins *.u_sram.u_macro/A_CLK]]
+  set sram [mean_arrival [get_pins *.u_sram.g_macro.u_macro/A_CLK]]
   set read [mean_arrival [get_pins -of_objects [get_cells *.u_sram.read_data*] -filter "name==CLK"]]
   return [list [expr {$read - $sram}] $sram $read]
 }
@@ -250,7 +250,7 @@ estimate_parasitics -placement
 puts [format "ADC capture groups %.3f ns apart before, %.3f ns after %d buffer stages (slow)" \
   $capture_gap_before [capture_gap] $capture_stages]
 
-set sram_slew [tcl::mathfunc::max {*}[lmap pin [get_pins *.u_sram.u_macro/A*CLK] {get_property $pin slew_max_rise}]]
+set sram_slew [tcl::mathfunc::max {*}[lmap pin [get_pins *.u_sram.g_macro.u_macro/A*CLK] {get_property $pin slew_max_rise}]]
 lassign [sram_lead] lead sram_latency read_latency
 puts [format "SRAM clock at %.3f ns, read registers at %.3f ns: lead %.3f ns with %d delay stages, SRAM clock slew at most %.3f ns (slow)" \
   $sram_latency $read_latency $lead $delay_stages $sram_slew]

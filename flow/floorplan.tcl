@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/scan_lib.tcl
 
 read_verilog $::env(SYNTH_NETLIST)
-link_design $::env(DESIGN)
+link_design $::env(TOP)
 
 # CELL AREA AFTER THE SCAN SWAP
 set block [ord::get_db_block]
@@ -65,10 +65,12 @@ set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
 set core_area_net [expr {$core_width * $core_height - $keepout * $keepout}]
 
 # FROZEN OUTLINE
-# The outline was fixed at RTL freeze from the derivation above on the 8-lane netlist: 441 rows, a core of
-# 1,667.04 x 1,666.98 um and a die of 2,398 um. A later netlist keeps it, and the report shows the utilization it gets.
-set frozen_rows 441
-set frozen_die 2398
+# Each build's outline was fixed from the derivation above on its first 8-lane netlist, and the build gives it as
+# FROZEN_ROWS and FROZEN_DIE: trg_chip 441 rows (a core of 1,667.04 x 1,666.98 um) and a die of 2,398 um at RTL freeze,
+# trg_chip_1k 513 rows (1,939.14 um) and a die of 2,670 um at its first synthesis.
+# A later netlist keeps it, and the report shows the utilization it gets.
+set frozen_rows $::env(FROZEN_ROWS)
+set frozen_die $::env(FROZEN_DIE)
 if {$rows != $frozen_rows || $die != $frozen_die} {
   puts "note: the netlist would give $rows rows and a die of $die um; the frozen outline is kept"
 }

@@ -28,7 +28,7 @@ floorplan: $(LAYOUT)/2_floorplan.def
 
 place: $(PLACED_DEF) $(LAYOUT)/reports/modes.done
 
-$(LAYOUT)/2_floorplan.def: $(call stamp,floorplan,$(FLOORPLAN_INPUTS))
+$(LAYOUT)/2_floorplan.def: $(call stamp,floorplan,$(FLOORPLAN_INPUTS),FROZEN_ROWS=$(FROZEN_ROWS) FROZEN_DIE=$(FROZEN_DIE) SRAM=$(SRAM) SPARE_GRID=$(SPARE_GRID))
 	@mkdir -p $(LAYOUT_LOGS)
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_LOGS)/2_floorplan.log
 
@@ -54,17 +54,19 @@ $(LAYOUT)/reports/modes.done: $(call stamp,modes,$(MODE_INPUTS))
 
 # PICTURE
 # The router draws no picture, so the routed DEF is drawn by OpenROAD's own viewer without a display. The committed
-# doc/layout.png is a copy of the final picture.
-layout-picture: doc/layout.png
+# doc/layout.png, and doc/layout_1k.png of the derivative, are copies of the final picture.
+LAYOUT_PICTURE := doc/layout$(if $(filter trg_chip_1k,$(DESIGN)),_1k).png
 
-doc/layout.png: $(LAYOUT)/reports/6_final.png
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(LAYOUT)/reports/6_final.png
 	cp $< $@
 
 # FLOORPLAN AND SCAN CHECK
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --lef $(TECH_LEF) $(CELL_LEFS) $(BONDPAD_LEF)
 BAD_CASE := tests/cases/floorplan_bad
 # Misses that stay open, each with its reason. The bad case of every target reads no such list.
-FLOORPLAN_PENDING := checks/floorplan_pending.tsv
+FLOORPLAN_PENDING := checks/floorplan_pending$(if $(filter trg_chip_1k,$(DESIGN)),_1k).tsv
 
 floorplan-check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --floorplan-def $(LAYOUT)/2_floorplan.def --chains $(LAYOUT)/chains.tsv \
@@ -146,7 +148,7 @@ $(CTS_DEF): $(call stamp,cts,$(CTS_INPUTS))
 	@mkdir -p $(ROUTED_LOGS)
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(ROUTED_LOGS)/5_cts.log
 
-$(ROUTE_DEF): $(call stamp,route,$(ROUTE_INPUTS))
+$(ROUTE_DEF): $(call stamp,route,$(ROUTE_INPUTS),FIRST_PASS=$(FIRST_PASS))
 	@mkdir -p $(ROUTED_LOGS)
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(ROUTED_LOGS)/6_route.log
 

@@ -14,7 +14,7 @@ set core_top [$block dbuToMicrons [$core yMax]]
 
 set srams {}
 foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_1P_512x32* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} {
     continue
   }
   if {![regexp {pmt\D*(\d+).*seg\D*(\d+)} [$inst getName] -> pmt segment]} {
@@ -30,7 +30,7 @@ proc snap {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-set sram_master [$db findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
+set sram_master [$db findMaster $::env(SRAM)]
 set macro_width [$block dbuToMicrons [$sram_master getHeight]]
 set macro_height [$block dbuToMicrons [$sram_master getWidth]]
 set stack_height [expr {3 * $macro_height + 2 * $row_gap}]

@@ -29,9 +29,15 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 slack_summary "6_route global route, repaired"
 
-# Setup that still misses by more than 1% of the period will not close in detailed routing.
-if {[worst_slack -max -corner slow] < -0.085} {
-  error "setup misses by [worst_slack -max -corner slow] ns on global routes, detailed routing not started"
+# Setup that still misses by more than 1% of the period will not close in detailed routing. A build in its first
+# pass (FIRST_PASS) routes anyway, so that sign-off can show every miss of its outline.
+set first_pass [expr {$::env(FIRST_PASS) eq "yes"}]
+set setup_miss [worst_slack -max -corner slow]
+if {$setup_miss < -0.085} {
+  if {!$first_pass} {
+    error "setup misses by $setup_miss ns on global routes, detailed routing not started"
+  }
+  puts "note: setup misses by $setup_miss ns on global routes, routed for the first pass"
 }
 
 # ANTENNAS
@@ -50,10 +56,14 @@ detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 # Hold gets 0.12 ns in hand, since 0.1 left one raw-slot path at 0.0997 ns at the fast corner in sign-off. Sign-off's
 # extraction gave an A_DOUT net 10% more load than this one (66.2 fF for 59.9), so capacitance keeps 12% in hand.
 # The repair ended in an internal error of the router in its third round on one 1.5 layout, after the second had
-# been undone. The first round already holds both margins there, so two rounds are the most.
+# been undone. The first round already holds both margins there, so two rounds are the most. On the derivative's
+# first layout it stopped in its first round with another internal error (a row index past the last row), so a first
+# pass leaves the routed wires unrepaired.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults]
-repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.12 -extract_args $extraction \
-  -design_args {-cap_margin 12} -route_args [list -output_drc $reports/6_route_drc.rpt]
+if {!$first_pass} {
+  repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.12 -extract_args $extraction \
+    -design_args {-cap_margin 12} -route_args [list -output_drc $reports/6_route_drc.rpt]
+}
 
 # LIMITS
 # Only the output pads' board loads may stay over their limits, since no buffer mends them.
@@ -62,10 +72,10 @@ set limits [open $reports/6_route_limits.rpt]
 set over [lsearch -all -inline -regexp [split [read $limits] \n] {VIOLATED}]
 close $limits
 set inner [lsearch -all -inline -not -regexp $over {^u_pad_[ensw]_\w+/pad }]
-if {[llength $inner] > 0} {
+if {[llength $inner] > 0 && !$first_pass} {
   error "pins over their limits after routing: [join $inner {; }]"
 }
-puts "limits after routing: [llength $over] pad pins over, no other"
+puts "limits after routing: [llength $over] pins over, [llength $inner] of them not on pads"
 
 tee -file $reports/6_route_checks.rpt [list check_antennas -report_file $reports/6_route_antennas.rpt]
 tee -append -file $reports/6_route_checks.rpt {check_placement -verbose}

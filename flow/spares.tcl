@@ -2,9 +2,10 @@
 # Clusters of spare gates and flops for metal-only changes, on a square grid over the core. Each is placed and
 # fixed before global placement. Inputs are tied through the cluster's own tie cells (flop clocks, data and scan
 # enable low, resets high) and outputs stay open. The names all start with spare_, and the scan stitch leaves them out.
-# A cluster has 14 cells, which keeps the spares within 2% of the placed cells. The inverter of drive 4 was left out,
-# since the inverter of drive 2 followed by the buffer of drive 4 serves where one is needed.
-set spare_grid 8
+# A cluster has 14 cells. The build gives the grid (SPARE_GRID), which keeps the spares within 2% of the placed cells.
+# The inverter of drive 4 was left out, since the inverter of drive 2 followed by the buffer of drive 4 serves where one
+# is needed.
+set spare_grid $::env(SPARE_GRID)
 set spare_rows {
   {inv_2 nand2_2 nor2_2 and2_2 a21oi_2 mux2_2 xor2_1 buf_4 tielo tiehi}
   {dfrbp_1 sdfrbp_1 tielo tiehi}

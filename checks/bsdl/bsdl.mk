@@ -15,10 +15,12 @@ BSDL_CORE_OUTPUTS := trigger_threshold=0 trigger_shape=0 interrupt=0 spi_miso=0
 BSDL_TESTER = --netlist $(BSDL_NETLIST) --hold $(BSDL_HOLD) --core-outputs $(BSDL_CORE_OUTPUTS)
 
 # The bad copies: two neighbouring cells swapped, the adc_clk cell taken out, EXTEST and SAMPLE/PRELOAD codes
-# exchanged, and for the parser a missing semicolon. Each line is what the replay or the parser must report.
+# exchanged, the MBIST register one bit short, and for the parser a missing semicolon. Each line is what the replay or
+# the parser must report.
 BSDL_BAD_SWAP := cell 20 \(pmt1_low\(1\)\) captured pmt1_low\(2\)
 BSDL_BAD_MISSING := the boundary register is 47 bits on the chip, the BSDL gives 46
 BSDL_BAD_OPCODE := SAMPLE/PRELOAD \(0000\) loaded
+BSDL_BAD_LENGTH := the MBIST register is $(MBIST_BITS) bits on the chip, the BSDL gives $(shell echo $$(($(MBIST_BITS) - 1)))
 BSDL_BAD_SYNTAX := the parser rejects .* expecting ';'
 
 .PHONY: bsdl bsdl-parse bsdl-replay bsdl-replay-bad
@@ -26,7 +28,7 @@ BSDL_BAD_SYNTAX := the parser rejects .* expecting ';'
 bsdl: $(BSDL_NETLIST)
 	@mkdir -p $(BSDL_DIR) $(VIEWS)
 	$(PYTHON) checks/bsdl/write_bsdl.py $(BSDL_NETLIST) --lib $(LIB_SLOW) $(if $(BSDL_PINS),--pins $(BSDL_PINS)) \
-		--out $(BSDL_FILE) | tee $(BSDL_DIR)/write.log
+		--idcode $(IDCODE) --mbist-length $(MBIST_BITS) --out $(BSDL_FILE) | tee $(BSDL_DIR)/write.log
 	cp $(BSDL_FILE) $(VIEWS)/$(DESIGN).bsd
 
 # The BSDL is read as a board tool reads it, by the bsdl-parser package under the standard's grammar.
@@ -41,11 +43,12 @@ bsdl-replay: bsdl-parse
 
 bsdl-replay-bad: bsdl
 	@mkdir -p $(BSDL_DIR)/bad
-	for kind in swap missing opcode; do \
+	for kind in swap missing opcode length; do \
 		case $$kind in \
 			swap) cells="20 21"; expected='$(BSDL_BAD_SWAP)';; \
 			missing) cells=23; expected='$(BSDL_BAD_MISSING)';; \
 			opcode) cells=0; expected='$(BSDL_BAD_OPCODE)';; \
+			length) cells=0; expected='$(BSDL_BAD_LENGTH)';; \
 		esac; \
 		$(PYTHON) checks/bsdl/make_bad.py $(BSDL_FILE) --kind $$kind --cells $$cells \
 			--out $(BSDL_DIR)/bad/$$kind.bsd || exit 1; \

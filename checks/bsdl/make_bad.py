@@ -74,6 +74,16 @@ def swap_opcodes(lines):
     return f"EXTEST takes {codes['SAMPLE']} and SAMPLE and PRELOAD take {codes['EXTEST']}"
 
 
+def shorten_register(lines, name):
+    for index, line in enumerate(lines):
+        match = re.search(rf'"{name}\[(\d+)\]', line)
+        if match:
+            bits = int(match.group(1))
+            lines[index] = line.replace(match.group(0), f'"{name}[{bits - 1}]')
+            return f"{name} given {bits - 1} bits instead of {bits}"
+    fail(f"no {name} register in REGISTER_ACCESS")
+
+
 def break_syntax(lines):
     for index, line in enumerate(lines):
         if re.search(r"BOUNDARY_LENGTH\s+of.*;\s*$", line):
@@ -85,7 +95,7 @@ def break_syntax(lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("bsdl")
-    parser.add_argument("--kind", choices=["swap", "missing", "opcode", "syntax"], required=True)
+    parser.add_argument("--kind", choices=["swap", "missing", "opcode", "length", "syntax"], required=True)
     parser.add_argument("--cells", type=int, nargs="+", default=[20, 21], help="cells to swap, or the one to drop")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -100,6 +110,8 @@ def main():
         change = remove(lines, args.cells[0])
     elif args.kind == "opcode":
         change = swap_opcodes(lines)
+    elif args.kind == "length":
+        change = shorten_register(lines, "MBIST")
     else:
         change = break_syntax(lines)
     with open(args.out, "w") as out:

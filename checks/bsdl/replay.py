@@ -256,7 +256,7 @@ def build(description, hold, core_outputs):
     for instruction, (register, bits) in sorted(description.register_access.items()):
         sequence.step(f"length_{instruction.lower()}", f"{instruction} selects {register}, {bits} bits, left at 0")
         sequence.ir_scan(code(instruction))
-        sequence.dr_scan(MARKER + [0] * bits)
+        scans[f"length {register}"] = (sequence.dr_scan(MARKER + [0] * bits), bits)
 
     # FLUSH
     flush = [[index % 2 for index in range(length)], [(index // 2) % 2 for index in range(length)],
@@ -531,6 +531,19 @@ def diagnose(description, sequence, actual, scans, patterns, first):
         notes.append(f"the boundary register is {lengths[0]} bits on the chip, the BSDL gives {length}")
     elif not lengths:
         notes.append("the flush patterns did not come out of the boundary register")
+
+    # Length of each register that REGISTER_ACCESS names, from where the marker comes out of its scan. A register
+    # longer than the BSDL's lets only the head of the marker out.
+    for key, entry in scans.items():
+        if not key.startswith("length "):
+            continue
+        scan, bits = entry
+        read = "".join(scan_bits(sequence, actual, scan))
+        marker = "".join(str(bit) for bit in MARKER)
+        offsets = [offset for offset in range(1, len(read)) if read[offset:] == marker[:len(read) - offset]
+                   and len(read) - offset >= 2]
+        if offsets and offsets[0] != bits:
+            notes.append(f"the {key[len('length '):]} register is {offsets[0]} bits on the chip, the BSDL gives {bits}")
 
     # Which pin each input cell captured in the EXTEST patterns.
     captured = [scan_bits(sequence, actual, scan) for scan in scans["extest"]]

@@ -7,13 +7,11 @@ import sys
 import boundary_trace as boundary
 
 # DESIGN CONSTANTS
-# Peel-TRG interface, JTAG: instruction codes, IDCODE and the MBIST register.
+# Peel-TRG interface, JTAG: instruction codes. The IDCODE and the MBIST register's length come from the build.
 INSTRUCTION_LENGTH = 4
 INSTRUCTION_CAPTURE = "0001"
 INSTRUCTIONS = [("EXTEST", ["0000"]), ("IDCODE", ["0001"]), ("SAMPLE", ["0010"]), ("PRELOAD", ["0010"]),
                 ("MBIST", ["1000"])]
-IDCODE = 0x17261001
-MBIST_LENGTH = 26
 TCK_MAX_HZ = 10e6
 COMPLIANCE = [("test_mode", "0"), ("scan_enable", "0")]
 
@@ -115,7 +113,7 @@ def string_lines(items, indent="    "):
 
 
 # BSDL
-def write(out, entity, netlist_path, pad_source, graph, pins, cells):
+def write(out, entity, netlist_path, pad_source, graph, pins, cells, idcode, mbist_length):
     groups = port_groups(graph)
     supply = supplies(pins)
     width = max(len(name) for name, _, _ in groups + [(net, None, None) for net, _ in supply])
@@ -177,14 +175,14 @@ def write(out, entity, netlist_path, pad_source, graph, pins, cells):
               f'  attribute INSTRUCTION_CAPTURE of {entity} : entity is "{INSTRUCTION_CAPTURE}";',
               "",
               f"  attribute IDCODE_REGISTER of {entity} : entity is"]
-    bits = format(IDCODE, "032b")
+    bits = format(idcode, "032b")
     lines += [f'    "{bits[0:4]}" &               -- version',
               f'    "{bits[4:20]}" &   -- part number',
               f'    "{bits[20:31]}" &        -- manufacturer',
               f'    "{bits[31]}";']
     lines += ["",
               f"  attribute REGISTER_ACCESS of {entity} : entity is",
-              f'    "MBIST[{MBIST_LENGTH}] (MBIST)";',
+              f'    "MBIST[{mbist_length}] (MBIST)";',
               "",
               f"  attribute BOUNDARY_LENGTH of {entity} : entity is {len(cells)};",
               "",
@@ -215,6 +213,8 @@ def main():
     parser.add_argument("--pins", help="hand-off pin list to take the pad order from, else the pad script's order")
     parser.add_argument("--pad-script", default="flow/pads.tcl")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--idcode", required=True, type=lambda text: int(text, 0), help="the build's IDCODE")
+    parser.add_argument("--mbist-length", required=True, type=int, help="the build's MBIST register length")
     args = parser.parse_args()
 
     if not args.lib:
@@ -238,8 +238,8 @@ def main():
     print("ports without a cell: " + " ".join(without + list(boundary.TAP_PORTS)))
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    write(args.out, graph.module, args.netlist,
-          args.pins or args.pad_script, graph, pins, cells)
+    write(args.out, graph.module, args.netlist, args.pins or args.pad_script, graph, pins, cells,
+          args.idcode, args.mbist_length)
     kinds = {kind: sum(cell.kind == kind for cell in cells) for kind in ("input", "clock", "output")}
     print(f"BSDL WRITTEN {args.out}: {len(cells)} cells ({kinds['input']} input, {kinds['clock']} clock, "
           f"{kinds['output']} output), {len(rows)} pads")

@@ -82,7 +82,12 @@ module mbist_tb;
   // JTAG
   // TMS and TDI change 10 ns after TCK rises, and TDO is taken on the rising edge.
   localparam logic [3:0] MBIST_CODE = 4'b1000;
-  localparam int STATUS_BITS = 26;
+`ifndef TRACE_WORDS
+  `define TRACE_WORDS 512
+`endif
+  localparam int WORDS = `TRACE_WORDS;
+  localparam int ADDRESS_BITS = $clog2(WORDS);
+  localparam int STATUS_BITS = 17 + ADDRESS_BITS;   // first failing address above bit 16
 
   longint capture_cycle;
   longint update_cycle;
@@ -148,8 +153,8 @@ module mbist_tb;
   int    runs = 1;
   longint replay_wait;
 
-  // March C- with six backgrounds, one operation a cycle
-  localparam longint MARCH_CYCLES = 6 * 10 * 512;
+  // March C- with six backgrounds at 512 words and four at 1024, one operation a cycle
+  localparam longint MARCH_CYCLES = (WORDS == 512 ? 6 : 4) * 10 * WORDS;
 
   longint done_cycle = -1;
   longint last_busy_cycle = 0;
@@ -250,7 +255,7 @@ module mbist_tb;
     finished = 1'b1;
     $display("MBIST %sstatus %07h: request %b busy %b done %b pass %b flags %09b first macro %0d first address %0d",
              label, status[STATUS_BITS - 1:0], status[0], status[1], status[2], status[3], status[12:4],
-             status[16:13], status[25:17]);
+             status[16:13], status[STATUS_BITS - 1:17]);
     $display("MBIST %sdone after %0d to %0d core cycles from the request (polls %0d, fault %s)", label,
              last_busy_cycle - request_cycle, done_cycle - request_cycle, polls, fault);
     if (done_cycle - request_cycle >= limit) begin
@@ -293,14 +298,14 @@ module mbist_tb;
       errors++;
     end
     if (expect_macro < 0) begin
-      if (status[25:3] !== 23'h1) begin
+      if (status[STATUS_BITS - 1:3] !== (STATUS_BITS - 3)'(1)) begin
         $display("MBIST FAIL: expected pass with no fail flag");
         errors++;
       end
     end else begin
       expected_flags = 9'b1 << expect_macro;
       if (status[3] !== 1'b0 || status[12:4] !== expected_flags || status[16:13] !== 4'(expect_macro) ||
-          status[25:17] !== 9'(expect_address)) begin
+          status[STATUS_BITS - 1:17] !== ADDRESS_BITS'(expect_address)) begin
         $display("MBIST FAIL: expected fail with flags %09b, first macro %0d, first address %0d", expected_flags,
                  expect_macro, expect_address);
         errors++;
@@ -395,7 +400,7 @@ module mbist_tb;
              idle, capture_cycle - request_cycle);
     $display("MBIST status %07h: request %b busy %b done %b pass %b flags %09b first macro %0d first address %0d",
              status[STATUS_BITS - 1:0], status[0], status[1], status[2], status[3], status[12:4], status[16:13],
-             status[25:17]);
+             status[STATUS_BITS - 1:17]);
     if ($isunknown(status[STATUS_BITS - 1:0])) begin
       $display("MBIST FAIL: status %b has unknown bits", status[STATUS_BITS - 1:0]);
       errors++;

@@ -23,7 +23,7 @@ def faulty_model(source, out_folder, macro, address, bit, value):
         if text.count(pattern) != 1:
             simrun.fail(NAME, f"the kit's SRAM model no longer has the line the fault goes into: {pattern}")
     pmt, segment = divmod(macro, 3)
-    scope = f"g_pmt[{pmt}].g_segment[{segment}].u_sram.u_macro"
+    scope = f"g_pmt[{pmt}].g_segment[{segment}].u_sram.g_macro.u_macro"
 
     # The stuck bit is applied to every word written at the address, so reads and the write-through path both see it.
     fault = f"""{DECLARATION}
@@ -86,7 +86,10 @@ def main():
             macro, address, bit, value = (int(field, 0) for field in args.fault.split(":"))
         except ValueError:
             simrun.fail(NAME, f"fault {args.fault} is not MACRO:ADDRESS:BIT:VALUE")
-        if not (0 <= macro < 9 and 0 <= address < 512 and 0 <= bit < 32 and value in (0, 1)):
+        words = int(os.environ.get("TRACE_WORDS", "0"))
+        if words not in (512, 1024):
+            simrun.fail(NAME, "TRACE_WORDS is not 512 or 1024")
+        if not (0 <= macro < 9 and 0 <= address < words and 0 <= bit < 32 and value in (0, 1)):
             simrun.fail(NAME, f"fault {args.fault} is out of range")
         core = faulty_model(core, os.path.join(args.out, "model"), macro, address, bit, value)
         plusargs.append(f"+fault={args.fault}")

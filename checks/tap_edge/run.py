@@ -67,6 +67,7 @@ def netlist_defines(name, netlist):
 def write_list(path, defines, files):
     with open(path, "w") as out:
         out.write("+define+FUNCTIONAL\n")
+        out.write(f"+define+TRACE_WORDS={os.environ.get('TRACE_WORDS', '512')}\n")
         for define in defines:
             out.write(f"+define+{define}\n")
         for file in files:

@@ -131,7 +131,7 @@ def main():
 
     components = [(name, master, position, orient) for name, master, position, orient in pads()]
     # A macro turned with its pins to the south, and a cell inside the keep-out.
-    components.append(("u_core.u_trace.g_pmt\\[0\\].g_segment\\[0\\].u_sram.u_macro", "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    components.append(("u_core.u_trace.g_pmt\\[0\\].g_segment\\[0\\].u_sram.g_macro.u_macro", "RM_IHPSG13_1P_512x32_c2_bm_bist",
                        (1300.0, 1000.0), "N"))
     components.append(("u_keepout_buffer", "sg13g2_buf_1", (400.0, 400.0), "N"))
     # Chains: chain 0 changes clock with no lockup latch, chain 1 is longer than the rest.
