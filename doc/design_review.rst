@@ -9,10 +9,13 @@ first signed-off layout, its scripts and its run records found R16 to R20. A mas
 release 1.0 found R21 to R24. R25 is the TAP's update edge, listed as a known limitation up to 1.1 and fixed in
 release 1.2. The plan for release 1.3, power recovery by clock gating, was reviewed before its RTL and gave P1 to P5.
 The plan for release 1.4, at-speed transition patterns, was reviewed before its scripts and gave T1 to T4. The plan for
-release 1.5, IEEE 1149.1 boundary scan, was reviewed before its RTL and gave B1 to B5.
+release 1.5, IEEE 1149.1 boundary scan, was reviewed before its RTL and gave B1 to B5. The plans for release 1.5.1 and
+for release 1.6, the 1024-sample derivative ``trg_chip_1k``, were reviewed together before the derivative's RTL and
+gave D1 to D7.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
-Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts.
+Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts. For D1 to D7 the last column
+names what will cover each case, since the derivative has not yet been built or run.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +357,58 @@ Bench runs are named by their plusarg, and ``checks/`` holds the project's own s
        pin list.
      - the clock stage's log of the 1.5 layout, with the SRAM lead of at least 0.95 ns and its stage count, in the
        boundary-scan run record of release 1.5 (runs/)
+   * - D1
+     - The plan gave the word count the address's width, 10 bits at 1024. A count that saturates at 1024 then holds 0
+       when it gets there, so the saturation test ``count == 1024`` is ``count == 0``. The count never leaves 0, every
+       event records 0 words, and the readout discards the whole trace. At 512 the same rule would give 9 bits and
+       change the 512 netlist.
+     - serious
+     - Addresses have log2(``TRACE_WORDS``) bits and counts one bit more, 10 and 11 at 1024. ``EVENT_INFO_s`` of
+       ``trg_chip_1k`` is [9:0] end address, [20:10] word count, [21] thr, [22] tot, [23] shape.
+     - an ``+test=events`` case on the 1024 build, with ``POST_DELAY`` 1023 after more than 1024 writes and the count
+       read back as 1024; the 512 build's netlist proven equal to that of release 1.5.1 by the equivalence checker
+   * - D2
+     - The plan named the derivative's top module ``trg_chip_1k``. The testbench instantiates ``trg_chip``, and
+       sign-off's gate-level runs and size check pair the design file's top with the netlist, so a netlist that holds
+       only ``trg_chip_1k`` does not elaborate and the derivative cannot pass.
+     - serious
+     - The top module is ``trg_chip`` in both builds, and ``TRACE_WORDS`` comes as a define from each build's design
+       file. The chips are told apart by ``CHIP_ID``, IDCODE and the hand-off file names.
+     - sign-off ``gatesim``, ``rtl`` and ``size`` on the derivative's first full pass
+   * - D3
+     - With one ``CHIP_ID`` for both builds, software written for the 512 map reads PMT 2, segment 1 at
+       ``0x9200 + w``, which on the 1024 chip is PMT 1, segment 0, word 512 + w, and it misreads ``EVENT_INFO_s``.
+     - medium
+     - ``trg_chip_1k`` has ``CHIP_ID`` ``0x54524732``, and station software reads it first.
+     - the testbench's register checks on both builds (``CHIP_ID``, ``POST_DELAY``, ``EVENT_INFO_s`` and trace window
+       reads against each build's map)
+   * - D4
+     - The BSDL writer fixed the MBIST register at 26 bits and the IDCODE at ``0x17261001``. On the derivative, whose
+       register has 27 bits, the replay fails, and a board tool would drop the top bit of the failing address.
+     - medium
+     - The writer takes the IDCODE and the register lengths from the build, and a BSDL of the wrong length joins the
+       replay's bad cases.
+     - the BSDL replay of both builds (``make bsdl-replay``) and its failure on a wrong-length BSDL among the bad
+       cases (``make bsdl-replay-bad``)
+   * - D5
+     - CI took 24 min 44 s on release 1.5. Running the mutants side by side saves about 7 min, and the derivative's
+       bench step (about 5 min at four threads) and second synthesis would put CI over 20 minutes again. The
+       derivative's SRAM farm would never be placed in CI.
+     - medium
+     - The step budget is measured after 1.5.1, and both builds' bench steps run side by side. The derivative's
+       floorplan check runs in CI where the 20-minute aim allows, or else in ``make signoff`` with the reason in the
+       build notes.
+     - the time of a CI run from a clean clone, recorded in runs/
+   * - D6
+     - The farm that is not turned was given as 1,530 x 1,090 um, with the 60 um channels on edges that have no pins.
+       With the pin edges facing north or south it is 1,269 um high and about 1,350 to 1,430 um wide.
+     - medium
+     - The figures are corrected for both orientations in the specification (The 1024-sample derivative, SRAM
+       farm), and the orientation is chosen at the first placement.
+     - the floorplan record of the derivative's first placement
+   * - D7
+     - The derivative's limits had no ``die_area_um2`` goal, so any outline would pass.
+     - medium
+     - The outline is frozen at the derivative's first synthesis, and its limits gain the goal after its first full
+       pass, before closure and release.
+     - the derivative's floorplan check against the frozen outline, and the goal in its limits at release

@@ -2,8 +2,14 @@ Peel-TRG interface
 ==================
 
 Peel-TRG receives the six 12-bit ADC streams of a station's three photomultipliers (PMTs), forms triggers from them and
-keeps the last 512 samples of every channel in SRAM for readout over SPI. This note gives what is seen at the pins and in
-the registers, exactly enough to build a testbench from. Sizes and timing budgets are derived in the specification.
+keeps the last 512 or 1,024 samples of every channel in SRAM, depending on the build, for readout over SPI. This note
+gives what is seen at the pins and in the registers, exactly enough to build a testbench from. Sizes and timing budgets
+are derived in the specification.
+
+There are two builds of the chip. ``trg_chip`` keeps 512 samples (``TRACE_WORDS`` = 512), and ``trg_chip_1k`` keeps
+1,024 (``TRACE_WORDS`` = 1024). Their pins, timing and most registers are the same. Where a field, register or address
+differs, it is given below for both builds, in the place where it is specified: ``CHIP_ID``, ``POST_DELAY``,
+``EVENT_INFO_s``, the trace window, the MBIST register and its backgrounds, and IDCODE.
 
 Ports
 -----
@@ -203,7 +209,8 @@ Trace buffer
 
 SRAM (p, s) holds segment s of PMT p. One of the three segments is the write target. Every sample n writes one word to
 each of the three SRAMs of the target segment, at the shared write address, which starts at 0 after reset and steps by
-one per sample, modulo 512, whatever segment is the target.
+one per sample, modulo ``TRACE_WORDS``, whatever segment is the target. The write address and the end address have
+9 bits in ``trg_chip`` and 10 in ``trg_chip_1k``.
 
 .. list-table:: Trace word
    :header-rows: 1
@@ -241,8 +248,9 @@ event logic acts once per sample, in this order:
    components that are 1 are ORed into its record, and nothing else starts.
 3. A rising ``trig`` that finds no delay running and two segments full starts nothing and adds one to ``LOST``.
 4. After sample n + ``POST_DELAY`` is written, the segment becomes full. Its record takes the end address (that sample's
-   address) and the word count: the words written to the segment since it became the write target, saturating at 512.
-   From the next sample on, the write target is the next segment in the order 0, 1, 2, 0 that is not full.
+   address) and the word count: the words written to the segment since it became the write target, saturating at
+   ``TRACE_WORDS`` (512 or 1024, so the count has 10 or 11 bits). From the next sample on, the write target is the next
+   segment in the order 0, 1, 2, 0 that is not full.
 
 With ``POST_DELAY`` = 0 an event starts and closes on the same sample. A trigger that is still high when a delay ends or
 a segment is released must fall before it can start another event. The delay counts samples, so it waits while
@@ -307,7 +315,7 @@ All registers are 32 bits wide. Bits not listed read 0.
    * - ``0x0000``
      - ``CHIP_ID``
      - R
-     - ``0x54524731``
+     - ``0x54524731`` (``trg_chip``), ``0x54524732`` (``trg_chip_1k``)
      - constant
    * - ``0x0001``
      - ``CONTROL``
@@ -333,7 +341,7 @@ All registers are 32 bits wide. Bits not listed read 0.
      - ``POST_DELAY``
      - RW
      - 0
-     - [8:0] samples
+     - samples, [8:0] in ``trg_chip`` (0 to 511), [9:0] in ``trg_chip_1k`` (0 to 1,023)
    * - ``0x0006``
      - ``SAT_LEVEL``
      - RW
@@ -408,7 +416,8 @@ All registers are 32 bits wide. Bits not listed read 0.
      - ``EVENT_INFO_s``
      - R
      - 0
-     - [8:0] end address, [18:9] word count, [19] thr, [20] tot, [21] shape
+     - ``trg_chip``: [8:0] end address, [18:9] word count, [19] thr, [20] tot, [21] shape.
+       ``trg_chip_1k``: [9:0] end address, [20:10] word count, [21] thr, [22] tot, [23] shape.
    * - ``0x0040 + 2p + g``
      - ``BASELINE_p_g``
      - R
@@ -418,7 +427,14 @@ All registers are 32 bits wide. Bits not listed read 0.
      - trace window
      - R
      - 
-     - address bits [12:11] PMT p (0 .. 2), [10:9] segment s (0 .. 2), [8:0] SRAM address
+     - ``trg_chip``: ``0x8000`` .. ``0x9FFF``, address bits [12:11] PMT p (0 .. 2), [10:9] segment s (0 .. 2), [8:0]
+       SRAM address. ``trg_chip_1k``: ``0x8000`` .. ``0xBFFF``, address bits [13:12] PMT p, [11:10] segment s, [9:0]
+       SRAM address.
+
+Within the trace window, a PMT or segment number of 3 reads 0. Because the window and ``EVENT_INFO_s`` differ between
+the builds, station software must read ``CHIP_ID`` first and choose the register map from it. Read with the
+``trg_chip`` map, ``0x9200 + w`` is PMT 2, segment 1, word w, while on ``trg_chip_1k`` the same address is PMT 1,
+segment 0, word 512 + w.
 
 The ``EVENT_*`` registers of a segment hold the record of the last event that filled it and are meaningful while it is
 full. A register write and an event in the same cycle are both carried out: a write to ``CONTROL``, a threshold or a
@@ -457,7 +473,8 @@ sooner. Up to release 1.4 there was no boundary register, and the codes ``0000``
      - driven by the update stage
    * - IDCODE (after reset)
      - ``0001``
-     - 32 bits, ``0x17261001`` (version 1, part ``0x7261``, manufacturer field 0)
+     - 32 bits, ``0x17261001`` in ``trg_chip`` (version 1, part ``0x7261``, manufacturer field 0), ``0x17262001`` in
+       ``trg_chip_1k`` (version 1, part ``0x7262``, manufacturer field 0)
      - follow the core
    * - SAMPLE/PRELOAD
      - ``0010``
@@ -465,7 +482,7 @@ sooner. Up to release 1.4 there was no boundary register, and the codes ``0000``
      - follow the core
    * - MBIST
      - ``1000``
-     - 26 bits, below
+     - 26 bits in ``trg_chip``, 27 in ``trg_chip_1k``, below
      - follow the core
    * - BYPASS
      - ``1111`` and every other code
@@ -607,26 +624,34 @@ MBIST data register. Update-DR takes bit 0 as the MBIST request. Capture-DR load
 .. list-table::
    :header-rows: 1
 
-   * - bits
+   * - bits, ``trg_chip``
+     - bits, ``trg_chip_1k``
      - content
    * - 0
+     - 0
      - request, as last updated
    * - 1
+     - 1
      - busy
    * - 2
+     - 2
      - done
    * - 3
+     - 3
      - pass: done and no fail flag
    * - 12:4
+     - 12:4
      - fail flag of SRAM (p, s), bit 4 + 3p + s, sticky
    * - 16:13
+     - 16:13
      - first failing SRAM, 3p + s
    * - 25:17
+     - 26:17
      - first failing address
 
-Bits 25:3 are valid while done is 1, and read 0 before. The first failing SRAM and address are those of the first
-read that fails. Where several SRAMs fail in that read, the SRAM with the lowest number 3p + s is recorded, and every
-failing SRAM sets its flag.
+Bits 25:3 (26:3 in ``trg_chip_1k``) are valid while done is 1, and read 0 before. The first failing SRAM and address are
+those of the first read that fails. Where several SRAMs fail in that read, the SRAM with the lowest number 3p + s is
+recorded, and every failing SRAM sets its flag.
 
 MBIST
 -----
@@ -636,9 +661,22 @@ flags, event records, word counts, the running delay and the write address are c
 segment 0. Triggers, trace writes and SPI reads of the trace window are blocked from then until the SRAMs are back in
 functional mode. The controller leaves one idle cycle with both enables low before and after switching the SRAMs to
 their BIST ports, then runs March C- on all nine SRAMs in parallel:
-``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``, with six data backgrounds, ``0x00000000``,
-``0x55555555``, ``0x33333333``, ``0x0F0F0F0F``, ``0x00FF00FF`` and ``0x0000FFFF`` (1 stands for the background and 0
-for its complement). Each operation takes one cycle, so the test takes 30,720 cycles plus a few for switching, under
-50,000. Read data is compared in the cycle after its read register. Done stays set, and the core stays in MBIST mode,
-until the request returns to 0, by an Update-DR or by ``trst_n``. The controller then returns the SRAMs to functional
-mode, and the trace buffer starts empty.
+``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``, once for each data background (1 stands for
+the background and 0 for its complement). Each operation takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - backgrounds, in order
+     - cycles, plus a few for switching
+   * - ``trg_chip``
+     - ``0x00000000``, ``0x55555555``, ``0x33333333``, ``0x0F0F0F0F``, ``0x00FF00FF``, ``0x0000FFFF``
+     - 30,720
+   * - ``trg_chip_1k``
+     - ``0x00000000``, ``0x55555555``, ``0x33333333``, ``0x0F0F0F0F``
+     - 40,960
+
+Both stay under 50,000 cycles. Read data is compared in the cycle after its read register. Done stays set, and the core
+stays in MBIST mode, until the request returns to 0, by an Update-DR or by ``trst_n``. The controller then returns the
+SRAMs to functional mode, and the trace buffer starts empty.

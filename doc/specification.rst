@@ -12,6 +12,9 @@ estimate that the lane parameter sets), nine 512 x 32 single-port SRAMs and 72 p
 At this size a hardened partition would add abstract views, a split IR budget and flat-timing scripts without saving
 run time that matters, so there is none.
 
+A derivative, ``trg_chip_1k``, keeps 1,024 samples of every channel in 1024 x 32 SRAMs. It is built from the same
+sources with one define, and The 1024-sample derivative, at the end of this document, gives what changes.
+
 What is seen at the pins and in the registers, and the exact arithmetic of every result, is specified in Peel-TRG
 interface. This document does not repeat it. It describes how the chip is built and derives its sizes and margins.
 
@@ -359,7 +362,8 @@ The trace buffer holds nine SRAM wrappers. SRAM (p, s) holds segment s of PMT p,
 same segment at the same address, once per sample. The write address steps by one per sample, modulo 512, whatever
 segment is the write target. The segment control keeps three full flags, the write target, the post-trigger delay, a
 word count per segment and the event records. Its rules are in Peel-TRG interface, Trace buffer. Two of them come
-from the design review.
+from the design review. In ``trg_chip_1k`` a segment holds 1,024 words, and every address and count is one bit wider
+(The 1024-sample derivative, Trace buffer widths).
 
 - An event starts only on a rising edge of the combined enabled trigger, with no delay running and fewer than two
   segments full. A trigger that is still high when a delay ends or a segment is released must fall before it can start
@@ -442,7 +446,8 @@ nine). Every signal pin lies on one long edge, on Metal2. The macro blocks Metal
 Its supplies are Metal4 stripes that start at the pin edge and run across the macro's 191.34 um height. All 36 VSS!
 stripes run the full height. Of the 36 VDD!
 stripes, 4 run the full height and 32 only the first 38.83 um from the pin edge, and the 32 VDDARRAY! stripes cover the
-remaining 145.88 um. ``A_DLY`` is tied to 1 and both bit masks to all ones, as the datasheet advises.
+remaining 145.88 um. ``A_DLY`` is tied to 1 and both bit masks to all ones, as the datasheet advises. ``trg_chip_1k``
+uses the 1024-word macro of the same family, whose read is 0.87 ns longer (The 1024-sample derivative).
 
 We read the figures below from the kit's Liberty of this macro, at the slow (1.08 V, 125 C) and fast (1.32 V, -55 C)
 corners, over its table of clock and data slews. Clock slews of 0.01, 0.19 and 0.6 ns are given where a figure depends
@@ -577,11 +582,11 @@ The flow writes the chain map (chain, position, instance, clock and edge) with t
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE after reset, BYPASS, SAMPLE/PRELOAD, EXTEST
-and a 26-bit MBIST register. ``tdo`` and its enable change on the falling edge of ``tck``, and so do the instruction
-register (in Update-IR and Test-Logic-Reset), the EXTEST select (in the same states) and the MBIST request and the
-boundary update flops (in Update-DR). The codes, the register order and what each instruction does at the pins are
-in Peel-TRG interface, JTAG.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE after reset, BYPASS, SAMPLE/PRELOAD, EXTEST and
+a 26-bit MBIST register (27 bits in ``trg_chip_1k``). ``tdo`` and its enable change on the falling edge of ``tck``,
+and so do the instruction register (in Update-IR and Test-Logic-Reset), the EXTEST select (in the same states) and the
+MBIST request and the boundary update flops (in Update-DR). The codes, the register order and what each instruction
+does at the pins are in Peel-TRG interface, JTAG.
 
 Boundary scan
 ~~~~~~~~~~~~~
@@ -627,6 +632,8 @@ first failing macro and address are kept. The request comes from the TAP and the
 every ``A_BIST_EN`` is ``sram_bist_en`` in ``u_core/u_mbist``, which the ``mbist`` mode holds at 1. The march
 counters, the operation registers and the compare pipeline run on a clock gated by ``mbist_mode``, and the sequence
 on the free-running clock (see Clocks). A second request after the first has ended runs the test again.
+``trg_chip_1k`` runs four backgrounds, so that its 1,024 words stay under 50,000 cycles (The 1024-sample derivative,
+Memory test).
 
 Transition test
 ~~~~~~~~~~~~~~~
@@ -1006,3 +1013,272 @@ workload run prints ``FIGURE cycles_per_vector``, which must not exceed 2.94. Th
 pin latency, and the jtag run checks that MBIST ends within 50,000 core cycles. The resets run applies ``rst_n`` for
 100 ns and ``trst_n`` for 200 ns, alone and together, in mid-traffic, from a random start and in each phase of a
 transfer between the clocks. The table in Design review names the run that covers each fault found in the plan.
+
+The 1024-sample derivative
+--------------------------
+
+``trg_chip_1k`` keeps 1,024 samples of every channel in each segment instead of 512, so a segment spans 25.6 us. It
+is the same design with a deeper SRAM. One RTL, one testbench, one set of constraints and one flow serve both builds,
+and each build's design file sets the define ``TRACE_WORDS`` (512 or 1024) from which every depth-dependent width is
+taken. The top module is ``trg_chip`` in both builds, because the testbench and sign-off's gate-level runs instantiate
+it without a parameter override (Design review, D2). The derivative has its own sign-off configuration
+(``signoff/trg_chip_1k.toml``) and locked limits, and its hand-off files are named ``trg_chip_1k.*``. ``trg_chip``
+stays the product of record. Its netlist must stay equal to that of release 1.5.1.
+
+The two chips are told apart by ``CHIP_ID`` over SPI and by IDCODE over JTAG. The macro figures below come from the
+kit's LEF and Liberty views of the two macros (slow corner 1.08 V, 125 C, fast corner 1.32 V, -55 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``trg_chip``
+     - ``trg_chip_1k``
+   * - ``TRACE_WORDS``
+     - 512
+     - 1024
+   * - SRAM
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+   * - macro size (LEF)
+     - 416.64 x 191.34 um, 79,719.9 um2
+     - 416.64 x 336.46 um, 140,182.7 um2
+   * - nine macros (LEF)
+     - 717,479 um2
+     - 1,261,644 um2, 544,165 um2 more
+   * - signal pins on the pin edge (LEF)
+     - 188
+     - 190 (one more address bit on each port)
+   * - clock to ``A_DOUT``, slow, at 0.063 ns clock slew and 34 to 64 fF (Liberty)
+     - 6.48 to 6.53 ns
+     - 7.35 to 7.41 ns
+   * - clock to ``A_DOUT``, slow, whole table (Liberty)
+     - 6.27 to 6.69 ns
+     - 7.14 to 7.55 ns
+   * - clock to ``A_DOUT``, fast, whole table (Liberty)
+     - 2.30 to 2.46 ns
+     - 2.63 to 2.79 ns
+   * - setup and hold of the SRAM inputs (Liberty)
+     - as in Memories
+     - the same within 0.005 ns at both corners
+   * - timed SRAM inputs, nine macros
+     - 792
+     - 810
+   * - write address, end address, ``POST_DELAY``
+     - 9 bits
+     - 10 bits
+   * - word count, saturating at ``TRACE_WORDS``
+     - 10 bits
+     - 11 bits
+   * - ``EVENT_INFO_s`` fields, trace window address bits
+     - Peel-TRG interface, Registers
+     - Peel-TRG interface, Registers
+   * - ``CHIP_ID``
+     - ``0x54524731``
+     - ``0x54524732``
+   * - IDCODE
+     - ``0x17261001`` (part ``0x7261``, version 1)
+     - ``0x17262001`` (part ``0x7262``, version 1)
+   * - MBIST register
+     - 26 bits, 9-bit failing address
+     - 27 bits, 10-bit failing address
+   * - March C- backgrounds
+     - six, 30,720 cycles
+     - four, 40,960 cycles
+   * - outline
+     - 2,398 um square, frozen
+     - from the same formula at the derivative's first synthesis, frozen then
+
+Everything else is the same in both builds: the pinout and pad order, the pad cells, the clocks and their periods, the
+four modes, the port budgets, the 47-cell boundary register, the four placement-ordered scan chains with their lockup
+latches, the keep-out, the supply pads and the grid, the spare clusters, the production test and the hand-off views.
+The 1024-word macro has the supply pins of the 512-word one, stretched (LEF). All 36 VSS! stripes and 4 of the 36
+VDD! stripes run its full height, 32 VDD! stripes end 38.83 um from the pin edge, and the 32 VDDARRAY! stripes cover
+the remaining 291.00 um. The macro grid therefore finds them by the same query.
+
+One ``sg13g2_dlygate4sd3_1`` (16.33 um2) on each of the 810 timed SRAM inputs would be 13,227 um2, 1.9% of the cell
+area estimated below, inside the 2.5% allowed at the SRAM inputs.
+
+Trace buffer widths
+~~~~~~~~~~~~~~~~~~~
+
+Every register that holds a word address has log2(``TRACE_WORDS``) bits, and every count that can reach
+``TRACE_WORDS`` has one bit more.
+
+- Addresses, 9 bits at 512 and 10 at 1024: the write address, the end address in each record, ``POST_DELAY`` and the
+  delay counter, the word bits of an SPI read in the trace window, the BIST address and the first failing address.
+- Counts, 10 and 11 bits: each segment's count of words written since it became the write target, and the count in
+  its record.
+
+A count must hold ``TRACE_WORDS`` itself, since it saturates there. With the address's width, a count that saturates
+at 1024 holds 0 when it gets there. The saturation test ``count == 1024`` is then ``count == 0``, so the count never
+leaves 0, every event records 0 words and the readout discards the whole trace (Design review, D1). At 512 the widths
+are those of release 1.5.1, so that the 512 build's netlist can be proven equal to the netlist of 1.5.1.
+
+The event rules do not change. Two events can wait for readout, a segment closes ``POST_DELAY`` samples after its
+event starts and then holds the last ``TRACE_WORDS`` samples, and the word count saturates at ``TRACE_WORDS``. The SPI
+readout of a full event takes twice as long as in ``trg_chip``.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The 1024-word macro's clock to ``A_DOUT`` is 0.87 ns longer at the slow corner, and the read path loses all of it. We
+read it from the macro's Liberty at the largest load that the ``A_DOUT`` pin allows (its ``max_capacitance`` of
+0.064 pF, to which sign-off holds the routed ``A_DOUT`` nets) and at 0.063 ns of clock slew, the most measured at the
+SRAM clock pins of the 1.5 layout.
+
+The clock lead comes from the clock stage's log of the 1.5 layout (runs/, boundary-scan record). The clock reaches the
+SRAM clock pins at 1.172 ns and the read registers at 2.154 ns at the slow corner, a lead of 0.982 ns. For setup the
+capture branch is derated early and the launch branch late, and we take no common-path credit, so the lead counts
+0.95 x 2.154 - 1.05 x 1.172 = 0.82 ns. The read register (``sg13g2_sdfrbpq_1``) has a setup of up to 0.35 ns for sharp
+data at the slow corner, and the test-mode multiplexer in front of it takes 0.23 to 0.24 ns from ``A_DOUT``
+(``sg13g2_mux2_1`` from A0, with the 0.18 to 0.23 ns slew that ``A_DOUT`` has at 0.064 pF, into 5 fF, from the cell
+Liberty). We allow 0.3 ns for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``trg_chip``
+     - ``trg_chip_1k``
+   * - clock to ``A_DOUT`` (macro Liberty, slow)
+     - 6.53 ns
+     - 7.41 ns
+   * - the same with the 5% derate
+     - 6.86 ns
+     - 7.78 ns
+   * - test-mode multiplexer, derated
+     - 0.32 ns
+     - 0.32 ns
+   * - read register setup
+     - 0.35 ns
+     - 0.35 ns
+   * - period less uncertainty, 8.51 - 0.255
+     - 8.26 ns
+     - 8.26 ns
+   * - clock lead, derated
+     - 0.82 ns
+     - 0.82 ns
+   * - slack, 8.255 + 0.816 - 1.05 x (clock to ``A_DOUT`` + 0.3) - 0.35
+     - +1.54 ns
+     - +0.63 ns
+
+The ``A_DOUT`` load is counted in the macro's delay, and the wire's own delay is small with the read register at the
+pins. The lead therefore stays at about 1 ns, and the read registers stay at the macros' pin edges. These figures rest
+on the clock tree of the 1.5 layout and on cell tables, not on a placed derivative, so they are estimates until its
+first placed timing gives them again.
+
+No multicycle path is set on the read. The last March C- element reads on every cycle, so every read register must
+capture in the cycle after its read. Hold at the read register is not at risk, since the fast corner's clock to
+``A_DOUT`` is at least 2.63 ns against a lead of about 1 ns. The SRAM inputs keep their setup and hold, so the SRAM
+write and hold rows of Budgets hold for the derivative as they stand.
+
+Memory test
+~~~~~~~~~~~
+
+March C- takes 10 operations per word, one per cycle, on all nine macros in parallel. Six backgrounds at 1,024 words
+would take 61,440 cycles, over the 50,000 allowed, so the derivative runs four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - backgrounds
+     - cycles, plus a few for switching
+     - time at 117.5 MHz
+   * - ``trg_chip``
+     - ``0x00000000``, ``0x55555555``, ``0x33333333``, ``0x0F0F0F0F``, ``0x00FF00FF``, ``0x0000FFFF``
+     - 6 x 10 x 512 = 30,720
+     - 261 us
+   * - ``trg_chip_1k``
+     - ``0x00000000``, ``0x55555555``, ``0x33333333``, ``0x0F0F0F0F``
+     - 4 x 10 x 1024 = 40,960
+     - 349 us
+
+Bit i of ``0x55555555``, ``0x33333333``, ``0x0F0F0F0F``, ``0x00FF00FF`` and ``0x0000FFFF`` is the complement of bit 0,
+1, 2, 3 and 4 of i. Two bits of a word therefore take opposite values in one of these backgrounds exactly when their
+indices differ in that background's bit. The four backgrounds of the derivative set every pair whose indices differ
+in one of their three low bits to opposite values, which includes every pair up to seven positions apart. The two that
+are dropped add only pairs whose indices agree in those three bits, which are 8, 16 or 24 positions apart.
+
+Where those bits lie in the array we take from the kit's CDL netlist of the macro (cdl view). Each data bit has a
+group of four bit-line pairs, of which ``A_ADDR[1:0]`` selects one, on 256 word lines. Bits 0 to 15 sit in one
+64-column matrix and bits 16 to 31 in the other, in mirrored order, with the row decoder between them. By the
+netlist's bit-line indices, two bits of one word that are eight positions apart lie 32 bit-line pairs apart or in
+different matrices. A cell's neighbours along its word line hold the same bit of another word of its group or, at a
+group's edge, a neighbouring bit of a word with another column address. Both are other addresses, which March
+C- covers with any background. The netlist gives the columns by index, and we did not read their order from the GDS.
+
+The kit's datasheet of both macros (doc view) gives "Column Mux : 2" in its header, while its own section on the
+physical organisation names two column address bits, ``A_ADDR[1:0]``, and the netlist has four bit-line pairs per
+bit. We follow the netlist. With a multiplexing of 2 the pairs that the dropped backgrounds add would still be at least
+16 columns apart.
+
+Outline
+~~~~~~~
+
+The outline comes from the formula of Die and core with the derivative's macro area:
+
+``C = sqrt((A_cells + 1,261,644) / 0.53 + 300 x 300)``
+
+``D = max(2,240, C + 2 x (140 + 180 + 45))``
+
+The first synthesis of the derivative gave 589,999 um2 of standard cells, and the scan swap and the lockup latches
+add 93,551 um2, so ``A_cells`` is 683,550 um2. The estimate before it used the 512 build's first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - frozen
+   * - ``A_cells``
+     - 705,737 um2, from the 512 build
+     - 683,550 um2
+   * - nine SRAMs
+     - 1,261,644 um2
+     - 1,261,644 um2
+   * - core side
+     - ``sqrt(1,967,381 / 0.53 + 300 x 300)`` = 1,949.9 um, 516 rows of 3.78 um
+     - ``sqrt(1,945,194 / 0.53 + 300 x 300)`` = 1,939.1 um, 513 rows, a core of 1,939.20 x 1,939.14 um
+   * - die side
+     - about 2,681 um
+     - 2,670 um (1,939.14 + 730 = 2,669.2, rounded up)
+
+The die stays core-limited. The outline was frozen at the derivative's first synthesis: 513 rows and a die of
+2,670 x 2,670 um, which the build gives to the floorplan. The derivative's limits gain the ``die_area_um2`` goal after
+its first full pass, as those of ``trg_chip`` did (Design review, D7).
+
+SRAM farm
+~~~~~~~~~
+
+The farm stays in the east part of the core, beside the SPI slave and the trace control, in three columns of three
+macros, and is laid out again for the larger macros. Each column keeps its logic channel of at least 60 um on the pin
+side, the rows stay at least 40 um apart, and the control strip of at least 100 um stays along the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - pin edges
+     - width, with the control strip
+     - height
+   * - turned as in ``trg_chip`` (R270)
+     - west
+     - 3 x (336.46 + 60) + 100 = 1,290 um
+     - 3 x 416.64 + 2 x 40 = 1,330 um
+   * - not turned
+     - north or south
+     - 3 x 416.64 + 100 plus the column gaps, 1,350 to 1,430 um
+     - 3 x (336.46 + 60) + 2 x 40 = 1,269 um
+
+In a core of about 1,950 um the turned farm leaves about 660 um of width for the capture strips, the datapath and the
+lanes, and the farm that is not turned 520 to 600 um, against 813 um in ``trg_chip``. Not turned, the macros' Metal4
+stripes run north-south, along the TopMetal1 straps, so the macro grid would need straps laid over the stripes instead
+of across them. The orientation is chosen at the first placement, from the pin edges and the west-to-east data flow.
+The first placement keeps the farm turned (R270). Its pin edges then face west, towards the logic that feeds and reads
+the macros, and the data flow runs west to east from the capture strips through the datapath into the channels, as in
+``trg_chip``. The macros' Metal4 stripes cross the TopMetal1 straps, so the macro grid is unchanged. Not turned, every
+column's read registers would sit in row gaps north or south of the macros, away from the west. The placement record
+of the derivative's first pass shows the picture. The pads keep their sides and their order, and spread along the
+longer edges by query.
