@@ -93,19 +93,22 @@ The test command is::
 
     make check
 
-It runs the reference model's unit tests, the sign-off command's lock, design, bench, coverage and mutants checks,
-synthesis, the layout through placement with the scan chains stitched, and a check of the layout reports for
-unconstrained endpoints, unmatched constraints, illegal placement and unconnected supplies. Then come the equivalence
-of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check,
-the own scripts on the placed netlist, a bounded run of the stuck-at pattern generator with a replay of its first
-patterns and its spare-cell cases, and a bounded run of the transition pattern generator with a replay of its first
-patterns and the replay's timing and flipped-bit cases, and the boundary-scan mutants with their bad case, built and
-run side by side on two threads each. The
-dependency check's bad cases run first. Each check written here also runs on
-a bad input that it must reject. The command ends with a line ``N passed, N failed``, and CI runs it through
-``.ci/run``.
+It runs two lanes side by side. The product's lane runs the reference model's unit tests, the sign-off command's
+lock, design, bench, coverage and mutants checks, synthesis, the layout through placement with the scan chains
+stitched, and a check of the layout reports for unconstrained endpoints, unmatched constraints, illegal placement and
+unconnected supplies. Then come the equivalence of the placed netlist with the RTL, the sign-off command's early run
+on the placed DEF, the floorplan and scan check, the own scripts on the placed netlist, a bounded run of the stuck-at
+pattern generator with a replay of its first patterns and its spare-cell cases, a bounded run of the transition
+pattern generator with a replay of its first patterns and the replay's timing and flipped-bit cases, and the RTL
+checks of the TAP edges, the memory test, ``spi_miso`` and the clock gates. The derivative's lane, on four threads,
+runs the sign-off command's lock, design, bench and coverage checks on ``trg_chip_1k``, its synthesis and placement,
+the early run on that placement, its floorplan check, and its depth mutants with their bad case, three at a time.
+Once both lanes are done the boundary-scan mutants and their bad case run, built and run side by side on two threads
+each. The dependency check's bad cases run first. Each check written here also runs on a bad input that it must
+reject. The command ends with a line ``N passed, N failed``, and CI runs it through ``.ci/run``.
 
-``make signoff`` is the release run, and it runs outside CI. It builds the layout to the GDS and the hand-off views
+``make signoff`` is the release run, and it runs outside CI. It builds both chips in turn, ``trg_chip`` and then
+``trg_chip_1k``, each in its own build folder. For each it builds the layout to the GDS and the hand-off views
 with the stuck-at and transition patterns, runs the whole sign-off with ``--release`` and the report of each supply
 pad's current from its drop run, and then the own scripts on the final netlist, DEF and GDS (the replay of both pattern
 sets with their injected faults and faults by unit, the timed replay of a transition sample, the drop in the worst
@@ -187,6 +190,9 @@ Make targets
 
    * - target
      - result
+   * - ``make ... DESIGN=trg_chip_1k``
+     - any target below for the 1024-sample derivative, from ``design_1k.json`` with ``signoff/trg_chip_1k.toml``, in
+       ``build/1k`` and with hand-off files named ``trg_chip_1k.*``; ``trg_chip`` is the default
    * - ``make synth``
      - ``build/synth/trg_chip.v`` and the constraints it used
    * - ``make floorplan``, ``make place``
@@ -237,8 +243,11 @@ Make targets
      - the boundary pins' paths at the slow corner and the hold along the boundary chain at the fast corner, on the
        final layout (a report)
    * - ``make signoff``
-     - the layout, the views, the whole sign-off with ``--release``, the pad currents and the own scripts on the
-       final design, every step whatever the others gave, with the failures listed at the end
+     - for each chip the layout, the views, the whole sign-off with ``--release``, the pad currents and the own
+       scripts on the final design, every step whatever the others gave, with the failures listed at the end
+   * - ``make depth-mutants``, ``make depth-mutants-bad``
+     - the depth mutants against the derivative's runs (``DESIGN=trg_chip_1k``), and a comment-only patch that must
+       survive and fail the check
    * - ``make signoff-run``
      - the sign-off command alone on views already built, with ``SIGNOFF_FLAGS`` (``--release`` by default)
    * - ``make liberty-slacks``
@@ -247,6 +256,11 @@ Make targets
    * - ``make pad-currents``, ``make pad-currents-bad``
      - each supply pad's current from the sign-off drop run, and a supply of twice and of 0.92 times the real one,
        which must fail
+
+The derivative is in its first full pass. Its build routes with setup misses and leaves out the repair on extracted
+wires, whose first round stopped with an internal error of the router on its layout (``FIRST_PASS`` in the Makefile,
+``runs/derivative1k.rst``), so its sign-off lists misses that closure mends. Its placement and floorplan check take
+about a minute and run in CI.
 
 A stage is redone only when the content of one of its inputs, its settings or a tool version changes. ``build/`` may
 be a plain folder or a link to a cache.

@@ -14,8 +14,9 @@ for release 1.6, the 1024-sample derivative ``trg_chip_1k``, were reviewed toget
 gave D1 to D7.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
-Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts. For D1 to D7 the last column
-names what will cover each case, since the derivative has not yet been built or run.
+Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts. D1 to D6 are covered as
+their last column says in the derivative's first full pass (``runs/derivative1k.rst``). D7's goal joins the
+derivative's limits with closure, after that pass.
 
 .. list-table::
    :header-rows: 1

@@ -292,6 +292,32 @@ and the first failing address. Two SRAMs caught by the same read rank by number,
      - SRAM 2 reads bit 21 of address 40 as 1, SRAM 6 as in the first run
      - flags 2 and 6, first SRAM 6 at address 100, since SRAM 2 is found only by r1 of the next element
 
+Trace depth
+-----------
+
+The model, the bench and the memory-test fault bench take the trace depth from the build: the model from its
+``TRACE_WORDS`` argument or environment variable, the benches from the define that each design file gives. The
+widths, the register map, ``CHIP_ID``, IDCODE, the MBIST register and the backgrounds follow it as Peel-TRG interface
+gives them for each build. ``model/gen_cases.py --trace-words 1024`` writes the derivative's cases to
+``tests/cases/trace_words_1024/``, only the files that differ from the 512 case, and the bench reads them first at
+1024. ``TRACE_WORDS=1024 sh tb/run.sh`` builds the benches with the 1024-word macro's model.
+
+Every run passes at both depths. The ``spi+pps`` run gains a stage of long segments at either depth: an event with
+``POST_DELAY`` of ``TRACE_WORDS`` - 1 after more than ``TRACE_WORDS`` writes, whose count must read back as
+``TRACE_WORDS`` (Design review, D1), the write address's wrap, and the last word of each of the nine segments and
+each record over SPI. The register runs read ``CHIP_ID`` and ``EVENT_INFO_s`` in each build's layout (D3), the ``jtag``
+run each build's IDCODE and MBIST register length, and the memory test must finish under each build's cycle bound
+(30,720 and 40,960 cycles of March C-, under 50,000). The fault bench gains bridged bits, which only the background
+that sets the two bits apart finds, at both depths, and at 1024 a fault run with ten-bit failing addresses. The
+workload run fails above 2.94 cycles per vector.
+
+Sixteen mutants of the depth-dependent RTL (``tests/cases/depth_mutants``) must each fail some run of the 1024
+build: a word count one bit short, saturation at 512 or one word short, a nine-bit delay counter, write address,
+``POST_DELAY`` or record count, the 512-word window map and hit, the 512 build's ``CHIP_ID`` and IDCODE, a short MBIST
+result, a failing address of nine bits, the last address at 511, and a background dropped or replaced. ``make
+DESIGN=trg_chip_1k depth-mutants`` runs them with the boundary-scan mutants' runner on the ``spi+pps`` and ``jtag``
+runs and two fault-bench runs, and a comment-only patch must survive and fail the check. All 16 were caught.
+
 Results
 -------
 
@@ -516,3 +542,10 @@ Known weaknesses
   four-state reset check on the final netlist passes. Sign-off's gate-level runs from three random starts and from all
   ones pass. The power estimate before routing therefore starts its registers at 0, which is every such register's
   reset value.
+- At 1024 the long-segment stage reads 16 words and the record of each segment, not all 1,024; only the ``events``
+  case compares every word. The depth mutants use four runs, not all of them. The derivative's gate-level runs and
+  coverage were run once by sign-off in its first pass, and its own checks of ``make signoff`` were not all run.
+- The bridged-bit runs separate ``0x55555555``, ``0x33333333`` and ``0x0F0F0F0F``. Dropping background 0 shows only in
+  the ``jtag`` run's cycle bound, and at 512 a wrong ``0x00FF00FF`` or ``0x0000FFFF`` would not be caught. Each SRAM
+  takes one fault, and a bridge acts in one direction.
+- The 1024 cases hold only the files that differ from the 512 ones, so both depths' cases are made together.

@@ -383,3 +383,14 @@ Records of the runs are in this folder.
      - 0
      - 797,170
      - release151.rst
+   * - derivative ``trg_chip_1k``, first full pass (views and whole sign-off without ``--release``)
+     - ``3e042d3``
+     - SIGNOFF FAIL, 27 passed; failed: slack, electrical, record (recorded since); power 35.28 mW; stuck-at 97.89%,
+       transition 91.80%, memory test 40,658 to 41,034 cycles, BSDL replay pass
+     - -0.954
+     - -13.37
+     - +0.013
+     - 
+     - 0
+     - 779,236
+     - derivative1k.rst
