@@ -13,11 +13,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--instance", default=r"u_core.u_trace.g_pmt\[1\].g_segment\[1\].u_sram.g_macro.u_macro")
+    parser.add_argument("--macro", default=os.environ.get("SRAM"), help="the SRAM macro, by default the build's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if not args.macro:
+        sys.exit("no SRAM macro named: give --macro or set SRAM")
 
     scale, components, _, _ = macro_grid.read_def(args.def_file)
-    macro = macro_grid.read_macro(args.lef, macro_grid.SRAM)
+    macro = macro_grid.read_macro(args.lef, args.macro)
     if args.instance not in components:
         sys.exit(f"no instance {args.instance}")
     _, location, orient = components[args.instance]
