@@ -144,3 +144,9 @@ the RTL of 1.5.1 (``3776768``), with the nine macros compared at their pins::
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
     (not paired one to one), assuming inputs held at constants: scan_enable=0, test_mode=0; ...; boxes, compared at
     their pins alone: 9
+
+The 512 build on this RTL went through ``make views`` and a whole sign-off with ``--release`` in the development build
+folder: **SIGNOFF PASS**, 30 passed, with the figures of release 1.5.1 (setup +0.727 ns, hold +0.134 ns, power
+34.516 mW). Its final DEF differs from 1.5.1's only in the nine macro instance names and in the order of the
+components that the new names move, and its stuck-at and transition patterns are byte-identical. A release run of
+both builds from a fresh clone (``make signoff``) was not made.

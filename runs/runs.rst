@@ -394,3 +394,14 @@ Records of the runs are in this folder.
      - 0
      - 779,236
      - derivative1k.rst
+   * - ``trg_chip`` on the depth RTL, views and whole sign-off with ``--release`` (development build)
+     - ``47f91de``
+     - SIGNOFF PASS, 30 passed, the figures of release 1.5.1; DEF as 1.5.1's but for the nine macro names, patterns
+       byte-identical
+     - +0.727
+     - 0
+     - +0.134
+     - 
+     - 0
+     - 797,170
+     - derivative1k.rst
