@@ -150,3 +150,23 @@ folder: **SIGNOFF PASS**, 30 passed, with the figures of release 1.5.1 (setup +0
 34.516 mW). Its final DEF differs from 1.5.1's only in the nine macro instance names and in the order of the
 components that the new names move, and its stuck-at and transition patterns are byte-identical. A release run of
 both builds from a fresh clone (``make signoff``) was not made.
+
+CI with both builds
+-------------------
+
+CI now runs the derivative's lane beside the product's, on four threads, and the boundary mutants once both are
+done. A run of ``47f91de`` from a fresh clone (``.ci/run``, empty HOME, nothing else on the machine) gave ``35 passed,
+0 failed`` in 1,121 s (18 min 41 s). The step times, in seconds::
+
+    derivative lane  signoff-bench-1k 92, synthesis-1k 5, layout-1k 20, signoff-early-1k 66, floorplan-1k 5,
+                     depth-mutants 496, depth-mutants-cases 168                                  (852 in all)
+    product lane     deps-cases 7, model 1, signoff-bench 182, synthesis 6, layout 10, equivalence 4,
+                     signoff-early 57, floorplan 5, own-checks 34, own-checks-cases 46, atpg-sample 121,
+                     atpg-sample-cases 123, atpg-spare-cases 15, atpg-transition-sample 44,
+                     atpg-transition-sample-cases 41, the RTL checks and their cases 12
+    then             boundary-mutants 171, boundary-mutants-cases 91
+
+The derivative's depth mutants, three at a time beside the product's lane, set the lane's length. An earlier run of
+``cdd7ce7`` failed two bad-case steps: the macro grid's bad case still named the 512 macro through a removed constant,
+and the TAP edge bench's rising-update patch no longer applied to the TAP with the build's register width. Both were
+mended (``065dbd8``, ``47f91de``).
