@@ -8,8 +8,8 @@ PERIOD=${PERIOD_NS:-8.51}
 # and the kit's SRAM model follows it.
 WORDS=${TRACE_WORDS:-512}
 case "$WORDS" in
-  512) BUILD=${BENCH_BUILD:-/var/cache/peel-trg/build/tb} ;;
-  1024) BUILD=${BENCH_BUILD:-/var/cache/peel-trg/build/tb_1024} ;;
+  512) BUILD=${BENCH_BUILD:-$ROOT/build/tb} ;;
+  1024) BUILD=${BENCH_BUILD:-$ROOT/build/tb_1024} ;;
   *) echo "TRACE_WORDS is $WORDS, the chip is built with 512 or 1024"; echo "0 passed, 1 failed"; exit 2 ;;
 esac
 SRAM_MODEL=$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_${WORDS}x32_c2_bm_bist.v
