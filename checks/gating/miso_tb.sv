@@ -190,6 +190,10 @@ module miso_tb;
   endfunction
 
   // RUN
+`ifndef TRACE_WORDS
+  `define TRACE_WORDS 512
+`endif
+  localparam logic [31:0] EXPECTED_ID = (`TRACE_WORDS == 1024) ? 32'h5452_4732 : 32'h5452_4731;
   localparam logic [15:0] CHIP_ID = 16'h0000;
   localparam logic [15:0] CONTROL = 16'h0001;
   localparam logic [15:0] THRESHOLD_1 = 16'h000A;
@@ -213,8 +217,8 @@ module miso_tb;
     // IDENTITY
     frame(READ, CHIP_ID, '0, word);
     $display("MISO chip id %08h", word);
-    if (word !== 32'h5452_4731) begin
-      $display("MISO FAIL: chip id %08h, expected 54524731", word);
+    if (word !== EXPECTED_ID) begin
+      $display("MISO FAIL: chip id %08h, expected %08h", word, EXPECTED_ID);
       errors++;
     end
     #2000;
