@@ -131,8 +131,18 @@ Own scripts and views
   register, with ``the MBIST register is 27 bits on the chip, the BSDL gives 26``;
 - hold cells 1.80% of the cell area, none at the SRAM inputs.
 
-The replays of both pattern sets, the capture-window drop, the shift drop and the other own checks of
-``make signoff`` were not run on the derivative in this pass.
+The own checks that ``make signoff`` runs after the sign-off command then ran on this layout
+(``make own-checks-final DESIGN=trg_chip_1k``): 27 of 28 passed, among them the replays of both pattern sets with
+their injected faults, the timed replay, the shift drop (0.608% VDD, 0.751% VSS) and the capture-window drop (1.415%
+VDD, 1.722% VSS, against 2%), the memory test twice after one reset and the boundary path report. The ``spi_miso``
+check failed: its bench expected the 512 build's ``CHIP_ID``. It now takes the build's (``25dc4e1``) and passes on this
+netlist. Under the kit's cell Liberty, which the layout reads, the derivative misses hold by 0.038 ns in shift mode at
+the fast corner, where sign-off's copy gives +0.013 ns::
+
+    mode     corner  kit setup  platform setup  kit hold  platform hold   (ns)
+    func     slow    -1.1281    -0.9543         +0.2715   +0.3005
+    func     fast    +2.1909    +2.1964         +0.0416   +0.0694
+    shift    fast    +5.0236    +5.0494         -0.0380   +0.0126
 
 Equivalence of the 512 build
 ----------------------------
