@@ -158,8 +158,11 @@ the RTL of 1.5.1 (``3776768``), with the nine macros compared at their pins::
 The 512 build on this RTL went through ``make views`` and a whole sign-off with ``--release`` in the development build
 folder: **SIGNOFF PASS**, 30 passed, with the figures of release 1.5.1 (setup +0.727 ns, hold +0.134 ns, power
 34.516 mW). Its final DEF differs from 1.5.1's only in the nine macro instance names and in the order of the
-components that the new names move, and its stuck-at and transition patterns are byte-identical. A release run of
-both builds from a fresh clone (``make signoff``) was not made.
+components that the new names move, and its stuck-at and transition patterns are byte-identical. The same build from
+a fresh clone of ``86b13e6`` (``make signoff-design``, empty build folder and HOME, eight threads) gave **SIGNOFF
+PASS** under ``--release`` and ``33 passed, 0 failed`` for its steps in 1 hour 25 minutes 19 seconds, with the same
+final DEF as the development build. ``make signoff``, which runs both builds one after the other, was not run from a
+fresh clone; the derivative's half of it ran in its development build (above).
 
 CI with both builds
 -------------------

@@ -405,3 +405,14 @@ Records of the runs are in this folder.
      - 0
      - 797,170
      - derivative1k.rst
+   * - ``trg_chip`` on the depth RTL, ``make signoff-design`` from a fresh clone
+     - ``86b13e6``
+     - SIGNOFF PASS with ``--release``, 30 passed; 33 of 33 steps, the own scripts among them; final DEF as the
+       development build's
+     - +0.727
+     - 0
+     - +0.134
+     - 
+     - 0
+     - 797,170
+     - derivative1k.rst
