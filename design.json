@@ -20,6 +20,7 @@
     "rtl/trg_shape.sv",
     "rtl/trg_spi.sv",
     "rtl/trg_sram.sv",
+    "rtl/trg_status_crossing.sv",
     "rtl/trg_sync.sv",
     "rtl/trg_tap.sv",
     "rtl/trg_threshold.sv",

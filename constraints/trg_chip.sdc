@@ -80,8 +80,9 @@ if {$sdc_mode ne "shift"} {
 }
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks tck]
 
-# The MBIST request reaches the core, and its status the TAP, through two-flop synchronizers, and the status is
-# held while it is captured. Only the wires between the two domains are bounded.
+# The MBIST request reaches the core through a two-flop synchronizer. The status word reaches the TAP under a
+# four-phase handshake whose request and answer pass two-flop synchronizers, and the core holds the word still while
+# the TAP loads it. Only the wires between the two domains are bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]

@@ -340,6 +340,8 @@ module trg_core
   logic        mbist_busy;
   logic        mbist_done;
   logic [MBIST_RESULT_BITS-1:0] mbist_result;
+  logic [MBIST_REGISTER_BITS-1:1] mbist_status_core;   // {result while done, done, busy}
+  logic [MBIST_REGISTER_BITS-1:1] mbist_status_tck;
 
   trg_mbist u_mbist (
     .clk            (core_clk),
@@ -359,6 +361,18 @@ module trg_core
     .result         (mbist_result)
   );
 
+  assign mbist_status_core = {mbist_done ? mbist_result : MBIST_RESULT_BITS'(0), mbist_done, mbist_busy};
+
+  trg_status_crossing #(
+    .WIDTH (MBIST_REGISTER_BITS - 1)
+  ) u_status_crossing (
+    .core_clk    (core_clk),
+    .status_core (mbist_status_core),
+    .tck         (tck),
+    .tck_rst_n   (tck_rst_n),
+    .status_tck  (mbist_status_tck)
+  );
+
   trg_tap u_tap (
     .tck              (tck),
     .rst_n            (tck_rst_n),
@@ -372,9 +386,7 @@ module trg_core
     .extest_select    (extest_select),
     .boundary_out     (boundary_out),
     .mbist_request    (mbist_request),
-    .mbist_busy       (mbist_busy),
-    .mbist_done       (mbist_done),
-    .mbist_result     (mbist_result)
+    .mbist_status     (mbist_status_tck)
   );
 
   // OUTPUT REGISTERS

@@ -19,13 +19,12 @@ module trg_spi (
   localparam logic [7:0] COMMAND_READ = 8'h03;
 
   // INPUT SYNCHRONIZERS
-  // These flops and the edge followers have no reset. A frame that starts as the core leaves
-  // reset is then still seen, and one whose chip select fell during reset shows no edge.
   logic sck_sync;
   logic cs_n_sync;
   logic mosi_sync;
   logic sck_last;
   logic cs_n_last;
+  logic cs_n_armed;
   logic sck_rise;
   logic sck_fall;
   logic frame_start;
@@ -41,7 +40,19 @@ module trg_spi (
 
   always_ff @(posedge clk) begin
     sck_last <= sck_sync;
-    cs_n_last <= cs_n_sync;
+  end
+
+  // A frame starts only on a fall of chip select after a high level that the synchronizer took at
+  // or after the release edge. The follower therefore reads low through reset and the first cycle
+  // after it, which drops a frame whose chip select fell before the core left reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cs_n_armed <= 1'b0;
+      cs_n_last <= 1'b0;
+    end else begin
+      cs_n_armed <= 1'b1;
+      cs_n_last <= cs_n_sync & cs_n_armed;
+    end
   end
 
   assign sck_rise = sck_sync & ~sck_last;

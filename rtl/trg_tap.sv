@@ -16,9 +16,7 @@ module trg_tap
   input  logic        boundary_out,      // cell 0
 
   output logic        mbist_request,
-  input  logic        mbist_busy,        // core clock
-  input  logic        mbist_done,        // core clock
-  input  logic [MBIST_RESULT_BITS-1:0] mbist_result   // core clock, stable while done: {address, macro, flags, pass}
+  input  logic [MBIST_REGISTER_BITS-1:1] mbist_status   // after its crossing: {address, macro, flags, pass, done, busy}
 );
 
   typedef enum logic [3:0] {
@@ -132,29 +130,10 @@ module trg_tap
   assign boundary_shift = boundary_selected && state == SHIFT_DR;
   assign boundary_update = boundary_selected && state == UPDATE_DR;
 
-  // STATUS CROSSING
-  // Busy and done pass synchronizers. The result bits are stable before done rises and are
-  // taken only while the synchronized done is 1.
-  logic busy_sync;
-  logic done_sync;
-
-  trg_sync #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b00)
-  ) u_status_sync (
-    .clk      (tck),
-    .rst_n    (rst_n),
-    .async_in ({mbist_busy, mbist_done}),
-    .sync_out ({busy_sync, done_sync})
-  );
-
   // DATA REGISTERS
   logic        bypass_shift;
   logic [31:0] idcode_shift;
   logic [MBIST_REGISTER_BITS-1:0] mbist_shift;
-  logic [MBIST_REGISTER_BITS-1:0] mbist_status;
-
-  assign mbist_status = {done_sync ? mbist_result : MBIST_RESULT_BITS'(0), done_sync, busy_sync, mbist_request};
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +145,7 @@ module trg_tap
         CAPTURE_DR: begin
           bypass_shift <= 1'b0;
           idcode_shift <= IDCODE;
-          mbist_shift <= mbist_status;
+          mbist_shift <= {mbist_status, mbist_request};
         end
         SHIFT_DR: begin
           bypass_shift <= tdi;

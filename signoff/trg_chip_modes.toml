@@ -94,14 +94,18 @@ reason = "the MBIST request from the TAP"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.busy", "u_core.u_mbist.done"]
-to = ["u_core.u_tap.u_status_sync.*"]
-reason = "busy and done of the memory test, read by the TAP"
+from = ["u_core.u_status_crossing.freeze"]
+reason = "the TAP's request to hold the memory test's status word still"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_status_crossing.frozen"]
+reason = "the core's answer that the status word stands still"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_mbist.done", "u_core.u_mbist.failed", "u_core.u_mbist.first_address", "u_core.u_mbist.first_macro", "u_core.u_mbist.fail_flags"]
-reason = "the result is stable before done rises and the TAP captures it only while the synchronized done is high"
+from = ["u_core.u_status_crossing.status_hold"]
+reason = "the held status word changes only while the synchronized request to freeze is low, and the TAP loads it only while the synchronized answer is high"
 
 # PADS
 [[timing.macro_pin]]
