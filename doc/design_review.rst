@@ -11,7 +11,7 @@ release 1.2. The plan for release 1.3, power recovery by clock gating, was revie
 The plan for release 1.4, at-speed transition patterns, was reviewed before its scripts and gave T1 to T4. The plan for
 release 1.5, IEEE 1149.1 boundary scan, was reviewed before its RTL and gave B1 to B5. The plans for release 1.5.1 and
 for release 1.6, the 1024-sample derivative ``trg_chip_1k``, were reviewed together before the derivative's RTL and
-gave D1 to D7.
+gave D1 to D7. A review of the reset crossings after release 1.5.1 found X1 and X2.
 
 The last column names what covers each case. It records no result. Results are in runs/ and in the sign-off reports.
 Bench runs are named by their plusarg, and ``checks/`` holds the project's own scripts. D1 to D6 are covered as
@@ -413,3 +413,20 @@ derivative's limits with closure, after that pass.
      - The outline is frozen at the derivative's first synthesis, and its limits gain the goal after its first full
        pass, before closure and release.
      - the derivative's floorplan check against the frozen outline, and the goal in its limits at release
+   * - X1
+     - ``rst_n`` low for 150 ns, and ``spi_cs_n`` falls between the last ``core_clk`` edge before ``rst_n`` rises and the
+       core's release edge, followed by a write of 5 to ``CONTROL``. The SPI slave takes the frame, because its input
+       synchronizer and chip-select follower run through the reset and show a falling edge after the release.
+     - medium
+     - The chip-select follower reads low through the reset and in the first cycle after it, so a frame starts only on
+       a fall after a high level taken at or after the release edge.
+     - bench run ``spi_reset``, which sweeps the fall across the release at both depths
+   * - X2
+     - After a passing memory test, ``rst_n`` alone falls within two ``tck`` edges before a Capture-DR of the MBIST
+       register, which reads done 1 and pass 0 with no fail flag, since the synchronized done lags the result that
+       the reset clears at once. A capture that meets the edge on which busy falls and done rises can also resolve
+       the two synchronizers apart and read neither.
+     - medium
+     - The status crosses as one word under a four-phase handshake. The core holds a copy that changes only while no
+       freeze is requested, holds only a word seen in two consecutive cycles, and has no reset on that side.
+     - bench run ``mbist_reset``, with a capture after ``rst_n`` at several phases, and sign-off ``crossings``

@@ -44,7 +44,7 @@ Clocks
 The three clocks are asynchronous to each other. Every signal that crosses between them, and every asynchronous input
 (``rst_n``, ``trst_n``, ``pps``, ``spi_*``), goes through a two-flop synchronizer behind the ``trg_sync`` or
 ``trg_reset_sync`` wrapper. There are three exceptions. The ADC vector crosses through holding banks (see Data flow),
-the MBIST status bits cross beside a synchronized done flag that qualifies them, and the boundary-scan cells sample
+the MBIST status word crosses to ``tck`` as one word under a four-phase handshake (MBIST), and the boundary-scan cells sample
 their pins and the core's outputs on ``tck`` in Capture-DR with no synchronizer. A captured value is used half a TCK
 period later at the earliest (cell 0 into the ``tdo`` flop), so a capture that goes metastable has 50 ns to resolve.
 Sign-off's crossing list names the boundary flops before its reset and synchronizer entries, so that the observe cells
@@ -129,6 +129,7 @@ Some registers stay on the free-running clock on purpose:
 - ``spi_miso``. It must be cleared while ``spi_cs_n`` is high, even when the last falling SCK edge of a read loaded
   bit 31 of the prefetched next word.
 - The cycle counter, the synchronizers and their edge followers, the pipeline valids and the small control registers.
+- The core half of the MBIST status crossing, which samples the status in every cycle (MBIST).
 - The ADC capture flops.
 
 The SRAM read registers' gate is open whenever ``test_mode`` is high, because the macros are never accessed in test
@@ -168,8 +169,8 @@ The minimum length of each reset is set by the slowest clock that it must clear.
   release and a new toggle, so every bank is written again before its first use.
 - ``trst_n`` clears the TAP, whose clock has a period of 100 ns. Assertion clears the TAP and the MBIST request at once. Within two
   TCK periods (200 ns, 23 core cycles) the core sees the cleared request through its synchronizer, returns the SRAMs to
-  functional mode with the idle cycles around the switch and clears busy and done. The TAP's status synchronizer then
-  samples the cleared status on its first edges after the release.
+  functional mode with the idle cycles around the switch and clears busy and done. The status crossing's core half,
+  which has no reset, holds the cleared status, and the TAP loads it with its first handshake after the release.
 
 Each reset acts alone as follows.
 
@@ -627,8 +628,13 @@ MBIST
 
 The controller runs March C- on all nine SRAMs in parallel through their BIST ports at the core clock, with six data
 backgrounds. Read data is compared in the cycle after its read register. Each macro has a sticky fail flag, and the
-first failing macro and address are kept. The request comes from the TAP and the status goes back through
-``trg_sync`` synchronizers, with every status bit qualified by the synchronized done. The flop whose output drives
+first failing macro and address are kept. The request comes from the TAP through a ``trg_sync`` synchronizer. The status word (busy, done
+and the result while done) goes back under a four-phase handshake in ``trg_status_crossing``. The TAP raises a freeze
+request, the core stops its held copy of the word and answers, the TAP loads the copy and drops the request, and the
+core answers that too. The request and the answer pass ``trg_sync`` synchronizers, so every capture shows one status
+that the core held. The core samples the status twice and holds only a word seen in two consecutive cycles, because
+``rst_n`` clears the status as it asserts and a word torn by its arrival must never be offered. For the same reason
+the core half has no reset: a reset there could change the held word while the TAP loads it. The flop whose output drives
 every ``A_BIST_EN`` is ``sram_bist_en`` in ``u_core/u_mbist``, which the ``mbist`` mode holds at 1. The march
 counters, the operation registers and the compare pipeline run on a clock gated by ``mbist_mode``, and the sequence
 on the free-running clock (see Clocks). A second request after the first has ended runs the test again.
