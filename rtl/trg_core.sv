@@ -366,11 +366,12 @@ module trg_core
   trg_status_crossing #(
     .WIDTH (MBIST_REGISTER_BITS - 1)
   ) u_status_crossing (
-    .core_clk    (core_clk),
-    .status_core (mbist_status_core),
-    .tck         (tck),
-    .tck_rst_n   (tck_rst_n),
-    .status_tck  (mbist_status_tck)
+    .core_clk       (core_clk),
+    .cg_test_enable (cg_test_enable),
+    .status_core    (mbist_status_core),
+    .tck            (tck),
+    .tck_rst_n      (tck_rst_n),
+    .status_tck     (mbist_status_tck)
   );
 
   trg_tap u_tap (
