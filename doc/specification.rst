@@ -112,6 +112,9 @@ scan_enable``, so all gates are open while the chains shift, and in capture they
    * - MBIST
      - march counters, operation and compare registers
      - ``mbist_mode``
+   * - MBIST status crossing
+     - status samples, held status
+     - a freeze request not yet answered, the load of the held status
    * - SPI
      - frame registers
      - chip select low, and the first cycle after it rises
@@ -129,7 +132,6 @@ Some registers stay on the free-running clock on purpose:
 - ``spi_miso``. It must be cleared while ``spi_cs_n`` is high, even when the last falling SCK edge of a read loaded
   bit 31 of the prefetched next word.
 - The cycle counter, the synchronizers and their edge followers, the pipeline valids and the small control registers.
-- The core half of the MBIST status crossing, which samples the status in every cycle (MBIST).
 - The ADC capture flops.
 
 The SRAM read registers' gate is open whenever ``test_mode`` is high, because the macros are never accessed in test
@@ -632,8 +634,9 @@ first failing macro and address are kept. The request comes from the TAP through
 and the result while done) goes back under a four-phase handshake in ``trg_status_crossing``. The TAP raises a freeze
 request, the core stops its held copy of the word and answers, the TAP loads the copy and drops the request, and the
 core answers that too. The request and the answer pass ``trg_sync`` synchronizers, so every capture shows one status
-that the core held. The core samples the status twice and holds only a word seen in two consecutive cycles, because
-``rst_n`` clears the status as it asserts and a word torn by its arrival must never be offered. For the same reason
+that the core held. After each freeze request the core samples the status in consecutive cycles and holds only a word
+seen in two fresh samples, because ``rst_n`` clears the status as it asserts and a word torn by its arrival must never
+be offered. For the same reason
 the core half has no reset: a reset there could change the held word while the TAP loads it. The flop whose output drives
 every ``A_BIST_EN`` is ``sram_bist_en`` in ``u_core/u_mbist``, which the ``mbist`` mode holds at 1. The march
 counters, the operation registers and the compare pipeline run on a clock gated by ``mbist_mode``, and the sequence
