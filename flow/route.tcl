@@ -59,10 +59,18 @@ detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 # been undone. The first round already holds both margins there, so two rounds are the most. On the derivative's
 # first layout it stopped in its first round with another internal error (a row index past the last row), so a first
 # pass leaves the routed wires unrepaired.
+# The same error stopped the combined repair on the 1.5.2 layout, in the design repair that it runs for the A_DOUT
+# loads, while repair_design alone on the same extraction buffered those nets. So the limits are repaired first on
+# their own and routed again, and the combined repair then mends setup and hold only.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults]
 if {!$first_pass} {
-  repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.12 -extract_args $extraction \
-    -design_args {-cap_margin 12} -route_args [list -output_drc $reports/6_route_drc.rpt]
+  extract_parasitics {*}$extraction
+  write_spef $layout_dir/6_route_limits.spef
+  read_spef $layout_dir/6_route_limits.spef
+  repair_design -cap_margin 12
+  detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+  repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.12 -extract_args $extraction -skip_design \
+    -route_args [list -output_drc $reports/6_route_drc.rpt]
 }
 
 # LIMITS
