@@ -1344,3 +1344,133 @@
     test_mode_reset();
     release_timing();
   endtask
+
+  // SPI FRAME ACROSS THE RELEASE
+  // E0 is the last rising core edge before rst_n rises, and the core leaves reset at E2, two edges later. A chip
+  // select that falls before E2 must keep its frame out until it rises, and one that falls after E2 starts a frame.
+  // Each fall lies a quarter cycle from the nearest core edge, so no fall meets an edge.
+  localparam int      RELEASE_POSITIONS = 24;      // half cycles from E2 - 6 to E2 + 6
+  localparam real     RELEASE_PHASE = 0.4;         // rst_n rises this far into a core cycle
+  localparam realtime RELEASE_RESET_NS = 150.0;
+
+  bit      core_edge_log = 1'b0;
+  realtime core_edge_time [$];
+  bit      core_edge_rising [$];
+
+  always @(core_clk) begin
+    if (core_edge_log) begin
+      core_edge_time.push_back($realtime);
+      core_edge_rising.push_back(core_clk === 1'b1);
+    end
+  end
+
+  task automatic release_position(input int position, inout int mismatches);
+    real planned;
+    real measured;
+    int cycles;
+    realtime anchor;
+    realtime drop;
+    realtime rise;
+    realtime fall;
+    realtime edges [3];
+    realtime nearest;
+    realtime distance;
+    int found;
+    logic [31:0] control;
+    logic [31:0] expected;
+    string what;
+    string outcome;
+    planned = (position - RELEASE_POSITIONS / 2) / 2.0 + 0.25;
+
+    // plan from a rising edge
+    @(posedge core_clk);
+    anchor = $realtime;
+    cycles = int'($ceil(RELEASE_RESET_NS / core_period)) + 1;
+    rise = anchor + (cycles + RELEASE_PHASE) * core_period;
+    drop = rise - RELEASE_RESET_NS;
+    fall = anchor + (cycles + 2 + planned) * core_period;
+    core_edge_time.delete();
+    core_edge_rising.delete();
+    core_edge_log = 1'b1;
+
+    fork
+      begin
+        wait_until(drop);
+        rst_n = 1'b0;
+        wait_until(rise);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_until(fall);
+        spi_cs_n = 1'b0;
+      end
+    join
+    wait_until(fall + 100.0);
+    reg_write(REG_CONTROL, 32'h5);
+    core_edge_log = 1'b0;
+    reg_read(REG_CONTROL, control);
+
+    // E0 to E2 as simulated
+    found = 0;
+    nearest = core_period;
+    foreach (core_edge_time[index]) begin
+      if (core_edge_rising[index] && core_edge_time[index] < rise) begin
+        edges[0] = core_edge_time[index];
+        found = 1;
+      end else if (core_edge_rising[index] && found > 0 && found < 3) begin
+        edges[found] = core_edge_time[index];
+        found++;
+      end
+      distance = core_edge_time[index] > fall ? core_edge_time[index] - fall : fall - core_edge_time[index];
+      if (distance < nearest) begin
+        nearest = distance;
+      end
+    end
+    what = $sformatf("spi_reset: position %0d", position);
+    if (found < 3) begin
+      $display("%s: E0 to E2 not seen around the release", what);
+      mismatches++;
+      return;
+    end
+    measured = (fall - edges[2]) / core_period;
+    expected = fall < edges[2] ? 32'h0 : 32'h5;
+    outcome = control == 32'h5 ? "taken" : control == 32'h0 ? "ignored" : "neither";
+    if (control !== expected) begin
+      outcome = {outcome, ", MISMATCH"};
+      mismatches++;
+    end
+    $display("spi_reset: %2d  fall at E2 %6.2f cycles, %7.2f ns from the rise of rst_n (E0 %5.2f, E1 %5.2f, E2 %5.2f ns): CONTROL %0h, expected %0h, frame %s",
+             position, measured, fall - rise, edges[0] - rise, edges[1] - rise, edges[2] - rise, control, expected,
+             outcome);
+    if (measured - planned > 0.01 || planned - measured > 0.01) begin
+      $display("%s: the fall lies %0.2f cycles from E2, planned %0.2f", what, measured, planned);
+      mismatches++;
+    end
+    if (nearest < 0.2 * core_period) begin
+      $display("%s: the fall lies %0.3f ns from a core edge", what, nearest);
+      mismatches++;
+    end
+  endtask
+
+  task automatic run_spi_reset_test();
+    int mismatches;
+    watchdog_ns = $realtime + 1.5e4 * RELEASE_POSITIONS + 1.0e4;
+
+    // first release, so that every position has its own reset of the same length
+    wait_core_cycles(20);
+    @(posedge core_clk);
+    #(RELEASE_PHASE * core_period);
+    rst_n = 1'b1;
+    wait_core_cycles(4);
+    spi_quiet_check = 1'b1;
+
+    mismatches = 0;
+    for (int position = 0; position < RELEASE_POSITIONS; position++) begin
+      release_position(position, mismatches);
+    end
+    if (mismatches > 0) begin
+      report_error($sformatf("spi_reset: %0d mismatches over %0d positions", mismatches, RELEASE_POSITIONS));
+    end else begin
+      $display("spi_reset: all %0d positions as expected", RELEASE_POSITIONS);
+    end
+  endtask
