@@ -117,6 +117,7 @@ module trg_tb;
         "jtag": run_jtag_test();
         "resets": run_reset_test();
         "spi_reset": run_spi_reset_test();
+        "mbist_reset": run_mbist_reset_test();
         "boundary": run_boundary_test();
         default: report_error($sformatf("unknown run '%s' in '+test=%s'", names[index], test_name));
       endcase

@@ -1474,3 +1474,166 @@
       $display("spi_reset: all %0d positions as expected", RELEASE_POSITIONS);
     end
   endtask
+
+  // MBIST STATUS ACROSS RST_N
+  // rst_n alone leaves the TAP, its instruction and the request as they are, so the core runs the test again when it
+  // leaves reset. TMS and TDI change 15 ns after the falling TCK edge in this run, away from the rst_n edges that
+  // follow the rising ones, and TDO is taken on the rising edge.
+  localparam realtime MBIST_RESET_NS = 150.0;
+  localparam int      MBIST_RESET_POSITIONS = 4;
+  localparam int      MBIST_RESET_AFTER_R1 [MBIST_RESET_POSITIONS] = '{10, 60, 110, 160};  // ns: R1 + 10, R1 + 60, R2 + 10, R2 + 60
+
+  realtime mbist_reset_rise;
+  int      mbist_reset_misses = 0;
+
+  // The sweep goes on after a miss, so that the log shows every position, and the run fails at its end.
+  function automatic void mbist_reset_miss(input string message);
+    $display("%s, MISMATCH", message);
+    mbist_reset_misses++;
+  endfunction
+
+  task automatic falling_step(input logic mode, input logic data_in, output logic data_out);
+    @(negedge tck);
+    #15.0;
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  // From Run-Test/Idle back to it, LSB first. With reset_after at 0 or more, rst_n falls that long after R1, the
+  // edge into Select-DR-Scan or Select-IR-Scan, and stays low for MBIST_RESET_NS.
+  task automatic falling_scan(input bit instruction, input int length, input logic [63:0] data_in,
+                              input real reset_after, output logic [63:0] data_out, output realtime capture_time);
+    logic bit_out;
+    realtime drop;
+    data_out = '0;
+    falling_step(1'b1, 1'b0, bit_out);
+    if (reset_after >= 0.0) begin
+      drop = off_core_edges($realtime + reset_after);
+      fork
+        begin
+          wait_until(drop);
+          rst_n = 1'b0;
+          wait_until(off_core_edges(drop + MBIST_RESET_NS));
+          rst_n = 1'b1;
+          mbist_reset_rise = $realtime;
+        end
+      join_none
+    end
+    if (instruction) begin
+      falling_step(1'b1, 1'b0, bit_out);
+    end
+    falling_step(1'b0, 1'b0, bit_out);
+    falling_step(1'b0, 1'b0, bit_out);
+    capture_time = $realtime;
+    for (int index = 0; index < length; index++) begin
+      falling_step(index == length - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+    end
+    falling_step(1'b1, 1'b0, bit_out);
+    falling_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // One status that the core can hold with the request at 1: the request alone, busy, or done with its result.
+  function automatic bit mbist_status_whole(input logic [MBIST_BITS-1:0] status);
+    logic [MBIST_BITS-1:4] result;
+    result = status[MBIST_BITS-1:4];
+    case (status[3:0])
+      4'b0001, 4'b0011, 4'b1101: return result == 0;
+      4'b0101: return status[16:13] < 9 && status[4 + status[16:13]] === 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Polls with the request kept at 1 until a done follows busy, every capture checked whole.
+  task automatic mbist_reset_poll(input string what, input realtime start, output logic [MBIST_BITS-1:0] status);
+    logic [63:0] captured;
+    realtime capture_time;
+    realtime last_busy;
+    int polls;
+    bit busy_seen;
+    polls = 0;
+    busy_seen = 1'b0;
+    last_busy = start;
+    forever begin
+      falling_scan(1'b0, MBIST_BITS, 64'h1, -1.0, captured, capture_time);
+      status = captured[MBIST_BITS-1:0];
+      polls++;
+      if (!mbist_status_whole(status)) begin
+        mbist_reset_miss($sformatf("%s: poll %0d captures %07h, not a status of the core", what, polls, status));
+      end
+      if (busy_seen && status[2]) break;
+      if (status[1]) begin
+        busy_seen = 1'b1;
+        last_busy = capture_time;
+      end
+      if (cycles_between(start, capture_time) > 2 * MBIST_LIMIT) begin
+        mbist_reset_miss($sformatf("%s: no done after busy within %0d core cycles", what, 2 * MBIST_LIMIT));
+        return;
+      end
+    end
+    $display("%s: done between %0d and %0d core cycles after the start (%0d polls)", what,
+             cycles_between(start, last_busy), cycles_between(start, capture_time), polls);
+    if (status != MBIST_BITS'('hD)) begin
+      mbist_reset_miss($sformatf("%s: status %07h when done, expected 000000d", what, status));
+    end
+    // polls are about 370 core cycles apart
+    if (cycles_between(start, last_busy) + 500 < MBIST_CYCLES) begin
+      mbist_reset_miss($sformatf("%s: done within %0d core cycles, shorter than March C- over %0d backgrounds", what,
+                             cycles_between(start, last_busy) + 500, BACKGROUNDS));
+    end
+  endtask
+
+  task automatic run_mbist_reset_test();
+    logic [63:0] captured;
+    logic [MBIST_BITS-1:0] status;
+    realtime capture_time;
+    logic unused;
+    string what;
+    watchdog_ns = $realtime + (MBIST_RESET_POSITIONS + 1) * 1.2 * MBIST_LIMIT * core_period + 1.0e5;
+
+    // both resets, the TAP released into Run-Test/Idle
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    test_mode = 1'b0;
+    #300.0;
+    wait_until(off_core_edges($realtime));
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    @(posedge tck);
+    @(posedge tck);
+    falling_step(1'b0, 1'b0, unused);
+    tdo_check = 1'b1;
+
+    // first test to done and pass
+    falling_scan(1'b1, 4, 64'b1000, -1.0, captured, capture_time);
+    check_equal("mbist_reset: Capture-IR pattern", {28'h0, captured[3:0]}, 32'h1, 32'hF);
+    falling_scan(1'b0, MBIST_BITS, 64'h1, -1.0, captured, capture_time);
+    if (captured[MBIST_BITS-1:0] != 0) begin
+      mbist_reset_miss($sformatf("mbist_reset: status %07h captured with the request, expected 0",
+                                 captured[MBIST_BITS-1:0]));
+    end
+    mbist_reset_poll("mbist_reset: first test", $realtime, status);
+
+    // rst_n between R1 and R3, then the test again
+    for (int index = 0; index < MBIST_RESET_POSITIONS; index++) begin
+      what = $sformatf("mbist_reset: rst_n at R%0d + %0d ns", 1 + MBIST_RESET_AFTER_R1[index] / 100,
+                       MBIST_RESET_AFTER_R1[index] % 100);
+      falling_scan(1'b0, MBIST_BITS, 64'h1, real'(MBIST_RESET_AFTER_R1[index]), captured, capture_time);
+      status = captured[MBIST_BITS-1:0];
+      if (status == MBIST_BITS'('hD)) begin
+        $display("%s: captured %07h at R3, the status before the reset", what, status);
+      end else if (status == MBIST_BITS'('h1)) begin
+        $display("%s: captured %07h at R3, the status in reset", what, status);
+      end else begin
+        mbist_reset_miss($sformatf("%s: captured %07h at R3, expected 000000d or 0000001", what, status));
+      end
+      mbist_reset_poll($sformatf("%s, test again", what), mbist_reset_rise, status);
+    end
+    tdo_check = 1'b0;
+    if (mbist_reset_misses > 0) begin
+      report_error($sformatf("mbist_reset: %0d mismatches", mbist_reset_misses));
+    end
+  endtask
