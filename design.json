@@ -85,9 +85,9 @@
       "+test=baseline",
       "+test=gap",
       "+test=spi+pps",
-      "+test=jtag",
+      "+test=jtag+mbist_reset",
       "+test=boundary",
-      "+test=resets",
+      "+test=resets+spi_reset",
       "+test=resets +seed=2"
     ]
   },

@@ -50,8 +50,8 @@ if [ "$WORDS" = 1024 ]; then
   FAULT_RUNS="$FAULT_RUNS trg_mbist_fault_tb:fault=4:1000:17:1,second_fault=8:700:3:0"
 fi
 RUNS=${BENCH_RUNS:-"trg_tb:test=workload trg_tb:test=threshold trg_tb:test=tot trg_tb:test=shape trg_tb:test=events
-  trg_tb:test=baseline trg_tb:test=gap trg_tb:test=spi+pps trg_tb:test=jtag trg_tb:test=boundary trg_tb:test=resets
-  trg_tb:test=resets,seed=2 $FAULT_RUNS"}
+  trg_tb:test=baseline trg_tb:test=gap trg_tb:test=spi+pps trg_tb:test=jtag+mbist_reset trg_tb:test=boundary
+  trg_tb:test=resets+spi_reset trg_tb:test=resets,seed=2 $FAULT_RUNS"}
 passed=0
 failed=0
 bench_seconds=0
