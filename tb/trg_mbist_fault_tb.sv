@@ -356,7 +356,10 @@ module trg_mbist_fault_tb;
     check_equal("MBIST result with the faults", 32'(status), 32'(expected), 32'((64'd1 << MBIST_BITS) - 1));
 
     // the result clears with the request
+    // A change of the status takes up to 13 rising TCK edges to reach the register, so the capture waits 14 in
+    // Run-Test/Idle.
     mbist_scan(1'b0, status);
+    jtag_idle(14);
     mbist_scan(1'b0, status);
     check_equal("MBIST status after the request is cleared", 32'(status), 32'h0, 32'((64'd1 << MBIST_BITS) - 1));
   endtask

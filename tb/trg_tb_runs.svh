@@ -754,6 +754,37 @@
   // JTAG AND MBIST
   localparam int MBIST_CYCLES = BACKGROUNDS * 10 * TRACE_WORDS;   // March C-, ten operations per address
   localparam int MBIST_LIMIT = 50000;
+  localparam int STATUS_EDGES = 13;      // rising TCK edges for a change of the status to reach the register
+
+  // Rising TCK edges from the falling edge in Update-DR up to a capture, the capture's own edge included.
+  function automatic int edges_after_update(input realtime update, input realtime capture);
+    return int'($floor((capture - update) / 100.0)) + 1;
+  endfunction
+
+  // Waits the given cycles in Run-Test/Idle after the last Update-DR, then captures the MBIST register and scans the
+  // new request in. The capture must come later than a change of the status may take.
+  task automatic status_after_update(input int idle, input bit request, input logic [31:0] expected,
+                                     input string what, output int edges);
+    logic [MBIST_BITS-1:0] status;
+    realtime update;
+    update = tap_update_time;
+    jtag_idle(idle);
+    mbist_scan(request, status);
+    edges = edges_after_update(update, tap_capture_time);
+    if (edges <= STATUS_EDGES) begin
+      report_error($sformatf("%s: the capture came %0d TCK edges after the Update-DR, within the %0d a change may take",
+                             what, edges, STATUS_EDGES));
+    end
+    mbist_status_check(status, expected, $sformatf("%s (captured %0d TCK edges after the Update-DR)", what, edges));
+  endtask
+
+  task automatic mbist_clear_check(input int idle, input string what);
+    logic [MBIST_BITS-1:0] status;
+    int edges;
+    mbist_scan(1'b0, status);
+    status_after_update(idle, 1'b0, 32'h0, what, edges);
+    $display("%s: 0 captured %0d rising TCK edges after the Update-DR that cleared the request", what, edges);
+  endtask
 
   task automatic jtag_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     jtag_scan(1'b0, length, data_in, data_out);
@@ -855,6 +886,7 @@
     realtime idle_capture;
     realtime done_capture;
     int polls;
+    int edges;
     bit busy_seen;
     watchdog_ns = 3.0e6;
 
@@ -941,9 +973,7 @@
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS after MBIST done");
 
     // request back to 0: functional mode and an empty trace buffer
-    mbist_scan(1'b0, status);
-    mbist_scan(1'b0, status);
-    mbist_status_check(status, 32'h0, "jtag: MBIST status after the request is cleared");
+    mbist_clear_check(14, "jtag: MBIST status after the request is cleared");
     #2000.0;
     pattern_mbist_exit();
     expect_status("jtag: STATUS after MBIST");
@@ -957,8 +987,7 @@
     jtag_instruction(4'b1000);
     mbist_scan(1'b1, status);
     pattern_mbist_entry(tap_update_edges);
-    mbist_scan(1'b1, status);
-    mbist_status_check(status, 32'h3, "jtag: second MBIST running");
+    status_after_update(14, 1'b1, 32'h3, "jtag: second MBIST running", edges);
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS in the second MBIST");
     trst_pulse(200.0);
     check_idcode("jtag: IDCODE in the first access after trst_n");
@@ -1017,9 +1046,7 @@
       report_error($sformatf("jtag: MBIST with test_mode high reports first failing address %0d, expected %0d to %0d",
                              status[MBIST_BITS-1:17], highest - 10, highest));
     end
-    mbist_scan(1'b0, status);
-    mbist_scan(1'b0, status);
-    mbist_status_check(status, 32'h0, "jtag: MBIST status after the failed test is cleared");
+    mbist_clear_check(14, "jtag: MBIST status after the failed test is cleared");
   endtask
 
   // RESETS
