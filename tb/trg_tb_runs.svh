@@ -1007,6 +1007,7 @@
     pattern_check_segment(0, 3'b001, "jtag: segment 0 after the ended MBIST");
     pattern_finish("jtag");
     mbist_in_test_mode();
+    status_latency();
   endtask
 
   // TEST MODE DURING MBIST
@@ -1047,6 +1048,26 @@
                              status[MBIST_BITS-1:17], highest - 10, highest));
     end
     mbist_clear_check(14, "jtag: MBIST status after the failed test is cleared");
+  endtask
+
+  // STATUS LATENCY
+  // The busy that a request raises and its clearing are each captured on the 14th TCK edge after their Update-DR,
+  // the first edge by which the status must have arrived. The handshake that carries the status takes several TCK
+  // periods for a round, so each trial starts one TCK period later than the last to meet it in another phase.
+  localparam int LATENCY_TRIALS = 12;
+
+  task automatic status_latency();
+    logic [MBIST_BITS-1:0] status;
+    int edges;
+    for (int trial = 0; trial < LATENCY_TRIALS; trial++) begin
+      jtag_idle(trial);
+      mbist_scan(1'b1, status);
+      status_after_update(10, 1'b0, 32'h3, $sformatf("jtag: busy after a request (trial %0d)", trial), edges);
+      status_after_update(10, 1'b0, 32'h0, $sformatf("jtag: status after the request is cleared (trial %0d)", trial),
+                          edges);
+    end
+    $display("jtag: busy and its clearing captured %0d rising TCK edges after their Update-DR in %0d trials", edges,
+             LATENCY_TRIALS);
   endtask
 
   // RESETS
