@@ -754,6 +754,37 @@
   // JTAG AND MBIST
   localparam int MBIST_CYCLES = BACKGROUNDS * 10 * TRACE_WORDS;   // March C-, ten operations per address
   localparam int MBIST_LIMIT = 50000;
+  localparam int STATUS_EDGES = 13;      // rising TCK edges for a change of the status to reach the register
+
+  // Rising TCK edges from the falling edge in Update-DR up to a capture, the capture's own edge included.
+  function automatic int edges_after_update(input realtime update, input realtime capture);
+    return int'($floor((capture - update) / 100.0)) + 1;
+  endfunction
+
+  // Waits the given cycles in Run-Test/Idle after the last Update-DR, then captures the MBIST register and scans the
+  // new request in. The capture must come later than a change of the status may take.
+  task automatic status_after_update(input int idle, input bit request, input logic [31:0] expected,
+                                     input string what, output int edges);
+    logic [MBIST_BITS-1:0] status;
+    realtime update;
+    update = tap_update_time;
+    jtag_idle(idle);
+    mbist_scan(request, status);
+    edges = edges_after_update(update, tap_capture_time);
+    if (edges <= STATUS_EDGES) begin
+      report_error($sformatf("%s: the capture came %0d TCK edges after the Update-DR, within the %0d a change may take",
+                             what, edges, STATUS_EDGES));
+    end
+    mbist_status_check(status, expected, $sformatf("%s (captured %0d TCK edges after the Update-DR)", what, edges));
+  endtask
+
+  task automatic mbist_clear_check(input int idle, input string what);
+    logic [MBIST_BITS-1:0] status;
+    int edges;
+    mbist_scan(1'b0, status);
+    status_after_update(idle, 1'b0, 32'h0, what, edges);
+    $display("%s: 0 captured %0d rising TCK edges after the Update-DR that cleared the request", what, edges);
+  endtask
 
   task automatic jtag_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     jtag_scan(1'b0, length, data_in, data_out);
@@ -855,6 +886,7 @@
     realtime idle_capture;
     realtime done_capture;
     int polls;
+    int edges;
     bit busy_seen;
     watchdog_ns = 3.0e6;
 
@@ -941,9 +973,7 @@
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS after MBIST done");
 
     // request back to 0: functional mode and an empty trace buffer
-    mbist_scan(1'b0, status);
-    mbist_scan(1'b0, status);
-    mbist_status_check(status, 32'h0, "jtag: MBIST status after the request is cleared");
+    mbist_clear_check(14, "jtag: MBIST status after the request is cleared");
     #2000.0;
     pattern_mbist_exit();
     expect_status("jtag: STATUS after MBIST");
@@ -957,8 +987,7 @@
     jtag_instruction(4'b1000);
     mbist_scan(1'b1, status);
     pattern_mbist_entry(tap_update_edges);
-    mbist_scan(1'b1, status);
-    mbist_status_check(status, 32'h3, "jtag: second MBIST running");
+    status_after_update(14, 1'b1, 32'h3, "jtag: second MBIST running", edges);
     reg_check(REG_STATUS, 32'hC0, 32'hFF, "jtag: STATUS in the second MBIST");
     trst_pulse(200.0);
     check_idcode("jtag: IDCODE in the first access after trst_n");
@@ -978,6 +1007,7 @@
     pattern_check_segment(0, 3'b001, "jtag: segment 0 after the ended MBIST");
     pattern_finish("jtag");
     mbist_in_test_mode();
+    status_latency();
   endtask
 
   // TEST MODE DURING MBIST
@@ -1017,9 +1047,27 @@
       report_error($sformatf("jtag: MBIST with test_mode high reports first failing address %0d, expected %0d to %0d",
                              status[MBIST_BITS-1:17], highest - 10, highest));
     end
-    mbist_scan(1'b0, status);
-    mbist_scan(1'b0, status);
-    mbist_status_check(status, 32'h0, "jtag: MBIST status after the failed test is cleared");
+    mbist_clear_check(14, "jtag: MBIST status after the failed test is cleared");
+  endtask
+
+  // STATUS LATENCY
+  // The busy that a request raises and its clearing are each captured on the 14th TCK edge after their Update-DR,
+  // the first edge by which the status must have arrived. The handshake that carries the status takes several TCK
+  // periods for a round, so each trial starts one TCK period later than the last to meet it in another phase.
+  localparam int LATENCY_TRIALS = 12;
+
+  task automatic status_latency();
+    logic [MBIST_BITS-1:0] status;
+    int edges;
+    for (int trial = 0; trial < LATENCY_TRIALS; trial++) begin
+      jtag_idle(trial);
+      mbist_scan(1'b1, status);
+      status_after_update(10, 1'b0, 32'h3, $sformatf("jtag: busy after a request (trial %0d)", trial), edges);
+      status_after_update(10, 1'b0, 32'h0, $sformatf("jtag: status after the request is cleared (trial %0d)", trial),
+                          edges);
+    end
+    $display("jtag: busy and its clearing captured %0d rising TCK edges after their Update-DR in %0d trials", edges,
+             LATENCY_TRIALS);
   endtask
 
   // RESETS
@@ -1343,4 +1391,297 @@
     trst_in_traffic();
     test_mode_reset();
     release_timing();
+  endtask
+
+  // SPI FRAME ACROSS THE RELEASE
+  // E0 is the last rising core edge before rst_n rises, and the core leaves reset at E2, two edges later. A chip
+  // select that falls before E2 must keep its frame out until it rises, and one that falls after E2 starts a frame.
+  // Each fall lies a quarter cycle from the nearest core edge, so no fall meets an edge.
+  localparam int      RELEASE_POSITIONS = 24;      // half cycles from E2 - 6 to E2 + 6
+  localparam real     RELEASE_PHASE = 0.4;         // rst_n rises this far into a core cycle
+  localparam realtime RELEASE_RESET_NS = 150.0;
+
+  bit      core_edge_log = 1'b0;
+  realtime core_edge_time [$];
+  bit      core_edge_rising [$];
+
+  always @(core_clk) begin
+    if (core_edge_log) begin
+      core_edge_time.push_back($realtime);
+      core_edge_rising.push_back(core_clk === 1'b1);
+    end
+  end
+
+  task automatic release_position(input int position, inout int mismatches);
+    real planned;
+    real measured;
+    int cycles;
+    realtime anchor;
+    realtime drop;
+    realtime rise;
+    realtime fall;
+    realtime edges [3];
+    realtime nearest;
+    realtime distance;
+    int found;
+    logic [31:0] control;
+    logic [31:0] expected;
+    string what;
+    string outcome;
+    planned = (position - RELEASE_POSITIONS / 2) / 2.0 + 0.25;
+
+    // plan from a rising edge
+    @(posedge core_clk);
+    anchor = $realtime;
+    cycles = int'($ceil(RELEASE_RESET_NS / core_period)) + 1;
+    rise = anchor + (cycles + RELEASE_PHASE) * core_period;
+    drop = rise - RELEASE_RESET_NS;
+    fall = anchor + (cycles + 2 + planned) * core_period;
+    core_edge_time.delete();
+    core_edge_rising.delete();
+    core_edge_log = 1'b1;
+
+    fork
+      begin
+        wait_until(drop);
+        rst_n = 1'b0;
+        wait_until(rise);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_until(fall);
+        spi_cs_n = 1'b0;
+      end
+    join
+    wait_until(fall + 100.0);
+    reg_write(REG_CONTROL, 32'h5);
+    core_edge_log = 1'b0;
+    reg_read(REG_CONTROL, control);
+
+    // E0 to E2 as simulated
+    found = 0;
+    nearest = core_period;
+    foreach (core_edge_time[index]) begin
+      if (core_edge_rising[index] && core_edge_time[index] < rise) begin
+        edges[0] = core_edge_time[index];
+        found = 1;
+      end else if (core_edge_rising[index] && found > 0 && found < 3) begin
+        edges[found] = core_edge_time[index];
+        found++;
+      end
+      distance = core_edge_time[index] > fall ? core_edge_time[index] - fall : fall - core_edge_time[index];
+      if (distance < nearest) begin
+        nearest = distance;
+      end
+    end
+    what = $sformatf("spi_reset: position %0d", position);
+    if (found < 3) begin
+      $display("%s: E0 to E2 not seen around the release", what);
+      mismatches++;
+      return;
+    end
+    measured = (fall - edges[2]) / core_period;
+    expected = fall < edges[2] ? 32'h0 : 32'h5;
+    outcome = control == 32'h5 ? "taken" : control == 32'h0 ? "ignored" : "neither";
+    if (control !== expected) begin
+      outcome = {outcome, ", MISMATCH"};
+      mismatches++;
+    end
+    $display("spi_reset: %2d  fall at E2 %6.2f cycles, %7.2f ns from the rise of rst_n (E0 %5.2f, E1 %5.2f, E2 %5.2f ns): CONTROL %0h, expected %0h, frame %s",
+             position, measured, fall - rise, edges[0] - rise, edges[1] - rise, edges[2] - rise, control, expected,
+             outcome);
+    if (measured - planned > 0.01 || planned - measured > 0.01) begin
+      $display("%s: the fall lies %0.2f cycles from E2, planned %0.2f", what, measured, planned);
+      mismatches++;
+    end
+    if (nearest < 0.2 * core_period) begin
+      $display("%s: the fall lies %0.3f ns from a core edge", what, nearest);
+      mismatches++;
+    end
+  endtask
+
+  task automatic run_spi_reset_test();
+    int mismatches;
+    watchdog_ns = $realtime + 1.5e4 * RELEASE_POSITIONS + 1.0e4;
+
+    // first release, so that every position has its own reset of the same length
+    wait_core_cycles(20);
+    @(posedge core_clk);
+    #(RELEASE_PHASE * core_period);
+    rst_n = 1'b1;
+    wait_core_cycles(4);
+    spi_quiet_check = 1'b1;
+
+    mismatches = 0;
+    for (int position = 0; position < RELEASE_POSITIONS; position++) begin
+      release_position(position, mismatches);
+    end
+    if (mismatches > 0) begin
+      report_error($sformatf("spi_reset: %0d mismatches over %0d positions", mismatches, RELEASE_POSITIONS));
+    end else begin
+      $display("spi_reset: all %0d positions as expected", RELEASE_POSITIONS);
+    end
+  endtask
+
+  // MBIST STATUS ACROSS RST_N
+  // rst_n alone leaves the TAP, its instruction and the request as they are, so the core runs the test again when it
+  // leaves reset. TMS and TDI change 15 ns after the falling TCK edge in this run, away from the rst_n edges that
+  // follow the rising ones, and TDO is taken on the rising edge.
+  localparam realtime MBIST_RESET_NS = 150.0;
+  localparam int      MBIST_RESET_POSITIONS = 4;
+  localparam int      MBIST_RESET_AFTER_R1 [MBIST_RESET_POSITIONS] = '{10, 60, 110, 160};  // ns: R1 + 10, R1 + 60, R2 + 10, R2 + 60
+
+  realtime mbist_reset_rise;
+  int      mbist_reset_misses = 0;
+
+  // The sweep goes on after a miss, so that the log shows every position, and the run fails at its end.
+  function automatic void mbist_reset_miss(input string message);
+    $display("%s, MISMATCH", message);
+    mbist_reset_misses++;
+  endfunction
+
+  task automatic falling_step(input logic mode, input logic data_in, output logic data_out);
+    @(negedge tck);
+    #15.0;
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  // From Run-Test/Idle back to it, LSB first. With reset_after at 0 or more, rst_n falls that long after R1, the
+  // edge into Select-DR-Scan or Select-IR-Scan, and stays low for MBIST_RESET_NS.
+  task automatic falling_scan(input bit instruction, input int length, input logic [63:0] data_in,
+                              input real reset_after, output logic [63:0] data_out, output realtime capture_time);
+    logic bit_out;
+    realtime drop;
+    data_out = '0;
+    falling_step(1'b1, 1'b0, bit_out);
+    if (reset_after >= 0.0) begin
+      drop = off_core_edges($realtime + reset_after);
+      fork
+        begin
+          wait_until(drop);
+          rst_n = 1'b0;
+          wait_until(off_core_edges(drop + MBIST_RESET_NS));
+          rst_n = 1'b1;
+          mbist_reset_rise = $realtime;
+        end
+      join_none
+    end
+    if (instruction) begin
+      falling_step(1'b1, 1'b0, bit_out);
+    end
+    falling_step(1'b0, 1'b0, bit_out);
+    falling_step(1'b0, 1'b0, bit_out);
+    capture_time = $realtime;
+    for (int index = 0; index < length; index++) begin
+      falling_step(index == length - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+    end
+    falling_step(1'b1, 1'b0, bit_out);
+    falling_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // One status that the core can hold with the request at 1: the request alone, busy, or done with its result.
+  function automatic bit mbist_status_whole(input logic [MBIST_BITS-1:0] status);
+    logic [MBIST_BITS-1:4] result;
+    result = status[MBIST_BITS-1:4];
+    case (status[3:0])
+      4'b0001, 4'b0011, 4'b1101: return result == 0;
+      4'b0101: return status[16:13] < 9 && status[4 + status[16:13]] === 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Polls with the request kept at 1 until a done follows busy, every capture checked whole.
+  task automatic mbist_reset_poll(input string what, input realtime start, output logic [MBIST_BITS-1:0] status);
+    logic [63:0] captured;
+    realtime capture_time;
+    realtime last_busy;
+    int polls;
+    bit busy_seen;
+    polls = 0;
+    busy_seen = 1'b0;
+    last_busy = start;
+    forever begin
+      falling_scan(1'b0, MBIST_BITS, 64'h1, -1.0, captured, capture_time);
+      status = captured[MBIST_BITS-1:0];
+      polls++;
+      if (!mbist_status_whole(status)) begin
+        mbist_reset_miss($sformatf("%s: poll %0d captures %07h, not a status of the core", what, polls, status));
+      end
+      if (busy_seen && status[2]) break;
+      if (status[1]) begin
+        busy_seen = 1'b1;
+        last_busy = capture_time;
+      end
+      if (cycles_between(start, capture_time) > 2 * MBIST_LIMIT) begin
+        mbist_reset_miss($sformatf("%s: no done after busy within %0d core cycles", what, 2 * MBIST_LIMIT));
+        return;
+      end
+    end
+    $display("%s: done between %0d and %0d core cycles after the start (%0d polls)", what,
+             cycles_between(start, last_busy), cycles_between(start, capture_time), polls);
+    if (status != MBIST_BITS'('hD)) begin
+      mbist_reset_miss($sformatf("%s: status %07h when done, expected 000000d", what, status));
+    end
+    // polls are about 370 core cycles apart
+    if (cycles_between(start, last_busy) + 500 < MBIST_CYCLES) begin
+      mbist_reset_miss($sformatf("%s: done within %0d core cycles, shorter than March C- over %0d backgrounds", what,
+                             cycles_between(start, last_busy) + 500, BACKGROUNDS));
+    end
+  endtask
+
+  task automatic run_mbist_reset_test();
+    logic [63:0] captured;
+    logic [MBIST_BITS-1:0] status;
+    realtime capture_time;
+    logic unused;
+    string what;
+    watchdog_ns = $realtime + (MBIST_RESET_POSITIONS + 1) * 1.2 * MBIST_LIMIT * core_period + 1.0e5;
+
+    // both resets, the TAP released into Run-Test/Idle
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    test_mode = 1'b0;
+    #300.0;
+    wait_until(off_core_edges($realtime));
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    @(posedge tck);
+    @(posedge tck);
+    falling_step(1'b0, 1'b0, unused);
+    tdo_check = 1'b1;
+
+    // first test to done and pass
+    falling_scan(1'b1, 4, 64'b1000, -1.0, captured, capture_time);
+    check_equal("mbist_reset: Capture-IR pattern", {28'h0, captured[3:0]}, 32'h1, 32'hF);
+    falling_scan(1'b0, MBIST_BITS, 64'h1, -1.0, captured, capture_time);
+    if (captured[MBIST_BITS-1:0] != 0) begin
+      mbist_reset_miss($sformatf("mbist_reset: status %07h captured with the request, expected 0",
+                                 captured[MBIST_BITS-1:0]));
+    end
+    mbist_reset_poll("mbist_reset: first test", $realtime, status);
+
+    // rst_n between R1 and R3, then the test again
+    for (int index = 0; index < MBIST_RESET_POSITIONS; index++) begin
+      what = $sformatf("mbist_reset: rst_n at R%0d + %0d ns", 1 + MBIST_RESET_AFTER_R1[index] / 100,
+                       MBIST_RESET_AFTER_R1[index] % 100);
+      falling_scan(1'b0, MBIST_BITS, 64'h1, real'(MBIST_RESET_AFTER_R1[index]), captured, capture_time);
+      status = captured[MBIST_BITS-1:0];
+      if (status == MBIST_BITS'('hD)) begin
+        $display("%s: captured %07h at R3, the status before the reset", what, status);
+      end else if (status == MBIST_BITS'('h1)) begin
+        $display("%s: captured %07h at R3, the status in reset", what, status);
+      end else begin
+        mbist_reset_miss($sformatf("%s: captured %07h at R3, expected 000000d or 0000001", what, status));
+      end
+      mbist_reset_poll($sformatf("%s, test again", what), mbist_reset_rise, status);
+    end
+    tdo_check = 1'b0;
+    if (mbist_reset_misses > 0) begin
+      report_error($sformatf("mbist_reset: %0d mismatches", mbist_reset_misses));
+    end
   endtask
