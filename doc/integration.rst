@@ -281,12 +281,10 @@ limits the output pads to 2.6 pF, below the board load, but its delay tables rea
 10 pF. ``interrupt`` is high while any trace segment is full. ``pps`` is synchronized to ``core_clk``, so each level of
 the 1PPS pulse must last at least two core cycles (17 ns).
 
-The SPI slave works in mode 0 with SCK up to 10 MHz. It oversamples its inputs with ``core_clk``, so ``spi_miso`` takes
-its next bit up to four core cycles (34 ns) after a falling edge of SCK reaches the pin, and the output path adds up
-to 12 ns. For reads the low phase of SCK must therefore last 46 ns plus the master's setup time and the board's flight
-time, which is longer than the 45 ns minimum phase of Peel-TRG interface. At 10 MHz with a 50% duty cycle about 4 ns
-is left for setup and flight, and a slower SCK for reads gains the rest. The register map and the readout of an event
-are in Peel-TRG interface, SPI and Registers.
+The SPI slave works in mode 0 with SCK up to 10 MHz. It oversamples its inputs with ``core_clk``, so a read needs a
+longer low phase of SCK than the 45 ns that a write needs, and a 10 MHz SCK with a 50% duty cycle leaves little for
+the master's setup and the board's flight time. Peel-TRG interface, SPI, gives the read timing and the input timing,
+and its Registers section the register map and the readout of an event.
 
 Release 1.3 change
 ------------------

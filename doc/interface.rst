@@ -124,6 +124,11 @@ core accepts ADC vectors only after it has seen the ADC domain's release through
 is no reset of one of these domains alone. ``rst_n`` must stay low for at least 100 ns (four ADC cycles, twelve core
 cycles) with both clocks running, which clears every synchronizer and lets the vector in flight drain.
 
+The asynchronous inputs (``pps``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and the release of each reset) pass
+two-flop synchronizers. Every figure in this document that counts clock edges from a change at such a pin takes the
+change at the first edge after it. A change that meets that edge's setup and hold window can be taken one edge later,
+and the figure is then one cycle longer.
+
 ``trst_n`` resets the TAP alone. It asserts asynchronously and is released through a two-flop synchronizer on ``tck``, so
 the TAP stays in Test-Logic-Reset through the second rising ``tck`` edge after ``trst_n`` rises and follows ``tms`` from
 the third. Its minimum length is 200 ns
@@ -139,7 +144,7 @@ A reset in mid-traffic has these effects:
 - ``rst_n`` clears every register of the core and ADC domains to its reset value below, discards the vector in flight and
   any SPI frame. A frame whose ``spi_cs_n`` was already low when the core left reset is ignored until ``spi_cs_n`` rises.
 - ``trst_n`` clears the TAP, its instruction (IDCODE), the EXTEST select and the MBIST request, and releases ``tdo``.
-  The core domain does not see ``trst_n`` except through that request.
+  The core's function sees ``trst_n`` only through that request.
 
 ADC capture
 -----------
@@ -199,6 +204,11 @@ decision applied at sample n, 0 before the first.
 
 ``STEP = ceil((144 / LANES) * 40 / 117.5)``, which is 5 at 12 lanes, 7 at 8 and 4 at 16.
 
+A window's decision is formed on a fixed core clock edge after sample n was loaded into S0: the 30th at 8 lanes, the
+24th at 12 and the 21st at 16. The bounds, ``SHAPE_MIN`` and ``shape_3of3`` are read up to that edge, in an order that
+is free, so a write that acts on that edge or later reaches only the next window. The decision is then kept until it
+is applied at n + 2 STEP, even when ``adc_clk`` stops in between.
+
 Trigger pins. With each sample, ``trigger_threshold`` takes ``(thr_en & thr(n)) | (tot_en & tot(n))`` and
 ``trigger_shape`` takes ``shape_en & shape(n)``, from the ``CONTROL`` enables. Both pins hold their level until the next
 sample. ``trigger_threshold`` changes exactly six core cycles after sample n was loaded into S0, and ``trigger_shape``
@@ -247,7 +257,8 @@ event logic acts once per sample, in this order:
 2. While the delay of an event that started at n runs, that is at samples n + 1 .. n + ``POST_DELAY``, the enabled trigger
    components that are 1 are ORed into its record, and nothing else starts.
 3. A rising ``trig`` that finds no delay running and two segments full starts nothing and adds one to ``LOST``.
-4. After sample n + ``POST_DELAY`` is written, the segment becomes full. Its record takes the end address (that sample's
+4. After sample n + ``POST_DELAY`` is written, the segment becomes full. A running delay keeps the ``POST_DELAY`` value
+   that it started with. Its record takes the end address (that sample's
    address) and the word count: the words written to the segment since it became the write target, saturating at
    ``TRACE_WORDS`` (512 or 1024, so the count has 10 or 11 bits). From the next sample on, the write target is the next
    segment in the order 0, 1, 2, 0 that is not full.
@@ -256,10 +267,11 @@ With ``POST_DELAY`` = 0 an event starts and closes on the same sample. A trigger
 a segment is released must fall before it can start another event. The delay counts samples, so it waits while
 ``adc_clk`` is stopped, and the gap flag marks the first word after the stop.
 
-A segment stays full until a write to ``RELEASE`` frees it. A release acts in the cycle of the register write. Event
-logic in the same cycle sees the full flags as they were before the release. A release of a segment that is not full
-does nothing. ``interrupt`` is high while any segment is full, from the cycle after the segment became full to the cycle
-after its release.
+A segment stays full until a write to ``RELEASE`` frees it, on the edge where the write acts (Registers). Event logic
+in the cycle before that edge sees the full flags as they were before the release. A release of a segment that is not
+full does nothing. ``interrupt`` is high while any segment is full. It rises seven core cycles after the closing sample
+was loaded into S0, one cycle after the trigger pins change for that sample, and falls one cycle after the ``RELEASE``
+write acts that frees the last full segment.
 
 SPI reads only full segments, so an SRAM is never read and written in one cycle. A read of a segment that is not full
 returns 0.
@@ -270,20 +282,26 @@ Time stamps
 ``pps`` is synchronized to ``core_clk``. Its rising edge clears the cycle counter (27 bits, counting core cycles,
 stopping at its maximum), copies the value that the counter had reached into ``LAST_SECOND`` and adds one to
 ``PPS_COUNT``. An event's record takes the counter and ``PPS_COUNT`` in the cycle of its start. The word of the first
-sample written after the edge carries the 1PPS flag.
+sample written after the edge carries the 1PPS flag. A ``pps`` edge during ``rst_n`` is not counted, except one that rises
+after the last ``core_clk`` edge before ``rst_n`` rises, which is counted once the core leaves reset.
 
 SPI
 ---
 
 The slave works in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck`` and ``spi_miso`` changes after the
-falling edge, most significant bit first. ``spi_sck`` runs at 10 MHz at most, with high and low phases of at least 45 ns,
-and ``spi_cs_n`` falls at least 100 ns before the first rising edge and rises at least 100 ns after the last falling
-edge. The inputs pass through two-flop synchronizers, so ``spi_miso`` changes on the third core clock edge after a
-falling edge reaches the pin, at most 25.5 ns plus the 12 ns output delay later. With a 45 ns low phase the master
-keeps at least 7 ns of setup.
+falling edge, most significant bit first. ``spi_sck`` runs at 10 MHz at most, with high and low phases of at least
+45 ns. ``spi_cs_n`` falls at least 100 ns before the first rising edge, rises at least 100 ns after the last falling
+edge, and stays high for at least 20 ns between frames. ``spi_mosi`` must be stable from 8 ns before to 26 ns after
+each rising edge of ``spi_sck``, because the three inputs pass two-flop synchronizers on ``core_clk``, ``spi_mosi`` is
+taken at the core clock edge that first sees ``spi_sck`` high (up to two core cycles after the edge reaches the pin),
+and their wires to the synchronizers may differ by up to 8 ns.
+
+``spi_miso`` changes on the third core clock edge after a falling edge of ``spi_sck`` reaches the pin, or on the fourth
+when the synchronizer takes the edge late, so at most 34 ns plus the 12 ns output delay after it. For reads the low
+phase of ``spi_sck`` must therefore last at least 46 ns plus the master's setup time and the board's flight time.
 
 A frame starts when ``spi_cs_n`` falls and holds an 8-bit command, a 16-bit word address and then any number of 32-bit
-data words. The address increments by one after each data word.
+data words. The address increments by one after each data word and wraps from ``0xFFFF`` to ``0x0000``.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +314,15 @@ data words. The address increments by one after each data word.
      - read: ``spi_miso`` carries the word at the current address, from the falling edge after the last address bit on.
        A read has no side effect.
 
-Any other command is ignored until ``spi_cs_n`` rises. ``spi_miso`` is 0 outside the data words of a read. Writes to
+Any other command is ignored until ``spi_cs_n`` rises. ``spi_miso`` is 0 outside the data words of a read, and from the
+third core clock edge after ``spi_cs_n`` rises. Writes to
 read-only registers and to unmapped addresses are ignored, and unmapped addresses read 0.
 
 Registers
 ---------
 
-All registers are 32 bits wide. Bits not listed read 0.
+All registers are 32 bits wide. Bits not listed read 0. A register write acts on the fourth core clock edge after the
+rising ``spi_sck`` edge that ends its data word.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +346,9 @@ All registers are 32 bits wide. Bits not listed read 0.
      - ``STATUS``
      - R
      - 0
-     - [2:0] full segments, [4:3] write target, [5] delay running, [6] ADC vectors accepted, [7] MBIST mode
+     - [2:0] full segments, [4:3] write target, [5] delay running, [6] ADC vectors accepted, [7] MBIST mode. Bit 6
+       sets two or three core cycles after the rising ``adc_clk`` edge that assembles the first vector counted, the
+       third after ``rst_n`` rises, so it stays 0 while ``adc_clk`` is stopped before that edge.
    * - ``0x0003``
      - ``RELEASE``
      - W
@@ -396,7 +418,8 @@ All registers are 32 bits wide. Bits not listed read 0.
      - ``LAST_SECOND``
      - R
      - 0
-     - [26:0] core cycles of the second that ended last
+     - [26:0] the cycle counter's value when the last 1PPS edge cleared it, one less than the core cycles between
+       the two edges
    * - ``0x0022``
      - ``CYCLE_COUNT``
      - R
@@ -437,9 +460,12 @@ the builds, station software must read ``CHIP_ID`` first and choose the register
 segment 0, word 512 + w.
 
 The ``EVENT_*`` registers of a segment hold the record of the last event that filled it and are meaningful while it is
-full. A register write and an event in the same cycle are both carried out: a write to ``CONTROL``, a threshold or a
-bound takes effect for the samples that reach the stage using it after the write, so a sample in flight may be evaluated with
-either value, and a window in flight with any mix of old and new bounds (the order is free).
+full. A register write and an event in the same cycle are both carried out. A write to a processing register
+(``CONTROL``, ``SAT_LEVEL``, ``GAIN_RATIO``, ``BASE_SHIFT``, ``FREEZE_LIMIT``, the thresholds, ``TOT_OCCUPANCY``,
+``SHAPE_MIN`` and the bounds) takes effect for the samples that reach the stage using it after the write. Each field is read at one
+stage and switches from the old to the new value at one sample, so a sample in flight may be evaluated with either
+value. Fields of one register that are read at different stages, such as ``CONTROL``'s ``thr_3of3`` and ``thr_en``, may
+switch at different samples, and a window in flight may see any mix of old and new values (Processing, Shape).
 
 JTAG
 ----
@@ -653,6 +679,12 @@ Bits 25:3 (26:3 in ``trg_chip_1k``) are valid while done is 1, and read 0 before
 those of the first read that fails. Where several SRAMs fail in that read, the SRAM with the lowest number 3p + s is
 recorded, and every failing SRAM sets its flag.
 
+Bits 25:1 (26:1) cross from ``core_clk`` to ``tck`` as one word, under a handshake that runs while ``tck`` runs. Every
+Capture-DR shows a status that the core held at one moment, and a change of the status reaches the register within
+13 rising ``tck`` edges, with ``tck`` at 10 MHz or less. ``rst_n`` alone clears the core's status, so a Capture-DR after
+it shows either the status from before the reset or the request alone, and with the request still 1 the test runs
+again once the core leaves reset.
+
 MBIST
 -----
 
@@ -680,3 +712,8 @@ the background and 0 for its complement). Each operation takes one cycle.
 Both stay under 50,000 cycles. Read data is compared in the cycle after its read register. Done stays set, and the core
 stays in MBIST mode, until the request returns to 0, by an Update-DR or by ``trst_n``. The controller then returns the
 SRAMs to functional mode, and the trace buffer starts empty.
+
+MBIST mode ends on the fifth or sixth ``core_clk`` edge after the request falls. The write address stays 0 through the
+test, and the first sample after it is written at address 0. For that sample ``trig(n - 1)`` counts as 0, so a trigger
+that is high then starts an event. A request that ``trst_n`` clears less than two core cycles after its
+Update-DR may be missed, and the trace buffer is then kept.
