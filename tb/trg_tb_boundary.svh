@@ -586,8 +586,10 @@
     expect_outputs(~core, "EXTEST again after trst_n, update stage kept");
   endtask
 
-  // With EXTEST loaded, test_mode high must give the pins to the scan-outs whatever the update stage holds. The core
-  // is held in reset, so the scan-outs stay still.
+  // With EXTEST loaded, test_mode high must give the pins to the scan-outs whatever the update stage holds.
+  // core_clk and adc_clk are stopped before test_mode rises, so that every scan flop holds its value and the
+  // scan-outs stay still. rst_n alone does not hold them, because a chain may end on a flop without a reset, such as
+  // the freeze request's synchronizer, which follows the TAP.
   task automatic extest_in_test_mode();
     logic [46:0] pins;
     load_instruction(CODE_EXTEST);
@@ -596,6 +598,9 @@
     core_known = 1'b0;
     rst_n = 1'b0;
     wait_core_cycles(4);
+    core_clock_hold = 1'b1;
+    adc_hold = 1'b1;
+    wait (core_clk === 1'b0 && adc_held);
     #(core_period / 4.0);
     test_mode = 1'b1;
     #1.0;
@@ -612,6 +617,7 @@
     scan_out_known = 1'b0;
     #1.0;
     expect_outputs(4'b0000, "EXTEST after test_mode fell");
+    core_clock_hold = 1'b0;
     rst_n = 1'b1;
   endtask
 

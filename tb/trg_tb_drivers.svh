@@ -63,6 +63,7 @@
   // CORE CLOCK
   real core_period = 8.51;
   longint core_edges = 0;
+  bit  core_clock_hold = 1'b0;         // holds core_clk low, on its own grid
 
   initial begin
     core_clk = 1'b0;
@@ -73,7 +74,9 @@
     #(1.003);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_hold) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
