@@ -57,10 +57,9 @@ Testbench
 double data rate with data changing 1.5 to 4.5 ns after each ``adc_clk`` edge, an SPI master in mode 0 at 10 MHz and a
 JTAG master at 10 MHz, and takes the core clock's period from ``+period_ns``. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. ``tb/run.sh`` builds this bench and the memory-test fault bench below in the
-simulator and runs the twelve runs and the three fault runs. Sign-off takes at most twelve runs of a bench, so ``spi``
-and ``pps`` run one after the other in one simulation (``+test=spi+pps``). ``tb/lanes.sh`` regenerates the cases at 12
-and 16 lanes, builds a copy of the RTL with that lane count and runs the seven case runs against it, since the bench
-itself may not override a parameter.
+simulator, runs the bench's fourteen runs in twelve simulations and then the fault runs, four at 512 words and five at
+1024. ``tb/lanes.sh`` regenerates the cases at 12 and 16 lanes, builds a copy of the RTL with that lane count and runs
+the seven case runs against it, since the bench itself may not override a parameter.
 
 .. list-table::
    :header-rows: 1
@@ -92,20 +91,58 @@ itself may not override a parameter.
        ``spi_miso`` edge
    * - ``pps``
      - ``PPS_COUNT``, ``LAST_SECOND``, ``CYCLE_COUNT``, event stamps and the 1PPS flag in the trace
-   * - ``jtag``
+   * - ``jtag``, ``mbist_reset``
      - TAP reset, IDCODE, BYPASS, every instruction code with the length of the register it selects, ``tdo``
        released outside Shift-IR and Shift-DR, a memory test to done and pass in under 50,000 cycles, trace and
-       triggers blocked during it, a full segment reading as not full after it, ``trst_n`` aborting it
+       triggers blocked during it, a full segment reading as not full after it, ``trst_n`` aborting it. The checks of
+       the cleared status (after the passing test and after the test failed by ``test_mode``) and of the second
+       running test wait 14 TCK cycles in Run-Test/Idle, and the run fails if such a capture comes within 13 rising
+       TCK edges of its Update-DR. Twelve trials, each started one TCK period later, capture busy after a request and
+       0 after its clearing on exactly the 14th edge.
+
+       ``mbist_reset`` drops ``rst_n`` for 150 ns at R1 + 10, R1 + 60, R2 + 10 and R2 + 60 ns of a Capture-DR of the
+       MBIST register after a passing test, where R1, R2 and R3 are the rising TCK edges into Select-DR-Scan, into
+       Capture-DR and out of it. The capture at R3 must read the status from before the reset (``000000d``) or the
+       request alone (``0000001``), the test must pass again after each reset, and every poll with the request at 1
+       must read a status that the core can hold.
    * - ``boundary``
      - SAMPLE/PRELOAD and EXTEST on all 47 cells, the pins handed back to the core by every other instruction,
        ``trst_n`` in mid-EXTEST, ``test_mode`` under EXTEST and ``tdo`` in every TAP state (below)
-   * - ``resets``, ``resets +seed=2``
+   * - ``resets``, ``resets +seed=2``, ``spi_reset``
      - ``rst_n`` and ``trst_n`` alone and together at their minimum lengths, in each phase of the ADC period, in
        mid-traffic and from a random start, the first vector after reset read back from the trace, an SPI frame and a
        JTAG scan across the release, an access in the first cycle after each reset, the test-mode reset bypass. The
        random start holds ``trst_n`` low, as the board's pull-down does (Peel-TRG hand-off notes, JTAG), so the TAP
        must ignore random TMS and TDI there and keep ``tdo`` released. A probe then takes the TAP on a random walk
        with ``trst_n`` high, ``trst_n`` falls wherever the walk ends, and the first reset releases both resets.
+
+       ``spi_reset`` sweeps the fall of ``spi_cs_n`` across the release of a 150 ns ``rst_n``. E2 is the second rising
+       core edge after ``rst_n`` rises, on which the core leaves reset. The fall takes 24 positions half a core cycle
+       apart, from 5.75 cycles before E2 to 5.75 after, each a quarter cycle off the core edges and placed from the
+       edges as simulated. A frame begun from that low level writes 5 to ``CONTROL``, which must read 0 after a fall
+       before E2 and 5 after a fall after it. The run also fails if a fall lies more than 0.01 cycles from its planned
+       place or within a fifth of a period of any core edge. Each position is logged on one line.
+
+Sign-off takes at most twelve runs of a bench, so three pairs share a simulation, joined by ``+`` in ``+test=``, and
+run one after the other. Both design files list the same twelve, and ``tb/run.sh`` runs them in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - runs in it
+   * - ``+test=workload``, ``threshold``, ``tot``, ``shape``, ``events``, ``baseline``, ``gap``
+     - one case run each
+   * - ``+test=spi+pps``
+     - ``spi``, then ``pps``
+   * - ``+test=jtag+mbist_reset``
+     - ``jtag``, then ``mbist_reset``
+   * - ``+test=boundary``
+     - ``boundary``
+   * - ``+test=resets+spi_reset``
+     - ``resets`` with seed 1, then ``spi_reset``
+   * - ``+test=resets +seed=2``
+     - ``resets`` with seed 2
 
 The case runs compare the trigger pins in every cycle. Except ``events``, which compares every trace word, they read
 the first 16 and the last 48 words of each SRAM and every word within two samples of a flag change, so that all twelve
@@ -121,11 +158,11 @@ output pins are compared 1 ns after every TCK edge. Under EXTEST they must show 
 is 1 the scan-outs, and otherwise the core's outputs wherever the run has put the core in a known state.
 
 The board's pull-up is a weak driver on ``tdo``, so a released ``tdo`` reads 1. The runs that check ``tdo``
-(``jtag``, ``resets`` and ``boundary``) reverse it for 1 ns, 25 ns after every TCK edge. A driven ``tdo`` keeps its
-level against both pulls, and a released one follows them. ``tdo`` must be driven from the falling edge in Shift-IR or
-Shift-DR to the falling edge in the next state and released at all other times, so the probe after a rising edge
-expects the drive of the state before. We did not use a ``pullup`` primitive, because no driver could then reverse
-the pull and still lose against the pad.
+(``jtag``, ``mbist_reset``, ``resets`` and ``boundary``) reverse it for 1 ns, 25 ns after every TCK edge. A driven
+``tdo`` keeps its level against both pulls, and a released one follows them. ``tdo`` must be driven from the falling
+edge in Shift-IR or Shift-DR to the falling edge in the next state and released at all other times, so the probe after
+a rising edge expects the drive of the state before. We did not use a ``pullup`` primitive, because no driver could
+then reverse the pull and still lose against the pad.
 
 The core is held in three states. In the quiet state it has just left reset with ``adc_clk`` stopped, and every output
 is 0. In the busy state a held ramp on the high gains of PMTs 1 and 2 keeps both triggers high, its event fills
@@ -162,9 +199,10 @@ segment 0 so that ``interrupt`` is high, and a read of ``CHIP_ID`` that rests af
        released. IDCODE is read in the first access after the release, and EXTEST loaded again shows the update
        stage as it was, since the cut scan never reached Update-DR.
    * - ``test_mode`` under EXTEST
-     - in reset
-     - With 1111 in the update stage, ``test_mode`` rises. The pins take the scan-outs and keep them through an
-       EXTEST scan that loads 0000 and through a new EXTEST load. After ``test_mode`` falls they show 0000.
+     - in reset, clocks stopped
+     - With 1111 in the update stage, ``core_clk`` and ``adc_clk`` stop and ``test_mode`` rises. The pins take the
+       scan-outs and keep them through an EXTEST scan that loads 0000 and through a new EXTEST load. After
+       ``test_mode`` falls they show 0000, and ``core_clk`` runs again.
    * - every input at random
      - unknown
      - ``rst_n``, both clocks and the SPI inputs are random too, in four scans under SAMPLE/PRELOAD and three under
@@ -173,6 +211,14 @@ segment 0 so that ``interrupt`` is high, and a read of ``CHIP_ID`` that rests af
 The run fails unless every cell has captured both values, every output pin has shown both values from its update
 stage and ``tdo`` has been probed after a falling edge in all 16 TAP states. The output cells count only captures
 under EXTEST, where they take the core's value behind the multiplexer.
+
+The clocks are stopped in the ``test_mode`` step because the scan-outs are the last flops of the chains, and with
+``test_mode`` high and ``scan_enable`` low the clocks still load every chain flop. ``rst_n`` holds only the flops
+that have a reset, and the chain order comes from placement, so any chain may end on a flop without one. On the
+final netlist of the status crossing's first layout, chain 1 ends on the second stage of the freeze request's
+synchronizer (``u_core.u_status_crossing.u_freeze_sync.sync_stage2``). It follows the TAP's freeze request, which
+toggles every few TCK cycles while the TAP runs, so ``trigger_shape`` changed under the check and the run failed
+there while ``core_clk`` ran. With both clocks stopped, every chain flop holds its value.
 
 Boundary-scan mutants
 ~~~~~~~~~~~~~~~~~~~~~
@@ -275,6 +321,8 @@ mutant check share, and forces the model's read data in the cycle after a memory
 The bench runs the memory test over JTAG and compares all 26 bits of the MBIST register with the result that March C-
 gives in the order of Peel-TRG interface, MBIST: pass clear, the fail flags of the faulty SRAMs, the first failing SRAM
 and the first failing address. Two SRAMs caught by the same read rank by number, as in the test-mode run of ``jtag``.
+The request is then cleared, and a capture after 14 TCK cycles in Run-Test/Idle must read 0, since a change of the
+status takes up to 13 rising TCK edges to reach the register.
 
 .. list-table::
    :header-rows: 1
