@@ -145,8 +145,9 @@ run one after the other. Both design files list the same twelve, and ``tb/run.sh
      - ``resets`` with seed 2
 
 The case runs compare the trigger pins in every cycle. Except ``events``, which compares every trace word, they read
-the first 16 and the last 48 words of each SRAM and every word within two samples of a flag change, so that all twelve
-runs stay under 40 s in the simulator.
+the first 16 and the last 48 words of each SRAM and every word within two samples of a flag change, to keep the runs
+short. Sign-off aims at 40 s for all twelve together and notes a longer total without failing. In the run of
+``tb/run.sh`` under Results they took 45.3 s at 512 words and 63.2 s at 1024, so both builds are now over that aim.
 
 Boundary scan
 ~~~~~~~~~~~~~
@@ -230,8 +231,8 @@ fails on a survivor, on a patch that does not apply and on a build that fails. A
 simulation can tell from the RTL is listed with its reason in ``tests/cases/boundary_mutants/equivalent.tsv``. It
 must survive, and the check fails if it is caught, so that the list stays true. ``make boundary-mutants-bad`` gives
 it a patch that changes only a comment in the output cell, which must survive and fail the check. The bench is
-compiled with ``-O0`` here, the cheapest setting, and a mutant then takes 27 to 43 s with its build and both
-runs.
+compiled with ``-O0`` here, the cheapest setting. In the latest run under Results a mutant took 52 to 112 s with its
+build and both runs, three mutants at a time.
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +453,112 @@ Release 1.5 adds the ``boundary`` run and the boundary-scan mutants. We measured
      - bench 17 of 17, 99.19% of lines and 98.71% of branches, mutants 28 of 30 and 19 of 20 caught with the same
        survivors, gate-level 24 of 24 on the synthesized and final netlists
      - whole sign-off without ``--release`` on the layout of ``0ab5a2e`` (``runs/bscan15.rst``)
+
+The MBIST status crossing under a handshake and the SPI slave's release boundary bring the runs ``spi_reset`` and
+``mbist_reset``, the 14-edge status checks and the stopped clocks in the ``boundary`` run's ``test_mode`` step. We ran
+``tb/run.sh`` once at each depth on commit ``7482c53`` with 4 threads (``PDK_ROOT=/opt/pdk THREADS=4 sh tb/run.sh``,
+then with ``TRACE_WORDS=1024``). The machine has 15 cores and ran other builds at the same time, with a load average of
+6 to 9, so the times below are those of a busy machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 512 words (s)
+     - 1024 words (s)
+   * - ``workload``
+     - 2.6
+     - 3.1
+   * - ``threshold``
+     - 3.2
+     - 3.5
+   * - ``tot``
+     - 2.7
+     - 4.5
+   * - ``shape``
+     - 2.4
+     - 2.6
+   * - ``events``
+     - 10.2
+     - 20.2
+   * - ``baseline``
+     - 1.5
+     - 2.2
+   * - ``gap``
+     - 2.8
+     - 4.1
+   * - ``spi+pps``
+     - 7.3
+     - 8.4
+   * - ``jtag+mbist_reset``
+     - 4.7
+     - 7.4
+   * - ``boundary``
+     - 0.9
+     - 0.9
+   * - ``resets+spi_reset``
+     - 3.7
+     - 3.3
+   * - ``resets +seed=2``
+     - 3.2
+     - 2.9
+   * - the twelve runs of ``trg_tb``
+     - 45.3
+     - 63.2
+   * - each fault run
+     - 0.6 to 0.7, four runs
+     - 0.9 to 1.0, five runs
+   * - the whole script with both builds
+     - 498
+     - 484
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - bench at both depths
+     - 16 of 16 runs pass at 512 and 17 of 17 at 1024
+     - the two runs of ``tb/run.sh`` above
+   * - ``spi_reset``
+     - All 24 positions as expected at both depths. E0, E1 and E2 lie 3.40 ns before and 5.11 and 13.62 ns after the
+       rise of ``rst_n``. The frames begun 5.75 to 0.25 cycles before E2 were ignored and those begun 0.25 to 5.75
+       cycles after it wrote 5.
+     - same runs
+   * - ``mbist_reset``
+     - At all four positions and both depths the capture at R3 read ``000000d``, the status from before the reset.
+       The test passed again after each reset, done between 30,586 and 30,999 core cycles after its start at 512 and
+       between 40,646 and 41,368 at 1024.
+     - same runs
+   * - status checks of ``jtag``
+     - The two cleared-status checks captured 0 on the 18th rising TCK edge after their Update-DR, and all twelve
+       trials read busy and then 0 on the 14th, at both depths.
+     - same runs
+   * - ``boundary`` on the final netlist
+     - Before the clocks were stopped, the scan-outs read 0100 as ``test_mode`` rose and the run failed with
+       ``trigger_shape is 0 after the falling TCK edge in TAP_CAPTURE_DR with test_mode high, expected 1``. After,
+       it passes from random starts with seeds 1, 2 and 3 and from all ones, with the same 0100 (5.3 s with seed 1).
+       On the RTL the scan-outs read 0000 and the run passes.
+     - sign-off's gate-level build of its flattened final netlist of the crossing's first layout, with the bench and
+       RTL of commit ``ba795c0`` (before) and ``7482c53`` (after), built by hand as sign-off builds it
+   * - ``select_ignores_test_mode`` after the change
+     - ``boundary`` fails with ``spi_miso is 0 after the falling TCK edge in TAP_UPDATE_DR with test_mode high,
+       expected 1, the scan-out as test_mode rose``
+     - that patch applied to a copy of the RTL, ``boundary`` alone
+   * - boundary-scan mutants
+     - 16 of 17 caught, and ``select_decoded_instruction`` survives as listed. 554 s in all, 52 to 112 s for each
+       mutant, on the busy machine.
+     - ``make boundary-mutants BOUNDARY_MUTANT_THREADS=4``, commit ``7482c53``
+   * - a crossing slower than 13 edges
+     - A copy of the RTL with two more ``tck`` flops on the handshake's answer fails ``jtag`` at the first trial:
+       ``busy after a request (trial 0) (captured 14 TCK edges after the Update-DR): expected 00000003 got
+       00000001``.
+     - ``tb/run.sh`` on that copy, ``jtag`` alone
+   * - a crossing without its torn-word guard
+     - A copy of the RTL that holds the second fresh sample without comparing it with the first passes
+       ``jtag+mbist_reset``, ``resets+spi_reset`` and the four fault runs at 512 (see Known weaknesses).
+     - ``tb/run.sh`` on that copy with those runs
 
 Workload power
 ~~~~~~~~~~~~~~
