@@ -636,7 +636,10 @@ Known weaknesses
   IDCODE, BYPASS or MBIST. Only the update stage's hold is checked.
 - The RTL ties the scan-outs to 0, so the ``boundary`` run sees only 0 from a scan-out at the pins with ``test_mode``
   high. It takes the scan-outs' values from the pins as ``test_mode`` rises, which a select that is not forced off
-  would also pass, and it relies on the update stage changing under it afterwards.
+  would also pass, and it relies on the update stage changing under it afterwards. On the final netlist of the status
+  crossing's first layout the scan-outs read 0100, so three pins differ from the update stage there. The run does not
+  know which flop ends each chain, so it cannot compare a pin with that flop, and it stops both clocks instead so that
+  no chain flop can change.
 - The output pins are compared 1 ns after each TCK edge and at a few fixed points, not continuously, so a glitch
   between edges is not seen. ``trst_n`` is asserted in mid-EXTEST once, in Shift-DR.
 - Until release 1.5 the ``resets`` run left ``trst_n`` high from power-up, so that its first reset met the TAP in a
@@ -704,3 +707,24 @@ Known weaknesses
   the ``jtag`` run's cycle bound, and at 512 a wrong ``0x00FF00FF`` or ``0x0000FFFF`` would not be caught. Each SRAM
   takes one fault, and a bridge acts in one direction.
 - The 1024 cases hold only the files that differ from the 512 ones, so both depths' cases are made together.
+- Some checks of the new runs have never been seen failing, because no bad case reaches them: ``spi_reset``'s guards
+  on the placement of each fall (within 0.01 cycles of its plan, at least a fifth of a period from every core edge,
+  E0 to E2 found), the guard of the 14-edge helper that fails a status capture within 13 rising TCK edges of its
+  Update-DR, and ``mbist_reset``'s check that every poll captures a whole status of the core. The 14th-edge trials of
+  ``jtag`` do fail on a slower crossing (Results).
+- ``mbist_reset`` allows two outcomes at R3, the status from before the reset (``000000d``) and the request alone in
+  reset (``0000001``). Only ``000000d`` was ever observed, at all four positions at both depths, so no run has shown
+  a capture of the in-reset status.
+- ``spi_reset`` raises ``rst_n`` at one phase, 0.4 of a core cycle after a rising edge, and with one relation between
+  ``core_clk`` (8.51 ns) and the SPI master (10 MHz). Other phases and clock relations are not simulated.
+- The status crossing holds a word only after two fresh samples agree, so that a word torn by the arrival of
+  ``rst_n`` is never offered. A simulation without delays clears every bit of the status in the same step, so no run
+  can tear a word. A copy of the RTL without the comparison passes ``jtag+mbist_reset``, ``resets+spi_reset`` and the
+  four fault runs at 512, and the guard is not exercised by any run of this bench.
+- A Capture-DR of the MBIST register combines the request bit, which is live in the TAP, with a status word that can
+  be up to 13 rising TCK edges old (Peel-TRG interface, JTAG). Within 13 edges of an Update-DR a capture can read a
+  pair that the core never held, such as the request at 1 with the status from before it, or done and pass with the
+  request already at 0. The ``jtag`` run masks busy in its capture just after a request, ``mbist_reset``'s first poll
+  accepts the request alone, the polls after ``trst_n`` in ``jtag`` accept any status until busy falls, and every
+  check of a changed status waits 14 edges. No run of either bench captures within 13 edges of the Update-DR that
+  clears the request, so the pair of done and pass with the request at 0 has never been captured.
