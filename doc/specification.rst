@@ -1017,11 +1017,13 @@ Verification
 
 The Python reference model (``model/trg_model.py``) computes every result of Peel-TRG interface per sample and
 writes the expected values for the testbench into tests/cases/. The testbench drives only the pins. Its runs are
-workload, threshold, tot, shape, events, baseline, gap, spi, pps, jtag and resets, selected with ``+test=NAME``. The
-workload run prints ``FIGURE cycles_per_vector``, which must not exceed 2.94. The threshold run checks the six-cycle
-pin latency, and the jtag run checks that MBIST ends within 50,000 core cycles. The resets run applies ``rst_n`` for
-100 ns and ``trst_n`` for 200 ns, alone and together, in mid-traffic, from a random start and in each phase of a
-transfer between the clocks. The table in Design review names the run that covers each fault found in the plan.
+workload, threshold, tot, shape, events, baseline, gap, spi, pps, jtag, mbist_reset, boundary, resets and spi_reset,
+selected with ``+test=NAME``. The workload run prints ``FIGURE cycles_per_vector``, which must not exceed 2.94. The
+threshold run checks the six-cycle pin latency, and the jtag run checks that MBIST ends within 50,000 core cycles and
+that the status reaches the MBIST register within 13 tck edges. The resets run applies ``rst_n`` for 100 ns and
+``trst_n`` for 200 ns, alone and together, in mid-traffic, from a random start and in each phase of a transfer between
+the clocks. The spi_reset run sweeps the fall of ``spi_cs_n`` across the core's release from a 150 ns ``rst_n``, and
+the mbist_reset run lets ``rst_n`` alone fall around a Capture-DR of the MBIST register after a passing test. The table in Design review names the run that covers each fault found in the plan.
 
 The 1024-sample derivative
 --------------------------
@@ -1032,7 +1034,8 @@ and each build's design file sets the define ``TRACE_WORDS`` (512 or 1024) from 
 taken. The top module is ``trg_chip`` in both builds, because the testbench and sign-off's gate-level runs instantiate
 it without a parameter override (Design review, D2). The derivative has its own sign-off configuration
 (``signoff/trg_chip_1k.toml``) and locked limits, and its hand-off files are named ``trg_chip_1k.*``. ``trg_chip``
-stays the product of record. Its netlist must stay equal to that of release 1.5.1.
+stays the product of record. With ``TRACE_WORDS`` at 512 the define gave the netlist of release 1.5.1, which the
+equivalence checker proved, before release 1.5.2 changed the RTL of both builds.
 
 The two chips are told apart by ``CHIP_ID`` over SPI and by IDCODE over JTAG. The macro figures below come from the
 kit's LEF and Liberty views of the two macros (slow corner 1.08 V, 125 C, fast corner 1.32 V, -55 C).
