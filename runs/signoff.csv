@@ -2,19 +2,19 @@ name,figure,value
 trg_chip,bench_cycles_per_vector,2.9376
 trg_chip,bench_stimulus_end_ns,199287
 trg_chip,bench_stimulus_start_ns,99312.4
-trg_chip,cell_area_um2,787883
+trg_chip,cell_area_um2,788003
 trg_chip,core_area_um2,2.77892e+06
 trg_chip,die_area_um2,5.7504e+06
-trg_chip,excepted_endpoints,11235
+trg_chip,excepted_endpoints,11363
 trg_chip,exceptions,18
-trg_chip,hold_slack_ns,0.120456
+trg_chip,hold_slack_ns,0.113708
 trg_chip,max_delays_ns,8
 trg_chip,period_ns,8.51
-trg_chip,power_mw,34.389
-trg_chip,setup_slack_ns,0.604397
-trg_chip,synth_cells,34279
-trg_chip,timed_endpoints,69892
-trg_chip,wire_length_um,2.97599e+06
+trg_chip,power_mw,34.0065
+trg_chip,setup_slack_ns,0.562142
+trg_chip,synth_cells,34677
+trg_chip,timed_endpoints,70831
+trg_chip,wire_length_um,3.01337e+06
 trg_chip_1k,bench_cycles_per_vector,2.9376
 trg_chip_1k,bench_stimulus_end_ns,199287
 trg_chip_1k,bench_stimulus_start_ns,99312.4
