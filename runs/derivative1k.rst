@@ -6,7 +6,9 @@ macros. This run took it from the RTL with ``TRACE_WORDS`` = 1024 through synthe
 trees, routing, fill, seal ring, GDS, the hand-off views and a whole sign-off run without ``--release``, with
 ``make views DESIGN=trg_chip_1k`` and ``make signoff-run DESIGN=trg_chip_1k SIGNOFF_FLAGS=`` in the derivative's
 build folder. The build routes with setup misses in this first pass (``FIRST_PASS``), so that every miss shows.
-Sign-off passed 27 checks and failed three: slack, electrical and record.
+Sign-off passed 27 checks and failed three: slack, electrical and record. The layout was built from the RTL of
+``20efb6b``, before the SPI release boundary and the MBIST status handshake of release 1.5.2, and has not been built
+again from later RTL.
 
 Synthesis and outline
 ---------------------
