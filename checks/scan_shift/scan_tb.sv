@@ -108,6 +108,7 @@ module scan_tb;
   endtask
 
   initial begin
+    int flush_sample;
     int fill_sample;
     int cycles;
 
@@ -130,6 +131,7 @@ module scan_tb;
         pattern[chain][cycle] = cycle < 2 * longest ? cycle[0] :
                                 cycle < 3 * longest ? 1'($urandom) : 1'b0;
     end
+    flush_sample = 2 * longest;
     fill_sample = 3 * longest;
     cycles = 4 * longest + 4;
 
@@ -155,8 +157,10 @@ module scan_tb;
                      index, pattern[chain][index]);
         end
       end
-      if (cycle + 1 == fill_sample)
-        check_contents(fill_sample);
+      // In place after the flush, where neighbours always hold opposite bits, so that two swapped neighbours show
+      // whatever the random bits give them, and again after the random bits.
+      if (cycle + 1 == flush_sample || cycle + 1 == fill_sample)
+        check_contents(cycle + 1);
       @(posedge clock);
     end
 
