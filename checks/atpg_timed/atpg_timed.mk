@@ -15,9 +15,11 @@ ATPG_TIMED_STA = TIMED_DEF=$(FINAL_DEF) TIMED_SPEF=$(VIEWS)/$(DESIGN)_slow.spef 
 ATPG_TIMED_PATH := $(ATPG_TIMED)/path_pattern
 
 # The capture edge goes inside the need that path.txt gives for the path of the path-delay pattern, so that the
-# pattern's end flop misses its transition. The simulator's flop still captures about 0.13 ns inside the need, since
-# its setup check only reports, so the edge goes about 0.15 ns further in. The target fails if it is not inside.
-ATPG_TIMED_CLOSE_NS := 6.9
+# pattern's end flop misses its transition. The simulator's flop still captures inside the need, since its setup
+# check only reports: about 0.13 ns inside on the 1.5 layout, and on the 1.5.2 layout it still caught its transition
+# at 6.6 ns, 0.74 ns inside a need of 7.337 ns, and missed it at 6.3 ns. The gap between the two is not explained.
+# The target fails if the edge is not inside the need.
+ATPG_TIMED_CLOSE_NS := 6.3
 
 .PHONY: atpg-transition-timed
 
