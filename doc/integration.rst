@@ -123,10 +123,10 @@ bridge under it. The ring builder adds its own pairs of narrower straps over the
 sides. The floorplan check traces each of the ten pads to its ring (``make floorplan-check``).
 
 Every supply pad must be bonded. The core's IR-drop budget (1.6% at the workload's power) assumes that all ten core
-supply pads feed the grid. The release run of 1.5.1 (``3776768``) measured 0.248% (2.97 mV) on VDD and 0.195% on VSS
-at the workload's power. Each pad's current from that run's drop files (``make pad-currents``) is below. The cells
-draw 28.500 mA. The VSS pads carry exactly that, and the VDD figures sum to 28.746 mA, since current that passes from
-one VDD pad's cell into another's through the pad ring is counted at both, so each VDD figure is an upper bound.
+supply pads feed the grid. The release run of 1.5.2 (``6d02c16``) measured 0.245% (2.94 mV) on VDD and 0.202% on
+VSS at the workload's power. Each pad's current from that run's drop files (``make pad-currents``) is below. The
+cells draw 28.081 mA. The VSS pads carry exactly that, and the VDD figures sum to 28.308 mA, since current that passes
+from one VDD pad's cell into another's through the pad ring is counted at both, so each VDD figure is an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -136,25 +136,25 @@ one VDD pad's cell into another's through the pad ring is counted at both, so ea
      - pad
      - VSS (mA)
    * - ``u_pad_e_vdd_0``
-     - 7.73
+     - 7.49
      - ``u_pad_e_vss_0``
-     - 5.86
+     - 5.91
    * - ``u_pad_n_vdd_0``
-     - 10.32
+     - 11.15
      - ``u_pad_n_vss_0``
-     - 4.84
+     - 5.03
    * - ``u_pad_s_vdd_0``
-     - 1.33
+     - 1.18
      - ``u_pad_s_vss_0``
-     - 7.18
+     - 6.12
    * - ``u_pad_s_vdd_1``
-     - 3.02
+     - 2.79
      - ``u_pad_s_vss_1``
-     - 3.71
+     - 3.44
    * - ``u_pad_w_vdd_0``
-     - 6.35
+     - 5.70
      - ``u_pad_w_vss_0``
-     - 6.92
+     - 7.58
 
 Process monitor keep-out
 ------------------------
@@ -676,9 +676,10 @@ failing address (Peel-TRG interface, JTAG). With a stuck bit in SRAM 5 at addres
 ``0x246A205`` (memory-test script with that fault on the final netlist).
 
 The wait counts core cycles. The replay captured the read-back 49,989 core cycles after the request's Update-DR,
-within the 50,000 of the specification, and the memory-test script, which polls the status, saw done after 30,646 to
-31,010 core cycles. With other clock frequencies the number of TCK in Run-Test/Idle must keep the read-back between
-those two figures. During the test both trigger pins are 0 and the trace contents are lost, and the trace buffer
+within the 50,000 of the specification. In the memory-test script, which polls the status, the last poll that saw
+busy came 30,646 core cycles after the request, and the first that saw done came 31,010 (release run of 1.5.2). With
+other clock frequencies the number of TCK in Run-Test/Idle must put the read-back after the first poll that saw done
+and within 50,000 core cycles of the request. During the test both trigger pins are 0 and the trace contents are lost, and the trace buffer
 starts empty afterwards.
 
 Hand-off views
@@ -793,6 +794,11 @@ Known limitations
   recommended pad rules Pad.kR and Pad.d1R, from the flow platform's bond pad, which 1.1 replaces with its own.
 - In functional and MBIST mode an SRAM read register keeps the last word read until the next access of its macro,
   where 1.2 loaded the macro's output in every cycle. Nothing reads it between accesses.
+- The MBIST status reaches the data register within 13 rising TCK edges (Peel-TRG interface, JTAG), and the request
+  bit is always the one last updated. A capture soon after an Update-DR therefore shows the new request beside the
+  old status, and a test program must wait 14 TCK cycles in Run-Test/Idle before a capture that must see a change.
+- Under the kit's cell Liberty, which the layout closes against, hold at the fast corner of release 1.5.2 is
+  +0.089 ns, below the +0.10 ns that sign-off's Liberty meets with +0.114 ns (``make liberty-slacks``).
 - Checks not run: a comparison of the timing models with flat timing of the netlist and SPEF, any check of the
   LEF beyond its presence, and a check of the pad order against Peel-TRG specification, Pads (the pin list check takes
   the pad count, each port once and every supply on every side). The memory-test replay runs the cells without

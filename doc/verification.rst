@@ -622,7 +622,7 @@ Known weaknesses
   can be sensitized (the 33rd on the release 1.5 layout, need 7.189 ns; path 3 of the 200 searched on the release
   1.5.2 layout, need 7.337 ns), and five transition patterns. On 1.5.2 it passes at 8.51 ns and at 6.6 ns, and fails
   at 6.3 ns on that path's end flop, so the simulated end flop catches its transition at least 0.74 ns inside the
-  need that timing gives. We did not find the cause of that gap. The 32 worse paths are false in capture mode by SAT, so a
+  need that timing gives. We did not find the cause of that gap. The worse paths (32 on 1.5, 2 on 1.5.2) are false in capture mode by SAT, so a
   small delay on them is not tested, and the five transition patterns are still chosen by faults on the worst path,
   which is one of them. Only the slow corner is replayed.
 - The transition generator tries at most 3,000 faults by SAT, and 13,463 collapsed faults left after it stay not

@@ -416,3 +416,35 @@ Records of the runs are in this folder.
      - 0
      - 797,170
      - derivative1k.rst
+   * - ``trg_chip`` with the reset-crossing repairs, first layout (development build)
+     - ``8b6d4b5``
+     - whole sign-off with ``--release``: timing, electrical, DRC and LVS pass; bench and gatesim fail on the old
+       status checks and the boundary run's test-mode step; 0.40 mW in the free-running status crossing
+     - +0.658
+     - 0
+     - 
+     - 
+     - 
+     - 806,483
+     - release152.rst
+   * - ``trg_chip`` with the sampling status crossing, route stage
+     - ``3cd9c88``
+     - stopped in the routed repair by the router's internal error (index 442 of 442 in its buffer-site search)
+     - -0.041 (flow)
+     - -0.121 (flow)
+     - +0.086 (flow)
+     - 
+     - 
+     - 
+     - release152.rst
+   * - ``trg_chip`` 1.5.2, views and whole sign-off with ``--release`` (development build)
+     - ``e461cd4``
+     - 29 passed, record failed on the figures of 1.5.1 in runs/signoff.csv; own scripts 27 of 28, the timed
+       replay's bad case at 6.9 ns not failing
+     - +0.562
+     - 0
+     - +0.114
+     - 
+     - 0
+     - 788,003
+     - release152.rst
