@@ -136,6 +136,14 @@ passing, except 1.5, whose sign-off failed on the load of ``tdo``.
      - commit
      - what changed
      - release run
+   * - 1.5.2
+     - ``6d02c16``
+     - SPI frames start only after a chip-select high level taken at the core's release; the MBIST status crosses to
+       ``tck`` as one word under a four-phase handshake; limits on extracted wires repaired before the combined
+       routed repair; layout rebuilt on the 1.5.1 floorplan, patterns regenerated; built with ``make signoff-design``
+       for ``trg_chip`` alone
+     - 2 h 51 min 47 s, **SIGNOFF PASS** and 33 of 33 steps, sharing the machine with a CI run and other jobs
+       (``runs/release152.rst``)
    * - 1.5.1
      - ``3776768``
      - ``tdo``'s board load of 9.6 pF in the constraints (the layout differs from 1.5's from timing-driven placement
@@ -268,7 +276,7 @@ be a plain folder or a link to a cache.
 Targets
 -------
 
-The figures come from the release run of 1.5.1 (``3776768``, ``runs/release151.rst``), its whole sign-off with
+The figures come from the release run of 1.5.2 (``6d02c16``, ``runs/release152.rst``), its whole sign-off with
 ``--release`` and the own scripts on the same layout, unless the row names another run.
 
 .. list-table::
@@ -280,27 +288,28 @@ The figures come from the release run of 1.5.1 (``3776768``, ``runs/release151.r
      - run and commit
    * - workload power
      - 39.9 mW at most, func, typical corner, over the workload's stimulus window
-     - 34.52 mW (1.5: 34.39 mW)
+     - 34.01 mW (1.5.1: 34.52 mW)
      - whole sign-off (goal)
    * - core clock, setup at the slow corner
      - 8.51 ns, 255 ps uncertainty, 5% derates; +0.30 ns in func, capture and mbist
-     - +0.727 ns in func and mbist, +0.965 in capture, +5.209 in shift (40 ns); +0.675 in func, capture and mbist
+     - +0.562 ns in func and mbist, +0.648 in capture, +5.764 in shift (40 ns); +0.381 in func, capture and mbist
        under the kit's cell Liberty (``make liberty-slacks``)
      - whole sign-off
    * - hold at slow and fast
      - 50 ps uncertainty; +0.10 ns
-     - +0.134 ns at fast and +0.395 ns at slow, every mode; the boundary chain +0.144 ns at fast
+     - +0.114 ns at fast and +0.319 ns at slow, every mode; the boundary chain +0.119 ns at fast; +0.089 ns at fast
+       under the kit's cell Liberty, below the +0.10 ns (``make liberty-slacks``)
      - whole sign-off, ``make boundary-paths``
    * - ADC clock 40 MHz, TCK 10 MHz, asynchronous; crossings
      - 8 ns bound on every crossing
-     - every crossing item passes (20), 18 exceptions each with its reason; ``adc_clk`` to ``tck`` worst +1.601 ns
+     - every crossing item passes (21), 18 exceptions each with its reason; ``adc_clk`` to ``tck`` worst +1.540 ns
      - whole sign-off, ``make boundary-paths``
    * - core outputs within 12 ns into 10 pF, ``tdo`` into 9.6 pF, JTAG at 40% of TCK, ADC data 1.5 to 4.5 ns
      - port budgets of the specification
      - met in every mode at all corners (sign-off slack, sdc and clocks checks); ADC capture registers within
-       0.614 ns of their mean arrival (0.75 allowed); clock-pin slew 121 ps at most (150 allowed); an EXTEST output
-       valid 7.5 ns after its falling TCK edge; ``tdo``'s net 9.95 pF with its pad pin, within the pad's 10 pF
-       tables, and +2.486 ns of its 40 ns budget
+       0.704 ns of their mean arrival (0.75 allowed); clock-pin slew 122 ps at most (150 allowed); an EXTEST output
+       valid 7.4 ns after its falling TCK edge; ``tdo``'s net 9.95 pF with its pad pin, within the pad's 10 pF
+       tables, and +2.560 ns of its 40 ns budget
      - whole sign-off, ``make boundary-paths``
    * - throughput
      - one vector per 2.94 core cycles at most
@@ -313,26 +322,27 @@ The figures come from the release run of 1.5.1 (``3776768``, ``runs/release151.r
      - bench, ``50b042d``
    * - memory test
      - March C- on all nine SRAMs in under 50,000 cycles, passing on the final netlist
-     - done and pass after 30,646 to 31,011 core cycles on the final netlist, twice after one reset; a stuck bit in
-       SRAM 0, 4, 5, 6 or 7 is each found with its SRAM and address
+     - done and pass on the final netlist, twice after one reset; the last poll that saw busy came 30,646 core
+       cycles after the request and the first that saw done 31,010; a stuck bit in SRAM 0, 4, 5, 6 or 7 is each
+       found with its SRAM and address
      - ``make own-checks-final`` and ``make views``
    * - scan chains
      - four, placement-ordered, within 2%, lockup latches at clock changes, shift at 25 MHz
-     - 1,606, 1,605, 1,605 and 1,605 flops, one lockup latch each; flush and random pattern through every chain on
+     - 1,626, 1,626, 1,625 and 1,625 flops, one lockup latch each; flush and random pattern through every chain on
        the final netlist with no mismatch; the spare flops stay off the chains; the memory-test mode flop leads the
        core part of chain 0
      - ``make own-checks-final``
    * - stuck-at scan patterns (hand-off)
      - patterns checked on the final netlist, 95% test coverage aimed at, not below 1.2's
-     - 201,755 collapsed stuck-at faults: 98.09% test coverage (1.2: 97.82%, 1.5: 98.09%), 92.72% fault coverage,
-       640 patterns of 1,606 shift cycles; the replay of all 640 on the final netlist has no mismatch and sees all 16
+     - 201,332 collapsed stuck-at faults: 97.96% test coverage (1.2: 97.82%, 1.5.1: 98.09%), 92.36% fault coverage,
+       646 patterns of 1,626 shift cycles; the replay of all 646 on the final netlist has no mismatch and sees all 16
        injected faults; the spare cells' 2,964 collapsed faults are a class of their own, outside both figures
      - ``make views`` and ``make own-checks-final``
    * - transition patterns (hand-off)
      - ``core_clk`` launch on capture, 85% test coverage aimed at
-     - 250,020 collapsed faults: 91.56% test coverage, 72.36% fault coverage, 1,390 patterns; all replayed with no
-       mismatch, 20 of 20 injected detected faults seen; the timed sample with a path-delay pattern on the 21st
-       capture path (the 20 worse are false) passes; capture-window drop 0.974% VDD and 0.665% VSS
+     - 250,242 collapsed faults: 91.74% test coverage, 72.30% fault coverage, 1,402 patterns; all replayed with no
+       mismatch, 20 of 20 injected detected faults seen; the timed sample with a path-delay pattern on the 3rd
+       capture path (the 2 worse are false) passes; capture-window drop 1.293% VDD and 0.884% VSS
      - ``make views`` and ``make own-checks-final``
    * - boundary scan and BSDL
      - IEEE 1149.1 SAMPLE/PRELOAD, EXTEST, ``tdo`` released outside the shift states, BSDL in the hand-off
@@ -342,20 +352,20 @@ The figures come from the release run of 1.5.1 (``3776768``, ``runs/release151.r
      - bench, ``make boundary-mutants``, ``make views``, ``make bsdl-replay-bad``
    * - starting utilization, outline
      - 53%; outline fixed at RTL freeze
-     - 52.07% (52.60% with the spare cells) on the outline frozen at 52.93%; die 2,398 x 2,398 um
+     - 52.38% (52.92% with the spare cells) on the outline frozen at 52.93%; die 2,398 x 2,398 um
        (5,750,404 um2, the limits' goal, met)
      - ``make floorplan-check``; sign-off goals
    * - hold buffers
      - under 8% of cell area, 2.5% at SRAM inputs
-     - 3.22%, 0.00% at the SRAM inputs (two cells)
+     - 1.58%, 0.01% at the SRAM inputs (seven cells)
      - ``make own-checks-final`` (hold share)
    * - static IR drop at 1.25 x functional peak
      - 2% per rail, so 1.6% at the workload's power
-     - 0.248% (2.97 mV) on VDD and 0.195% on VSS at the workload's power, fed at the ten core supply pads
+     - 0.245% (2.94 mV) on VDD and 0.202% on VSS at the workload's power, fed at the ten core supply pads
      - whole sign-off and ``make pad-currents``
    * - static IR drop at 1.25 x scan-shift power
      - 2% per rail
-     - 0.570% on VDD (6.85 mV), 0.365% on VSS (4.38 mV), at 1.25 times the scan flush's power, fed at the bond pads
+     - 0.676% on VDD (8.11 mV), 0.408% on VSS (4.89 mV), at 1.25 times the scan flush's power, fed at the bond pads
      - ``make shift-ir``
    * - TopMetal2 spacing (TM2.bR) on the final GDS
      - 5 um beside lines over 5 um wide for over 50 um
@@ -369,12 +379,12 @@ The figures come from the release run of 1.5.1 (``3776768``, ``runs/release151.r
      - whole sign-off; extra rules in ``runs/drc_extra.rst``
    * - cell count
      - about 32,000 (estimate), set by ``LANES``
-     - 34,279 synthesized cells at 8 lanes, 45,974 placed at the final stage, 798 of them spare
+     - 34,677 synthesized cells at 8 lanes, 44,328 placed at the final stage, 798 of them spare
      - whole sign-off
    * - spare cells
      - a cluster within about 150 um of every logic cell, 1 to 2% of the placed cells, kept by every stage
-     - 57 clusters of 14 cells, 798 cells, 1.74% of the final cells; every cell outside the SRAM pin channels within
-       147.2 um of a cluster centre, cells in the channels within 260.3 um; all 798 fixed where the floorplan put
+     - 57 clusters of 14 cells, 798 cells, 1.80% of the final cells; every cell outside the SRAM pin channels within
+       147.2 um of a cluster centre, cells in the channels within 260.2 um; all 798 fixed where the floorplan put
        them, tied off, off the chains
      - ``make floorplan-check-final``
    * - process-monitor keep-out
@@ -388,4 +398,4 @@ The figures come from the release run of 1.5.1 (``3776768``, ``runs/release151.r
        ``runs/drc_extra.rst``)
 
 No SDC limits the slew on clock paths with ``set_max_transition -clock_path``, so no own clock-slew check is needed.
-The sign-off command holds the clock-pin slew at the typical corner (121 ps against 150).
+The sign-off command holds the clock-pin slew at the typical corner (122 ps against 150).

@@ -184,3 +184,33 @@ Under the kit's cell Liberty (``make liberty-slacks``), which the layout closes 
 capture and mbist at the slow corner, and hold +0.089 ns at the fast corner, below the +0.10 ns target. Sign-off's
 Liberty gives +0.114 ns. The routed repair reported +0.120 ns of hold on its own extraction with the kit's Liberty, so
 the views' extraction reads that hold 0.031 ns worse. This is listed as open.
+
+The release run
+---------------
+
+Release 1.5.2 is commit ``6d02c16``. We built it from a fresh clone of the commit with an empty build folder,
+``env -i`` with an empty HOME and the variables of Build notes, Environment, then::
+
+    make deps && make deps-check && make signoff-design DESIGN=trg_chip THREADS=8
+
+``trg_chip_1k`` was left out, since its layout is a first pass outside this release. The run took 2 hours 51 minutes
+47 seconds on eight threads, with a CI run and the development build's checks sharing the machine for its first half.
+The sign-off under ``--release`` passed, and so did every own script after it::
+
+    PASS  crossings    21 of 21 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        78 of 78 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS trg_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    33 passed, 0 failed
+
+So release 1.5.2 is signed off. ``lock`` was not applicable because the clone had no locked copy beside it; it
+passed, 2 of 2, in the development build's run. The final DEF, the netlist, the stuck-at, transition and
+boundary-scan patterns and the BSDL are byte-identical to the development build's, and every figure above is the
+same in both runs (setup +0.562 ns, hold +0.114 ns, 34.007 mW, pads 28.308 and 28.080 mA of 28.081 mA).
+
+Not run for this release: ``make signoff`` of both builds, the derivative's layout on the new RTL, and the kit's extra
+DRC deck on the new GDS.

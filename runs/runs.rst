@@ -448,3 +448,14 @@ Records of the runs are in this folder.
      - 0
      - 788,003
      - release152.rst
+   * - release 1.5.2, ``make signoff-design`` for ``trg_chip`` from a fresh clone
+     - ``6d02c16``
+     - SIGNOFF PASS with ``--release``, 29 passed; 33 of 33 steps, the own scripts among them; final DEF and patterns
+       as the development build's
+     - +0.562
+     - 0
+     - +0.114
+     - 
+     - 0
+     - 788,003
+     - release152.rst
