@@ -427,7 +427,8 @@ derivative's limits with closure, after that pass.
        the reset clears at once. A capture that meets the edge on which busy falls and done rises can also resolve
        the two synchronizers apart and read neither.
      - medium
-     - The status crosses as one word under a four-phase handshake. The core holds a copy that changes only while no
-       freeze is requested, holds only a word seen in two consecutive cycles, and has no reset on that side.
+     - The status crosses as one word under a four-phase handshake. The core holds a copy that changes only on the
+       edge where it answers a freeze request, holds only a word seen in two consecutive cycles, and has no reset on
+       that side.
      - bench run ``mbist_reset``, with a capture after ``rst_n`` at several phases, and sign-off ``crossings``. The
        guard against a torn word needs the reset to arrive within a cycle, which a run without delays cannot show.

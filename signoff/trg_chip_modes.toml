@@ -105,7 +105,7 @@ reason = "the core's answer that the status word stands still"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_status_crossing.status_hold"]
-reason = "the held status word changes only while the synchronized request to freeze is low, and the TAP loads it only while the synchronized answer is high"
+reason = "the held status word changes only on the core edge where the answer rises, while the synchronized request is high, and stays still until the TAP has loaded it and a new request arrives; the TAP loads it only while the synchronized answer is high"
 
 # PADS
 [[timing.macro_pin]]
